@@ -1,0 +1,218 @@
+Internal formats
+================
+
+These records pass between the gateway's units. Their layouts are fixed here
+so that the RTL, the model and the testbenches agree on them. Bit 0 is the
+least significant bit. Fields marked B are written as zero until the field
+upgrade adds B slices.
+
+Slice descriptor
+----------------
+
+The stream parser writes a slice NAL unit into its source's ring in SDRAM and,
+when the NAL unit has ended, passes one descriptor to the header unit. Header
+NAL units (SPS, PPS, picture header) go to the header unit byte by byte
+through a separate FIFO, each preceded by the same descriptor with a length
+and no ring address.
+
+=======  ========================================================================
+Bits     Field
+=======  ========================================================================
+3:0      source (0..15)
+4        corrupt: a transport, CRC, size or ring check failed for this NAL unit
+5        header: a header NAL unit that follows in the header FIFO
+10:6     nal_type
+26:11    picture number
+34:27    row (source macroblock row)
+57:35    ring byte address of the NAL header byte (within the source's 2 MB ring
+         at ``source * 2 MB``; 21 bits used, 2 spare)
+74:58    length in bytes, CRC included
+=======  ========================================================================
+
+Each source ring holds 2 MB, so the 16 rings fill the 32 MB SDRAM. A ring
+address wraps at 2 MB. When a new NAL unit does not fit in the space that the
+lanes have not yet released, the parser drops the rest of the picture, marks
+it corrupt and counts a ring overflow.
+
+Row job
+-------
+
+The header unit issues one row job per mosaic row, in the running row order,
+to lane ``g mod 6``. A job is a header word followed by one segment word per
+tile segment, left to right, covering the mosaic row exactly.
+
+Header word:
+
+=======  ========================================================================
+Bits     Field
+=======  ========================================================================
+31:0     g, the running row number (never restarts)
+=======  ========================================================================
+
+=======  ========================================================================
+Bits     Field (second header word)
+=======  ========================================================================
+7:0      mosaic row y
+8        mosaic id
+9        slice is I (only in IDR pictures)
+10       IDR picture
+11       first row of the mosaic picture (no top neighbor in the mosaic view)
+27:12    picture number
+31:28    number of segments minus one
+=======  ========================================================================
+
+Segment word (64 bits):
+
+=======  ========================================================================
+Bits     Field
+=======  ========================================================================
+7:0      first mosaic column x0 of the segment
+15:8     width in macroblocks
+17:16    kind: 0 source, 1 skip filler, 2 intra filler (I16x16 DC, no residual)
+21:18    source
+22       tile top row: no top neighbor in the source view
+23       reserved
+46:24    ring byte address of the source slice NAL (kind 0)
+63:47    NAL length in bytes (kind 0)
+=======  ========================================================================
+
+A segment of kind 0 whose slice turns out corrupt in the lane (decode error,
+bin limit or CRC) is finished as skip filler in a P slice and as intra filler
+in an I slice, and the lane reports the source to the header unit.
+
+Syntax buffer record
+--------------------
+
+The decode half of a lane writes one record per macroblock into the syntax
+buffer, and the encode half reads it. The record holds the macroblock's
+view-independent content: absolute intra modes, motion vectors and QP rather
+than the predicted or differential values, because the two halves predict in
+different views. Words are 32 bits.
+
+Word 0, macroblock header:
+
+=======  ========================================================================
+Bits     Field
+=======  ========================================================================
+3:0      kind: 0 P_Skip, 1 P16x16, 2 P16x8, 3 P8x16, 4 P8x8, 5 I4x4, 6 I16x16
+9:4      QP (coded macroblocks)
+13:10    cbp luma (one bit per 8x8 block, block 0 in bit 0)
+15:14    cbp chroma (0, 1, 2)
+17:16    intra_chroma_pred_mode
+19:18    I16x16 prediction mode
+27:20    mosaic column x
+28       last macroblock of the segment
+29       filler: the encode half generates the macroblock itself
+31:30    reserved
+=======  ========================================================================
+
+Then, by kind:
+
+* I4x4: two words of eight 4-bit modes each, 4x4 block ``i`` (H.264 luma4x4BlkIdx
+  order) in bits ``4*(i mod 8)+3 .. 4*(i mod 8)`` of word ``i / 8``.
+* P types: one word per partition (1, 2, 2 or 4) with ``ref_idx`` in bits 1:0,
+  mvx in bits 15:2 and mvy in bits 27:16 (two's complement), bits 31:28 zero.
+  B adds a second word per partition for list 1.
+
+Then, for each residual block in coding order that the cbp admits, one block
+word and its coefficients:
+
+=======  ========================================================================
+Bits     Field of the block word
+=======  ========================================================================
+2:0      category (0 luma DC, 1 luma AC, 2 luma 4x4, 3 chroma DC, 4 chroma AC)
+7:3      block index (luma4x4BlkIdx 0..15, chroma 0..7 with Cb first, 0 for DC)
+8        coded_block_flag
+13:9     number of nonzero coefficients that follow
+=======  ========================================================================
+
+Coefficient word: scan position in bits 3:0, level in bits 31:16 (two's
+complement, nonzero, magnitude at most 2^15 - 1).
+
+A record of a filler macroblock is word 0 alone. The buffer holds at least
+two maximum-size records (1 + 2 + 4 + 27 + 384 words), so decode of
+macroblock x+1 overlaps encode of macroblock x.
+
+Neighbor-row store entry
+------------------------
+
+Each lane's rewrite unit owns a store of 240 entries, one per mosaic column.
+Lane k writes the entries of its current row and lane k+1 reads them as the
+top neighbors of the next row. An entry is 288 bits, stored as two 144-bit
+words at addresses ``2x`` and ``2x+1`` of four 512 x 36 block RAMs. Word 0
+holds everything that I and P slices need, so a P-only lane reads word 0 alone.
+
+Word 0:
+
+=========  ======================================================================
+Bits       Field
+=========  ======================================================================
+3:0        kind, as the syntax buffer record (15 = not written)
+4          intra
+5          tile top row in the source view (the row below sees its top as
+           the tile above, not its own source)
+9:6        source (for the source-view availability of the row below)
+25:10      intra 4x4 modes of the bottom blocks 10, 11, 14, 15 (4 bits each,
+           2 for a non-I4x4 macroblock)
+27:26      intra_chroma_pred_mode
+31:28      cbp luma
+33:32      cbp chroma
+37:34      coded_block_flag of the bottom luma blocks 10, 11, 14, 15
+38         coded_block_flag of luma DC (I16x16)
+40:39      coded_block_flag of chroma DC (Cb, Cr)
+44:41      coded_block_flag of the bottom chroma AC blocks (Cb 2, Cb 3, Cr 2, Cr 3)
+46:45      ref_idx of the bottom-left 8x8 partition, list 0 (3 = none, intra)
+48:47      ref_idx of the bottom-right 8x8 partition, list 0
+62:49      mvx, bottom-left, list 0
+74:63      mvy, bottom-left, list 0
+88:75      mvx, bottom-right, list 0
+100:89     mvy, bottom-right, list 0
+106:101    source-view absMvdComp x, bottom-left, clamped to 63
+112:107    source-view absMvdComp y, bottom-left
+118:113    source-view absMvdComp x, bottom-right
+124:119    source-view absMvdComp y, bottom-right
+130:125    mosaic-view absMvdComp x, bottom-left
+136:131    mosaic-view absMvdComp y, bottom-left
+142:137    mosaic-view absMvdComp x, bottom-right
+143        reserved
+=========  ======================================================================
+
+Word 1:
+
+=========  ======================================================================
+Bits       Field
+=========  ======================================================================
+5:0        mosaic-view absMvdComp y, bottom-right
+7:6        B: ref_idx list 1, bottom-left (3 = none)
+9:8        B: ref_idx list 1, bottom-right
+61:10      B: list-1 motion vectors, as bits 100:49 of word 0
+109:62     B: list-1 source and mosaic absMvdComp, as bits 142:101 and 5:0
+143:110    reserved
+=========  ======================================================================
+
+The entry for column x is written when the lane finishes rewriting macroblock
+x, and its write is the event that lets row g+1 start macroblock x. A lane
+fetches the top entry once per macroblock and keeps it as the top-left entry
+of the next macroblock, so the top-left neighbor costs no second read.
+
+Lane fragment
+-------------
+
+Each encode lane packs its slice into fragments of at most 1400 payload bytes
+and passes them to the assembler of the row's mosaic as 32-bit words. The
+assembler adds the frame and fragment headers and the sequence number.
+
+=====  =======================================================================
+Word   Content
+=====  =======================================================================
+0      bit 31 last, bit 30 mosaic id, bits 29:25 nal_type, bits 15:0 row
+1      bits 31:16 picture number, bits 10:0 payload bytes
+2      byte offset of the payload in the NAL unit
+3      NAL length in bytes (last fragment only, else 0)
+4..    payload, four bytes a word, first byte in bits 31:24, the last word
+       padded with zero bytes
+=====  =======================================================================
+
+The lane writes a fragment into its double buffer and hands it over whole, so
+the assembler never sees a partial fragment. The header unit passes the
+mosaic's SPS, PPS and picture headers to the assembler in the same format.

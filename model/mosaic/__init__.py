@@ -1,0 +1,1 @@
+"""Bit-exact model of the mosaic gateway: bitstream, sources and the gateway itself."""

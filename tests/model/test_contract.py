@@ -1,0 +1,259 @@
+import math
+import random
+
+import pytest
+
+from mosaic import gateway, schedule, source
+from mosaic.grid import Grid
+from mosaic.headers import PPS, SPS, PictureHeader, nal_type
+from mosaic.slicecodec import decode_slice, parse_slice_header
+
+PICTURE_BITS = 533_333
+PICTURE_BINS = 746_666
+LANE_RATE = 90e6 * 0.85
+PERIOD = 1 / 30
+
+
+def row_limit(height):
+    return PICTURE_BITS // (6 * math.ceil(height / 6))
+
+
+@pytest.mark.parametrize("height, bits, bins", [
+    (34, 14_814, 20_739), (45, 11_111, 15_555), (68, 7_407, 10_369), (30, 17_777, 24_887),
+    (6, 88_888, 124_443), (7, 44_444, 62_221), (126, 4_232, 5_924), (1, 88_888, 124_443)])
+def test_row_limit_values(height, bits, bins):
+    assert row_limit(height) == bits
+    assert schedule.row_limit_bits(height) == bits
+    assert source.row_bit_limit(height) == bits
+    assert source.row_bin_limit(height) == bins
+    assert gateway.bin_limit(height) == bins
+    assert bins == math.floor(1.4 * bits)
+
+
+@pytest.mark.parametrize("height, largest", [(34, 503_676), (45, 499_995), (68, 503_676),
+                                             (30, 533_310)])
+def test_largest_picture_under_the_row_limit(height, largest):
+    assert height * row_limit(height) == largest <= PICTURE_BITS
+
+
+# Sources from the endpoint model
+
+SOURCES = [
+    # width, height, seed, rate, intra period, initial QP, pictures
+    (60, 34, 9001, PICTURE_BITS, 30, 30, 3),
+    (40, 7, 5, PICTURE_BITS, 3, 4, 5),
+    (12, 30, 17, PICTURE_BITS, 2, 2, 3),
+    (8, 6, 23, 40_000, 4, 20, 6),
+]
+
+
+@pytest.fixture(scope="module", params=SOURCES, ids=lambda s: f"{s[0]}x{s[1]}")
+def coded_source(request):
+    width, height, seed, rate, period, qp, count = request.param
+    encoder = source.SourceEncoder(width, height, seed, rate_bits=rate, intra_period=period,
+                                   initial_qp=qp)
+    pictures = []
+    for _ in range(count):
+        pictures.append((encoder.next_picture(), dict(encoder.stats)))
+    return width, height, pictures
+
+
+def test_source_keeps_the_row_and_picture_limits(coded_source):
+    _, height, pictures = coded_source
+    bits_limit = row_limit(height)
+    bins_limit = 14 * bits_limit // 10
+    for nals, stats in pictures:
+        slices = [nal for nal in nals if nal_type(nal) in (1, 5)]
+        assert len(slices) == height
+        bits = [8 * len(nal) for nal in slices]
+        bins = [nal.bins for nal in slices]
+        assert max(bits) <= bits_limit
+        assert max(bins) <= bins_limit
+        assert sum(bits) <= PICTURE_BITS
+        assert sum(bins) <= PICTURE_BINS
+        assert 10 * sum(bins) <= 14 * sum(bits), "picture above 1.4 bins per bit"
+        assert stats["row_bits"] == bits and stats["row_bins"] == bins
+
+
+def test_source_pictures_decode_with_their_counts(coded_source):
+    width, height, pictures = coded_source
+    sps = pps = None
+    last_intra = None
+    for number, (nals, _) in enumerate(pictures):
+        kinds = [nal_type(nal) for nal in nals]
+        header = PictureHeader.from_nal(nals[kinds.index(9)])
+        intra = header.picture_kind != 0
+        if intra:
+            assert kinds[:3] == [7, 8, 9], "SPS and PPS before every intra picture"
+            sps, pps = SPS.from_nal(nals[0]), PPS.from_nal(nals[1])
+            assert (sps.width_in_mbs, sps.height_in_mbs) == (width, height)
+            assert sps.max_num_ref_frames <= 4
+            assert header.reference_barrier_flag == 1
+            last_intra = number
+        assert header.picture_number == number
+        grid = Grid(width, height)
+        for nal in nals[kinds.index(9) + 1:]:
+            slice_header, _ = parse_slice_header(nal)
+            assert slice_header.picture_number == number
+            if intra:
+                assert slice_header.slice_type == 2
+            _, bins = decode_slice(nal, grid, sps, pps, max_bins=14 * row_limit(height) // 10)
+            assert bins == nal.bins
+        for y in range(height):
+            for mb in grid.row(y):
+                for ref, _, _ in mb.partitions:
+                    assert ref <= number - 1 - last_intra, "reference before the last intra"
+
+
+def test_some_source_rows_reach_the_limit():
+    encoder = source.SourceEncoder(40, 7, 5, rate_bits=PICTURE_BITS, intra_period=3,
+                                   initial_qp=4)
+    nals = encoder.next_picture()
+    bits = [8 * len(nal) for nal in nals if nal_type(nal) in (1, 5)]
+    assert max(bits) > 0.9 * row_limit(7), "the encoder never came near the row limit"
+
+
+# Lane schedule
+
+def lane_schedule(rows, rate, lanes=6):
+    """Lane g mod 6; row g-1 past column x, and a finished row past every x."""
+    lane_free = [0.0] * lanes
+    above = None
+    finish = []
+    for g, row in enumerate(rows):
+        time = lane_free[g % lanes]
+        done = []
+        for x, bins in enumerate(row):
+            if above is not None:
+                time = max(time, above[x] if x < len(above) else above[-1])
+            time += bins / rate
+            done.append(time)
+        lane_free[g % lanes] = time
+        finish.append(time)
+        above = done
+    return finish
+
+
+def mosaic_rows(columns, tile_rows, width, height, bins):
+    rows = []
+    for y in range(tile_rows * height):
+        row = []
+        for c in range(columns):
+            s = (y // height) * columns + c
+            row += [bins(s, y % height) / width] * width
+        rows.append(row)
+    return rows
+
+
+def model_time(rows, rate=LANE_RATE):
+    return schedule.run([schedule.Row(list(r)) for r in rows], rate=rate).makespan
+
+
+def test_schedule_hand_example():
+    rows = [[1.0, 1.0]] * 3
+    assert lane_schedule(rows, 1.0, lanes=2) == [2.0, 3.0, 4.0]
+    result = schedule.run([schedule.Row([1.0, 1.0]) for _ in range(3)], lanes=2, rate=1.0)
+    assert result.finish == [2.0, 3.0, 4.0]
+    assert result.start == [0.0, 1.0, 2.0]
+
+
+def test_schedule_row_above_narrower_or_wider():
+    # Row 1 is narrow. It finishes at 3 and then counts as past every column,
+    # so row 2 runs its columns 2 and 3 without waiting for row 0.
+    rows = [[1.0] * 4, [1.0] * 2, [1.0] * 4]
+    assert lane_schedule(rows, 1.0) == [4.0, 3.0, 6.0]
+    result = schedule.run([schedule.Row(list(r)) for r in rows], rate=1.0)
+    assert result.finish == [4.0, 3.0, 6.0]
+
+
+def test_schedule_agrees_with_the_start_rule():
+    rng = random.Random(8)
+    for _ in range(20):
+        width = rng.randint(1, 12)
+        rows = [[rng.choice((0.0, 1.0, 5.0, rng.random())) for _ in range(width)]
+                for _ in range(rng.randint(1, 30))]
+        mine = lane_schedule(rows, 2.0)
+        theirs = schedule.run([schedule.Row(list(r)) for r in rows], rate=2.0)
+        assert theirs.finish == pytest.approx(mine)
+
+
+def concentrated(source_index, row):
+    return PICTURE_BINS / 3 if 10 <= row <= 12 else 0.0
+
+
+def test_s1_concentrated_rows_overrun_the_lanes():
+    rows = mosaic_rows(4, 4, 60, 34, concentrated)
+    assert sum(map(sum, rows)) == pytest.approx(16 * PICTURE_BINS)
+    assert max(map(sum, rows)) == pytest.approx(995_555, abs=1)
+
+    at_full_rate = max(lane_schedule(rows, 90e6))
+    assert at_full_rate == pytest.approx(0.0442, abs=0.001)
+    assert model_time(rows, 90e6) == pytest.approx(at_full_rate)
+
+    assert model_time(rows) == pytest.approx(0.0525, abs=0.0001)
+    assert model_time(rows) > 0.026
+
+
+def test_balanced_lane_time():
+    budget = 16 * PICTURE_BINS / (6 * LANE_RATE)
+    assert budget == pytest.approx(0.0260, abs=0.00005)
+    assert 2 * PERIOD - 2 * 0.026 == pytest.approx(0.0146, abs=0.0001)
+    assert PERIOD - 0.026 == pytest.approx(0.0073, abs=0.0001)
+    assert 450_000 / 90e6 < PERIOD - 0.026 - 0.0002
+
+
+@pytest.mark.parametrize("layout, expected", [
+    ((4, 4, 60, 34), 0.0250),
+    ((4, 4, 60, 30), 0.0261),
+    ((16, 1, 15, 126), 0.0260),
+    ((4, 4, 60, 6), 0.0262),
+])
+def test_worst_case_under_the_row_limit(layout, expected):
+    columns, _, _, height = layout
+    cap = 14 * row_limit(height) / 10
+
+    def chain_bins(g0):
+        def bins(s, r):
+            top = (s // columns) * height
+            chain = [k for k in range(height) if (top + k - g0) % 6 == 0 and top + k >= g0]
+            if r in chain:
+                return cap
+            rest = PICTURE_BINS - len(chain) * cap
+            return min(cap, rest / (height - len(chain))) if height > len(chain) else 0.0
+        return bins
+
+    worst = max(max(lane_schedule(mosaic_rows(*layout, chain_bins(g0)), LANE_RATE))
+                for g0 in range(6))
+    assert worst == pytest.approx(expected, abs=0.00006)
+    assert worst <= 0.0262 + 0.00005
+    if height == 34:
+        assert worst <= 0.026
+
+
+@pytest.mark.parametrize("layout", [(4, 4, 60, 34), (4, 4, 60, 30), (16, 1, 15, 136),
+                                    (2, 8, 120, 17), (4, 4, 60, 6), (8, 2, 30, 68)])
+def test_random_placements_under_the_row_limit(layout):
+    columns, tile_rows, _, height = layout
+    cap = 14 * row_limit(height) / 10
+    rng = random.Random(height)
+    worst = 0.0
+    for share in (0.3, 0.6, 0.9):
+        per = {}
+        for s in range(columns * tile_rows):
+            rows = [cap if rng.random() < share else rng.random() * cap for _ in range(height)]
+            total = sum(rows)
+            per[s] = [v * min(1.0, PICTURE_BINS / total) for v in rows]
+        rows = mosaic_rows(*layout, lambda s, r: per[s][r])
+        time = max(lane_schedule(rows, LANE_RATE))
+        assert model_time(rows) == pytest.approx(time)
+        worst = max(worst, time)
+    assert worst <= 0.0262 + 0.00005
+
+
+def test_simple_row_limit_fails_for_short_tiles():
+    cap = 1.4 * (PICTURE_BITS // 7)
+
+    def bins(s, r):
+        return cap if r < 5 else PICTURE_BINS - 5 * cap
+    rows = mosaic_rows(16, 1, 15, 7, bins)
+    assert max(lane_schedule(rows, LANE_RATE)) > 0.040

@@ -4,29 +4,30 @@ Transport
 Sources and the gateway carry NAL units in UDP datagrams over IPv4 and
 Ethernet II. Each datagram holds one fragment of one NAL unit behind a 20-byte
 fragment header. A fragment payload holds at most 1400 bytes, so a frame is
-at most 1,476 bytes with the FCS.
+at most 1,466 bytes with the FCS.
 
 Frames
 ------
 
-==========================  =====  ============================================
-Layer                       Bytes  Content
-==========================  =====  ============================================
-Ethernet II                 14     destination, source, EtherType 0x0800
-IPv4                        20     version 4, IHL 5, no options, DF set,
-                                   TTL 64, protocol 17, header checksum valid
-UDP                         8      checksum 0 (not computed, not checked)
-fragment header             20     below
+==========================  =======  ==========================================
+Layer                       Bytes    Content
+==========================  =======  ==========================================
+Ethernet II                 14       destination, source, EtherType 0x0800
+IPv4                        20       version 4, IHL 5, no options, DF set,
+                                     TTL 64, protocol 17, header checksum valid
+UDP                         8        checksum 0 (not computed, not checked)
+fragment header             20       below
 payload                     1..1400  NAL bytes from ``offset``
-FCS                         4      CRC-32 of the frame
-==========================  =====  ============================================
+FCS                         4        CRC-32 of the frame
+==========================  =======  ==========================================
 
 Port A accepts a frame only when its destination MAC is port A's address or
-broadcast, its IPv4 header is as above with a valid checksum and no
-fragmentation, its destination IP and UDP port match port A's registers, and
-its UDP length agrees with the IPv4 length. Any other frame is dropped and
-counted. Frames shorter than 64 bytes or longer than 1,522 bytes, and frames
-with a bad FCS, are dropped and counted by the MAC.
+broadcast, its IPv4 header has version 4, IHL 5, protocol 17, a valid checksum
+and no fragmentation (MF clear, fragment offset 0), its destination IP and UDP
+port match port A's registers, its UDP length agrees with the IPv4 length and
+the fragment's ``payload_length``, and the frame holds the whole datagram. DF
+and TTL are not checked. Any other frame is dropped and counted. Frames shorter than 64 bytes or longer than 1,522
+bytes, and frames with a bad FCS, are dropped and counted by the MAC.
 
 Fragment header
 ---------------
@@ -69,14 +70,16 @@ and one write pointer. It marks the source's open picture corrupt when:
   reordered datagram),
 * a fragment's offset is not the end of the previous fragment of the NAL unit,
   or a fragment starts a new NAL unit before the previous one ended,
-* ``nal_length`` changes within a NAL unit, ``length_valid`` is clear, or the
-  payload runs past ``nal_length``,
+* ``nal_length``, ``nal_type``, ``row`` or ``picture`` changes within a NAL
+  unit, ``version`` is not 1, ``length_valid`` is clear, or the payload runs
+  past ``nal_length``,
 * a slice's CRC-32 does not match,
 * the picture's bits exceed the picture limit or a row's bits exceed the row
   limit of the source contract.
 
 After any of these the parser resynchronizes at the next fragment with
-offset 0, taking its sequence number as the new expected value.
+offset 0, taking its sequence number as the new expected value. A header NAL
+unit must arrive in one fragment, and the parser refuses one that does not.
 
 Gateway output
 ~~~~~~~~~~~~~~

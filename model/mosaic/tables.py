@@ -253,6 +253,7 @@ def generate(root):
     trans_lps, trans_mps = trans_tables()
     init_m, init_n = init_tables()
 
+    os.makedirs(os.path.join(root, "model", "mosaic"), exist_ok=True)
     write_python(os.path.join(root, "model", "mosaic", "cabac_tables.py"),
                  range_lps, trans_lps, trans_mps, init_m, init_n)
 
@@ -266,5 +267,30 @@ def generate(root):
     write_mem(os.path.join(gen, "trans_mps.mem"), trans_mps, 2)
 
 
+GENERATED = ["model/mosaic/cabac_tables.py", "rtl/gen/context_init_m.mem",
+             "rtl/gen/context_init_n.mem", "rtl/gen/range_lps.mem",
+             "rtl/gen/trans_lps.mem", "rtl/gen/trans_mps.mem"]
+
+
+def check(root):
+    # regenerate into a scratch tree and compare with the committed files
+    import filecmp
+    import tempfile
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch)
+        differ = [name for name in GENERATED
+                  if not os.path.exists(os.path.join(root, name))
+                  or not filecmp.cmp(os.path.join(root, name),
+                                     os.path.join(scratch, name), shallow=False)]
+    for name in differ:
+        print(f"differs from its generator: {name}")
+    print(f"tables: {len(GENERATED) - len(differ)} of {len(GENERATED)} files reproduced")
+    return not differ
+
+
 if __name__ == "__main__":
-    generate(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+    import sys
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    if sys.argv[1:] == ["--check"]:
+        sys.exit(0 if check(root) else 1)
+    generate(root)

@@ -47,8 +47,10 @@ QSPI protocol
 -------------
 
 Every phase uses all four data lines, most significant nibble first. The host
-drives data while SCLK is low and the gateway samples it on the rising edge,
-and the gateway drives read data after the falling edge. A transaction is:
+drives data while SCLK is low and the gateway samples it on the rising edge.
+The gateway changes read data two to three clk_host cycles (40 to 60 ns) after
+the rising edge on which the host sampled the previous nibble, which at
+12.5 MHz is after the falling edge. A transaction is:
 
 #. command byte (2 clocks): 0x02 write, 0x0B read; any other value makes the
    gateway ignore the rest of the transaction,
@@ -58,13 +60,16 @@ and the gateway drives read data after the falling edge. A transaction is:
    address incrementing after each word.
 
 A write takes effect when the word's eighth nibble has been sampled. A word
-cut short by CS# going high is discarded. A read word is the register's value
-in the clk_host cycle after the address (or the previous word) is complete.
+cut short by CS# going high is discarded. The first read word is the
+register's value in the clk_host cycle after the address is complete, and each
+following word is read in the cycle in which the gateway starts to send the
+word before it.
 The gateway drives ``qspi_io`` only during the data phase of a read and
 releases it within one clk_host cycle of CS# going high.
 
 Because the host domain samples SCLK at 50 MHz, SCLK high and low times must
-each be at least 40 ns.
+each be at least 40 ns, and CS# must stay high for at least 40 ns between
+transactions.
 
 Register map
 ------------
@@ -95,8 +100,9 @@ Address  Name                Type  Content
 0x009    LATE_J              RW    clk_lane cycles, default 450,000 (5 ms)
 =======  ==================  ====  ==============================================
 
-A soft-reset bit holds its domain in reset while it is 1. The soft reset of
-clk_host does not exist, because the register port would reset itself.
+While the enable bit is 0 the parser takes no source. A soft-reset bit holds
+its domain in reset while it is 1. The soft reset of clk_host does not exist,
+because the register port would reset itself.
 
 Network
 ~~~~~~~
@@ -138,7 +144,7 @@ Address        Name                Type  Content
 0x040 + 2m     MOSAIC_CONFIG       RW    bit 0 enable, bits 15:8 width in
                                          macroblocks (1..240), bits 23:16
                                          height in macroblocks (1..136)
-0x041 + 2m     MOSAIC_OUTPUT       RW    bits 3:0 crop bottom lines, bits
+0x041 + 2m     MOSAIC_OUTPUT       RW    bits 4:0 crop bottom lines, bits
                                          15:8 output stream id
 0x07F          LAYOUT_COMMIT       RW    write 1 to request; reads bit 0
                                          pending
@@ -150,9 +156,11 @@ Address        Name                Type  Content
 
 ``m`` is the mosaic (0, 1) and ``s`` the source (0..15). While a commit is
 pending, writes to the shadow registers are refused: they change nothing and
-set STATUS bit 17. A layout is committed at the picture boundary whatever its
-content; a source whose SPS size differs from its tile, or whose tile leaves
-its mosaic or overlaps another, is shown as skip filler and its state reads
+set STATUS bit 17. A commit is also requested each time clk_lane leaves
+reset, power-up included, so the header unit starts again from the shadow
+layout. A layout is committed at the picture boundary whatever its content;
+a source whose SPS size differs from its tile, or whose tile leaves its mosaic
+or overlaps another, is shown as skip filler and its state reads
 "mismatch". A change of a mosaic's size or enable makes that mosaic's next
 picture an IDR.
 
@@ -169,8 +177,10 @@ Address        Name                Type  Content
 0x200          SNAPSHOT            RW    write 1 to take a snapshot; reads bit
                                          0 busy
 0x210          RX_A_FRAMES         RO    frames received with a good FCS
-0x211          RX_A_FCS_ERRORS     RO
+0x211          RX_A_FCS_ERRORS     RO    frames with a bad FCS, RX_ER, or a
+                                         length outside 64..1,522 bytes
 0x212          RX_A_DROPPED        RO    frames lost to a full receive FIFO
+                                         or cut by an rx_a reset
 0x213          RX_A_FILTERED       RO    frames not addressed to the gateway
 0x214          TX_B_FRAMES         RO
 0x215          MOSAIC0_PICTURES    RO

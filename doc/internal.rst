@@ -29,6 +29,21 @@ Bits     Field
 74:58    length in bytes, CRC included
 =======  ========================================================================
 
+A slice NAL unit in the ring gets its descriptor when it ends, or, marked
+corrupt, as soon as it is abandoned. A corrupt descriptor marks its picture
+corrupt from the moment it is issued. When a fault makes a picture corrupt
+and no such descriptor carries the news, the parser issues a corrupt
+descriptor of length 0 at once. It stands for no stored NAL unit, its header
+bit is clear, and its address is where the source's ring stands. For example,
+a slice over the row limit, a slice that does not fit in the ring, a header
+NAL unit in more than one fragment, and a sequence gap found after the
+previous NAL unit had ended each give one.
+
+The slices of a source follow each other in its ring without a gap, because
+the parser allocates NAL units back to back. The header unit treats a slice
+(other than row 0) that does not start where the source's previous slice
+ended as corrupt.
+
 Each source ring holds 2 MB, so the 16 rings fill the 32 MB SDRAM. A ring
 address wraps at 2 MB. When a new NAL unit does not fit in the space that the
 lanes have not yet released, the parser drops the rest of the picture, marks
@@ -38,8 +53,9 @@ Row job
 -------
 
 The header unit issues one row job per mosaic row, in the running row order,
-to lane ``g mod 6``. A job is a header word followed by one segment word per
-tile segment, left to right, covering the mosaic row exactly.
+to lane ``g mod 6``. A job is a header word followed by one segment word and two
+parameter words per tile segment, left to right, covering the mosaic row
+exactly.
 
 Header word:
 
@@ -71,14 +87,50 @@ Bits     Field
 17:16    kind: 0 source, 1 skip filler, 2 intra filler (I16x16 DC, no residual)
 21:18    source
 22       tile top row: no top neighbor in the source view
-23       reserved
+23       no reference: filler in this segment is intra filler
 46:24    ring byte address of the source slice NAL (kind 0)
 63:47    NAL length in bytes (kind 0)
 =======  ========================================================================
 
+Each segment word is followed by two parameter words. The lane needs them
+because the slice header alone does not give the slice QP or the default
+number of references, and because the lane checks the slice header against
+the picture that the header unit expects. The header unit fills them from the
+source's active SPS, PPS and picture state. They are zero for filler.
+
+=======  ========================================================================
+Bits     Field of parameter word 0
+=======  ========================================================================
+5:0      pic_init_qp (26 + pic_init_qp_minus26), so SliceQP is this value plus
+         slice_qp_delta
+7:6      num_ref_idx_l0_default_minus1
+9:8      max_num_ref_frames minus 1
+11:10    highest ref_idx that the last reference barrier allows (3 when it
+         allows all)
+12       intra picture: the slice must be an I slice
+17:13    pic_parameter_set_id of the picture
+25:18    source row, so first_mb_in_slice must be row times the width
+31:26    reserved
+=======  ========================================================================
+
+=======  ========================================================================
+Bits     Field of parameter word 1
+=======  ========================================================================
+15:0     source picture number, as the slice header must carry it
+31:16    reserved
+=======  ========================================================================
+
 A segment of kind 0 whose slice turns out corrupt in the lane (decode error,
-bin limit or CRC) is finished as skip filler in a P slice and as intra filler
-in an I slice, and the lane reports the source to the header unit.
+bin limit, a ref_idx above the allowed one, or CRC) is finished from the
+failing macroblock as intra filler when bit 23 is set and as skip filler
+otherwise, and the lane reports the source to the header unit. Bit 23 is set
+in every segment of an IDR picture and wherever a layout change left the
+tile without a reference.
+
+A lane reports a failed segment (``seg_error_valid``) no later than the
+``row_done`` of its row. The header unit decides a source's next picture only
+after every row with that source's slices is done, and it relies on the
+report having arrived by then.
 
 Syntax buffer record
 --------------------
@@ -121,17 +173,32 @@ word and its coefficients:
 Bits     Field of the block word
 =======  ========================================================================
 2:0      category (0 luma DC, 1 luma AC, 2 luma 4x4, 3 chroma DC, 4 chroma AC)
-7:3      block index (luma4x4BlkIdx 0..15, chroma 0..7 with Cb first, 0 for DC)
+7:3      block index (luma4x4BlkIdx 0..15, chroma AC 0..7 and chroma DC 0..1
+         with Cb first, 0 for luma DC)
 8        coded_block_flag
 13:9     number of nonzero coefficients that follow
 =======  ========================================================================
 
 Coefficient word: scan position in bits 3:0, level in bits 31:16 (two's
-complement, nonzero, magnitude at most 2^15 - 1).
+complement, nonzero, magnitude at most 2^15 - 1). The scan position is the
+index in the block's coefficient list (0..14 for the AC categories). The
+coefficient words follow in the order the levels are coded, highest scan
+position first.
 
 A record of a filler macroblock is word 0 alone. The buffer holds at least
 two maximum-size records (1 + 2 + 4 + 27 + 384 words), so decode of
 macroblock x+1 overlaps encode of macroblock x.
+
+The row below decodes in the source view, so the source-view absMvdComp of
+the bottom 8x8 blocks must reach the neighbor-row store. They travel in the
+record: a P type carries one more word right after its partition words, with
+the bottom-left x in bits 5:0, bottom-left y in bits 11:6, bottom-right x in
+bits 17:12 and bottom-right y in bits 23:18, each clamped to 63, and bits
+31:24 zero. I types and P_Skip have no such word, because their values are 0.
+
+The decode half stops writing when a segment fails. The words written since
+the last word of the last complete record then belong to a record that will
+never be finished, and the reader drops them.
 
 Neighbor-row store entry
 ------------------------
@@ -140,7 +207,9 @@ Each lane's rewrite unit owns a store of 240 entries, one per mosaic column.
 Lane k writes the entries of its current row and lane k+1 reads them as the
 top neighbors of the next row. An entry is 288 bits, stored as two 144-bit
 words at addresses ``2x`` and ``2x+1`` of four 512 x 36 block RAMs. Word 0
-holds everything that I and P slices need, so a P-only lane reads word 0 alone.
+holds everything that the decode half needs for I and P slices, so it reads
+word 0 alone. The encode half also reads word 1, because the mosaic-view
+absMvdComp y of the bottom-right partition did not fit in word 0.
 
 Word 0:
 
@@ -161,7 +230,8 @@ Bits       Field
 38         coded_block_flag of luma DC (I16x16)
 40:39      coded_block_flag of chroma DC (Cb, Cr)
 44:41      coded_block_flag of the bottom chroma AC blocks (Cb 2, Cb 3, Cr 2, Cr 3)
-46:45      ref_idx of the bottom-left 8x8 partition, list 0 (3 = none, intra)
+46:45      ref_idx of the bottom-left 8x8 partition, list 0 (3 for intra; the
+           kind tells it from ref_idx 3)
 48:47      ref_idx of the bottom-right 8x8 partition, list 0
 62:49      mvx, bottom-left, list 0
 74:63      mvy, bottom-left, list 0
@@ -174,7 +244,9 @@ Bits       Field
 130:125    mosaic-view absMvdComp x, bottom-left
 136:131    mosaic-view absMvdComp y, bottom-left
 142:137    mosaic-view absMvdComp x, bottom-right
-143        reserved
+143        failed: filler because the source segment failed at or above this
+           column; the row below turns its segment of the same source to
+           filler from here unless it is the tile's top row
 =========  ======================================================================
 
 Word 1:
@@ -216,3 +288,34 @@ Word   Content
 The lane writes a fragment into its double buffer and hands it over whole, so
 the assembler never sees a partial fragment. The header unit passes the
 mosaic's SPS, PPS and picture headers to the assembler in the same format.
+
+Layout shadow vector
+--------------------
+
+The host's layout shadow registers reach the header unit as one flat vector,
+``layout_shadow[1151:0]``, of 36 register images of 32 bits. Word ``w`` sits
+in bits ``32w+31 .. 32w``.
+
+=======  ========================================================================
+Words    Register
+=======  ========================================================================
+0, 1     MOSAIC_CONFIG and MOSAIC_OUTPUT of mosaic 0 (0x040, 0x041)
+2, 3     MOSAIC_CONFIG and MOSAIC_OUTPUT of mosaic 1 (0x042, 0x043)
+4 + 2s   SOURCE_CONFIG of source s (0x080 + 2s)
+5 + 2s   SOURCE_TILE of source s (0x081 + 2s)
+=======  ========================================================================
+
+So word ``w`` is the register at 0x040 + w for w below 4, and at
+0x080 + (w - 4) above. The header unit reads the enable, size and crop bits of
+the mosaics, the enable and mosaic bits of the sources and the whole tile
+word. It ignores the stream ids, which the parser and the packetizers take
+from the register synchronizer.
+
+``layout_commit_req`` is the host's pending flag, synchronized to clk_lane.
+When the header unit takes the layout it copies the vector and toggles
+``layout_commit_ack``, and the host clears its pending flag on the toggle, so
+the vector must not change between the request and the toggle. The header
+unit takes a request at the start of the next picture, or at once while no
+picture has started since its reset. If no request comes before the first
+picture after a reset, it takes the vector at that picture anyway.
+

@@ -10,6 +10,7 @@ coefficients. Zero padding then brings the picture under 1.4 bins per bit.
 import math
 import random
 
+from . import schedule
 from .grid import Grid
 from .headers import (PICTURE_IDR, PICTURE_INTRA,
                       PICTURE_P, PPS, SLICE_TYPE_I, SLICE_TYPE_P, SPS,
@@ -21,7 +22,7 @@ PICTURE_BIT_LIMIT = 533_333
 
 
 def row_bit_limit(height_mbs):
-    return PICTURE_BIT_LIMIT // (6 * math.ceil(height_mbs / 6))
+    return schedule.row_limit_bits(height_mbs)
 
 
 def row_bin_limit(height_mbs):

@@ -15,12 +15,12 @@ PERIOD = 1 / 30
 
 
 def row_limit(height):
-    return PICTURE_BITS // (6 * math.ceil(height / 6))
+    return min(PICTURE_BITS // height, 95_000 // math.ceil(height / 6))
 
 
 @pytest.mark.parametrize("height, bits, bins", [
-    (34, 14_814, 20_739), (45, 11_111, 15_555), (68, 7_407, 10_369), (30, 17_777, 24_887),
-    (6, 88_888, 124_443), (7, 44_444, 62_221), (126, 4_232, 5_924), (1, 88_888, 124_443)])
+    (34, 15_686, 21_960), (45, 11_851, 16_591), (68, 7_843, 10_980), (30, 17_777, 24_887),
+    (6, 88_888, 124_443), (7, 47_500, 66_500), (126, 4_232, 5_924), (1, 95_000, 133_000)])
 def test_row_limit_values(height, bits, bins):
     assert row_limit(height) == bits
     assert schedule.row_limit_bits(height) == bits
@@ -30,8 +30,8 @@ def test_row_limit_values(height, bits, bins):
     assert bins == math.floor(1.4 * bits)
 
 
-@pytest.mark.parametrize("height, largest", [(34, 503_676), (45, 499_995), (68, 503_676),
-                                             (30, 533_310)])
+@pytest.mark.parametrize("height, largest", [(34, 533_324), (45, 533_295), (68, 533_324),
+                                             (30, 533_310), (7, 332_500)])
 def test_largest_picture_under_the_row_limit(height, largest):
     assert height * row_limit(height) == largest <= PICTURE_BITS
 
@@ -201,12 +201,18 @@ def test_balanced_lane_time():
     assert PERIOD - 0.026 == pytest.approx(0.0073, abs=0.0001)
     assert 450_000 / 90e6 < PERIOD - 0.026 - 0.0002
 
+    # worst L under the row limit: 16 sources, 95,000 bits a chain
+    worst = 16 * 1.4 * 95_000 / LANE_RATE
+    assert worst == pytest.approx(0.0278, abs=0.00005)
+    assert 450_000 / 90e6 < PERIOD - worst - 0.0002
+
 
 @pytest.mark.parametrize("layout, expected", [
-    ((4, 4, 60, 34), 0.0250),
+    ((4, 4, 60, 34), 0.0264),
     ((4, 4, 60, 30), 0.0261),
     ((16, 1, 15, 126), 0.0260),
     ((4, 4, 60, 6), 0.0262),
+    ((16, 1, 15, 7), 0.0278),
 ])
 def test_worst_case_under_the_row_limit(layout, expected):
     columns, _, _, height = layout
@@ -225,9 +231,9 @@ def test_worst_case_under_the_row_limit(layout, expected):
     worst = max(max(lane_schedule(mosaic_rows(*layout, chain_bins(g0)), LANE_RATE))
                 for g0 in range(6))
     assert worst == pytest.approx(expected, abs=0.00006)
-    assert worst <= 0.0262 + 0.00005
+    assert worst <= 0.0278 + 0.00005
     if height == 34:
-        assert worst <= 0.026
+        assert worst <= 0.0265
 
 
 @pytest.mark.parametrize("layout", [(4, 4, 60, 34), (4, 4, 60, 30), (16, 1, 15, 136),
@@ -247,7 +253,7 @@ def test_random_placements_under_the_row_limit(layout):
         time = max(lane_schedule(rows, LANE_RATE))
         assert model_time(rows) == pytest.approx(time)
         worst = max(worst, time)
-    assert worst <= 0.0262 + 0.00005
+    assert worst <= 0.0278 + 0.00005
 
 
 def test_simple_row_limit_fails_for_short_tiles():

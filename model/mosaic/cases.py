@@ -1,0 +1,397 @@
+"""Test-case writer: source streams, port A frames, register program, expected mosaics."""
+
+import json
+import math
+import multiprocessing
+import os
+from dataclasses import dataclass, field
+
+from . import errors, schedule
+from .gateway import (A_IP, A_MAC_HIGH, A_MAC_LOW, A_UDP, B_DEST_IP, B_DEST_MAC_HIGH,
+                      B_DEST_MAC_LOW, B_DEST_UDP, B_IP, B_MAC_HIGH, B_MAC_LOW, B_UDP,
+                      CONTROL, LANE_HZ, LATE_J, LAYOUT_COMMIT, PICTURE_PERIOD, SOURCES,
+                      STATE_NAMES, Layout, MosaicConfig, RegisterWrite, SourceConfig,
+                      TimedFrame, run)
+from .headers import nal_type
+from .source import SourceEncoder
+from .transport import MAX_PAYLOAD, Endpoint, FragmentHeader, build_frame, fragment_nal
+
+BYTE_TIME = 8e-9
+PREAMBLE = 8
+MIN_GAP = 12
+GENERATOR = "scripts/make_cases.py"
+MARGIN = 0.05
+
+PORT_A = Endpoint(0x02000000000A, 0x0A00000A, 5004)
+PORT_B = Endpoint(0x02000000000B, 0x0A00010B, 5006)
+WALL = Endpoint(0x020000000100, 0x0A000164, 6000)
+WALL_PORT_1 = 6001
+
+
+def source_endpoint(s):
+    return Endpoint(0x020000001000 + s, 0x0A000064 + s, 7000 + s)
+
+
+@dataclass
+class SourceSpec:
+    width: int
+    height: int
+    seed: int
+    rate_bits: int = 4000
+    intra_period: int = 30
+    initial_qp: int = 40
+    phase: float = 0.05
+    spread: float = 0.4
+    fragment_bytes: int = MAX_PAYLOAD
+    regions: int = 2
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    pictures: int
+    sources: dict
+    layouts: list
+    period_cycles: int = 180_000
+    late_cycles: int = 27_000
+    faults: list = field(default_factory=list)
+
+    @property
+    def period(self):
+        return self.period_cycles / LANE_HZ
+
+    @property
+    def late(self):
+        return self.late_cycles / LANE_HZ
+
+
+def grid_layout(columns, rows, width, height, sources=None, mosaic=0, crop=0, stream=0x40,
+                first_source=0, layout=None):
+    """Sources in a grid of equal tiles filling one mosaic."""
+    mosaics = list(layout.mosaics) if layout else [MosaicConfig(), MosaicConfig()]
+    entries = list(layout.sources) if layout else [SourceConfig() for _ in range(SOURCES)]
+    mosaics[mosaic] = MosaicConfig(True, columns * width, rows * height, crop, stream + mosaic)
+    count = sources if sources is not None else columns * rows
+    for k in range(count):
+        s = first_source + k
+        entries[s] = SourceConfig(True, mosaic, 0x10 + s, (k % columns) * width,
+                                  (k // columns) * height, width, height)
+    return Layout(tuple(mosaics), tuple(entries))
+
+
+def network_writes():
+    return [
+        (A_MAC_HIGH, PORT_A.mac >> 32), (A_MAC_LOW, PORT_A.mac & 0xFFFFFFFF),
+        (A_IP, PORT_A.ip), (A_UDP, PORT_A.port),
+        (B_MAC_HIGH, PORT_B.mac >> 32), (B_MAC_LOW, PORT_B.mac & 0xFFFFFFFF),
+        (B_IP, PORT_B.ip), (B_UDP, PORT_B.port),
+        (B_DEST_MAC_HIGH, WALL.mac >> 32), (B_DEST_MAC_LOW, WALL.mac & 0xFFFFFFFF),
+        (B_DEST_IP, WALL.ip), (B_DEST_UDP, WALL.port | WALL_PORT_1 << 16),
+    ]
+
+
+# Sources
+
+def encode_source(spec, count, keep):
+    """One source's NAL units per picture, and its grids of the pictures in `keep`."""
+    encoder = SourceEncoder(spec.width, spec.height, seed=spec.seed, rate_bits=spec.rate_bits,
+                            intra_period=spec.intra_period, initial_qp=spec.initial_qp,
+                            regions=spec.regions)
+    pictures = []
+    grids = {}
+    for number in range(count):
+        pictures.append([bytes(nal) for nal in encoder.next_picture()])
+        if number in keep:
+            grids[number] = encoder.grid
+    return pictures, grids
+
+
+def encode_sources(case, jobs=1):
+    """NAL units per source and picture, with the faults that act on them."""
+    keep = {s: {f[2] for f in case.faults if f[0] == "bad_reference" and f[1] == s}
+            for s in case.sources}
+    work = [(spec, case.pictures, keep[s]) for s, spec in case.sources.items()]
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            results = pool.starmap(encode_source, work)
+    else:
+        results = [encode_source(*item) for item in work]
+    streams = {}
+    grids = {}
+    for s, (pictures, kept) in zip(case.sources, results):
+        streams[s] = pictures
+        for number, grid in kept.items():
+            grids[(s, number)] = grid
+    notes = []
+    for fault in case.faults:
+        kind, s = fault[0], fault[1]
+        pictures = streams.get(s)
+        if kind == "oversize":
+            number = fault[2]
+            pictures[number] = errors.oversize(pictures[number])
+        elif kind == "syntax":
+            number, row = fault[2], fault[3]
+            sps, pps = errors.parameter_sets(pictures[:number + 1])
+            pictures[number], column = errors.syntax_error(pictures[number], row, sps, pps,
+                                                           number, seed=s + 17 * number)
+            notes.append(f"source {s} picture {number} row {row}: decode fails at column "
+                         f"{column}")
+        elif kind == "bad_reference":
+            number, row, column = fault[2], fault[3], fault[4]
+            sps, pps = errors.parameter_sets(pictures[:number + 1])
+            pictures[number] = errors.bad_reference(pictures[number], grids[(s, number)], sps,
+                                                    pps, number, row, column)
+    return streams, notes
+
+
+def source_datagrams(case, s, pictures):
+    spec = case.sources[s]
+    datagrams = []
+    for number, nals in enumerate(pictures):
+        pieces = []
+        for nal in nals:
+            kind = nal_type(nal)
+            row = 0
+            if kind in (1, 5):
+                row = sum(1 for p in pieces if p[0] in (1, 5) and p[2] == 0)
+            for offset in range(0, len(nal), spec.fragment_bytes):
+                pieces.append((kind, row, offset, nal))
+        start = number * case.period + spec.phase * case.period
+        for k, (kind, row, offset, nal) in enumerate(pieces):
+            time = start + spec.spread * case.period * k / max(1, len(pieces))
+            datagrams.append(errors.Datagram(s, number, kind, row, len(nal), offset,
+                                             nal[offset:offset + spec.fragment_bytes], time))
+    return datagrams
+
+
+def apply_datagram_faults(case, s, datagrams):
+    for fault in case.faults:
+        if fault[1] != s:
+            continue
+        kind = fault[0]
+        if kind == "drop":
+            datagrams = errors.drop(datagrams, fault[2], fault[3], *fault[4:])
+        elif kind == "corrupt":
+            datagrams = errors.corrupt(datagrams, fault[2], fault[3])
+        elif kind == "swap":
+            datagrams = errors.swap(datagrams, fault[2], fault[3])
+        elif kind == "interleave":
+            datagrams = errors.interleave(datagrams, fault[2], fault[3])
+        elif kind == "stall":
+            datagrams = errors.stall(datagrams, *fault[2:])
+        elif kind == "delay":
+            datagrams = errors.delay(datagrams, fault[2], fault[3] * case.period)
+    return datagrams
+
+
+def source_frames(s, datagrams):
+    """Frames of one source in send order, as (time, bytes); lost datagrams keep a number."""
+    frames = []
+    sequence = 0
+    previous = 0.0
+    for d in datagrams:
+        header = FragmentHeader(stream=0x10 + s, sequence=sequence & 0xFFFF, picture=d.picture,
+                                nal_type=d.nal_type, row=d.row, payload_length=len(d.payload),
+                                nal_length=d.nal_length, offset=d.offset, last=d.last)
+        sequence += 1
+        if d.lost:
+            continue
+        data = build_frame(source_endpoint(s), PORT_A, header.pack() + d.payload)
+        previous = max(d.time, previous)
+        frames.append((previous, s, data))
+        previous += (PREAMBLE + MIN_GAP + len(data)) * BYTE_TIME
+    return frames
+
+
+def serialize(frames):
+    """Frames on the port A wire: idle gap in byte times before each, and end times."""
+    frames = sorted(frames, key=lambda f: (f[0], f[1]))
+    wire = 0.0
+    out = []
+    for desired, _, data in frames:
+        gap = max(MIN_GAP, math.ceil((desired - wire) / BYTE_TIME - 1e-6))
+        wire += (gap + PREAMBLE + len(data)) * BYTE_TIME
+        out.append((gap, data, wire))
+    return out
+
+
+# Register program
+
+def register_program(case, wire):
+    """Lines of the register program and the writes as the model sees them."""
+    lines = []
+    writes = []
+
+    def write(address, value, time, note=None):
+        if note:
+            lines.append(f"# {note}")
+        lines.append(f"write 0x{address:03X} 0x{value & 0xFFFFFFFF:08X}")
+        writes.append(RegisterWrite(time, address, value))
+
+    for address, value in network_writes():
+        write(address, value, -1.0)
+    write(PICTURE_PERIOD, case.period_cycles, -1.0, "picture period and lateness")
+    write(LATE_J, case.late_cycles, -1.0)
+    lines.append("# layout")
+    for address, value in case.layouts[0][1].writes():
+        write(address, value, -1.0)
+    write(LAYOUT_COMMIT, 1, -1.0)
+    write(CONTROL, 1, -1.0, "enable")
+    lines.append("poll 0x07F 0x00000001 0x00000000")
+
+    ends = [end for _, _, end in wire]
+    for picture, layout in case.layouts[1:]:
+        moment = (picture - 0.5) * case.period
+        index = max(i for i, end in enumerate(ends) if end < moment)
+        lines.append(f"wait_frame {index}")
+        lines.append(f"# layout for picture {picture}")
+        for address, value in layout.writes():
+            write(address, value, ends[index])
+        write(LAYOUT_COMMIT, 1, ends[index])
+    return lines, writes
+
+
+# Case writer
+
+def build(case, jobs=1):
+    streams, notes = encode_sources(case, jobs)
+    frames = []
+    for s in case.sources:
+        datagrams = source_datagrams(case, s, streams[s])
+        datagrams = apply_datagram_faults(case, s, datagrams)
+        frames.extend(source_frames(s, datagrams))
+    wire = serialize(frames)
+    lines, writes = register_program(case, wire)
+    timed = [TimedFrame(end, data) for _, data, end in wire]
+    gateway = run(timed, writes)
+    margin = gateway.margin = gateway.timing_margin(writes)
+    if margin < MARGIN * case.period:
+        raise ValueError(f"case {case.name}: an input event lies {margin * 1e6:.0f} us from a "
+                         f"timing decision, closer than {MARGIN:.0%} of a period")
+    return streams, wire, lines, gateway, notes
+
+
+def tile_map(picture):
+    """Run-length rows of the expected macroblock kinds: s source, k skip, i intra."""
+    letters = "ski"
+    rows = []
+    for kinds in picture.expected:
+        runs = []
+        for kind in kinds:
+            letter = letters[kind]
+            if runs and runs[-1][0] == letter:
+                runs[-1][1] += 1
+            else:
+                runs.append([letter, 1])
+        rows.append(" ".join(f"{letter}{count}" for letter, count in runs))
+    return rows
+
+
+def summary(case, gateway, wire, notes):
+    periods = {}
+    for picture in gateway.pictures:
+        periods.setdefault(picture.number, []).append(picture)
+    lane_times = {number: schedule.period_lane_time(group) for number, group in periods.items()}
+    pictures = []
+    for picture in gateway.pictures:
+        tiles = {}
+        for s, outcome in picture.outcomes.items():
+            entry = {"use": outcome.use, "filler": ("source", "skip", "intra")[outcome.filler],
+                     "rows": outcome.rows, "state": STATE_NAMES[outcome.state]}
+            if outcome.columns:
+                entry["columns"] = {str(r): c for r, c in sorted(outcome.columns.items())}
+            if outcome.reason:
+                entry["reason"] = outcome.reason
+            tiles[str(s)] = entry
+        pictures.append({"mosaic": picture.mosaic, "picture": picture.number,
+                         "first_row": picture.jobs[0].g, "idr": picture.idr,
+                         "bins": sum(picture.row_bins),
+                         "lane_time_us": round(lane_times[picture.number] * 1e6), "tiles": [list(t) for t in picture.tiles],
+                         "row_qp": picture.row_qp, "sources": tiles, "map": tile_map(picture)})
+    counters = {}
+    for s in case.sources:
+        c = gateway.parsers[s].counters
+        counters[str(s)] = {"SEQUENCE_GAPS": c.sequence_gaps, "CRC_ERRORS": c.crc_errors,
+                            "OVERSIZE": c.oversize, "LATE_PICTURES": c.late_pictures,
+                            "RING_OVERFLOWS": c.ring_overflows, "PICTURES": c.pictures,
+                            "DECODE_ERRORS": c.decode_errors}
+    layouts = []
+    for picture, layout in case.layouts:
+        layouts.append({"picture": picture,
+                        "mosaics": [vars(m) for m in layout.mosaics],
+                        "sources": {str(s): vars(src) for s, src in enumerate(layout.sources)
+                                    if src.enable}})
+    return {
+        "generated": f"by {GENERATOR}, do not edit",
+        "name": case.name,
+        "summary": case.summary,
+        "picture_period_cycles": case.period_cycles,
+        "late_j_cycles": case.late_cycles,
+        "pictures": case.pictures,
+        "first_picture": gateway.first_picture,
+        "last_picture": gateway.last_picture,
+        "frames": len(wire),
+        "timing_margin_ns": round(gateway.margin * 1e9),
+        "largest_lane_time_us": round(max(lane_times.values(), default=0) * 1e6),
+        "port_a_end_ns": round(wire[-1][2] * 1e9) if wire else 0,
+        "network": {"port_a": endpoint_json(PORT_A), "port_b": endpoint_json(PORT_B),
+                    "wall": endpoint_json(WALL), "wall_port_1": WALL_PORT_1},
+        "sources": {str(s): {**vars(spec), **endpoint_json(source_endpoint(s)),
+                             "stream": 0x10 + s} for s, spec in case.sources.items()},
+        "layouts": layouts,
+        "faults": [list(f) for f in case.faults],
+        "notes": notes,
+        "frame_drops": gateway.frame_drops,
+        "counters": counters,
+        "mosaic_pictures": pictures,
+    }
+
+
+def endpoint_json(endpoint):
+    return {"mac": f"{endpoint.mac:012x}", "ip": f"{endpoint.ip:08x}", "port": endpoint.port}
+
+
+def write(case, directory, jobs=1):
+    _, wire, lines, gateway, notes = build(case, jobs)
+    os.makedirs(directory, exist_ok=True)
+    stamp = f"Generated by {GENERATOR} (case {case.name}); do not edit."
+
+    with open(os.path.join(directory, "frames.txt"), "w") as out:
+        out.write(f"# {stamp}\n")
+        for gap, data, _ in wire:
+            out.write(f"{gap} {data.hex()}\n")
+
+    with open(os.path.join(directory, "registers.txt"), "w") as out:
+        out.write(f"# {stamp}\n")
+        out.write("\n".join(lines) + "\n")
+
+    with open(os.path.join(directory, "expected.txt"), "w") as out:
+        out.write(f"# {stamp}\n")
+        for nal in sorted(gateway.output, key=lambda n: n.mosaic):
+            out.write(f"{nal.mosaic} {nal.picture & 0xFFFF} {nal.nal_type} {nal.row} "
+                      f"{nal.data.hex()}\n")
+
+    data = summary(case, gateway, wire, notes)
+    text = json.dumps(data, indent=1)
+    with open(os.path.join(directory, "case.json"), "w") as out:
+        out.write("{" + text[1:].lstrip("\n ") if text.startswith("{\n") else text)
+        out.write("\n")
+    return gateway
+
+
+def port_b_frames(nals, layout):
+    """Port B frames for mosaic NAL units in the given order, as the packetizer builds them."""
+    sequence = {}
+    frames = []
+    ports = (WALL.port, WALL_PORT_1)
+    for nal in nals:
+        mosaic = layout.mosaics[nal.mosaic]
+        first = sequence.get(nal.mosaic, 0)
+        pieces = fragment_nal(nal.data, mosaic.stream, nal.picture & 0xFFFF, nal.nal_type,
+                              nal.row, first, length_in_every=False)
+        sequence[nal.mosaic] = first + len(pieces)
+        destination = Endpoint(WALL.mac, WALL.ip, ports[nal.mosaic])
+        for header, payload in pieces:
+            frames.append(build_frame(PORT_B, destination, header.pack() + payload))
+    return frames

@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+"""Write the model's test cases: the small ones to tests/cases, the full-length ones on request.
+
+usage: make_cases.py [--out DIR] [--only NAME...] [--full DIR] [--check DIR] [--jobs N]
+"""
+
+import argparse
+import filecmp
+import os
+import sys
+import tempfile
+import time
+
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(root, "model"))
+
+from mosaic.cases import Case, SourceSpec, grid_layout, write  # noqa: E402
+from mosaic.gateway import Layout, SourceConfig  # noqa: E402
+
+SMALL_PERIOD = 180_000
+SMALL_LATE = 27_000
+
+
+def small(width, height, seed, **options):
+    options.setdefault("phase", 0.05 + 0.004 * (seed % 16))
+    return SourceSpec(width, height, seed, **options)
+
+
+def row_of(count, width, height, first_seed=1, **options):
+    return {s: small(width, height, first_seed + s, **options) for s in range(count)}
+
+
+def small_cases():
+    cases = []
+
+    # Normal operation
+    cases.append(Case(
+        "grid4x4", "16 sources of 960x544 in one 3840x2176 mosaic, an intra then two P pictures",
+        pictures=3,
+        sources={s: SourceSpec(60, 34, 101 + s, rate_bits=2000, initial_qp=49, phase=0.05 + 0.01 * s,
+                               spread=0.3, regions=1) for s in range(16)},
+        layouts=[(0, grid_layout(4, 4, 60, 34, crop=16))],
+        period_cycles=900_000, late_cycles=135_000))
+    cases.append(Case(
+        "single1080", "one 1920x1088 source filling its mosaic, an intra then two P pictures",
+        pictures=3,
+        sources={0: SourceSpec(120, 68, 201, rate_bits=6000, initial_qp=46, regions=2)},
+        layouts=[(0, grid_layout(1, 1, 120, 68, crop=8))],
+        period_cycles=900_000, late_cycles=135_000))
+    two = grid_layout(4, 2, 8, 6, mosaic=0)
+    two = grid_layout(4, 2, 8, 6, mosaic=1, first_source=8, layout=two)
+    cases.append(Case(
+        "two_mosaics", "two mosaics of eight 128x96 sources each",
+        pictures=3, sources=row_of(16, 8, 6, 301), layouts=[(0, two)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "qp_seam", "a QP step at the seam between two sources (R9)",
+        pictures=3,
+        sources={0: small(8, 4, 401, initial_qp=36), 1: small(8, 4, 402, initial_qp=24),
+                 2: small(8, 4, 403, initial_qp=44)},
+        layouts=[(0, grid_layout(3, 1, 8, 4))],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    moved = grid_layout(3, 1, 6, 4)
+    sources = list(moved.sources)
+    sources[0], sources[1] = (SourceConfig(True, 0, 0x10, 6, 0, 6, 4),
+                              SourceConfig(True, 0, 0x11, 0, 0, 6, 4))
+    cases.append(Case(
+        "tile_move", "two tiles swap places between intra pictures, the third stays",
+        pictures=5, sources=row_of(3, 6, 4, 451, intra_period=4),
+        layouts=[(0, grid_layout(3, 1, 6, 4)), (2, Layout(moved.mosaics, tuple(sources)))],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+
+    # Stalls and lateness
+    cases.append(Case(
+        "stall", "a source stops in the middle of picture 1 and resumes at its intra picture 4",
+        pictures=6, sources=row_of(3, 6, 4, 501, intra_period=4),
+        layouts=[(0, grid_layout(3, 1, 6, 4))],
+        faults=[("stall", 1, 1, 3, 2)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "stall_intra", "a source stalled across the intra period stays skip in P rows (R6)",
+        pictures=9, sources=row_of(3, 6, 4, 601, intra_period=4),
+        layouts=[(0, grid_layout(3, 1, 6, 4))],
+        faults=[("stall", 1, 2, 4)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "late_previous", "picture 1 of source 0 ends within J of its due time and is used, "
+                         "source 1's ends after J and is late (R3)",
+        pictures=5, sources=row_of(3, 6, 4, 701, intra_period=4, spread=0.8),
+        layouts=[(0, grid_layout(3, 1, 6, 4))],
+        faults=[("delay", 0, 1, 0.45), ("delay", 1, 1, 0.6)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+
+    # Transport and contract errors
+    cases.append(Case(
+        "lost_datagram", "one datagram in the middle of a slice is lost (R4)",
+        pictures=5,
+        sources={**row_of(4, 6, 4, 801, intra_period=4),
+                 3: small(6, 4, 804, intra_period=4, fragment_bytes=24)},
+        layouts=[(0, grid_layout(2, 2, 6, 4))],
+        faults=[("drop", 3, 1, 2, None, 1)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "crc_error", "one slice arrives with a wrong CRC-32",
+        pictures=5, sources=row_of(3, 6, 4, 901, intra_period=4),
+        layouts=[(0, grid_layout(3, 1, 6, 4))],
+        faults=[("corrupt", 2, 2, 1)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "oversize", "one picture over the picture and row limits (R2)",
+        pictures=5, sources=row_of(2, 6, 4, 1001, intra_period=4),
+        layouts=[(0, grid_layout(2, 1, 6, 4))],
+        faults=[("oversize", 0, 1)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "out_of_order", "a slice's second fragment is sent before its first (R5)",
+        pictures=5, sources=row_of(2, 6, 4, 1101, intra_period=4),
+        layouts=[(0, grid_layout(2, 1, 6, 4))],
+        faults=[("swap", 1, 1, 2)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "interleaved", "a source starts row 2 before row 1 has ended (R5)",
+        pictures=5, sources=row_of(2, 6, 4, 1201, intra_period=4),
+        layouts=[(0, grid_layout(2, 1, 6, 4))],
+        faults=[("interleave", 0, 1, 1)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "rejoin_reference", "a source rejoins at its intra picture, and its next picture "
+                            "refers to a picture before the rejoin (R7)",
+        pictures=7, sources=row_of(2, 6, 4, 1301, intra_period=3),
+        layouts=[(0, grid_layout(2, 1, 6, 4))],
+        faults=[("corrupt", 1, 1, 0), ("bad_reference", 1, 4, 1, 2)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    cases.append(Case(
+        "intra_row_fail", "sources fail in the middle of mosaic rows of the IDR picture: a "
+                          "lost datagram and a decode error",
+        pictures=3,
+        sources={0: small(6, 4, 1401, intra_period=4), 1: small(6, 4, 1402, intra_period=4),
+                 2: small(6, 4, 1403, intra_period=4, fragment_bytes=24)},
+        layouts=[(0, grid_layout(3, 1, 6, 4))],
+        faults=[("syntax", 1, 0, 1), ("drop", 2, 0, 2, None, 1)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+
+    # Mosaic size change between intra pictures
+    before = grid_layout(2, 1, 6, 4)
+    after = grid_layout(3, 1, 6, 4)
+    cases.append(Case(
+        "size_change", "the mosaic grows by one tile between intra pictures; the two "
+                       "unmoved sources get intra filler in the IDR and wait for intra",
+        pictures=6, sources=row_of(3, 6, 4, 1501, intra_period=4),
+        layouts=[(0, before), (2, after)],
+        period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
+    return cases
+
+
+def full_cases():
+    cap = 533_333
+    return [Case(
+        "full16", "16 sources of 960x544 at the contract limit, 60 pictures, all intra in "
+                  "pictures 0 and 30",
+        pictures=60,
+        sources={s: SourceSpec(60, 34, 9001 + s, rate_bits=cap, intra_period=30,
+                               initial_qp=14, phase=0.02 + 0.002 * s, spread=0.9, regions=3)
+                 for s in range(16)},
+        layouts=[(0, grid_layout(4, 4, 60, 34, crop=16))],
+        period_cycles=3_000_000, late_cycles=450_000)]
+
+
+def check(directory, jobs):
+    """Regenerate the small cases and compare them byte for byte with `directory`."""
+    problems = []
+    cases = small_cases()
+    with tempfile.TemporaryDirectory() as temporary:
+        for case in cases:
+            write(case, os.path.join(temporary, case.name), jobs)
+            fresh = os.path.join(temporary, case.name)
+            for name in sorted(os.listdir(fresh)):
+                committed = os.path.join(directory, case.name, name)
+                if not os.path.exists(committed):
+                    problems.append(f"{case.name}/{name}: missing")
+                elif not filecmp.cmp(os.path.join(fresh, name), committed, shallow=False):
+                    problems.append(f"{case.name}/{name}: differs from a fresh run")
+    names = {case.name for case in cases}
+    for name in sorted(os.listdir(directory)):
+        if os.path.isdir(os.path.join(directory, name)) and name not in names:
+            problems.append(f"{name}: no such case in make_cases.py")
+    for problem in problems:
+        print(problem)
+    if problems:
+        print(f"FAIL: {len(problems)} differences in {directory}")
+        return 1
+    print(f"PASS: {len(cases)} cases in {directory} are reproducible")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--full", metavar="DIR")
+    parser.add_argument("--check", metavar="DIR", help="compare fresh small cases with DIR")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the source encoders")
+    args = parser.parse_args()
+    if args.check:
+        return check(args.check, args.jobs)
+    cases = full_cases() if args.full else small_cases()
+    out = args.full or args.out
+    for case in cases:
+        if args.only and case.name not in args.only:
+            continue
+        started = time.time()
+        write(case, os.path.join(out, case.name), args.jobs)
+        size = sum(os.path.getsize(os.path.join(out, case.name, f))
+                   for f in os.listdir(os.path.join(out, case.name)))
+        print(f"{case.name}: {size / 1024:.0f} kB in {time.time() - started:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

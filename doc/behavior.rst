@@ -45,10 +45,20 @@ rows come first, then mosaic 1's. Row g goes to lane g mod 6. For example,
 with two mosaics of 136 rows, picture N's mosaic 0 rows are g0 .. g0+135, its
 mosaic 1 rows are g0+136 .. g0+271, and picture N+1 starts at g0+272.
 
-A lane may start macroblock x of row g only when row g-1 has finished
-macroblock x. A finished row counts as past every x, which matters where the
-two rows belong to mosaics of different widths. The rule holds across picture
-and mosaic boundaries, where row g has no top neighbor but still waits.
+Under the start rule, a lane may start macroblock x of row g only when row
+g-1 has passed column x. A row passes each of its own columns when it has
+written that column's store entry. Under the finish rule, it counts as
+finished, and so past every x, only when it has written its last entry and
+row g-1 has finished too. Until then it shows only its own columns as passed,
+and its lane takes no new row. Rows therefore finish in order.
+
+The finish rule matters where two rows belong to mosaics of different widths.
+Take a 2-column mosaic of one row below a wider mosaic whose last row is slow.
+If the narrow row counted as finished after its own two columns, the rows
+below it would stop waiting for the slow row. The next row on the lane that
+holds the slow row's top entries could then overwrite entries that the slow
+row has not read yet. Both rules hold across picture and mosaic boundaries,
+where row g has no top neighbor but still waits.
 
 Row jobs and segments
 ---------------------
@@ -162,7 +172,8 @@ count, as listed here.
 =====================  ======================================================
 Counter                Counts
 =====================  ======================================================
-SEQUENCE_GAPS          datagrams whose sequence number is not the expected one
+SEQUENCE_GAPS          datagrams whose sequence number is not the expected one,
+                       and stale fragments (transport chapter)
 CRC_ERRORS             slice NAL units with a wrong CRC-32
 OVERSIZE               pictures that broke the row or picture limit
 LATE_PICTURES          pictures neither complete nor corrupt when late

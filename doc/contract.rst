@@ -67,9 +67,10 @@ sources at the picture limit, a period holds 16 x 746,666 = 11.95 Mbin. Six
 lanes at 90 MHz and an efficiency of 0.85 take 11.95 Mbin / (6 x 76.5
 Mbin/s) = 26.0 ms, but only if the bins are shared evenly between the lanes.
 
-The start rule decides how evenly. Row g cannot finish before row g-1
-(it waits for it at every column), and it cannot start before row g-6 has
-finished (the same lane). So any set of rows that lie at least six apart
+The start and finish rules decide how evenly. Row g cannot finish before
+row g-1 (it waits for it at every column, and a row narrower than the one
+above it finishes only with that row), and it cannot start before row g-6
+has finished (the same lane). So any set of rows that lie at least six apart
 runs one after the other, and L is at least the sum of their lane times.
 
 A legal picture under the picture limit alone defeats this. Take a 4x4 mosaic
@@ -102,9 +103,9 @@ so we keep both and let L rise to 27.8 ms, which narrows the range of J
 
 The event model in ``model/mosaic/schedule.py`` (``python3 -m
 mosaic.schedule``) gives these figures. It runs the six lanes with the start
-rule at macroblock level and a lane time of bins / (90 MHz x 0.85) per
-macroblock, with the bins of a slice spread evenly over its segment unless
-stated.
+and finish rules of the behavior chapter at macroblock level and a lane time
+of bins / (90 MHz x 0.85) per macroblock, with the bins of a slice spread
+evenly over its segment unless stated.
 
 ========================================================  ==========  =======
 16 sources, each at its limit                             Bins        L

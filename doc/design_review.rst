@@ -23,8 +23,12 @@ the finding and says whether it exists at the commit named in the README.
        rewrites the store entries that row 133 still has to read.
      - high
      - One running row number g across pictures and mosaics, lane g mod 6,
-       and the start rule applied across every boundary. A finished row
-       counts as past every x.
+       and the start rule applied across every boundary. A row counts as
+       past every x only once it has written its last entry and row g-1 has
+       finished, and its lane takes no new row before then. The wavefront
+       model found this finish rule missing. Without it a finished narrow
+       row let a lane overwrite entries that a wider row above it had still
+       to read.
      - Lane chain testbench (tb/lane) with back-to-back pictures, a slow last
        row and a late bottom-tile source, asserting read-after-write and
        no-overwrite; wavefront model (formal/); schedule model test.

@@ -16,9 +16,11 @@ only when the verifier finishes and reports no error. A verifier that cannot
 be built, a violated property, a stuck state and a run past the limit all
 fail. Each variant is the committed model with one or more constants or
 lines changed by ``sed``, and ``formal/check_model.sh`` refuses a variant
-whose change does not apply. The planted faults at the end of the list must
-fail with the property named in the make file, so a check that has gone
-blind fails the run too.
+whose change does not apply. The committed models hold the rules that the
+documents now give. Two groups of variants must fail with the property named
+in the make file. The first puts back the old rules that counterexamples C1
+and C2 broke, and the second plants a fault. A check that has gone blind
+therefore fails the run too.
 
 Source transport
 ----------------
@@ -41,12 +43,16 @@ untouched and only after a held datagram has been released.
 The parser state is the one ``stream_parser.v`` keeps per source: whether
 it is in sync, the expected sequence number, whether a NAL unit is open, the
 open unit's header fields and next offset, whether the open unit is
-corrupt, and the current picture with its corrupt flag. Every fragment lands
-in exactly one row of this table, which is the RTL's decision written out.
+corrupt, and the current picture with its corrupt flag. A fragment of a
+picture before the current one takes the first row of this table whatever
+the state. Every other fragment lands in exactly one of the rows below it.
+The table is the RTL's decision written out.
 
 =========================  ===============================  ===================================================
 Parser state               Fragment                         Action
 =========================  ===============================  ===================================================
+any                        picture before the current one   drop it as a gap, mark the current picture and the
+                                                            open unit, keep the rest of the state
 waiting for offset 0       offset 0                         start a unit, take its sequence number
 waiting for offset 0       any other offset                 ignore
 in sync, no unit open      offset 0, expected sequence      start a unit
@@ -93,8 +99,10 @@ of its encode half (the syntax buffer). The top entry travels with the
 macroblock, the encode half keeps it as the next macroblock's top-left
 entry, and writes the macroblock's own entry into the lane's store. The lane
 then shows the next lane its progress, the row and the number of columns it
-has written. A finished row shows every column as passed. The top row of a
-mosaic waits under the start rule but reads nothing.
+has written. Once the row has written its last entry and the row above has
+finished, it counts as finished and shows every column as passed. Until then
+the lane holds the row and takes no new one. The top row of a mosaic waits
+under the start rule but reads nothing.
 
 The main check has three lanes, so a lane reuses its store every third row,
 three pictures of two mosaics, a 4-column mosaic of two rows above a
@@ -137,6 +145,11 @@ took each from the RTL where it has one.
   unit fails such a picture anyway, because its header or an earlier row is
   missing, but it does so at the end of the slice rather than at its first
   fragment.
+* A stale fragment marks the current picture and the open unit, as the
+  transport chapter asks of every gap. The check passes without those marks
+  too, because a stale fragment leaves the expected sequence number alone
+  and so cannot hide a loss. The marks only keep a stale fragment in line
+  with any other repeated datagram.
 * A row has passed column x when both words of its entry are in the store,
   as in ``lane.v``, where the progress moves after the second word.
 * ``lane.v`` samples the previous lane's progress one clock late. Progress
@@ -158,84 +171,89 @@ the transport.
 ==================================  ==================  =================  ==========  ==========  =======
 Check                               Size                Outcome            States      Rules       Seconds
 ==================================  ==================  =================  ==========  ==========  =======
-transport                           wrap 4, 4 losses    fails (C2)         3,636       4,386       0.0
-transport_picture_rule              wrap 4, 4 losses    passes             8,596,509   19,630,813  47.4
-transport_wrap_2                    wrap 2, 2 losses    passes             3,341,947   6,843,018   17.8
-wavefront                           3; 4, 2; 2, 1; 3    fails (C1)         377         2,150       0.0
-wavefront_6_lanes                   6; 4, 2; 2, 4; 3    fails (C1)         2,675       31,694      0.5
-wavefront_2_lanes                   2; 4, 2; 2, 1; 3    passes             379         1,516       0.0
-wavefront_finish_rule               3; 4, 2; 2, 1; 3    passes             1,005       6,030       0.0
-wavefront_finish_rule_6_lanes       6; 4, 2; 3, 4; 3    passes             13,489      161,868     2.5
-wavefront_finish_rule_narrow_first  3; 2, 4; 1, 2; 3    passes             861         5,166       0.0
+transport                           wrap 4, 4 losses    passes             8,636,592   19,759,831  45.3
+transport_wrap_2                    wrap 2, 2 losses    passes             3,360,727   6,894,685   18.2
+wavefront                           3; 4, 2; 2, 1; 3    passes             1,005       6,030       0.0
+wavefront_6_lanes                   6; 4, 2; 2, 4; 3    passes             8,707       104,484     1.7
+wavefront_6_lanes_7_rows            6; 4, 2; 3, 4; 3    passes             13,489      161,868     2.6
+wavefront_2_lanes                   2; 4, 2; 2, 1; 3    passes             394         1,576       0.0
+wavefront_narrow_first              3; 2, 4; 1, 2; 3    passes             861         5,166       0.0
+transport_no_picture_rule           wrap 4, 4 losses    fails (C2)         2,663       3,036       0.0
+wavefront_no_finish_rule            3; 4, 2; 2, 1; 3    fails (C1)         310         1,640       0.0
+wavefront_no_finish_rule_6_lanes    6; 4, 2; 2, 4; 3    fails (C1)         2,563       30,398      0.4
 transport_no_sequence               planted fault       fails as expected  49          48          0.0
 transport_no_offset                 planted fault       fails as expected  118         117         0.0
-transport_no_identity               planted fault       fails as expected  422         434         0.0
-transport_no_resync                 planted fault       fails as expected  192,247     492,622     0.7
+transport_no_identity               planted fault       fails as expected  352         363         0.0
+transport_no_resync                 planted fault       fails as expected  102,724     230,259     0.3
 wavefront_gate_early                planted fault       fails as expected  3           9           0.0
 ==================================  ==================  =================  ==========  ==========  =======
 
 A failing check stops at its first counterexample, so its state count is
 only what the search had reached, and it varies a little from run to run
-with two threads. The whole run takes about 100 seconds.
+with two threads. The whole run takes a little over two minutes.
 
 Counterexamples
 ---------------
 
-**C1, a store entry overwritten at a change of mosaic width.** In the main
-wavefront check, row 0 (4 columns) finishes. Row 1 (4 columns, lane 1)
-passes columns 0 and 1, reads top entry 2 in its decode half and stalls.
-Row 2 is the single row of the 2-column mosaic. It needs row 1 past columns
-0 and 1 only, finishes, and from then on counts as past every column. Row 3,
-the first row of the next picture, goes to lane 0, passes the start rule at
-every column, and overwrites row 0's entry 2 in lane 0's store before row 1
-has passed column 2. In ``lane.v`` that is before row 1's encode half
-fetches the entry, and entry 3, which row 1 has not read at all, would be
-next. With six lanes the same
-happens when the narrower mosaic has at most four rows, as in the
-``wavefront_6_lanes`` check (rows 2 to 5 are a 2-column mosaic). Every
-finished narrow row between the reader and the writer breaks the chain of
-waits that the architecture relies on, because row g + 6 reaches x only
+**C1, a store entry overwritten at a change of mosaic width.** Under the old
+rule, a row counted as finished as soon as it had written its own last
+entry. In ``wavefront_no_finish_rule``, row 0 (4 columns) finishes. Row 1 (4
+columns, lane 1) passes columns 0 and 1, reads top entry 2 in its decode
+half and stalls. Row 2 is the single row of the 2-column mosaic. It needs
+row 1 past columns 0 and 1 only, finishes, and from then on counts as past
+every column. Row 3, the first row of the next picture, goes to lane 0,
+passes the start rule at every column, and overwrites row 0's entry 2 in
+lane 0's store before row 1 has passed column 2. In ``lane.v`` that is
+before row 1's encode half fetches the entry, and entry 3, which row 1 has
+not read at all, would be next. With six lanes the same happens when the
+narrower mosaic has at most four rows, as in
+``wavefront_no_finish_rule_6_lanes`` (rows 2 to 5 are a 2-column mosaic).
+Every finished narrow row between the reader and the writer breaks the chain
+of waits that the architecture relies on, because row g + 6 reaches x only
 after row g + 1 has passed it when every row in between is at least x + 1
 wide. Mosaic heights of 1 to 136 macroblock rows are legal, so a wide mosaic
 above a banner of up to 64 lines meets this. Two lanes never meet it,
 because no row lies between the reader and the writer.
 
-The fix we checked is that a row counts as finished only once it has written
-its last entry and row g-1 has finished too. Until then it shows only its
-own columns as passed, and its lane takes no new row. Rows then finish in
-order, which the lane-time argument in the source contract already assumes.
-``wavefront_finish_rule`` and its 6-lane and narrow-first variants pass with
-it. The test this becomes is a lane testbench case with a mosaic of at most
-four rows below a wider one and a slow last row in the wider mosaic, where
-the testbench's no-overwrite assertion fires. Until the rule changes, the
-``wavefront`` and ``wavefront_6_lanes`` checks stay in and fail.
+The fix is the finish rule of the behavior chapter. A row counts as
+finished only once it has written its last entry and row g-1 has finished
+too. Until then it shows only its own columns as passed, and its lane takes
+no new row. Rows then finish in order, which the lane-time argument in the
+source contract already assumes. The committed model has the rule, and
+``wavefront`` and its 6-lane and narrow-first variants pass with it. The
+two variants without it stay in and must fail. ``model/mosaic/schedule.py``
+follows the rule, and ``tests/model/test_contract.py`` times the trace
+above with it. The lane testbench case for it is a mosaic of at most four
+rows below a wider one with a slow last row in the wider mosaic, where the
+testbench's no-overwrite assertion fires under the old rule.
 
-**C2, a stale whole NAL unit delivered good again.** In the main transport
-check, unit 0 is a one-fragment NAL unit of picture 0 and is delivered, and
-the channel keeps a copy. Unit 1 opens picture 1 and is delivered. The copy
-of unit 0 then arrives with a sequence gap, at offset 0, with no unit open
-and in a picture other than the current one. The parser marks picture 1,
-starts unit 0 as a fresh unit and delivers it good a second time. A unit
-held back rather than repeated is delivered good after units that were sent
-later in the same way. We replayed the trace on ``stream_parser.v`` in
-Icarus with a PPS of picture 10 sent again after picture 11's header, and
-the parser issued a good header descriptor for it.
+**C2, a stale whole NAL unit delivered good again.** Without the picture
+rule (``transport_no_picture_rule``), unit 0 is a one-fragment NAL unit of
+picture 0 and is delivered, and the channel keeps a copy. Unit 1 opens
+picture 1 and is delivered. The copy of unit 0 then arrives with a sequence
+gap, at offset 0, with no unit open and in a picture other than the current
+one. The parser marks picture 1, starts unit 0 as a fresh unit and delivers
+it good a second time. A unit held back rather than repeated is delivered
+good after units that were sent later in the same way. Replayed on
+``stream_parser.v`` in Icarus, a PPS of picture 10 sent again after picture
+11's header got a good header descriptor.
 
-The gateway as a whole survives this today only because ``header_unit.v``
-drops every descriptor whose picture comes before the newest picture it has
-seen from that source, so the stale PPS is parsed and then ignored. No
-document states that drop, and the parser of ``model/mosaic/gateway.py``
-has no such rule, so it would take a stale SPS or PPS as the current one.
-The fix we checked puts the rule where the transport chapter expects the
-checks to be. The parser drops a fragment whose picture number comes before
-the current picture (a 16-bit serial comparison, since picture numbers
-follow the shared picture clock) and counts it as a sequence gap, leaving
-the expected sequence number and any open unit alone.
-``transport_picture_rule`` and ``transport_wrap_2`` pass with it. The test
-this becomes is a parser testbench case that sends a PPS, the next
-picture's header and then the PPS again with its old sequence number, and
-the same case for the model's parser. Until the rule changes, the
-``transport`` check stays in and fails.
+Before the fix, the gateway as a whole survived this only because
+``header_unit.v`` drops every descriptor whose picture comes before the
+newest picture it has seen from that source, so the stale PPS was parsed
+and then ignored. The parser of ``model/mosaic/gateway.py`` had no such
+rule and took a stale SPS or PPS as the current one. The fix puts the rule
+where the transport chapter expects the checks to be. The parser drops a
+fragment whose picture number comes before the current picture (a 16-bit
+serial comparison, since picture numbers follow the shared picture clock)
+and counts it as a sequence gap, which marks the current picture and the
+open unit. The expected sequence number and the open unit's place stay as
+they were. ``transport`` and ``transport_wrap_2`` pass with the rule, and
+``transport_no_picture_rule`` stays in and must fail. The parser testbench
+sends a PPS of picture 10, picture 11's header and the PPS again with its
+old sequence number, then the same inside a slice and across the 16-bit
+wrap of the picture number, and ``tests/model/test_faults.py`` does the same
+for the model's parser.
 
 **Planted faults.** A parser without the sequence check delivers a repeated
 unit good twice. Without the offset check, a source that sends a unit's
@@ -264,9 +282,8 @@ second, and 65,536 datagrams last at least 11.7 s. A loss that long has long
 made the source late, and it rejoins only at an intra picture, so the lost
 units were never going to be used. A datagram repeated or delayed by 11.7 s
 is not something a switched network produces, and with the picture rule of
-C2 it would be dropped anyway, unless its picture number had wrapped too
-(65,536 pictures, 36 minutes). The transport chapter does not yet state
-this limit.
+C2 it is dropped anyway, unless its picture number has wrapped too
+(65,536 pictures, 36 minutes). The transport chapter states this limit.
 
 What the models leave out
 -------------------------

@@ -67,7 +67,7 @@ The parser keeps, per source, one expected sequence number, one running CRC
 and one write pointer. It marks the source's open picture corrupt when:
 
 * a datagram's sequence number is not the expected one (a lost, repeated or
-  reordered datagram),
+  reordered datagram), or a fragment is stale (below),
 * a fragment's offset is not the end of the previous fragment of the NAL unit,
   or a fragment starts a new NAL unit before the previous one ended,
 * ``nal_length``, ``nal_type``, ``row`` or ``picture`` changes within a NAL
@@ -80,6 +80,29 @@ and one write pointer. It marks the source's open picture corrupt when:
 After any of these the parser resynchronizes at the next fragment with
 offset 0, taking its sequence number as the new expected value. A header NAL
 unit must arrive in one fragment, and the parser refuses one that does not.
+
+The parser also keeps each source's current picture, the picture number of
+the last fragment it took. A fragment whose picture comes before the current
+picture is stale. It is a repeat or a late copy of a datagram the source
+sent earlier. Picture numbers compare as 16-bit serial numbers, so
+picture a comes before picture b when (b - a) mod 65,536 lies in 1 to
+32,767. The parser drops a stale fragment and counts it as a sequence gap,
+so it marks the current picture corrupt and, if a NAL unit is open, that
+unit too. The expected sequence number, the current picture, the open unit's
+next offset and any wait for offset 0 stay as they were. Without this rule a
+parameter set repeated after the next picture had begun would be taken again
+as the source's current one.
+
+The sequence check is blind in one case. A fault that moves the sequence by
+a whole multiple of 65,536 datagrams goes unseen when the next datagram has
+offset 0 and finds no NAL unit open. A source sends at most about 187
+datagrams a picture (48 for 533,333 bits of payload, plus one for each of up
+to 139 NAL units), so 65,536 datagrams last at least 11.7 s. A loss that long
+has made the source late long before, and it rejoins only at an intra
+picture, so the units lost without a report are never used. A repeat or a
+late datagram that old is stale and dropped, unless its picture number has
+wrapped as well, which takes 65,536 pictures (36 minutes). The gateway
+accepts both limits.
 
 Gateway output
 ~~~~~~~~~~~~~~

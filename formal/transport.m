@@ -9,9 +9,9 @@ const
   SOURCE_FAULTS: 1;
   HOLD_LIMIT: WRAP + 1;
 
+  -- 1: a fragment of a picture before the current one is dropped
   -- 0: fragments are judged by sequence, offset and header fields only
-  -- 1: a fragment of a picture before the current one is dropped as well
-  PICTURE_RULE: 0;
+  PICTURE_RULE: 1;
 
   -- two clean NAL units, each its own picture, end every run
   LAST: UNITS + 1;
@@ -193,8 +193,16 @@ var gap: boolean;
 begin
   zero := d.offset = 0;
 
+  -- A stale fragment counts as a gap that marks the current picture. The
+  -- expected sequence number and the open unit's place stay as they were.
   if PICTURE_RULE = 1 & have_picture & d.picture < picture then
-    report();
+    if !picture_corrupt then
+      report();
+    end;
+    picture_corrupt := true;
+    if open then
+      unit_corrupt := true;
+    end;
     return;
   end;
 

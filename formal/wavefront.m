@@ -12,9 +12,9 @@ const
   -- macroblocks decoded ahead of the one the encode half writes next
   AHEAD: 2;
 
-  -- 0: a finished row counts as past every column
   -- 1: a row counts as finished only once the row above it has finished
-  FINISH_RULE: 0;
+  -- 0: a row counts as finished after its own last column
+  FINISH_RULE: 1;
 
   PICTURE_ROWS: HEIGHT0 + HEIGHT1;
   ROWS: PICTURES * PICTURE_ROWS;

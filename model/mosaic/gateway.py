@@ -239,6 +239,11 @@ class Counters:
     decode_errors: int = 0
 
 
+def picture_before(a, b):
+    """Serial order of 16-bit picture numbers: a comes before b."""
+    return 0 < ((b - a) & 0xFFFF) < 0x8000
+
+
 class SourceParser:
     """Per-source checks of the stream parser, with one NAL unit open at a time."""
 
@@ -268,6 +273,13 @@ class SourceParser:
             pic.fail_reason = reason
 
     def fragment(self, header, payload, time):
+        # A stale fragment is a gap that marks the current picture. The
+        # expected sequence number and any open NAL unit stay as they were.
+        if self.last_picture is not None and picture_before(header.picture, self.last_picture):
+            self.counters.sequence_gaps += 1
+            self.fail(self.last_picture, time, "gap")
+            return
+
         if self.resync:
             if header.offset != 0:
                 return

@@ -2,8 +2,10 @@
 
 Row g runs on lane g mod 6. Macroblock x of row g starts when the lane has
 finished macroblock x-1 (or its previous row, for x = 0), when row g-1 has
-finished macroblock x (a finished row counts as past every x) and when the
-row's data is there. A macroblock takes bins / (90 MHz * 0.85).
+passed column x and when the row's data is there. A row passes its own
+columns as it writes them. It finishes, and passes every other column, once
+its last macroblock is done and row g-1 has finished, and its lane takes no
+new row before then. A macroblock takes bins / (90 MHz * 0.85).
 
 `python3 -m mosaic.schedule` prints the figures of the source contract.
 """
@@ -43,6 +45,7 @@ def run(rows, lanes=LANES, rate=RATE, start=0.0):
     schedule = Schedule()
     lane_free = [start] * lanes
     above = None
+    above_finish = None
     for g, row in enumerate(rows):
         lane = g % lanes
         time = max(lane_free[lane], row.ready)
@@ -50,18 +53,24 @@ def run(rows, lanes=LANES, rate=RATE, start=0.0):
         done = []
         for x, bins in enumerate(row.bins):
             if above is not None:
-                time = max(time, above[x] if x < len(above) else above[-1])
+                time = max(time, above[x] if x < len(above) else above_finish)
             if row_start is None:
                 row_start = time
             time += bins / rate
             done.append(time)
-        if not done:
-            done = [time]
+        if row_start is None:
             row_start = time
-        lane_free[lane] = done[-1]
+
+        # A row finishes no earlier than the row above it. Otherwise a narrow
+        # row would let the rows below it overtake a wider row still open.
+        finish = done[-1] if done else time
+        if above_finish is not None:
+            finish = max(finish, above_finish)
+        lane_free[lane] = finish
         schedule.start.append(row_start)
-        schedule.finish.append(done[-1])
+        schedule.finish.append(finish)
         above = done
+        above_finish = finish
     return schedule
 
 

@@ -288,6 +288,7 @@ module stream_parser (
     reg  [17:0] picture_sum;
     reg  [20:0] ring_used;
     reg         same_picture;
+    reg         picture_not_after;
     reg         nal_length_high;
     reg         offset_high;
 
@@ -302,6 +303,7 @@ module stream_parser (
     reg         ring_fits;
     reg         row_over;
     reg         picture_over;
+    reg         stale_picture;
 
     wire [16:0] frag_nal_length = frag_nal_length_full[16:0];
     wire [16:0] frag_offset     = frag_offset_full[16:0];
@@ -319,6 +321,7 @@ module stream_parser (
             picture_left    <= PICTURE_BYTES - {1'b0, cur_pic_bytes};
             ring_used       <= cur_alloc - cur_release;
             same_picture    <= cur_pic_valid && frag_picture == cur_picture;
+            picture_not_after <= cur_picture - frag_picture < 16'h8000;
             nal_length_high <= frag_nal_length_full[31:17] != 15'd0;
             offset_high     <= frag_offset_full[31:17] != 15'd0;
         end
@@ -341,6 +344,7 @@ module stream_parser (
             picture_over   <= same_picture ? (picture_left[17] || {1'b0, frag_nal_length} > picture_left)
                                            : {1'b0, frag_nal_length} > PICTURE_BYTES;
             picture_sum    <= (same_picture ? {1'b0, cur_pic_bytes} : 18'd0) + {1'b0, frag_nal_length};
+            stale_picture  <= cur_pic_valid && !same_picture && picture_not_after;
         end
     end
 
@@ -348,6 +352,7 @@ module stream_parser (
     wire accepted_now = address_ok && lengths_ok && checksum_ok;
     wire gap_now      = cur_sync && !sequence_equal;
 
+    reg stale_now;
     reg silent_now;
     reg start_now;
     reg continue_now;
@@ -355,18 +360,24 @@ module stream_parser (
     reg old_fault_now;
     reg new_fault_now;
 
-    // A source waiting for offset 0 ignores other fragments. Otherwise a gap
+    // A fragment of an earlier picture counts as a gap. It marks only the
+    // current picture and leaves the sequence and any open unit in place. A
+    // source waiting for offset 0 ignores other fragments. Otherwise a gap
     // or an order fault marks the picture of the previous fragment, and the
     // fragment's own picture when the fragment cannot start a NAL unit or
     // belongs to the same picture.
     always @(*) begin
+        stale_now     = 1'b0;
         silent_now    = 1'b0;
         start_now     = 1'b0;
         continue_now  = 1'b0;
         abort_now     = 1'b0;
         old_fault_now = 1'b0;
         new_fault_now = 1'b0;
-        if (!cur_sync && !offset_zero) begin
+        if (stale_picture) begin
+            stale_now     = 1'b1;
+            old_fault_now = 1'b1;
+        end else if (!cur_sync && !offset_zero) begin
             silent_now = 1'b1;
         end else if (gap_now && !offset_zero) begin
             abort_now     = cur_nal_open;
@@ -400,7 +411,11 @@ module stream_parser (
 
     reg accepted;
     reg gap;
-    reg decide_silent;
+    reg decide_apply;
+    reg decide_stale;
+    reg decide_wait;
+    reg decide_retype;
+    reg new_picture;
     reg decide_start;
     reg decide_continue;
     reg decide_abort;
@@ -418,8 +433,12 @@ module stream_parser (
     always @(posedge clk) begin
         if (state == S_CHECK2) begin
             accepted        <= accepted_now;
-            gap             <= gap_now;
-            decide_silent   <= silent_now;
+            gap             <= accepted_now && (gap_now || stale_now);
+            decide_apply    <= accepted_now && !silent_now;
+            decide_stale    <= stale_now;
+            decide_wait     <= !start_now && !continue_now && !stale_now;
+            decide_retype   <= !continue_now && !stale_now;
+            new_picture     <= !same_picture && !stale_now;
             decide_start    <= start_now;
             decide_continue <= continue_now;
             decide_abort    <= abort_now;
@@ -428,16 +447,14 @@ module stream_parser (
             oversize        <= oversize_now;
             overflow        <= overflow_now;
             start_dropped   <= frag_is_slice ? oversize_now || !ring_fits || dropped_before : !single_now;
-            abort_stored    <= abort_now && cur_is_slice && !cur_nal_dropped;
-            old_news        <= old_fault_now && cur_pic_valid && !cur_pic_corrupt;
+            abort_stored    <= accepted_now && abort_now && cur_is_slice && !cur_nal_dropped;
+            old_news        <= accepted_now && old_fault_now && cur_pic_valid && !cur_pic_corrupt;
             frag_was_bad    <= same_picture && (cur_pic_corrupt || old_fault_now);
             frag_fault      <= new_fault_now || (start_now && (frag_is_slice ? oversize_now || overflow_now
                                                                             : !single_now));
             start_header    <= start_now && !frag_is_slice && single_now;
         end
     end
-
-    wire new_picture = !same_picture;
 
     // outputs
     localparam DESC_DEPTH_LOG2 = 2;
@@ -573,16 +590,13 @@ module stream_parser (
 
                 S_APPLY: begin
                     frame_ended <= 1'b0;
-                    if (!accepted) begin
-                        ev_filtered <= 1'b1;
-                        state       <= S_SKIP;
-                    end else if (decide_silent) begin
-                        state <= S_SKIP;
-                    end else begin
-                        // report the previous fragment's picture
-                        desc_push <= abort_stored || old_news;
-                        if (gap)
-                            ev_seq_gap[source] <= 1'b1;
+
+                    // report the previous fragment's picture
+                    desc_push <= abort_stored || old_news;
+                    if (gap)
+                        ev_seq_gap[source] <= 1'b1;
+
+                    if (decide_apply) begin
                         if (decide_abort)
                             cur_nal_open <= 1'b0;
 
@@ -590,7 +604,7 @@ module stream_parser (
                         push_header   <= start_header;
                         start_payload <= decide_start;
                         state         <= decide_continue ? S_PAYLOAD : S_START;
-                        if (!decide_start && !decide_continue)
+                        if (decide_wait)
                             cur_sync <= 1'b0;
 
                         if (new_picture) begin
@@ -606,10 +620,15 @@ module stream_parser (
                             cur_pic_corrupt <= cur_pic_corrupt || old_fault || frag_fault;
                         end
 
-                        if (!decide_continue) begin
+                        if (decide_retype) begin
                             cur_nal_type <= frag_type;
                             cur_nal_row  <= frag_row;
                         end
+
+                        // Any open unit of a stale fragment belongs to the
+                        // current picture, so it is marked with it.
+                        if (decide_stale)
+                            cur_nal_corrupt <= 1'b1;
 
                         if (decide_start) begin
                             cur_nal_open    <= 1'b1;
@@ -633,6 +652,9 @@ module stream_parser (
                                     cur_alloc <= cur_alloc + {3'b000, ring_need};
                             end
                         end
+                    end else begin
+                        ev_filtered <= !accepted;
+                        state       <= S_SKIP;
                     end
                 end
 

@@ -555,6 +555,7 @@ module tb_stream_parser;
     integer start_alloc;
     integer f;
     integer n;
+    integer old_sequence;
 
     initial begin
         repeat (10) @(posedge clk);
@@ -756,6 +757,41 @@ module tb_stream_parser;
         tb_sequence[1] = tb_sequence[1] + 1;
         drain;
 
+        // A PPS of picture 10 sent again after picture 11's header, with its
+        // old sequence number. It is dropped as a gap that marks picture 11,
+        // and the sequence carries on, so the next slice is corrupt but
+        // counts no second gap.
+        send_nal(5, 16'd10, 5'd8, 16'd0, 20, 1400, 130);
+        old_sequence = tb_sequence[5] - 1;
+        send_nal(5, 16'd11, 5'd9, 16'd0, 9, 1400, 131);
+        make_nal(0, 5'd8, 20, 130);
+        expect_desc(5, 1'b1, 1'b0, 5'd9, 16'd11, 8'd0, tb_alloc[5], 0);
+        expect_seq_gaps[5] = expect_seq_gaps[5] + 1;
+        send_fragment(0, 5, old_sequence, 16'd10, 5'd8, 16'd0, 0, 20);
+        make_nal(0, 5'd1, 150, 132);
+        expect_slice(0, 5, 1'b1, 16'd11, 5'd1, 8'd0);
+        send_fragment(0, 5, tb_sequence[5], 16'd11, 5'd1, 16'd0, 0, 150);
+        tb_sequence[5] = tb_sequence[5] + 1;
+        drain;
+
+        // The same in the middle of a slice of picture 12: the slice keeps
+        // its place and ends corrupt, after the picture's fault descriptor.
+        old_sequence = tb_sequence[5] - 2;
+        send_nal(5, 16'd12, 5'd9, 16'd0, 9, 1400, 133);
+        make_nal(0, 5'd1, 3000, 134);
+        make_nal(1, 5'd9, 9, 131);
+        expect_desc(5, 1'b1, 1'b0, 5'd1, 16'd12, 8'd0, tb_alloc[5] + 3000, 0);
+        expect_slice(0, 5, 1'b1, 16'd12, 5'd1, 8'd0);
+        expect_seq_gaps[5] = expect_seq_gaps[5] + 1;
+        send_fragment(0, 5, tb_sequence[5], 16'd12, 5'd1, 16'd0, 0, 1000);
+        send_fragment(1, 5, old_sequence, 16'd11, 5'd9, 16'd0, 0, 9);
+        send_fragment(0, 5, tb_sequence[5] + 1, 16'd12, 5'd1, 16'd0, 1000, 1000);
+        send_fragment(0, 5, tb_sequence[5] + 2, 16'd12, 5'd1, 16'd0, 2000, 1000);
+        tb_sequence[5] = tb_sequence[5] + 3;
+        send_nal(5, 16'd13, 5'd9, 16'd0, 9, 1400, 135);
+        send_nal(5, 16'd13, 5'd1, 16'd0, 64, 1400, 136);
+        drain;
+
         check(desc_seen == desc_expect_count, "error cases: every descriptor issued");
 
         // reset in the middle of a slice, then a frame from the first cycle
@@ -770,6 +806,20 @@ module tb_stream_parser;
         send_nal(0, 16'd200, 5'd9, 16'd0, 9, 1400, 121);
         send_nal(0, 16'd200, 5'd1, 16'd0, 64, 1400, 122);
         send_nal(0, 16'd200, 5'd1, 16'd1, 99, 1400, 123);
+        drain;
+
+        // Picture numbers compare across the wrap: picture 0 follows 65535,
+        // and a fragment of 65535 after it is stale.
+        send_nal(1, 16'hFFFF, 5'd9, 16'd0, 9, 1400, 140);
+        old_sequence = tb_sequence[1] - 1;
+        send_nal(1, 16'h0000, 5'd9, 16'd0, 9, 1400, 141);
+        send_nal(1, 16'h0000, 5'd1, 16'd0, 40, 1400, 142);
+        make_nal(0, 5'd9, 9, 140);
+        expect_desc(1, 1'b1, 1'b0, 5'd1, 16'h0000, 8'd0, tb_alloc[1], 0);
+        expect_seq_gaps[1] = expect_seq_gaps[1] + 1;
+        send_fragment(0, 1, old_sequence, 16'hFFFF, 5'd9, 16'd0, 0, 9);
+        send_nal(1, 16'h0001, 5'd9, 16'd0, 9, 1400, 143);
+        send_nal(1, 16'h0001, 5'd1, 16'd0, 40, 1400, 144);
         drain;
 
         // results

@@ -116,21 +116,30 @@ def test_some_source_rows_reach_the_limit():
 # Lane schedule
 
 def lane_schedule(rows, rate, lanes=6):
-    """Lane g mod 6; row g-1 past column x, and a finished row past every x."""
+    """Lane g mod 6. Row g waits at column x until row g-1 has passed it.
+
+    A row passes its own columns as it writes them and every column once it
+    has finished. It finishes when its last macroblock is written and row
+    g-1 has finished, and only then does its lane take the next row.
+    """
     lane_free = [0.0] * lanes
-    above = None
+    written = []
     finish = []
     for g, row in enumerate(rows):
+        def passed(x):
+            if g == 0:
+                return 0.0
+            return written[g - 1][x] if x < len(written[g - 1]) else finish[g - 1]
+
         time = lane_free[g % lanes]
-        done = []
+        times = []
         for x, bins in enumerate(row):
-            if above is not None:
-                time = max(time, above[x] if x < len(above) else above[-1])
-            time += bins / rate
-            done.append(time)
-        lane_free[g % lanes] = time
-        finish.append(time)
-        above = done
+            time = max(time, passed(x)) + bins / rate
+            times.append(time)
+        end = max([time] + finish[-1:])
+        lane_free[g % lanes] = end
+        written.append(times)
+        finish.append(end)
     return finish
 
 
@@ -158,19 +167,47 @@ def test_schedule_hand_example():
 
 
 def test_schedule_row_above_narrower_or_wider():
-    # Row 1 is narrow. It finishes at 3 and then counts as past every column,
-    # so row 2 runs its columns 2 and 3 without waiting for row 0.
+    # Row 1 writes its two columns by 3 but finishes only with row 0 at 4.
+    # Row 2 waits for it at columns 2 and 3. Letting row 1 finish at 3 gave
+    # [4, 3, 6], with row 1 done before the row above it, which is the
+    # store overwrite of counterexample C1.
     rows = [[1.0] * 4, [1.0] * 2, [1.0] * 4]
-    assert lane_schedule(rows, 1.0) == [4.0, 3.0, 6.0]
+    assert lane_schedule(rows, 1.0) == [4.0, 4.0, 6.0]
     result = schedule.run([schedule.Row(list(r)) for r in rows], rate=1.0)
-    assert result.finish == [4.0, 3.0, 6.0]
+    assert result.finish == [4.0, 4.0, 6.0]
+    assert result.start == [0.0, 1.0, 2.0]
+
+
+def test_schedule_narrow_row_below_a_narrow_row():
+    # Rows 1 and 2 are both narrow, and both finish with row 0.
+    rows = [[1.0] * 4, [1.0] * 2, [1.0] * 2, [1.0] * 4]
+    assert lane_schedule(rows, 1.0) == [4.0, 4.0, 4.0, 7.0]
+    result = schedule.run([schedule.Row(list(r)) for r in rows], rate=1.0)
+    assert result.finish == [4.0, 4.0, 4.0, 7.0]
+
+
+def test_schedule_lane_waits_for_a_slow_wider_row():
+    # Three lanes, as in the wavefront model's C1 trace. Row 1 is slow in
+    # columns 2 and 3, and row 2 is a one-row mosaic of two columns. Row 2
+    # finishes with row 1 at 13, so lane 2 is busy until then, and row 3 on
+    # lane 0 waits for it at columns 2 and 3. Finishing row 2 at 4 gave
+    # [4, 13, 4, 8], where row 3 rewrites lane 0's entry 2 at 7, before row 1
+    # has passed column 2 at 8.
+    rows = [[1.0] * 4, [1.0, 1.0, 5.0, 5.0], [1.0] * 2, [1.0] * 4]
+    assert lane_schedule(rows, 1.0, lanes=3) == [4.0, 13.0, 13.0, 15.0]
+    result = schedule.run([schedule.Row(list(r)) for r in rows], lanes=3, rate=1.0)
+    assert result.finish == [4.0, 13.0, 13.0, 15.0]
+    assert result.start == [0.0, 1.0, 2.0, 4.0]
+    assert result.finish == sorted(result.finish)
 
 
 def test_schedule_agrees_with_the_start_rule():
     rng = random.Random(8)
-    for _ in range(20):
+    for trial in range(40):
+        mixed = trial % 2 == 1
         width = rng.randint(1, 12)
-        rows = [[rng.choice((0.0, 1.0, 5.0, rng.random())) for _ in range(width)]
+        rows = [[rng.choice((0.0, 1.0, 5.0, rng.random()))
+                 for _ in range(rng.randint(1, 12) if mixed else width)]
                 for _ in range(rng.randint(1, 30))]
         mine = lane_schedule(rows, 2.0)
         theirs = schedule.run([schedule.Row(list(r)) for r in rows], rate=2.0)

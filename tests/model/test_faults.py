@@ -6,7 +6,8 @@ from mosaic import gateway, mosaicdec, source
 from mosaic.cases import Case, SourceSpec, grid_layout
 from mosaic.gateway import Layout, MosaicConfig, SourceConfig, decode_source_row
 from mosaic.grid import Grid
-from mosaic.headers import PPS, SPS, SliceHeader, append_crc, nal_type
+from mosaic.headers import (NAL_PICTURE_HEADER, NAL_PPS, PPS, SPS, SliceHeader, append_crc,
+                            nal_type)
 from mosaic.slicecodec import decode_slice, encode_slice
 from mosaic.syntax import Macroblock
 from mosaic.transport import fragment_nal
@@ -236,10 +237,12 @@ def test_gaps_invalid_tiles_and_a_removed_tile(tmp_path):
 
 # The stream parser, fed by hand
 
-def parser_stream(width=3, height=2, pictures=2, seed=31):
-    encoder = source.SourceEncoder(width, height, seed, intra_period=8, initial_qp=36)
+def parser_stream(width=3, height=2, pictures=2, seed=31, first=0):
+    encoder = source.SourceEncoder(width, height, seed, intra_period=8, initial_qp=36,
+                                   first_picture_number=first)
     stream = []
-    for number in range(pictures):
+    for index in range(pictures):
+        number = (first + index) & 0xFFFF
         row = 0
         for nal in encoder.next_picture():
             kind = nal_type(nal)
@@ -320,7 +323,10 @@ def test_parser_fragment_faults(fault):
     pieces[k] = with_header(pieces[k], **changes[fault])
     parser, pic = corrupt_picture(pieces)
     assert pic.fail_time is not None and pic.complete_time is None
-    assert parser.counters.sequence_gaps == 0
+
+    # A fragment that claims picture 2 makes the rest of picture 1 stale.
+    stale = sum(1 for h, _ in pieces[k + 1:] if h.picture == 1) if fault == "picture" else 0
+    assert parser.counters.sequence_gaps == stale
     assert parser.pictures[0].fail_time is None and parser.counters.pictures == 1
 
 
@@ -358,6 +364,58 @@ def test_parser_resynchronizes_on_the_next_nal():
     assert parser.pictures[1].fail_time is not None
     assert parser.pictures[2].complete_time is not None
     assert parser.pictures[2].fail_time is None
+
+
+# A fragment of an earlier picture, sent again with its old sequence number
+
+def header_fragment(pieces, kind, picture):
+    return [k for k, (h, _) in enumerate(pieces) if h.nal_type == kind and h.picture == picture][0]
+
+
+def test_parser_drops_a_stale_parameter_set():
+    # Picture 0's PPS again, right after picture 1's header. Taking it would
+    # replace the PPS and restart the sequence from its old number.
+    pieces = fragments(parser_stream(pictures=3))
+    stale = pieces[header_fragment(pieces, NAL_PPS, 0)]
+    k = header_fragment(pieces, NAL_PICTURE_HEADER, 1)
+    parser = feed(pieces[:k + 1] + [stale] + pieces[k + 1:])
+    assert parser.pps is parser.pictures[0].pps
+    assert parser.counters.sequence_gaps == 1
+    assert parser.pictures[1].fail_reason == "gap"
+    assert parser.pictures[0].fail_time is None and parser.pictures[0].complete_time is not None
+    assert parser.pictures[2].fail_time is None and parser.pictures[2].complete_time is not None
+
+
+def test_parser_stale_fragment_inside_a_slice():
+    pieces = fragments(parser_stream(pictures=3))
+    stale = pieces[header_fragment(pieces, NAL_PICTURE_HEADER, 1)]
+    k = first_slice_fragment(pieces, 2, index=0)
+    parser = feed(pieces[:k + 1] + [stale] + pieces[k + 1:])
+    assert parser.counters.sequence_gaps == 1
+    assert parser.pictures[2].fail_reason == "gap"
+    assert parser.pictures[1].fail_time is None and parser.pictures[1].complete_time is not None
+    assert parser.counters.pictures == 2
+
+
+def test_picture_numbers_compare_across_the_wrap():
+    assert gateway.picture_before(0xFFFF, 0)
+    assert gateway.picture_before(0x1234, 0x1235)
+    assert not gateway.picture_before(0, 0xFFFF)
+    assert not gateway.picture_before(7, 7)
+    assert gateway.picture_before(0, 0x7FFF)
+    assert not gateway.picture_before(0, 0x8000) and not gateway.picture_before(0x8000, 0)
+
+    pieces = fragments(parser_stream(pictures=3, first=0xFFFF))
+    assert parser_stream(pictures=3, first=0xFFFF)[-1][0] == 1
+    assert feed(pieces).counters.pictures == 3
+
+    stale = pieces[header_fragment(pieces, NAL_PICTURE_HEADER, 0xFFFF)]
+    k = header_fragment(pieces, NAL_PICTURE_HEADER, 0)
+    parser = feed(pieces[:k + 1] + [stale] + pieces[k + 1:])
+    assert parser.counters.sequence_gaps == 1
+    assert parser.pictures[0].fail_reason == "gap"
+    assert parser.pictures[0xFFFF].fail_time is None
+    assert parser.pictures[1].fail_time is None and parser.pictures[1].complete_time is not None
 
 
 def test_parser_row_limit():

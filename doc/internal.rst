@@ -267,6 +267,68 @@ x, and its write is the event that lets row g+1 start macroblock x. A lane
 fetches the top entry once per macroblock and keeps it as the top-left entry
 of the next macroblock, so the top-left neighbor costs no second read.
 
+Decode half of a lane
+---------------------
+
+``lane_decode`` takes one source segment at a time, fetches its slice NAL
+unit through the lane's SDRAM read port and writes the segment's syntax
+buffer records. It decodes in the source view: the left neighbor is the
+previous macroblock of the segment, and the top neighbor is the row-store
+entry of the same column, which it requests one macroblock ahead.
+
+====================  =======  =====  ==================================================
+Port                  Dir      Width  Function
+====================  =======  =====  ==================================================
+seg_valid             in       1      segment command, taken with seg_ready
+seg_ready             out      1      high only between segments
+seg_x0                in       8      first mosaic column
+seg_width             in       8      width in macroblocks
+seg_tile_top          in       1      tile top row (segment word bit 22)
+seg_nal_length        in       17     NAL length in bytes, CRC included
+seg_param0            in       32     parameter word 0 of the segment
+seg_param1            in       32     parameter word 1 of the segment
+bin_limit             in       24     bins allowed in the slice, taken with the command
+in_valid, in_ready    in, out  1      slice words from the SDRAM read port
+in_data               in       32     first byte in bits 31:24
+top_req               out      1      request for the row-store entry at top_x
+top_x                 out      8      mosaic column of the request
+top_valid             in       1      the entry is on top_entry in this cycle
+top_entry             in       144    word 0 of the entry
+rec_valid, rec_ready  out, in  1      syntax buffer record words
+rec_data              out      32     record word
+rec_last              out      1      last word of a record
+seg_done              out      1      one-cycle pulse at the end of a segment
+seg_error             out      1      with seg_done: the segment failed
+seg_mb_count          out      8      with seg_done: complete records delivered
+seg_qp_valid          out      1      pulse: the slice header passed its checks
+seg_qp                out      6      SliceQP, from seg_qp_valid to the next segment
+bin_strobe            out      1      one pulse per decoded bin
+====================  =======  =====  ==================================================
+
+The read command for the segment must deliver exactly ceil(length / 4) words,
+and the decode half takes all of them, also when the segment fails early. It
+takes at most one word every four cycles, because it checks the CRC-32 one
+byte per cycle as the words arrive. A request holds ``top_req`` and ``top_x``
+until the cycle in which ``top_valid`` is high, and ``top_entry`` is taken in
+that cycle. The decode half requests nothing in a tile's top row.
+
+A record's words leave once its word 0 is known (after mb_qp_delta, and after
+the motion vectors in a P type), always one word behind the newest, and its
+last word waits until the macroblock has ended without error. ``seg_done``
+comes after the last complete record has been taken. While ``rst`` is high,
+``seg_ready``, ``in_ready``, ``rec_valid`` and ``top_req`` are low. A segment fails with ``seg_error``
+when the NAL header or the slice header does not match the parameter words
+or the limits of the format, when a syntax element is out of range, a motion
+vector leaves its range, a ref_idx is above the limit of the last reference
+barrier, the bins of the slice before an end_of_slice_flag exceed
+``bin_limit``, end_of_slice_flag comes at the wrong macroblock, the decoder
+reads past the end of the payload, the stop bit or the zero bits after it are
+wrong, or the CRC-32 does not match. A CRC mismatch is found after the last
+record. A failure in the trailing bits withholds the last macroblock's
+record, as the model does. When a requested entry carries the failed bit
+(bit 143), the segment ends before that column without an error, and
+``seg_mb_count`` tells where.
+
 Lane fragment
 -------------
 

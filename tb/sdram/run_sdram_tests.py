@@ -21,7 +21,7 @@ MODEL = ["tb/bfm/sdram_model.v"]
 # The testbench comes first so that its `timescale also covers the RTL in
 # Icarus, which has no default timescale option.
 CONTROLLER_SOURCES = ["tb/sdram/tb_sdram_ctrl.v"] + CDC + SDRAM + MODEL + [
-    "tb/sdram/ecp5_io_models.v", "tb/ecp5/oddrx1f_sim.v"]
+    "tb/ecp5/ecp5_io_models.v", "tb/ecp5/oddrx1f_sim.v"]
 CHECK_SOURCES = ["tb/sdram/tb_sdram_model_checks.v"] + MODEL
 
 # case, message expected from the broken sequence, extra plusargs, simulators

@@ -1,0 +1,240 @@
+"""Six-lane case: row jobs, source slices in SDRAM, decode-stub scripts and the expected mosaic slices.
+
+Two mosaics of different widths over three pictures, numbered in one running
+row sequence. The last row of mosaic 0 in picture 0 decodes slowly, the
+bottom-right source of mosaic 0 arrives late in picture 1, and in picture 2
+a source row fails in mid-row (the rows below stop at the same column) and
+the first segment of a mosaic 1 row has a bad slice header.
+"""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
+sys.path.insert(0, os.path.dirname(__file__))
+
+from encode_vectors import MOSAIC_PPS, records  # noqa: E402
+from mosaic.gateway import FILLER_QP, intra_filler  # noqa: E402
+from mosaic.grid import Grid  # noqa: E402
+from mosaic.headers import SLICE_TYPE_I, SLICE_TYPE_P, SliceHeader  # noqa: E402
+from mosaic.slicecodec import encode_slice  # noqa: E402
+from mosaic.source import SourceEncoder  # noqa: E402
+from mosaic.syntax import Macroblock  # noqa: E402
+
+LANES = 6
+RING = 1 << 21
+SOURCE, SKIP_FILLER, INTRA_FILLER = 0, 1, 2
+
+# mosaic: (width, height, tiles as (source, x, y, width, height))
+MOSAICS = [
+    (14, 6, [(0, 0, 0, 6, 3), (1, 6, 0, 6, 3), (2, 0, 3, 6, 3), (3, 6, 3, 6, 3)]),
+    (20, 2, [(4, 0, 0, 16, 2)]),
+]
+
+# stub timing: (picture, source, source row) -> (start delay, cycles per macroblock)
+SLOW = {(0, 2, 2): (0, 60), (0, 3, 2): (0, 60)}
+LATE = {(1, 3, r): (4000, 0) for r in range(3)}
+# failures: (picture, source, source row) -> (macroblocks decoded, header good)
+FAILS = {(2, 2, 1): (2, True), (2, 4, 0): (0, False)}
+
+
+def clamp(value):
+    return min(63, value)
+
+
+def source_amvd(info):
+    """Source-view absMvdComp word of a P macroblock, as the decode half writes it."""
+    return (clamp(info.amvdx[8]) | clamp(info.amvdy[8]) << 6
+            | clamp(info.amvdx[10]) << 12 | clamp(info.amvdy[10]) << 18)
+
+
+def nal_words(nal):
+    padded = bytes(nal) + bytes((-len(nal)) % 4)
+    return [int.from_bytes(padded[i:i + 4], "big") for i in range(0, len(padded), 4)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--pictures", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=3)
+    parser.add_argument("--no-faults", action="store_true",
+                        help="no failing segments, for a run with the real decode half")
+    args = parser.parse_args()
+
+    if args.no_faults:
+        FAILS.clear()
+
+    sources = {}
+    for width, height, tiles in MOSAICS:
+        for s, _, _, w, h in tiles:
+            # source 4 codes fine, so its mosaic rows need several fragments
+            rate, qp = (500_000, 14) if s == 4 else (120_000, 30)
+            sources[s] = SourceEncoder(w, h, args.seed * 16 + s, rate_bits=rate, intra_period=60,
+                                       initial_qp=qp)
+
+    # ring write pointers; source 1 starts just short of its ring end so its
+    # first slice is read in two parts
+    ring_pointer = {s: 0 for s in sources}
+    ring_pointer[1] = RING - 48
+    memory = {}
+
+    jobs = [[] for _ in range(LANES)]
+    scripts = [[] for _ in range(LANES)]
+    expected = []
+    errors = 0
+    g = 0
+    for number in range(args.pictures):
+        idr = number == 0
+        pictures = {}
+        for s, source in sources.items():
+            nals = source.next_picture()
+            pictures[s] = (nals[-source.height:], source.grid, list(source.stats["row_qp"]))
+
+        for m, (width, height, tiles) in enumerate(MOSAICS):
+            grid = Grid(width, height)
+            limits = {}
+            for y in range(height):
+                segments = []
+                row_mbs = [None] * width
+                x = 0
+                while x < width:
+                    tile = next((t for t in tiles if t[1] <= x < t[1] + t[3] and t[2] <= y < t[2] + t[4]), None)
+                    if tile is None:
+                        end = x + 1
+                        while end < width and not any(t[1] <= end < t[1] + t[3] and t[2] <= y < t[2] + t[4]
+                                                      for t in tiles):
+                            end += 1
+                        segments.append({"kind": INTRA_FILLER if idr else SKIP_FILLER, "x0": x,
+                                         "width": end - x, "source": 0, "top": 0})
+                        x = end
+                        continue
+                    s, tx, ty, tw, th = tile
+                    segments.append({"kind": SOURCE, "x0": tx, "width": tw, "source": s,
+                                     "top": int(y == ty), "row": y - ty})
+                    x = tx + tw
+
+                # lane-side outcome of each source segment
+                slice_qp = FILLER_QP
+                for index, seg in enumerate(segments):
+                    if seg["kind"] != SOURCE:
+                        continue
+                    s, row = seg["source"], seg["row"]
+                    slices, source_grid, row_qps = pictures[s]
+                    decoded, header_good = FAILS.get((number, s, row), (seg["width"], True))
+                    limit = limits.get(s, seg["width"])
+                    kept = min(decoded, limit)
+                    limits[s] = kept
+                    seg["kept"] = kept
+                    seg["error"] = (number, s, row) in FAILS
+                    seg["header_good"] = header_good
+                    errors += seg["error"]
+                    if index == 0 and header_good:
+                        slice_qp = row_qps[row]
+                    for c in range(kept):
+                        row_mbs[seg["x0"] + c] = source_grid.mbs[row * seg["width"] + c]
+
+                last_qp = slice_qp
+                for x in range(width):
+                    mb = row_mbs[x]
+                    if mb is None:
+                        seg = next(sg for sg in segments if sg["x0"] <= x < sg["x0"] + sg["width"])
+                        intra = idr or seg["kind"] == INTRA_FILLER
+                        mb = intra_filler(last_qp) if intra else Macroblock()
+                    if mb.kind != "skip":
+                        last_qp = mb.qp
+                    grid.place(x, y, mb)
+                header = SliceHeader(first_mb_in_slice=y * width,
+                                     slice_type=SLICE_TYPE_I if idr else SLICE_TYPE_P,
+                                     picture_number=number & 0xFFFF, slice_qp_delta=slice_qp - 26)
+                nal = bytes(encode_slice(grid, y, header, MOSAIC_PPS, idr=idr))
+                expected.append((g, m, number, y, 5 if idr else 1, nal))
+
+                # row job
+                lane = g % LANES
+                words = [g, y | m << 8 | int(idr) << 9 | int(idr) << 10 | int(y == 0) << 11
+                         | (number & 0xFFFF) << 12 | (len(segments) - 1) << 28]
+                for seg in segments:
+                    address = length = 0
+                    param0 = param1 = 0
+                    if seg["kind"] == SOURCE:
+                        s, row = seg["source"], seg["row"]
+                        slices, source_grid, row_qps = pictures[s]
+                        nal_source = slices[row]
+                        address = ring_pointer[s]
+                        length = len(nal_source)
+                        for i, word in enumerate(nal_words(nal_source)):
+                            memory[(s << 19) | (((address >> 2) + i) & 0x7FFFF)] = word
+                        ring_pointer[s] = (address + 4 * len(nal_words(nal_source))) % RING
+                        pps = sources[s].pps
+                        param0 = (pps.pic_init_qp | (pps.num_ref_idx_l0_default - 1) << 6
+                                  | (sources[s].sps.max_num_ref_frames - 1) << 8 | 3 << 10
+                                  | int(idr) << 12 | pps.pic_parameter_set_id << 13 | row << 18)
+                        param1 = number & 0xFFFF
+                    word = (seg["x0"] | seg["width"] << 8 | seg["kind"] << 16 | seg["source"] << 18
+                            | seg["top"] << 22 | int(idr) << 23 | address << 24 | length << 47)
+                    words += [word & 0xFFFFFFFF, word >> 32, param0, param1]
+                jobs[lane].append(words)
+
+                # decode-stub script, in the order the lane meets the segments
+                for seg in segments:
+                    if seg["kind"] != SOURCE:
+                        continue
+                    s, row = seg["source"], seg["row"]
+                    slices, source_grid, row_qps = pictures[s]
+                    delay, per_mb = SLOW.get((number, s, row), LATE.get((number, s, row), (0, 2)))
+                    decoded, header_good = FAILS.get((number, s, row), (seg["width"], True))
+                    body = []
+                    for c in range(decoded):
+                        mb = source_grid.mbs[row * seg["width"] + c]
+                        info = source_grid.info[row * seg["width"] + c]
+                        words_mb, _ = records(mb, seg["x0"] + c, int(c == seg["width"] - 1), False, None,
+                                              source_amvd(info))
+                        body += [w | (1 << 32 if i == len(words_mb) - 1 else 0) for i, w in enumerate(words_mb)]
+                    header_word = (delay << 48 | len(body) << 32 | per_mb << 24 | row_qps[row] << 18
+                                   | int(header_good) << 17 | int(seg["error"]) << 16 | decoded << 8)
+                    scripts[lane].append(header_word)
+                    scripts[lane] += body
+                g += 1
+
+    out = args.out
+    os.makedirs(out, exist_ok=True)
+    for lane in range(LANES):
+        with open(os.path.join(out, f"jobs_{lane}.hex"), "w") as handle:
+            count = sum(len(words) for words in jobs[lane])
+            handle.write(f"{count:09x}\n")
+            for words in jobs[lane]:
+                for i, word in enumerate(words):
+                    handle.write(f"{(1 << 32 if i == len(words) - 1 else 0) | word:09x}\n")
+        with open(os.path.join(out, f"decode_{lane}.hex"), "w") as handle:
+            handle.write(f"{len(scripts[lane]):016x}\n")
+            for word in scripts[lane]:
+                handle.write(f"{word:016x}\n")
+    with open(os.path.join(out, "sdram.hex"), "w") as handle:
+        for address in sorted(memory):
+            handle.write(f"@{address:06x}\n{memory[address]:08x}\n")
+    with open(os.path.join(out, "rows.hex"), "w") as handle:
+        handle.write(f"{len(expected):024x}\n")
+        offset = 0
+        for _, m, number, y, nal_type, nal in expected:
+            handle.write(f"{offset:08x}{len(nal):05x}{nal_type:02x}{y:02x}{number & 0xFFFF:04x}{m:01x}"
+                         f"{0:02x}\n")
+            offset += len(nal)
+    with open(os.path.join(out, "bytes.hex"), "w") as handle:
+        for *_, nal in expected:
+            for byte in nal:
+                handle.write(f"{byte:02x}\n")
+    with open(os.path.join(out, "widths.hex"), "w") as handle:
+        handle.write(f"{g:04x}\n")
+        for row_g, m, number, y, nal_type, nal in expected:
+            width, height, _ = MOSAICS[m]
+            handle.write(f"{width | int(y == 0) << 8:04x}\n")
+    with open(os.path.join(out, "errors.hex"), "w") as handle:
+        handle.write(f"{errors:04x}\n")
+    print(f"{g} rows, {sum(len(n) for *_, n in expected)} slice bytes, {errors} segment errors, "
+          f"largest slice {max(len(n) for *_, n in expected)} bytes")
+
+
+if __name__ == "__main__":
+    main()

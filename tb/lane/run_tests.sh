@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Lane testbenches: engine, encode half against the model, six chained lanes.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/lane-vectors
+gen=$root/rtl/gen/
+tb=scripts/run_tb.sh
+lane=rtl/lane
+export PYTHONPATH=$root/model
+
+python3 tb/lane/engine_vectors.py --out $out/engine --slices 30 --seed 7 --long-run 70000
+python3 tb/lane/encode_vectors.py --out $out/encode --seed 2 --pictures 6 --width 20 --height 5
+python3 tb/lane/encode_vectors.py --out $out/encode_sources --seed 1 --pictures 5 --width 20 --height 6 --sources
+python3 tb/lane/lane_vectors.py --out $out/lanes
+python3 tb/lane/lane_vectors.py --out $out/lanes_clean --no-faults
+
+$tb verilator lane_engine tb_enc_engine tb/lane/tb_enc_engine.v $lane/enc_engine.v \
+    -- -GVECTOR_DIR="\"$root/$out/engine/\"" -GMEM_DIR="\"$gen\""
+
+encode_rtl="$lane/lane_encode.v $lane/enc_engine.v $lane/enc_mv_predict.v"
+$tb verilator lane_encode tb_lane_encode tb/lane/tb_lane_encode.v $encode_rtl \
+    -- -GVECTOR_DIR="\"$root/$out/encode/\"" -GMEM_DIR="\"$gen\""
+$tb verilator lane_encode_sources tb_lane_encode tb/lane/tb_lane_encode.v $encode_rtl \
+    -- -GVECTOR_DIR="\"$root/$out/encode_sources/\"" -GMEM_DIR="\"$gen\""
+$tb icarus lane_encode_icarus tb_lane_encode tb/lane/tb_lane_encode.v $encode_rtl \
+    -- -Ptb_lane_encode.VECTOR_DIR="\"$root/$out/encode/\"" -Ptb_lane_encode.MEM_DIR="\"$gen\""
+
+$tb verilator lanes tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v $lane/lane.v $encode_rtl \
+    $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
+    -- -GVECTOR_DIR="\"$root/$out/lanes/\"" -GMEM_DIR="\"$gen\"" -DDECODE_DIR="\"$root/$out/lanes/\""
+$tb verilator lanes_reset tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v $lane/lane.v $encode_rtl \
+    $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
+    -- -GVECTOR_DIR="\"$root/$out/lanes/\"" -GMEM_DIR="\"$gen\"" -DDECODE_DIR="\"$root/$out/lanes/\"" \
+    -GRESET_AFTER=9
+
+# the same lanes with the decode half itself, on the vectors without faults
+$tb verilator lanes_decode tb_lane tb/lane/tb_lane.v $lane/dec_*.v $lane/mv_predict.v $lane/intra_mode_predict.v \
+    $lane/lane.v $encode_rtl $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
+    -- -GVECTOR_DIR="\"$root/$out/lanes_clean/\"" -GMEM_DIR="\"$gen\"" -DDEC_TABLE_DIR="\"$gen\""

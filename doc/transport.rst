@@ -108,10 +108,12 @@ Gateway output
 ~~~~~~~~~~~~~~
 
 The gateway numbers the datagrams of each mosaic in one sequence of its own
-(``stream`` = the mosaic's stream id). An encode lane learns a mosaic slice's
-length only after the slice's last macroblock, so the gateway sets
-``length_valid`` only in a NAL unit's last fragment and sends ``nal_length`` =
-0 in the others. A receiver must collect a slice's fragments until ``last``.
+(``stream`` = the mosaic's stream id). A clk_sys reset drops the frames that
+wait for the transmit MAC and restarts each sequence at 0. An encode lane
+learns a mosaic slice's length only after the slice's last macroblock, so the
+gateway sets ``length_valid`` only in a NAL unit's last fragment and sends
+``nal_length`` = 0 in the others. A receiver must collect a slice's fragments
+until ``last``.
 
 The output of one mosaic is ordered as follows:
 

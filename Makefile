@@ -1,0 +1,89 @@
+# Mosaic gateway build and test targets
+#
+# make test       what CI runs: lint, model tests, unit and top-level
+#                 testbenches, synthesis and device packing
+# make release    full-size flow outside CI (place and route on four seeds,
+#                 bitstream, checks), from committed files only
+
+SHELL     := /bin/bash
+PYTHON    ?= python3
+BUILD     := build
+export PYTHONPATH := $(CURDIR)/model
+export TMPDIR ?= /tmp
+
+RTL_DIRS  := rtl/cdc rtl/eth rtl/sdram rtl/header rtl/lane rtl/host rtl/top
+RTL       := $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
+TOP       := gateway_top
+SIM_ECP5  := $(sort $(wildcard tb/ecp5/*.v))
+TB        := scripts/run_tb.sh
+
+.PHONY: test lint tables-check cases-check model-test sim-units sim-top \
+        synth pack release pnr ooc cases-full model mutants clean
+
+test: lint tables-check model-test cases-check sim-units sim-top synth pack
+	@echo "make test: all checks passed"
+
+# lint
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	    -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Irtl/gen --top-module $(TOP) \
+	    $(SIM_ECP5) $(RTL)
+
+# generated tables and cases are reproducible
+tables-check:
+	$(PYTHON) -m mosaic.tables --check
+
+cases-check:
+	$(PYTHON) scripts/make_cases.py --check tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# unit testbenches
+include tb/units.mk
+
+sim-units: $(UNIT_TBS)
+
+# top level: the short layouts, stalls, errors and soft resets, and the two
+# runs listed as failing in the README
+TOP_MK := $(MAKE) --no-print-directory -f tb/top/top.mk
+
+sim-top:
+	$(TOP_MK) -j4 CASE=short
+	$(TOP_MK) -j4 case-stall case-lost_datagram case-crc_error case-qp_seam \
+	    reset-sys reset-rx_a reset-rx_b
+	scripts/expect_fail.sh top-intra_row_fail $(TOP_MK) case-intra_row_fail
+	scripts/expect_fail.sh top-reset-lane $(TOP_MK) reset-lane
+
+# synthesis and packing
+synth: $(BUILD)/synth/$(TOP).json
+
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.ys
+	mkdir -p $(BUILD)/synth
+	yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
+	$(PYTHON) scripts/report_utilization.py $(BUILD)/synth/stat.json
+
+pack: $(BUILD)/synth/$(TOP).json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/gateway.lpf \
+	    --json $< --pack-only --log $(BUILD)/synth/pack.log
+	$(PYTHON) scripts/check_pack.py $(BUILD)/synth/pack.log
+
+# outside CI
+release: pnr
+pnr:
+	flow/pnr.sh
+
+ooc:
+	flow/ooc.sh
+
+cases-full:
+	$(PYTHON) scripts/make_cases.py --full $(BUILD)/cases-full
+
+model:
+	$(MAKE) -f formal/murphi.mk
+
+mutants:
+	$(PYTHON) scripts/mutants.py
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/synth

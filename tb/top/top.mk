@@ -1,0 +1,136 @@
+# Top-level testbench runs
+#
+# make -f tb/top/top.mk CASE=<name>     one case from tests/cases, then the checker
+# make -f tb/top/top.mk CASE=short      the CI set
+# make -f tb/top/top.mk CASE=all        every case
+# make -f tb/top/top.mk resets          soft reset of each domain in mid-traffic
+# make -f tb/top/top.mk reset-x         four-state run after reset (Icarus)
+#
+# The CI set is grid4x4 and single1080 cut to pictures 0 (IDR) and 1 (P),
+# and two_mosaics with pictures 0 to 2 (IDR, P, P), plus the four-state run
+# and the checker's self-test.
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+CASE    ?= short
+SIM     := build/sim/top
+CHECK   := $(PYTHON) scripts/check_top_output.py
+export PYTHONPATH := $(CURDIR)/model
+
+RTL_DIRS := rtl/cdc rtl/eth rtl/sdram rtl/header rtl/lane rtl/host rtl/top
+RTL      := $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
+MODELS   := $(sort $(wildcard tb/ecp5/*.v)) \
+            tb/bfm/rgmii_tx_bfm.v tb/bfm/rgmii_rx_bfm.v tb/bfm/qspi_bfm.v tb/bfm/sdram_model.v
+UNITS    := gateway_top host_port eth_rx eth_tx stream_parser mosaic_assembler sdram_ctrl \
+            header_unit lane lane_decode lane_encode
+
+# pictures kept in the CI set
+ifeq ($(CASE),short)
+LAST_grid4x4    := 1
+LAST_single1080 := 1
+endif
+
+# Soft reset runs: case, picture in whose middle the reset starts, and how
+# long it is held. The hold covers a few port A frames, so that an rx_a or
+# clk_sys reset really drops some.
+RESET_CASE    := stall
+RESET_PICTURE := 2
+RESET_HOLD_US := 300
+RESET_DOMAINS := sys lane rx_a rx_b
+DOMAIN_sys    := 0
+DOMAIN_lane   := 1
+DOMAIN_rx_a   := 2
+DOMAIN_rx_b   := 3
+
+SHORT := grid4x4 single1080 two_mosaics
+ALL   := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/case.json))))
+
+ifeq ($(CASE),short)
+RUNS := $(SHORT)
+EXTRA := self-test reset-x
+else ifeq ($(CASE),all)
+RUNS := $(ALL)
+EXTRA :=
+else
+RUNS := $(CASE)
+EXTRA :=
+endif
+
+.PHONY: all self-test reset-x resets units $(addprefix case-,$(ALL)) \
+        $(addprefix reset-,$(RESET_DOMAINS))
+
+all: $(addprefix case-,$(RUNS)) $(EXTRA)
+
+# Every unit must exist before the build, so a missing one is named here
+# instead of in a long elaboration error.
+units:
+	@for unit in $(UNITS); do \
+	    grep -lqE "^\s*module\s+$$unit\b" $(RTL) || \
+	        { echo "FAIL: unit $$unit is missing (no module $$unit in rtl/)"; exit 1; }; \
+	done
+
+# Verilator build, once for every run
+$(SIM)/obj/tb_gateway: tb/top/tb_gateway.v $(RTL) $(MODELS) | units
+	@mkdir -p $(SIM)
+	@echo "verilator: building $@"
+	@verilator --binary --timing -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	    --top-module tb_gateway -Mdir $(SIM)/obj -o tb_gateway -Irtl/gen \
+	    tb/top/tb_gateway.v $(MODELS) $(RTL) >$(SIM)/build.log 2>&1 \
+	    || { tail -30 $(SIM)/build.log; echo "FAIL: tb_gateway did not build"; exit 1; }
+
+# A run folder links rtl/, because the lanes read their tables from rtl/gen/
+# relative to the working folder, and holds the case's frames without the
+# comment lines, which the port A BFM does not read.
+define run_folder
+rm -rf $(1); mkdir -p $(1); ln -s $(CURDIR)/rtl $(1)/rtl; \
+grep -v '^#' tests/cases/$(2)/frames.txt >$(1)/frames.txt
+endef
+
+# One case: simulate, then check whatever was captured, even after a
+# simulation failure, so that the first mismatch is always reported.
+$(addprefix case-,$(ALL)): case-%: $(SIM)/obj/tb_gateway
+	@$(call run_folder,$(SIM)/$*,$*)
+	@args=$$($(CHECK) --plusargs tests/cases/$* $(if $(LAST_$*),--last-picture $(LAST_$*))) \
+	    || { echo "$$args"; exit 1; }; \
+	( cd $(SIM)/$* && timeout 3600 ../obj/tb_gateway $$args +capture=port_b.txt ) \
+	    >$(SIM)/$*/sim.log 2>&1; sim=$$?; \
+	tail -4 $(SIM)/$*/sim.log; \
+	$(CHECK) tests/cases/$* $(SIM)/$*/port_b.txt $(if $(LAST_$*),--last-picture $(LAST_$*)) \
+	    >$(SIM)/$*/check.log 2>&1; check=$$?; \
+	grep -E "^(FAIL|first mismatch|port B|  )" $(SIM)/$*/check.log | head -14; \
+	echo "$*: $$(tail -1 $(SIM)/$*/check.log)"; \
+	[ $$sim -eq 0 ] && [ $$check -eq 0 ] || { echo "FAIL: case $*"; exit 1; }
+
+# Soft reset of one domain in the middle of a picture of RESET_CASE
+resets: $(addprefix reset-,$(RESET_DOMAINS))
+
+$(addprefix reset-,$(RESET_DOMAINS)): reset-%: $(SIM)/obj/tb_gateway
+	@$(call run_folder,$(SIM)/reset_$*,$(RESET_CASE))
+	@run=$(SIM)/reset_$*; \
+	args=$$($(CHECK) --plusargs tests/cases/$(RESET_CASE) --reset-picture $(RESET_PICTURE)) \
+	    || { echo "$$args"; exit 1; }; \
+	( cd $$run && timeout 3600 ../obj/tb_gateway $$args +capture=port_b.txt \
+	    +reset_domain=$(DOMAIN_$*) +reset_hold_us=$(RESET_HOLD_US) +reset_log=resets.txt ) \
+	    >$$run/sim.log 2>&1; sim=$$?; \
+	tail -4 $$run/sim.log; \
+	$(CHECK) tests/cases/$(RESET_CASE) $$run/port_b.txt --resets $$run/resets.txt \
+	    >$$run/check.log 2>&1; check=$$?; \
+	grep -E "^(FAIL|first mismatch|port B|note|  )" $$run/check.log | head -14; \
+	echo "reset $*: $$(tail -1 $$run/check.log)"; \
+	[ $$sim -eq 0 ] && [ $$check -eq 0 ] || { echo "FAIL: reset of $*"; exit 1; }
+
+# Four-state run after reset
+reset-x: tb/top/tb_reset_x.v $(RTL) $(MODELS) | units
+	@mkdir -p $(SIM)/reset_x
+	@iverilog -g2012 -s tb_reset_x -o $(SIM)/reset_x/sim.vvp -Irtl/gen \
+	    tb/top/tb_reset_x.v $(filter-out tb/bfm/rgmii% tb/bfm/sdram%,$(MODELS)) $(RTL) \
+	    >$(SIM)/reset_x/build.log 2>&1 \
+	    || { tail -30 $(SIM)/reset_x/build.log; echo "FAIL: tb_reset_x did not build"; exit 1; }
+	@ln -sfn $(CURDIR)/rtl $(SIM)/reset_x/rtl
+	@( cd $(SIM)/reset_x && timeout 1800 vvp -n sim.vvp ) >$(SIM)/reset_x/sim.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|tb_reset_x)" $(SIM)/reset_x/sim.log; \
+	grep -qE "^tb_reset_x: [1-9][0-9]* passed, 0 failed" $(SIM)/reset_x/sim.log && [ $$status -eq 0 ] \
+	    || { tail -5 $(SIM)/reset_x/sim.log; echo "FAIL: reset-x"; exit 1; }
+
+self-test:
+	$(CHECK) --self-test

@@ -420,7 +420,7 @@ module lane #(
                     // byte has left the encode half
                     if (encode_started && !enc_row_valid && enc_idle && walk_state == W_WAIT && !row_finished)
                         row_finished <= 1'b1;
-                    if (row_finished && walk_state == W_IDLE)
+                    if (row_finished && walk_state == W_IDLE && progress_x[8])
                         job_state <= J_IDLE;
                 end
             endcase
@@ -440,6 +440,11 @@ module lane #(
         input [7:0] x;
         gate_open = gate_later || (gate_row == row_before && gate_x > {1'b0, x});
     endfunction
+
+    // A row counts as finished only when its own columns are written and
+    // row g-1 has finished too. Otherwise a narrow row would let a later
+    // lane overwrite entries that a wider row above still has to read.
+    wire         previous_finished = gate_later || (gate_row == row_before && gate_x[8]);
 
     localparam T_IDLE    = 3'd0;
     localparam T_DECODE  = 3'd1;
@@ -524,6 +529,7 @@ module lane #(
     reg  [8:0]   store_address;
     reg  [143:0] store_data;
     reg          progress_pending;
+    reg          columns_done;
 
     wire [12:0]  side = segment_side[entry_segment];
     wire [7:0]   side_end = side[7:0];
@@ -544,6 +550,7 @@ module lane #(
             entry_second     <= 1'b0;
             progress_pending <= 1'b0;
             progress_row     <= 32'hFFFFFFFF;
+            columns_done     <= 1'b0;
             progress_x       <= 9'd256;
             row_done         <= 1'b0;
         end else begin
@@ -553,6 +560,7 @@ module lane #(
                 progress_row  <= row_g;
                 progress_x    <= 9'd0;
                 entry_segment <= 4'd0;
+                columns_done  <= 1'b0;
             end
 
             if (entry_valid) begin
@@ -578,8 +586,12 @@ module lane #(
             // progress follows the write of both words
             if (progress_pending) begin
                 progress_pending <= 1'b0;
-                progress_x       <= (entry_column + 8'd1 == row_width) ? 9'd256 : {1'b0, entry_column} + 9'd1;
+                progress_x       <= {1'b0, entry_column} + 9'd1;
+                if (entry_column + 8'd1 == row_width)
+                    columns_done <= 1'b1;
             end
+            if (columns_done && !progress_x[8] && previous_finished)
+                progress_x <= 9'd256;
             if (frag_slice_sent)
                 row_done <= 1'b1;
         end

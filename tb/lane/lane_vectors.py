@@ -5,6 +5,11 @@ row sequence. The last row of mosaic 0 in picture 0 decodes slowly, the
 bottom-right source of mosaic 0 arrives late in picture 1, and in picture 2
 a source row fails in mid-row (the rows below stop at the same column) and
 the first segment of a mosaic 1 row has a bad slice header.
+
+With --narrow-second, mosaic 1 is a 6-column banner of two rows below a
+20-column mosaic 0, and the right half of mosaic 0's last row in picture 0
+starts late. Only the finish rule then keeps the rows after the banner from
+overwriting top entries that the late half has not read.
 """
 
 import argparse
@@ -38,6 +43,24 @@ LATE = {(1, 3, r): (4000, 0) for r in range(3)}
 # failures: (picture, source, source row) -> (macroblocks decoded, header good)
 FAILS = {(2, 2, 1): (2, True), (2, 4, 0): (0, False)}
 
+# --narrow-second: a banner below a wide mosaic, and a late right half in
+# the wide mosaic's last row
+NARROW_SECOND = [
+    (20, 6, [(0, 0, 0, 10, 3), (1, 10, 0, 10, 3), (2, 0, 3, 10, 3), (3, 10, 3, 10, 3)]),
+    (6, 2, [(4, 0, 0, 6, 2)]),
+]
+NARROW_SECOND_SLOW = {(0, 3, 2): (20000, 60)}
+
+
+def pack(fields):
+    """A word from (value, lsb, width) fields; a value that does not fit is an error."""
+    word = 0
+    for value, lsb, width in fields:
+        if not 0 <= value < 1 << width:
+            raise ValueError(f"{value} does not fit the {width}-bit field at bit {lsb}")
+        word |= value << lsb
+    return word
+
 
 def clamp(value):
     return min(63, value)
@@ -61,10 +84,16 @@ def main():
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--no-faults", action="store_true",
                         help="no failing segments, for a run with the real decode half")
+    parser.add_argument("--narrow-second", action="store_true",
+                        help="a two-row banner below a wide mosaic whose last row is late")
     args = parser.parse_args()
 
     if args.no_faults:
         FAILS.clear()
+    if args.narrow_second:
+        MOSAICS[:] = NARROW_SECOND
+        SLOW.clear()
+        SLOW.update(NARROW_SECOND_SLOW)
 
     sources = {}
     for width, height, tiles in MOSAICS:
@@ -172,8 +201,9 @@ def main():
                                   | (sources[s].sps.max_num_ref_frames - 1) << 8 | 3 << 10
                                   | int(idr) << 12 | pps.pic_parameter_set_id << 13 | row << 18)
                         param1 = number & 0xFFFF
-                    word = (seg["x0"] | seg["width"] << 8 | seg["kind"] << 16 | seg["source"] << 18
-                            | seg["top"] << 22 | int(idr) << 23 | address << 24 | length << 47)
+                    word = pack([(seg["x0"], 0, 8), (seg["width"], 8, 8), (seg["kind"], 16, 2),
+                                 (seg["source"], 18, 4), (seg["top"], 22, 1), (int(idr), 23, 1),
+                                 (address, 24, 21), (length, 47, 17)])
                     words += [word & 0xFFFFFFFF, word >> 32, param0, param1]
                 jobs[lane].append(words)
 
@@ -192,8 +222,9 @@ def main():
                         words_mb, _ = records(mb, seg["x0"] + c, int(c == seg["width"] - 1), False, None,
                                               source_amvd(info))
                         body += [w | (1 << 32 if i == len(words_mb) - 1 else 0) for i, w in enumerate(words_mb)]
-                    header_word = (delay << 48 | len(body) << 32 | per_mb << 24 | row_qps[row] << 18
-                                   | int(header_good) << 17 | int(seg["error"]) << 16 | decoded << 8)
+                    header_word = pack([(delay, 48, 16), (len(body), 32, 16), (per_mb, 24, 8),
+                                        (row_qps[row], 18, 6), (int(header_good), 17, 1),
+                                        (int(seg["error"]), 16, 1), (decoded, 8, 8)])
                     scripts[lane].append(header_word)
                     scripts[lane] += body
                 g += 1

@@ -14,6 +14,7 @@ python3 tb/lane/encode_vectors.py --out $out/encode --seed 2 --pictures 6 --widt
 python3 tb/lane/encode_vectors.py --out $out/encode_sources --seed 1 --pictures 5 --width 20 --height 6 --sources
 python3 tb/lane/lane_vectors.py --out $out/lanes
 python3 tb/lane/lane_vectors.py --out $out/lanes_clean --no-faults
+python3 tb/lane/lane_vectors.py --out $out/lanes_narrow --narrow-second
 
 $tb verilator lane_engine tb_enc_engine tb/lane/tb_enc_engine.v $lane/enc_engine.v \
     -- -GVECTOR_DIR="\"$root/$out/engine/\"" -GMEM_DIR="\"$gen\""
@@ -33,6 +34,15 @@ $tb verilator lanes_reset tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v $
     $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
     -- -GVECTOR_DIR="\"$root/$out/lanes/\"" -GMEM_DIR="\"$gen\"" -DDECODE_DIR="\"$root/$out/lanes/\"" \
     -GRESET_AFTER=9
+
+# A banner below a wide mosaic whose last row starts its right half 20,000
+# cycles late. Without the finish rule the rows after the banner overwrite
+# top entries of that half before it reads them, and with it the banner rows
+# sit out most of the delay.
+$tb verilator lanes_narrow tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v $lane/lane.v $encode_rtl \
+    $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
+    -- -GVECTOR_DIR="\"$root/$out/lanes_narrow/\"" -GMEM_DIR="\"$gen\"" -DDECODE_DIR="\"$root/$out/lanes_narrow/\"" \
+    -GFINISH_WAIT=20000
 
 # the same lanes with the decode half itself, on the vectors without faults
 $tb verilator lanes_decode tb_lane tb/lane/tb_lane.v $lane/dec_*.v $lane/mv_predict.v $lane/intra_mode_predict.v \

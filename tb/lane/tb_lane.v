@@ -12,6 +12,8 @@ module tb_lane;
     parameter TIMEOUT    = 2000000;
     // a lane-domain reset once this many slices are out (0: none)
     parameter RESET_AFTER = 0;
+    // fewest lane cycles that rows must spend held by the finish rule
+    parameter FINISH_WAIT = 0;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -371,6 +373,29 @@ module tb_lane;
                 + (lanes[4].unit.enc_top_pending && lanes[4].unit.top_state == 3'd0)
                 + (lanes[5].unit.enc_top_pending && lanes[5].unit.top_state == 3'd0);
 
+    // lane cycles held by the finish rule: every column written, row above
+    // not finished
+    integer finish_waits;
+    initial finish_waits = 0;
+
+    function row_held;
+        input integer held_lane;
+        integer above;
+        reg [31:0] row;
+        begin
+            above = (held_lane + 5) % 6;
+            row = progress_row[held_lane*32 +: 32];
+            row_held = !progress_x[held_lane*9 + 8] && row < row_total &&
+                       progress_x[held_lane*9 +: 9] == {1'b0, widths[row + 1][7:0]} &&
+                       progress_row[above*32 +: 32] == row - 1 && !progress_x[above*9 + 8];
+        end
+    endfunction
+
+    always @(posedge clk)
+        if (!rst)
+            finish_waits = finish_waits + row_held(0) + row_held(1) + row_held(2)
+                         + row_held(3) + row_held(4) + row_held(5);
+
     always @(posedge clk)
         if (!rst)
             errors_seen = errors_seen + seg_error_valid[0] + seg_error_valid[1] + seg_error_valid[2]
@@ -447,8 +472,14 @@ module tb_lane;
             $display("FAIL: no store accesses checked");
             failed = failed + 1;
         end
+        if (finish_waits < FINISH_WAIT) begin
+            $display("FAIL: %0d lane cycles holding written columns, expected at least %0d",
+                     finish_waits, FINISH_WAIT);
+            failed = failed + 1;
+        end
         $display("lanes: %0d slices in %0d cycles, %0d store accesses checked, %0d lane cycles waiting at the gate",
                  slices_seen, cycles, order_checks, gate_waits);
+        $display("lanes: %0d lane cycles holding written columns for the row above", finish_waits);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1);

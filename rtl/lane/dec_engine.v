@@ -1,0 +1,555 @@
+// Arithmetic decoding loop of the decode lane, one bin per cycle.
+// While bin n is decided, the context states of both candidates for bin n+1
+// come out of the two RAM copies and are looked up, and the syntax state
+// machine runs two steps ahead in four copies, so that bin n only selects
+// registers and the two RAM addresses for bin n+2. A context used again at
+// once is forwarded from its update, and one written at the read edge from
+// the write register.
+
+module dec_engine #(
+    parameter STATE_WIDTH = 108
+) (
+    input  wire                clk,
+    input  wire                rst,
+
+    // slice setup
+    input  wire                p_slice,
+    input  wire                multi_ref,
+    input  wire                init_start,
+    input  wire [5:0]          init_qp,
+    output wire                init_busy,
+    input  wire                arith_start,
+
+    // macroblock start and flow
+    input  wire                restart,
+    input  wire [STATE_WIDTH-1:0] restart_state,
+    input  wire [8:0]          restart_ctx,
+    input  wire                hold,
+    output wire                stopped,
+    output wire [4:0]          stop_elem,
+
+    // bit window
+    input  wire [11:0]         bits,
+    input  wire                bits_ready,
+    output wire                take_enable,
+    output wire [3:0]          take_a,
+    output wire [3:0]          take_b,
+    output wire                take_select,
+
+    // contexts and terms fixed at macroblock start
+    input  wire [8:0]          ctx_chroma0,
+    input  wire [8:0]          ctx_cbp0,
+    input  wire [8:0]          ctx_cbp_chroma0,
+    input  wire [8:0]          ctx_cbp_chroma1,
+    input  wire [8:0]          ctx_qp_delta0,
+    input  wire [8:0]          ctx_ref0,
+    input  wire [8:0]          ctx_mvd0,
+    input  wire [3:0]          mvd_class0,
+    input  wire [3:0]          mvd_class2,
+    input  wire [3:0]          cbp_cond,
+    input  wire [3:0]          ref_neighbor,
+    input  wire [23:0]         mvd_left,
+    input  wire [23:0]         mvd_top,
+    input  wire [53:0]         cbf_inc,
+
+    // decoded bins to the value datapath
+    output reg                 dp_valid,
+    output reg [STATE_WIDTH-1:0]  dp_state,
+    output reg                 dp_bin,
+    output wire                bin_strobe
+);
+
+    localparam [1:0] K_REGULAR = 2'd0, K_BYPASS = 2'd1, K_TERMINATE = 2'd2, K_STOP = 2'd3;
+
+    localparam [6:0] TERMINATE_VALUE = 7'b1111110;
+
+    // arithmetic state
+    reg  [8:0]  range;
+    reg  [8:0]  offset;
+
+    // context of the bin being decided
+    reg  [1:0]  sel_kind;
+    reg  [8:0]  sel_ctx;
+    reg  [6:0]  sel_value;
+    reg  [31:0] sel_rlps;
+    reg  [11:0] sel_shift;
+    reg         virtual_bin;
+
+    // syntax states after the bin being decided, for bin 0 and bin 1
+    reg  [STATE_WIDTH-1:0] next0;
+    reg  [STATE_WIDTH-1:0] next1;
+    reg  [1:0]  next0_kind;
+    reg  [1:0]  next1_kind;
+    reg  [8:0]  next0_ctx;
+    reg  [8:0]  next1_ctx;
+    reg  [STATE_WIDTH-1:0] current0;
+    reg  [STATE_WIDTH-1:0] current1;
+    reg                    current_branch;
+    wire [STATE_WIDTH-1:0] current = current_branch ? current1 : current0;
+
+    // forwarding
+    reg  [6:0]  written_value;
+    reg  [31:0] written_rlps;
+    reg  [11:0] written_shift;
+
+    // context RAM
+    wire [8:0]  ram_data0;
+    wire [8:0]  ram_data1;
+    reg         ram_read;
+    reg  [10:0] ram_address0;
+    reg  [10:0] ram_address1;
+    reg         ram_write;
+    reg  [10:0] ram_write_address;
+    reg  [8:0]  ram_write_data;
+
+    dec_ctx_ram contexts (
+        .clk(clk),
+        .read_enable(ram_read),
+        .read_address0(ram_address0),
+        .read_address1(ram_address1),
+        .read_data0(ram_data0),
+        .read_data1(ram_data1),
+        .write_enable(ram_write),
+        .write_address(ram_write_address),
+        .write_data(ram_write_data)
+    );
+
+    // initialization pipeline
+    reg        init_issue;
+    reg  [8:0] init_count;
+    reg        init_read;
+    reg  [8:0] init_read_ctx;
+    reg        init_sum;
+    reg  [8:0] init_sum_ctx;
+    reg [13:0] init_part0;
+    reg [13:0] init_part1;
+    reg [13:0] init_part2;
+    reg  [8:0] init_n;
+    reg  [5:0] qp;
+
+    assign init_busy = init_issue || init_read || init_sum;
+
+    wire signed [13:0] m_value = {{5{ram_data0[8]}}, ram_data0};
+    wire signed [13:0] init_product = $signed(init_part0) + $signed(init_part1) + $signed(init_part2);
+    wire signed [13:0] init_pre_full = (init_product >>> 4) + $signed({{5{init_n[8]}}, init_n});
+    wire        [6:0]  init_pre = (init_pre_full < 14'sd1) ? 7'd1
+                                : (init_pre_full > 14'sd126) ? 7'd126 : init_pre_full[6:0];
+    wire        [6:0]  init_value = (init_pre <= 7'd63) ? {6'd63 - init_pre[5:0], 1'b0}
+                                                        : {init_pre[5:0], 1'b1};
+
+    // bin decision for all four quarters, chosen by quarter last. The LPS
+    // test offset >= range - rLPS is taken as offset + rLPS - range >= 0
+    // through a carry-save stage and a single carry chain, and the same sum is
+    // the offset after an LPS.
+    wire [1:0]  quarter = range[7:6];
+    reg         sel_bypass;
+    wire        bypass = sel_bypass;
+    wire [9:0]  bypass_value = {offset, bits[11]};
+    wire [3:0]  lps_quarter;
+    wire [3:0]  bin_quarter;
+    wire [35:0] rmps_quarter;
+    wire [35:0] lps_offset_quarter;
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : quarters
+            wire [10:0] term_offset = {2'b00, offset};
+            wire [10:0] term_lps = {3'b000, sel_rlps[8*q +: 8]};
+            wire [10:0] term_range = ~{2'b00, range};
+            wire [10:0] save_sum = term_offset ^ term_lps ^ term_range;
+            wire [10:0] save_carry = {(term_offset[9:0] & term_lps[9:0]) | (term_offset[9:0] & term_range[9:0])
+                                      | (term_lps[9:0] & term_range[9:0]), 1'b1};
+            wire [10:0] difference_q = save_sum + save_carry;
+            assign rmps_quarter[9*q +: 9] = range - {1'b0, sel_rlps[8*q +: 8]};
+            assign lps_quarter[q] = !difference_q[10];
+            wire [14:0] lps_window_q = {difference_q[8:0], bits[11:6]} << sel_shift[3*q +: 3];
+            assign lps_offset_quarter[9*q +: 9] = lps_window_q[14:6];
+            assign bin_quarter[q] = !difference_q[10] ^ sel_value[0];
+        end
+    endgenerate
+
+    wire [10:0] bypass_difference = {1'b0, bypass_value} - {2'b00, range};
+    // The decided bin drives several hundred registers, so its last selection
+    // is made in separate copies, one for each group of loads.
+    wire        lps;
+    wire        lps_update;
+    wire        bin;
+    wire        branch_sel;
+    wire        branch_state0;
+    wire        branch_state1;
+    wire        branch_address;
+
+    dec_bin_select select_arith (
+        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(lps), .bin(bin), .branch());
+    dec_bin_select select_update (
+        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(lps_update), .bin(), .branch());
+    dec_bin_select select_sel (
+        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_sel));
+    dec_bin_select select_state0 (
+        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state0));
+    dec_bin_select select_state1 (
+        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state1));
+    dec_bin_select select_address (
+        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_address));
+    wire [7:0]  rlps = sel_rlps[{quarter, 3'b000} +: 8];
+
+    reg  [2:0]  lps_shift;
+    always @* begin
+        case (quarter)
+            2'd0: lps_shift = sel_shift[2:0];
+            2'd1: lps_shift = sel_shift[5:3];
+            2'd2: lps_shift = sel_shift[8:6];
+            default: lps_shift = sel_shift[11:9];
+        endcase
+    end
+
+    // MPS renormalization for each quarter, chosen by quarter
+    function [2:0] leading_zeros;
+        input [8:0] value;
+        casez (value)
+            9'b1????????: leading_zeros = 3'd0;
+            9'b01???????: leading_zeros = 3'd1;
+            9'b001??????: leading_zeros = 3'd2;
+            9'b0001?????: leading_zeros = 3'd3;
+            9'b00001????: leading_zeros = 3'd4;
+            9'b000001???: leading_zeros = 3'd5;
+            default:      leading_zeros = 3'd6;
+        endcase
+    endfunction
+
+    wire [2:0]  mps_shift_quarter [0:3];
+    wire [8:0]  range_mps_quarter [0:3];
+    wire [8:0]  mps_offset_quarter [0:3];
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : mps_quarters
+            wire [8:0]  rmps_q = rmps_quarter[9*q +: 9];
+            wire [2:0]  shift_q = leading_zeros(rmps_q);
+            wire [14:0] window_q = {offset, bits[11:6]} << shift_q;
+            assign mps_shift_quarter[q] = shift_q;
+            assign range_mps_quarter[q] = rmps_q << shift_q;
+            assign mps_offset_quarter[q] = window_q[14:6];
+        end
+    endgenerate
+
+    wire [2:0]  mps_shift = mps_shift_quarter[quarter];
+    wire [8:0]  range_mps = range_mps_quarter[quarter];
+    wire [8:0]  mps_offset = mps_offset_quarter[quarter];
+    wire [8:0]  range_lps = {1'b0, rlps} << lps_shift;
+    reg  [8:0]  lps_offset;
+    always @* begin
+        case (quarter)
+            2'd0: lps_offset = lps_offset_quarter[8:0];
+            2'd1: lps_offset = lps_offset_quarter[17:9];
+            2'd2: lps_offset = lps_offset_quarter[26:18];
+            default: lps_offset = lps_offset_quarter[35:27];
+        endcase
+    end
+    // The candidates pass a kept boundary, so the LPS decision selects last.
+    wire [8:0]  range_next_lps = bypass ? range : range_lps;
+    wire [8:0]  range_next_mps = bypass ? range : range_mps;
+    wire [8:0]  lps_offset_any = bypass ? bypass_difference[8:0] : lps_offset;
+    wire [8:0]  mps_offset_any = bypass ? bypass_value[8:0] : mps_offset;
+    wire [8:0]  range_lps_kept;
+    wire [8:0]  range_mps_kept;
+    wire [8:0]  lps_offset_kept;
+    wire [8:0]  mps_offset_kept;
+    dec_boundary #(.WIDTH(36)) arithmetic_boundary (
+        .d({range_next_lps, range_next_mps, lps_offset_any, mps_offset_any}),
+        .q({range_lps_kept, range_mps_kept, lps_offset_kept, mps_offset_kept})
+    );
+    wire [8:0]  range_next = lps ? range_lps_kept : range_mps_kept;
+    wire [8:0]  offset_next = lps ? lps_offset_kept : mps_offset_kept;
+
+    wire        running = virtual_bin || sel_kind != K_STOP;
+    wire        advance = running && !hold && bits_ready && !init_busy;
+    wire        real_bin = advance && !virtual_bin;
+
+    assign stopped = !virtual_bin && sel_kind == K_STOP;
+    assign stop_elem = current[4:0];
+    assign bin_strobe = real_bin;
+
+    assign take_enable = real_bin || arith_start;
+    assign take_a = arith_start ? 4'd9 : bypass ? 4'd1 : {1'b0, mps_shift};
+    assign take_b = arith_start ? 4'd9 : bypass ? 4'd1 : {1'b0, lps_shift};
+    assign take_select = arith_start ? 1'b0 : lps;
+
+    // updates of the current context
+    wire [6:0]  after_mps;
+    wire [6:0]  after_lps;
+    wire [31:0] mps_rlps;
+    wire [11:0] mps_shifts;
+    wire [31:0] lps_rlps;
+    wire [11:0] lps_shifts;
+
+    dec_update_table update_table (
+        .value(sel_value),
+        .after_mps(after_mps),
+        .after_lps(after_lps),
+        .mps_rlps(mps_rlps),
+        .mps_shift(mps_shifts),
+        .lps_rlps(lps_rlps),
+        .lps_shift(lps_shifts)
+    );
+
+    wire [6:0]  update_value = lps_update ? after_lps : after_mps;
+    wire [31:0] update_rlps = lps_update ? lps_rlps : mps_rlps;
+    wire [11:0] update_shift = lps_update ? lps_shifts : mps_shifts;
+
+    // candidates for the next bin
+    wire [31:0] ram_rlps0;
+    wire [11:0] ram_shift0;
+    wire [31:0] ram_rlps1;
+    wire [11:0] ram_shift1;
+
+    dec_lps_table table_ram0 (
+        .state(ram_data0[6:1]),
+        .range_lps(ram_rlps0),
+        .lps_shift(ram_shift0)
+    );
+    dec_lps_table table_ram1 (
+        .state(ram_data1[6:1]),
+        .range_lps(ram_rlps1),
+        .lps_shift(ram_shift1)
+    );
+
+    // Forwarding is decided in the cycle of use, from registered contexts: the
+    // candidate against the bin now decided, and against the context written
+    // at the edge that started this cycle.
+    reg        written_valid;
+    reg  [8:0] written_ctx;
+    wire       forward_update0 = !virtual_bin && sel_kind == K_REGULAR && next0_kind == K_REGULAR
+                                 && next0_ctx == sel_ctx;
+    wire       forward_update1 = !virtual_bin && sel_kind == K_REGULAR && next1_kind == K_REGULAR
+                                 && next1_ctx == sel_ctx;
+    wire       forward_write0 = written_valid && next0_ctx == written_ctx;
+    wire       forward_write1 = written_valid && next1_ctx == written_ctx;
+
+    // A candidate from the RAM passes one table lookup and then a single late
+    // multiplexer, because the RAM output arrives 4 ns into the cycle. What can
+    // replace it (terminate constants, the update of the current context or
+    // the state written at the read edge) is chosen before.
+    wire [50:0] from_ram0 = {ram_shift0, ram_rlps0, ram_data0[6:0]};
+    wire [50:0] from_ram1 = {ram_shift1, ram_rlps1, ram_data1[6:0]};
+    wire [50:0] update_set = {update_shift, update_rlps, update_value};
+    wire [50:0] written_set = {written_shift, written_rlps, written_value};
+    wire [50:0] terminate_set = {12'd0, {4{8'd2}}, TERMINATE_VALUE};
+
+    wire [50:0] other0 = (next0_kind == K_TERMINATE) ? terminate_set
+                       : forward_update0 ? update_set : written_set;
+    wire [50:0] other1 = (next1_kind == K_TERMINATE) ? terminate_set
+                       : forward_update1 ? update_set : written_set;
+    wire        use_ram0 = next0_kind != K_TERMINATE && !forward_update0 && !forward_write0;
+    wire        use_ram1 = next1_kind != K_TERMINATE && !forward_update1 && !forward_write1;
+    wire [50:0] candidate0 = use_ram0 ? from_ram0 : other0;
+    wire [50:0] candidate1 = use_ram1 ? from_ram1 : other1;
+
+    // syntax states two bins ahead
+    // The outputs of the four copies pass a kept boundary, so that synthesis
+    // leaves the late bin a plain selection among finished results and cannot
+    // turn parts of the state machine into register enables behind it.
+    wire [STATE_WIDTH-1:0] step_state [0:3];
+    wire [1:0]             step_kind [0:3];
+    wire [8:0]             step_ctx [0:3];
+    wire [STATE_WIDTH-1:0] ahead_state [0:3];
+    wire [1:0]             ahead_kind [0:3];
+    wire [8:0]             ahead_ctx [0:3];
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : ahead
+            dec_step #(.STATE_WIDTH(STATE_WIDTH)) step (
+                .state(i < 2 ? next0 : next1),
+                .bin(i[0]),
+                .p_slice(p_slice),
+                .multi_ref(multi_ref),
+                .ctx_chroma0(ctx_chroma0),
+                .ctx_cbp0(ctx_cbp0),
+                .ctx_cbp_chroma0(ctx_cbp_chroma0),
+                .ctx_cbp_chroma1(ctx_cbp_chroma1),
+                .ctx_qp_delta0(ctx_qp_delta0),
+                .ctx_ref0(ctx_ref0),
+                .ctx_mvd0(ctx_mvd0),
+                .mvd_class0(mvd_class0),
+                .mvd_class2(mvd_class2),
+                .cbp_cond(cbp_cond),
+                .ref_neighbor(ref_neighbor),
+                .mvd_left(mvd_left),
+                .mvd_top(mvd_top),
+                .cbf_inc(cbf_inc),
+                .next_state(step_state[i]),
+                .next_kind(step_kind[i]),
+                .next_ctx(step_ctx[i])
+            );
+
+            dec_boundary #(.WIDTH(STATE_WIDTH + 11)) boundary (
+                .d({step_state[i], step_kind[i], step_ctx[i]}),
+                .q({ahead_state[i], ahead_kind[i], ahead_ctx[i]})
+            );
+        end
+    endgenerate
+
+    wire sel_regular = sel_kind == K_REGULAR && !virtual_bin;
+
+    // loop registers
+    always @(posedge clk) begin
+        if (rst) begin
+            sel_kind <= K_STOP;
+            sel_bypass <= 1'b0;
+            virtual_bin <= 1'b0;
+            dp_valid <= 1'b0;
+            next0_kind <= K_STOP;
+            next1_kind <= K_STOP;
+            written_valid <= 1'b0;
+        end else if (restart) begin
+            sel_kind <= K_STOP;
+            sel_bypass <= 1'b0;
+            virtual_bin <= 1'b1;
+            dp_valid <= 1'b0;
+            next0 <= restart_state;
+            next0_kind <= K_REGULAR;
+            next0_ctx <= restart_ctx;
+            next1_kind <= K_STOP;
+            written_valid <= 1'b0;
+        end else begin
+            dp_valid <= real_bin;
+            if (advance) begin
+                virtual_bin <= 1'b0;
+                dp_state <= current;
+                dp_bin <= bin;
+                current0 <= next0;
+                current1 <= next1;
+                current_branch <= branch_sel;
+
+                sel_kind <= branch_sel ? next1_kind : next0_kind;
+                sel_bypass <= branch_sel ? next1_kind == K_BYPASS : next0_kind == K_BYPASS;
+                sel_ctx <= branch_sel ? next1_ctx : next0_ctx;
+                {sel_shift, sel_rlps, sel_value} <= branch_sel ? candidate1 : candidate0;
+
+                next0 <= branch_state0 ? ahead_state[2] : ahead_state[0];
+                next1 <= branch_state1 ? ahead_state[3] : ahead_state[1];
+                next0_kind <= branch_address ? ahead_kind[2] : ahead_kind[0];
+                next1_kind <= branch_address ? ahead_kind[3] : ahead_kind[1];
+                next0_ctx <= branch_address ? ahead_ctx[2] : ahead_ctx[0];
+                next1_ctx <= branch_address ? ahead_ctx[3] : ahead_ctx[1];
+
+                written_valid <= sel_regular;
+                written_ctx <= sel_ctx;
+
+                if (sel_regular) begin
+                    written_value <= update_value;
+                    written_rlps <= update_rlps;
+                    written_shift <= update_shift;
+                end
+            end
+        end
+    end
+
+    // arithmetic registers
+    always @(posedge clk) begin
+        if (arith_start) begin
+            range <= 9'd510;
+            offset <= bits[11:3];
+        end else if (real_bin) begin
+            range <= range_next;
+            offset <= offset_next;
+        end
+    end
+
+    // context RAM ports
+    always @* begin
+        ram_read = 1'b0;
+        ram_address0 = 11'd0;
+        ram_address1 = 11'd0;
+        if (init_issue) begin
+            ram_read = 1'b1;
+            ram_address0 = {p_slice ? 2'd2 : 2'd1, init_count};
+            ram_address1 = {p_slice ? 2'd2 : 2'd1, init_count};
+        end else if (restart) begin
+            ram_read = 1'b1;
+            ram_address0 = {2'd0, restart_ctx};
+        end else if (advance) begin
+            ram_read = 1'b1;
+            ram_address0 = {2'd0, branch_address ? ahead_ctx[2] : ahead_ctx[0]};
+            ram_address1 = {2'd0, branch_address ? ahead_ctx[3] : ahead_ctx[1]};
+        end
+
+        ram_write = 1'b0;
+        ram_write_address = {2'd0, sel_ctx};
+        ram_write_data = {2'b00, update_value};
+        if (init_sum) begin
+            ram_write = 1'b1;
+            ram_write_address = {2'd0, init_sum_ctx};
+            ram_write_data = {2'b00, init_value};
+        end else if (advance && sel_regular)
+            ram_write = 1'b1;
+    end
+
+
+    // initialization: read m and n, multiply by shifts and adds, clip, write
+    always @(posedge clk) begin
+        if (rst) begin
+            init_issue <= 1'b0;
+            init_read <= 1'b0;
+            init_sum <= 1'b0;
+        end else begin
+            if (init_start) begin
+                init_issue <= 1'b1;
+                init_count <= 9'd0;
+                qp <= init_qp;
+            end else if (init_issue) begin
+                init_count <= init_count + 9'd1;
+                if (init_count == 9'd275)
+                    init_issue <= 1'b0;
+            end
+
+            init_read <= init_issue;
+            init_read_ctx <= init_count;
+            init_sum <= init_read;
+            init_sum_ctx <= init_read_ctx;
+            init_part0 <= (qp[0] ? m_value : 14'sd0) + (qp[1] ? m_value <<< 1 : 14'sd0);
+            init_part1 <= (qp[2] ? m_value <<< 2 : 14'sd0) + (qp[3] ? m_value <<< 3 : 14'sd0);
+            init_part2 <= (qp[4] ? m_value <<< 4 : 14'sd0) + (qp[5] ? m_value <<< 5 : 14'sd0);
+            init_n <= ram_data1;
+        end
+    end
+
+endmodule
+
+// Kept boundary that synthesis does not look through
+(* keep_hierarchy *)
+module dec_boundary #(
+    parameter WIDTH = 1
+) (
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    assign q = d;
+
+endmodule
+
+// Last selection of the decided bin, one copy per group of loads
+(* keep_hierarchy *)
+module dec_bin_select (
+    input  wire [3:0] lps_quarter,
+    input  wire [3:0] bin_quarter,
+    input  wire [1:0] quarter,
+    input  wire       bypass,
+    input  wire       bypass_lps,
+    input  wire       virtual_bin,
+    output wire       lps,
+    output wire       bin,
+    output wire       branch
+);
+
+    assign lps = bypass ? bypass_lps : lps_quarter[quarter];
+    assign bin = bypass ? bypass_lps : bin_quarter[quarter];
+    assign branch = !virtual_bin && bin;
+
+endmodule

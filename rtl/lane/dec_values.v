@@ -1,0 +1,805 @@
+// Value datapath of the decode lane, one cycle behind the bins.
+// It turns each decoded bin into syntax values, keeps the left and top
+// neighbor data of the source view and writes the macroblock's syntax buffer
+// record into a small output queue. The header word's slot is reserved at
+// macroblock start and filled once the QP is known. Motion vectors are
+// predicted by a sequential unit into slots reserved when the macroblock type
+// is known, and a record's last word leaves only once the macroblock has ended
+// and every slot is filled.
+
+module dec_values #(
+    parameter STATE_WIDTH = 108
+) (
+    input  wire                   clk,
+    input  wire                   rst,
+
+    // segment
+    input  wire                   seg_start,
+    input  wire [7:0]             seg_x0,
+    input  wire [5:0]             slice_qp,
+    input  wire [2:0]             num_ref,
+    input  wire [1:0]             allowed_ref,
+    input  wire [23:0]            bin_limit,
+    input  wire                   force_error,
+
+    // macroblock start
+    input  wire                   mb_start,
+    input  wire [7:0]             mb_index,
+    input  wire                   mb_last,
+    input  wire                   left_avail,
+    input  wire                   top_avail,
+    input  wire                   corner_avail,
+    input  wire [143:0]           top_entry,
+    input  wire [143:0]           corner_entry,
+
+    // contexts and terms for the syntax state machine
+    output reg  [1:0]             inc_skip,
+    output reg  [1:0]             inc_mb_type,
+    output reg  [8:0]             ctx_chroma0,
+    output reg  [8:0]             ctx_cbp0,
+    output reg  [8:0]             ctx_cbp_chroma0,
+    output reg  [8:0]             ctx_cbp_chroma1,
+    output reg  [8:0]             ctx_qp_delta0,
+    output reg  [8:0]             ctx_ref0,
+    output reg  [8:0]             ctx_mvd0,
+    output reg  [3:0]             mvd_class0,
+    output reg  [3:0]             mvd_class2,
+    output reg  [3:0]             cbp_cond,
+    output reg  [3:0]             ref_neighbor,
+    output reg  [23:0]            mvd_left,
+    output reg  [23:0]            mvd_top,
+    output wire [53:0]            cbf_inc,
+
+    // decoded bins
+    input  wire                   dp_valid,
+    input  wire [STATE_WIDTH-1:0] dp_state,
+    input  wire                   dp_bin,
+
+    // status
+    output reg                    error,
+    output reg                    mb_done,
+    output reg                    slice_end,
+    input  wire                   commit_final,
+    output reg                    final_pending,
+    output reg  [7:0]             mb_count,
+
+    // records
+    output wire                   rec_valid,
+    input  wire                   rec_ready,
+    output wire [31:0]            rec_data,
+    output wire                   rec_last,
+    output wire                   space_low
+);
+
+    // state layout, as dec_step packs it
+    localparam F_ELEM = 0, F_K = 5, F_SK = 11, F_SPH = 15, F_MBK = 16, F_PART = 19, F_COMP = 21,
+               F_BLK = 22, F_CAT = 26, F_CBPL = 29, F_CBPC = 33, F_POS = 35, F_NSIG = 39;
+
+    localparam [4:0] E_STOP_MB = 5'd0, E_SKIP = 5'd1, E_MBT_I = 5'd2, E_MBT_P0 = 5'd3,
+                     E_MBT_P1 = 5'd4, E_MBT_P2 = 5'd5, E_MBT_PSUF = 5'd6, E_I16_TERM = 5'd7,
+                     E_I16_LUMA = 5'd8, E_I16_CHR = 5'd9, E_I16_CHR2 = 5'd10, E_I16_MODE1 = 5'd11,
+                     E_I16_MODE0 = 5'd12, E_PREV = 5'd13, E_REM = 5'd14, E_CHROMA = 5'd15,
+                     E_REF = 5'd16, E_MVD = 5'd17, E_MVD_SUF = 5'd18, E_MVD_SIGN = 5'd19,
+                     E_CBP_L = 5'd20, E_CBP_C = 5'd21, E_QPD = 5'd22, E_CBF = 5'd23,
+                     E_SIG = 5'd24, E_LAST = 5'd25, E_LVL = 5'd26, E_LVL_SUF = 5'd27,
+                     E_LVL_SIGN = 5'd28, E_EOS = 5'd29, E_STOP_SLICE = 5'd30, E_STOP_ERR = 5'd31;
+    localparam [2:0] MB_SKIP = 3'd0, MB_P16X16 = 3'd1, MB_P16X8 = 3'd2, MB_P8X16 = 3'd3,
+                     MB_P8X8 = 3'd4, MB_I4X4 = 3'd5, MB_I16X16 = 3'd6;
+
+    // fields of the bin's state
+    wire [4:0] elem = dp_state[F_ELEM +: 5];
+    wire [5:0] k    = dp_state[F_K +: 6];
+    wire [3:0] sk   = dp_state[F_SK +: 4];
+    wire       sph  = dp_state[F_SPH];
+    wire [2:0] mbk  = dp_state[F_MBK +: 3];
+    wire [1:0] part = dp_state[F_PART +: 2];
+    wire       comp = dp_state[F_COMP];
+    wire [3:0] blk  = dp_state[F_BLK +: 4];
+    wire [2:0] cat  = dp_state[F_CAT +: 3];
+    wire [3:0] cbpl = dp_state[F_CBPL +: 4];
+    wire [1:0] cbpc = dp_state[F_CBPC +: 2];
+    wire [3:0] pos  = dp_state[F_POS +: 4];
+    wire [4:0] nsig = dp_state[F_NSIG +: 5];
+    wire       b    = dp_bin;
+
+    function [3:0] raster;
+        input [3:0] block;
+        raster = {block[3], block[1], block[2], block[0]};
+    endfunction
+
+    function [1:0] mvd_class;
+        input [5:0] value_a;
+        input [5:0] value_b;
+        reg   [6:0] sum;
+        begin
+            sum = {1'b0, value_a} + {1'b0, value_b};
+            mvd_class = (sum < 7'd3) ? 2'd0 : (sum <= 7'd32) ? 2'd1 : 2'd2;
+        end
+    endfunction
+
+    // current macroblock
+    reg  [2:0]   kind;
+    reg  [5:0]   qp;
+    reg          qp_delta_nonzero;
+    reg  [1:0]   chroma_mode;
+    reg  [1:0]   i16_mode;
+    reg  [63:0]  modes;
+    reg  [2:0]   rem;
+    reg  [7:0]   part_ref;
+    reg  [11:0]  quad_ref;
+    reg  [103:0] quad_mv;
+    reg  [47:0]  quad_amvd;
+    reg  [16:0]  magnitude;
+    reg  [5:0]   amvd_x;
+    reg  [17:0]  mvd_x;
+    reg  [143:0] part_mvd;
+    reg  [23:0]  mvd_current;
+    reg  [2:0]   mvd_count;
+    reg  [15:0]  cbf_raster;
+    reg          cbf_dc;
+    reg  [1:0]   cbf_cdc;
+    reg  [7:0]   cbf_cac;
+    reg  [15:0]  sig_mask;
+    reg  [15:0]  level_abs;
+    reg  [3:0]   cbpl_held;
+    reg  [1:0]   cbpc_held;
+    reg  [7:0]   x;
+    reg          last_mb;
+    reg  [23:0]  bin_total;
+
+    // left neighbor, from the previous macroblock of the segment
+    reg  [2:0]   left_kind;
+    reg  [3:0]   left_cbpl;
+    reg  [1:0]   left_cbpc;
+    reg  [1:0]   left_chroma;
+    reg  [3:0]   left_cbf_luma;
+    reg          left_cbf_dc;
+    reg  [1:0]   left_cbf_cdc;
+    reg  [3:0]   left_cbf_cac;
+    reg  [2:0]   left_top_ref;
+    reg  [2:0]   left_bottom_ref;
+    reg  [25:0]  left_top_mv;
+    reg  [25:0]  left_bottom_mv;
+    reg  [23:0]  left_amvd;
+    reg  [15:0]  left_modes;
+
+    // top and top-left neighbors, from the row-store entries
+    reg  [143:0] top;
+    reg  [143:0] corner;
+    reg          have_left;
+    reg          have_top;
+    reg          have_corner;
+
+    // neighbor terms at macroblock start
+    wire        left_coded = left_avail && left_kind != MB_SKIP;
+    wire        left_intra = left_kind == MB_I4X4 || left_kind == MB_I16X16;
+    wire        top_coded = top_avail && top_entry[3:0] != 4'd0;
+    wire        top_ref_left = top_avail && !top_entry[4] && top_entry[46:45] != 2'd0;
+    wire        top_ref_right = top_avail && !top_entry[4] && top_entry[48:47] != 2'd0;
+    wire        left_ref_top = left_avail && !left_top_ref[2] && left_top_ref != 3'd0;
+    wire        left_ref_bottom = left_avail && !left_bottom_ref[2] && left_bottom_ref != 3'd0;
+    wire [23:0] left_mvd = left_avail ? left_amvd : 24'd0;
+    wire [23:0] top_mvd = (top_avail && !top_entry[4] && top_entry[3:0] != 4'd0)
+                          ? top_entry[124:101] : 24'd0;
+
+    reg  [3:0]  nb_left_luma;
+    reg         nb_left_dc;
+    reg  [1:0]  nb_left_cdc;
+    reg  [3:0]  nb_left_cac;
+    reg  [3:0]  nb_top_luma;
+    reg         nb_top_dc;
+    reg  [1:0]  nb_top_cdc;
+    reg  [3:0]  nb_top_cac;
+
+    always @(posedge clk) begin
+        if (mb_start) begin
+            inc_skip <= {1'b0, left_coded} + {1'b0, top_coded};
+            inc_mb_type <= {1'b0, left_avail && left_kind != MB_I4X4}
+                         + {1'b0, top_avail && top_entry[3:0] != {1'b0, MB_I4X4}};
+            ctx_chroma0 <= 9'd64 + {8'd0, left_avail && left_intra && left_chroma != 2'd0}
+                         + {8'd0, top_avail && top_entry[4] && top_entry[27:26] != 2'd0};
+            ctx_cbp_chroma0 <= 9'd77 + {7'd0, top_coded && top_entry[33:32] != 2'd0,
+                                        left_coded && left_cbpc != 2'd0};
+            ctx_cbp_chroma1 <= 9'd81 + {7'd0, top_coded && top_entry[33:32] == 2'd2,
+                                        left_coded && left_cbpc == 2'd2};
+            ctx_qp_delta0 <= 9'd60 + {8'd0, qp_delta_nonzero};
+            ctx_cbp0 <= 9'd73 + {7'd0, top_avail && !top_entry[30], left_avail && !left_cbpl[1]};
+            cbp_cond <= {top_avail && !top_entry[31], top_avail && !top_entry[30],
+                         left_avail && !left_cbpl[3], left_avail && !left_cbpl[1]};
+            ref_neighbor <= {top_ref_right, top_ref_left, left_ref_bottom, left_ref_top};
+            ctx_ref0 <= 9'd54 + {7'd0, top_ref_left, left_ref_top};
+            mvd_left <= left_mvd;
+            mvd_top <= top_mvd;
+            ctx_mvd0 <= 9'd40 + {7'd0, mvd_class(left_mvd[5:0], top_mvd[5:0])};
+            mvd_class0 <= {mvd_class(left_mvd[11:6], top_mvd[11:6]), mvd_class(left_mvd[5:0], top_mvd[5:0])};
+            nb_left_luma <= left_cbf_luma;
+            nb_left_dc <= left_kind == MB_I16X16 && left_cbf_dc;
+            nb_left_cdc <= left_cbf_cdc;
+            nb_left_cac <= left_cbf_cac;
+            nb_top_luma <= top_entry[37:34];
+            nb_top_dc <= top_entry[3:0] == {1'b0, MB_I16X16} && top_entry[38];
+            nb_top_cdc <= top_entry[40:39];
+            nb_top_cac <= top_entry[44:41];
+        end
+    end
+
+    // coded_block_flag terms of every block of the macroblock: luma DC, luma
+    // 0..15, chroma DC Cb and Cr, chroma AC 0..7, condTermA in the low bit. An
+    // unavailable neighbor counts as 1 in an intra macroblock. They lag the
+    // bins by two cycles, which is safe because a coded block is followed by at
+    // least four bins before the next coded_block_flag.
+    wire        missing = kind == MB_I4X4 || kind == MB_I16X16;
+    wire [53:0] cbf_terms;
+
+    assign cbf_terms[1:0] = {have_top ? nb_top_dc : missing, have_left ? nb_left_dc : missing};
+    assign cbf_terms[35:34] = {have_top ? nb_top_cdc[0] : missing, have_left ? nb_left_cdc[0] : missing};
+    assign cbf_terms[37:36] = {have_top ? nb_top_cdc[1] : missing, have_left ? nb_left_cdc[1] : missing};
+
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : luma_term
+            localparam [3:0] R = {g[3], g[1], g[2], g[0]};
+            wire term_a = (R[1:0] != 2'd0) ? cbf_raster[R - 1] : have_left ? nb_left_luma[R[3:2]] : missing;
+            wire term_b = (R[3:2] != 2'd0) ? cbf_raster[R - 4] : have_top ? nb_top_luma[R[1:0]] : missing;
+            assign cbf_terms[2 + 2*g +: 2] = {term_b, term_a};
+        end
+        for (g = 0; g < 8; g = g + 1) begin : chroma_term
+            wire term_a = g[0] ? cbf_cac[g - 1] : have_left ? nb_left_cac[{g[2], g[1]}] : missing;
+            wire term_b = g[1] ? cbf_cac[g - 2] : have_top ? nb_top_cac[{g[2], g[0]}] : missing;
+            assign cbf_terms[38 + 2*g +: 2] = {term_b, term_a};
+        end
+    endgenerate
+
+    assign cbf_inc = cbf_terms;
+
+    // intra 4x4 modes
+    wire [3:0] predicted_mode;
+
+    intra_mode_predict mode_predictor (
+        .block(blk),
+        .left_avail(have_left),
+        .left_modes(left_modes),
+        .top_avail(have_top),
+        .top_modes(top[25:10]),
+        .current_modes(modes),
+        .predicted(predicted_mode)
+    );
+
+    wire [3:0] rem_full = {1'b0, b, rem[1:0]};
+    wire [3:0] mode_now = (elem == E_PREV) ? predicted_mode
+                        : (rem_full < predicted_mode) ? rem_full : rem_full + 4'd1;
+    wire       mode_final = (elem == E_PREV && b) || (elem == E_REM && k == 6'd2);
+
+    function [31:0] mode_word;
+        input [63:0] all;
+        input        upper;
+        integer i;
+        reg [3:0] r;
+        begin
+            for (i = 0; i < 8; i = i + 1) begin
+                r = {upper, i[1], i[2], i[0]};
+                mode_word[4*i +: 4] = all[4*r +: 4];
+            end
+        end
+    endfunction
+
+    // mvd and level magnitudes
+    wire [16:0] magnitude_step = (elem == E_MVD) ? {11'd0, k} + {16'd0, b}
+                               : !sph ? magnitude + (b ? (17'd1 << sk) : 17'd0)
+                               : magnitude + ({16'd0, b} << (sk - 4'd1));
+    wire        mvd_final = (elem == E_MVD && k == 6'd0 && !b) || elem == E_MVD_SIGN;
+    wire [16:0] magnitude_final = (elem == E_MVD) ? 17'd0 : magnitude;
+    wire [17:0] mvd_value = (elem == E_MVD_SIGN && b) ? -{1'b0, magnitude_final}
+                                                      : {1'b0, magnitude_final};
+    wire [5:0]  amvd_held = (magnitude > 17'd63) ? 6'd63 : magnitude[5:0];
+    wire [5:0]  amvd_now = (elem == E_MVD) ? 6'd0 : amvd_held;
+    wire [1:0]  class2_x = (elem == E_MVD) ? mvd_class(mvd_left[17:12], 6'd0)
+                                           : mvd_class(mvd_left[17:12], amvd_held);
+    wire [1:0]  class2_y = (elem == E_MVD) ? mvd_class(mvd_left[23:18], 6'd0)
+                                           : mvd_class(mvd_left[23:18], amvd_held);
+
+    wire [15:0] level_step = (elem == E_LVL) ? {10'd0, k} + 16'd1 + {15'd0, b && k == 6'd13}
+                           : !sph ? level_abs + (b ? (16'd1 << sk) : 16'd0)
+                           : level_abs + ({15'd0, b} << (sk - 4'd1));
+
+    reg  [3:0]  top_position;
+    integer     bit_index;
+    always @* begin
+        top_position = 4'd0;
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+            if (sig_mask[bit_index])
+                top_position = bit_index[3:0];
+    end
+
+    wire [3:0]  last_pos = (cat == 3'd3) ? 4'd3 : (cat == 3'd1 || cat == 3'd4) ? 4'd14 : 4'd15;
+
+    // QP
+    wire [5:0]  mapped = k;
+    wire [7:0]  qp_up = {2'b00, qp} + 8'd52 + {3'd0, mapped[5:1]} + {7'd0, mapped[0]};
+    wire [7:0]  qp_down = {2'b00, qp} + 8'd52 - {3'd0, mapped[5:1]};
+    wire [7:0]  qp_sum = mapped[0] ? qp_up : qp_down;
+    wire [7:0]  qp_wrapped = (qp_sum >= 8'd104) ? qp_sum - 8'd104
+                           : (qp_sum >= 8'd52) ? qp_sum - 8'd52 : qp_sum;
+    wire [5:0]  qp_new = qp_wrapped[5:0];
+
+    // errors of this bin
+    reg bin_error;
+    always @* begin
+        bin_error = 1'b0;
+        if (dp_valid) begin
+            case (elem)
+                E_I16_TERM: bin_error = b;
+                E_REF: bin_error = (b && (k + 6'd1 >= {3'd0, num_ref}))
+                                || (!b && k > {4'd0, allowed_ref});
+                E_MVD_SUF: bin_error = magnitude_step > 17'd32768;
+                E_QPD: bin_error = b && k == 6'd52;
+                E_LVL_SUF: bin_error = level_step > 16'd32767;
+                E_EOS: bin_error = (b != last_mb) || bin_total > bin_limit;
+                default: ;
+            endcase
+        end
+    end
+
+    // output queue
+    reg  [31:0] queue [0:31];
+    reg  [31:0] queue_last;
+    reg  [5:0]  write_pointer;
+    reg  [5:0]  read_pointer;
+    reg  [5:0]  commit_pointer;
+    reg  [5:0]  header_slot;
+    reg  [5:0]  vector_slot;
+    reg         header_done;
+    reg         end_pending;
+    reg         mode_pending;
+    reg         mode_upper;
+
+    assign rec_valid = read_pointer != commit_pointer;
+    assign rec_data = queue[read_pointer[4:0]];
+    assign rec_last = queue_last[read_pointer[4:0]];
+    // registered, so the threshold leaves room for the words of the cycle after
+    wire [5:0] queue_used = write_pointer - read_pointer;
+    reg        queue_full;
+    assign space_low = queue_full;
+    always @(posedge clk)
+        queue_full <= queue_used >= 6'd22;
+
+    wire [31:0] header_word = {2'b00, 1'b0, last_mb, x, i16_mode, chroma_mode, cbpc, cbpl,
+                               qp_new, 1'b0, mbk};
+    wire [31:0] skip_word = {2'b00, 1'b0, last_mb, x, 20'd0};
+
+    // words of the value datapath, at most one a cycle, in record order
+    reg        word_write;
+    reg        word_in_slot;
+    reg [5:0]  word_address;
+    reg [31:0] word_data;
+    reg [4:0]  block_count;
+    // A failing bin still writes and updates. Its error is registered, and
+    // nothing is committed in the cycle after, because a macroblock ends at
+    // least one cycle after its last bin and words leave one behind the newest.
+    wire       bin_ok = dp_valid && !error;
+
+    always @* begin
+        word_write = 1'b0;
+        word_in_slot = 1'b0;
+        word_address = write_pointer;
+        word_data = 32'd0;
+        block_count = 5'd0;
+        if (mode_pending && !error) begin
+            word_write = 1'b1;
+            word_data = mode_word(modes, mode_upper);
+        end else if (bin_ok) begin
+            case (elem)
+                E_SKIP: if (b) begin
+                    word_write = 1'b1;
+                    word_in_slot = 1'b1;
+                    word_address = header_slot;
+                    word_data = skip_word;
+                end
+                E_QPD: if (!b) begin
+                    word_write = 1'b1;
+                    word_in_slot = 1'b1;
+                    word_address = header_slot;
+                    word_data = header_word;
+                end
+                E_CBF: if (!b) begin
+                    word_write = 1'b1;
+                    word_data = {18'd0, 5'd0, 1'b0, 1'b0, blk, cat};
+                end
+                E_SIG, E_LAST: begin
+                    if (elem == E_LAST && b) begin
+                        word_write = 1'b1;
+                        block_count = nsig;
+                    end else if (!(elem == E_SIG && b) && pos + 4'd1 == last_pos) begin
+                        word_write = 1'b1;
+                        block_count = nsig + 5'd1;
+                    end
+                    word_data = {18'd0, block_count, 1'b1, 1'b0, blk, cat};
+                end
+                E_LVL_SIGN: begin
+                    word_write = 1'b1;
+                    word_data = {b ? -level_abs : level_abs, 12'd0, top_position};
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // motion vectors, one partition after another
+    localparam [2:0] MV_IDLE = 3'd0, MV_WAIT = 3'd1, MV_PREDICT = 3'd2, MV_STORE = 3'd3,
+                     MV_AMVD = 3'd4;
+
+    reg  [2:0]  mv_phase;
+    reg  [1:0]  mv_part;
+    wire [1:0]  mv_last = (kind == MB_P16X16) ? 2'd0 : (kind == MB_P8X8) ? 2'd3 : 2'd1;
+    wire        mv_busy = mv_phase != MV_IDLE;
+    wire [13:0] mvp_x;
+    wire [11:0] mvp_y;
+
+    mv_predict mv_predictor (
+        .clk(clk),
+        .shape(kind),
+        .part(mv_part),
+        .ref_idx(part_ref[2*mv_part +: 2]),
+        .left_avail(have_left),
+        .left_top_ref(left_top_ref),
+        .left_top_mv(left_top_mv),
+        .left_bottom_ref(left_bottom_ref),
+        .left_bottom_mv(left_bottom_mv),
+        .top_avail(have_top),
+        .top_left_ref(top[4] ? 3'b111 : {1'b0, top[46:45]}),
+        .top_left_mv(top[4] ? 26'd0 : top[74:49]),
+        .top_right_ref(top[4] ? 3'b111 : {1'b0, top[48:47]}),
+        .top_right_mv(top[4] ? 26'd0 : top[100:75]),
+        .corner_avail(have_corner),
+        .corner_ref(corner[4] ? 3'b111 : {1'b0, corner[48:47]}),
+        .corner_mv(corner[4] ? 26'd0 : corner[100:75]),
+        .quad0_ref(quad_ref[2:0]),
+        .quad0_mv(quad_mv[25:0]),
+        .quad1_ref(quad_ref[5:3]),
+        .quad1_mv(quad_mv[51:26]),
+        .quad2_ref(quad_ref[8:6]),
+        .quad2_mv(quad_mv[77:52]),
+        .mvp_x(mvp_x),
+        .mvp_y(mvp_y)
+    );
+
+    reg  [35:0] mvd_pair;
+    always @* begin
+        case (mv_part)
+            2'd0: mvd_pair = part_mvd[35:0];
+            2'd1: mvd_pair = part_mvd[71:36];
+            2'd2: mvd_pair = part_mvd[107:72];
+            default: mvd_pair = part_mvd[143:108];
+        endcase
+    end
+
+    wire [17:0] mv_x_sum = {{4{mvp_x[13]}}, mvp_x} + mvd_pair[17:0];
+    wire [17:0] mv_y_sum = {{6{mvp_y[11]}}, mvp_y} + mvd_pair[35:18];
+    wire        mv_bad = $signed(mv_x_sum) < -18'sd8192 || $signed(mv_x_sum) > 18'sd8191
+                      || $signed(mv_y_sum) < -18'sd2048 || $signed(mv_y_sum) > 18'sd2047;
+    wire [25:0] mv_now = {mv_y_sum[11:0], mv_x_sum[13:0]};
+    wire [2:0]  mv_ref = {1'b0, part_ref[2*mv_part +: 2]};
+    wire        slot_free = !word_write;
+    wire        mv_write = (mv_phase == MV_STORE || mv_phase == MV_AMVD) && slot_free;
+
+    // state
+    always @(posedge clk) begin
+        if (rst || seg_start) begin
+            error <= 1'b0;
+            mb_done <= 1'b0;
+            slice_end <= 1'b0;
+            write_pointer <= 6'd0;
+            read_pointer <= 6'd0;
+            commit_pointer <= 6'd0;
+            header_done <= 1'b0;
+            end_pending <= 1'b0;
+            final_pending <= 1'b0;
+            mode_pending <= 1'b0;
+            mv_phase <= MV_IDLE;
+            mb_count <= 8'd0;
+            qp_delta_nonzero <= 1'b0;
+            bin_total <= 24'd0;
+            left_kind <= MB_SKIP;
+        end else begin
+            mb_done <= 1'b0;
+            slice_end <= 1'b0;
+            mode_pending <= 1'b0;
+
+            if (rec_valid && rec_ready)
+                read_pointer <= read_pointer + 6'd1;
+
+            if (word_write) begin
+                queue[word_address[4:0]] <= word_data;
+                queue_last[word_address[4:0]] <= 1'b0;
+                if (word_in_slot)
+                    header_done <= 1'b1;
+                else
+                    write_pointer <= write_pointer + 6'd1;
+            end else if (mv_write) begin
+                queue[vector_slot[4:0]] <= (mv_phase == MV_AMVD) ? {8'd0, quad_amvd[47:24]}
+                                                                 : {4'd0, mv_now, mv_ref[1:0]};
+                queue_last[vector_slot[4:0]] <= 1'b0;
+                vector_slot <= vector_slot + 6'd1;
+            end
+
+            // words up to the newest but one leave once the header and vectors are in
+            if ((header_done || (word_write && word_in_slot)) && !mv_busy && !end_pending
+                    && !final_pending && !error && !force_error)
+                commit_pointer <= (word_write && !word_in_slot) ? write_pointer : write_pointer - 6'd1;
+
+            if (dp_valid)
+                bin_total <= bin_total + 24'd1;
+
+            if (bin_error || force_error || (mv_phase == MV_STORE && mv_write && mv_bad))
+                error <= 1'b1;
+
+            // macroblock start
+            if (mb_start) begin
+                if (mb_index == 8'd0)
+                    qp <= slice_qp;
+                header_slot <= write_pointer;
+                write_pointer <= write_pointer + 6'd1;
+                header_done <= 1'b0;
+                x <= seg_x0 + mb_index;
+                last_mb <= mb_last;
+                have_left <= left_avail;
+                have_top <= top_avail;
+                have_corner <= corner_avail;
+                top <= top_entry;
+                corner <= corner_entry;
+                kind <= MB_SKIP;
+                chroma_mode <= 2'd0;
+                i16_mode <= 2'd0;
+                modes <= {16{4'd2}};
+                part_ref <= 8'd0;
+                quad_ref <= 12'd0;
+                quad_mv <= 104'd0;
+                quad_amvd <= 48'd0;
+                mvd_current <= 24'd0;
+                mvd_class2 <= 4'd0;
+                mvd_count <= 3'd0;
+                cbf_raster <= 16'd0;
+                cbf_dc <= 1'b0;
+                cbf_cdc <= 2'd0;
+                cbf_cac <= 8'd0;
+            end
+
+            // motion vectors
+            case (mv_phase)
+                MV_WAIT:
+                    if ({1'b0, mv_part} < mvd_count)
+                        mv_phase <= MV_PREDICT;
+                MV_PREDICT:
+                    mv_phase <= MV_STORE;
+                MV_STORE: if (mv_write) begin
+                    store_vector(mv_now, mv_ref);
+                    mv_part <= mv_part + 2'd1;
+                    mv_phase <= (mv_part == mv_last) ? MV_AMVD : MV_WAIT;
+                end
+                MV_AMVD: if (mv_write)
+                    mv_phase <= MV_IDLE;
+                default: ;
+            endcase
+
+            // macroblock end, once its vectors are in and no error came up
+            if (end_pending && !mv_busy && !error && !force_error) begin
+                end_pending <= 1'b0;
+                header_done <= 1'b0;
+                mb_done <= 1'b1;
+                mb_count <= mb_count + 8'd1;
+                commit_pointer <= write_pointer;
+                queue_last[write_pointer[4:0] - 5'd1] <= 1'b1;
+                left_kind <= kind;
+                left_cbpl <= (kind == MB_SKIP) ? 4'd0 : cbpl_held;
+                left_cbpc <= (kind == MB_SKIP) ? 2'd0 : cbpc_held;
+                left_chroma <= chroma_mode;
+                left_cbf_luma <= {cbf_raster[15], cbf_raster[11], cbf_raster[7], cbf_raster[3]};
+                left_cbf_dc <= cbf_dc;
+                left_cbf_cdc <= cbf_cdc;
+                left_cbf_cac <= {cbf_cac[7], cbf_cac[5], cbf_cac[3], cbf_cac[1]};
+                left_top_ref <= missing ? 3'b111 : quad_ref[5:3];
+                left_bottom_ref <= missing ? 3'b111 : quad_ref[11:9];
+                left_top_mv <= quad_mv[51:26];
+                left_bottom_mv <= quad_mv[103:78];
+                left_amvd <= {quad_amvd[47:42], quad_amvd[41:36], quad_amvd[23:18], quad_amvd[17:12]};
+                left_modes <= {modes[63:60], modes[47:44], modes[31:28], modes[15:12]};
+            end
+
+            if (final_pending && commit_final && !mv_busy && !error) begin
+                final_pending <= 1'b0;
+                header_done <= 1'b0;
+                commit_pointer <= write_pointer;
+                queue_last[write_pointer[4:0] - 5'd1] <= 1'b1;
+                mb_count <= mb_count + 8'd1;
+            end
+
+            // values of the bin
+            if (bin_ok) begin
+                case (elem)
+                    E_SKIP: if (b) begin
+                        kind <= MB_SKIP;
+                        qp_delta_nonzero <= 1'b0;
+                    end
+                    E_MBT_I, E_MBT_PSUF:
+                        kind <= b ? MB_I16X16 : MB_I4X4;
+                    E_MBT_P2: begin
+                        kind <= k[0] ? (b ? MB_P16X8 : MB_P8X16) : (b ? MB_P8X8 : MB_P16X16);
+                        vector_slot <= write_pointer;
+                        write_pointer <= write_pointer + (k[0] ? 6'd3 : b ? 6'd5 : 6'd2);
+                        mv_part <= 2'd0;
+                        mv_phase <= MV_WAIT;
+                    end
+                    E_I16_MODE1:
+                        i16_mode[1] <= b;
+                    E_I16_MODE0:
+                        i16_mode[0] <= b;
+                    E_PREV, E_REM: begin
+                        if (elem == E_REM)
+                            rem[k[1:0]] <= b;
+                        if (mode_final) begin
+                            modes[4*raster(blk) +: 4] <= mode_now;
+                            mode_pending <= blk[2:0] == 3'd7;
+                            mode_upper <= blk[3];
+                        end
+                    end
+                    E_CHROMA:
+                        chroma_mode <= k[1:0] + {1'b0, b};
+                    E_REF:
+                        part_ref[2*part +: 2] <= k[1:0] + {1'b0, b};
+                    E_MVD, E_MVD_SUF, E_MVD_SIGN: begin
+                        if (elem != E_MVD_SIGN)
+                            magnitude <= magnitude_step;
+                        if (mvd_final) begin
+                            if (!comp) begin
+                                mvd_x <= mvd_value;
+                                amvd_x <= amvd_now;
+                                // Partition 2 of a P8x8 reads these classes at
+                                // least three bins after partition 0 ends.
+                                if (part == 2'd0) begin
+                                    mvd_current[5:0] <= amvd_now;
+                                    mvd_class2[1:0] <= class2_x;
+                                end
+                                if (part == 2'd1)
+                                    mvd_current[17:12] <= amvd_now;
+                            end else begin
+                                if (part == 2'd0) begin
+                                    mvd_current[11:6] <= amvd_now;
+                                    mvd_class2[3:2] <= class2_y;
+                                end
+                                if (part == 2'd1)
+                                    mvd_current[23:18] <= amvd_now;
+                                store_mvd({mvd_value, mvd_x}, {amvd_now, amvd_x});
+                                mvd_count <= mvd_count + 3'd1;
+                            end
+                        end
+                    end
+                    E_QPD: if (!b) begin
+                        qp <= qp_new;
+                        qp_delta_nonzero <= mapped != 6'd0;
+                    end
+                    E_CBF: if (b) begin
+                        sig_mask <= 16'd0;
+                        case (cat)
+                            3'd0: cbf_dc <= 1'b1;
+                            3'd3: cbf_cdc[blk[0]] <= 1'b1;
+                            3'd4: cbf_cac[blk[2:0]] <= 1'b1;
+                            default: cbf_raster[raster(blk)] <= 1'b1;
+                        endcase
+                    end
+                    E_SIG, E_LAST: begin
+                        if (elem == E_SIG && b)
+                            sig_mask[pos] <= 1'b1;
+                        else if (!(elem == E_LAST && b) && pos + 4'd1 == last_pos)
+                            sig_mask[last_pos] <= 1'b1;
+                    end
+                    E_LVL, E_LVL_SUF:
+                        level_abs <= level_step;
+                    E_LVL_SIGN:
+                        sig_mask[top_position] <= 1'b0;
+                    E_EOS: begin
+                        cbpl_held <= cbpl;
+                        cbpc_held <= cbpc;
+                        if (b) begin
+                            final_pending <= 1'b1;
+                            slice_end <= 1'b1;
+                        end else
+                            end_pending <= 1'b1;
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // mvd of a finished partition, kept per partition, and its absMvdComp per 8x8 block
+    task store_mvd;
+        input [35:0] mvd;
+        input [11:0] amvd;
+        begin
+            case (part)
+                2'd0: part_mvd[35:0] <= mvd;
+                2'd1: part_mvd[71:36] <= mvd;
+                2'd2: part_mvd[107:72] <= mvd;
+                default: part_mvd[143:108] <= mvd;
+            endcase
+            case (kind)
+                MB_P16X16:
+                    quad_amvd <= {4{amvd}};
+                MB_P16X8:
+                    if (part == 2'd0)
+                        quad_amvd[23:0] <= {2{amvd}};
+                    else
+                        quad_amvd[47:24] <= {2{amvd}};
+                MB_P8X16:
+                    if (part == 2'd0) begin
+                        quad_amvd[11:0] <= amvd;
+                        quad_amvd[35:24] <= amvd;
+                    end else begin
+                        quad_amvd[23:12] <= amvd;
+                        quad_amvd[47:36] <= amvd;
+                    end
+                default:
+                    case (part)
+                        2'd0: quad_amvd[11:0] <= amvd;
+                        2'd1: quad_amvd[23:12] <= amvd;
+                        2'd2: quad_amvd[35:24] <= amvd;
+                        default: quad_amvd[47:36] <= amvd;
+                    endcase
+            endcase
+        end
+    endtask
+
+    // motion vector of a predicted partition, per 8x8 block
+    task store_vector;
+        input [25:0] mv;
+        input [2:0]  ref_value;
+        begin
+            case (kind)
+                MB_P16X16: begin
+                    quad_ref <= {4{ref_value}};
+                    quad_mv <= {4{mv}};
+                end
+                MB_P16X8:
+                    if (mv_part == 2'd0) begin
+                        quad_ref[5:0] <= {2{ref_value}};
+                        quad_mv[51:0] <= {2{mv}};
+                    end else begin
+                        quad_ref[11:6] <= {2{ref_value}};
+                        quad_mv[103:52] <= {2{mv}};
+                    end
+                MB_P8X16:
+                    if (mv_part == 2'd0) begin
+                        quad_ref[2:0] <= ref_value;
+                        quad_ref[8:6] <= ref_value;
+                        quad_mv[25:0] <= mv;
+                        quad_mv[77:52] <= mv;
+                    end else begin
+                        quad_ref[5:3] <= ref_value;
+                        quad_ref[11:9] <= ref_value;
+                        quad_mv[51:26] <= mv;
+                        quad_mv[103:78] <= mv;
+                    end
+                default:
+                    case (mv_part)
+                        2'd0: begin
+                            quad_ref[2:0] <= ref_value;
+                            quad_mv[25:0] <= mv;
+                        end
+                        2'd1: begin
+                            quad_ref[5:3] <= ref_value;
+                            quad_mv[51:26] <= mv;
+                        end
+                        2'd2: begin
+                            quad_ref[8:6] <= ref_value;
+                            quad_mv[77:52] <= mv;
+                        end
+                        default: begin
+                            quad_ref[11:9] <= ref_value;
+                            quad_mv[103:78] <= mv;
+                        end
+                    endcase
+            endcase
+        end
+    endtask
+
+endmodule

@@ -1,0 +1,82 @@
+# Out-of-context runs: decode half
+
+`lane_decode` (files `rtl/lane/dec_*.v`, `mv_predict.v`, `intra_mode_predict.v`)
+was synthesized with `synth_ecp5 -top lane_decode` and placed and routed alone
+with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120
+--placer static`. The target of 120 MHz is not met. The final netlist reaches
+89 to 91 MHz over three seeds, which is about the lane clock of 90 MHz and
+leaves no margin for the full design.
+
+## Result
+
+| Item | Value |
+|---|---|
+| LUT4 (nextpnr, route-through LUTs included) | 10,893 |
+| LUT4 (yosys, flattened) | 8,357 plus 1,146 in kept table modules |
+| CCU2C | 801 |
+| LUT RAM (16x4) | 24 |
+| FF | 2,295 |
+| DP16KD | 2 (the two context RAM copies) |
+| MULT18X18D | 0 |
+| Fmax, seeds 1, 2, 3 | 89.33, 90.49, 91.37 MHz |
+
+The worst path of seed 1 runs from the candidate's rangeTabLPS register
+through the LPS test to the bit window, where the late LPS decision and the
+MPS shift choose the new read pointer:
+
+    Info: Max frequency for clock 'clk': 89.33 MHz (FAIL at 120.00 MHz)
+    clk-to-q 0.40 engine.sel_rlps ... engine.lps_quarter ... setup fetch window
+    Info: 3.25 ns logic, 7.94 ns routing
+
+The estimate for a decode lane is 2,400 LUTs and 4 block RAMs. The design is
+about four times over in LUTs and uses 2 block RAMs. In a hierarchical
+synthesis the four copies of the syntax state machine take 4,400 LUT4, the
+value datapath 1,900, the fetch unit 1,600, the engine with its tables 2,200
+and the motion-vector predictor 900. Six lanes of this size and the encode
+halves do not fit the device together.
+
+## How it got there
+
+Each run showed the next path. The first ones were long logic, the later ones
+mostly routing around the fan-out of the decided bin.
+
+| Run | Critical path found | Fix | Fmax |
+|---|---|---|---|
+| 1 | step copies: context from serial adders (neighbor cbf, mvd class, base + offset) into the RAM address | shared coded_block_flag term table; sig, last and level contexts carried in the state | 56.6 MHz |
+| 2 | payload-end comparison feeding the engine stall | comparison registered; macroblocks end one cycle after their last bin | 59.4 MHz |
+| 3 | RAM output through 13 LUT levels into the candidate registers | forwarding chosen before the table, one late multiplexer after it | 73.4 MHz |
+| 4 | mvd class (add, compare) of the next element into the RAM address | every class formed in parallel from registers | 75.2 MHz |
+| 7 | class of P8x8 partition 2 from the value datapath | class registered in the value datapath | 75.5 MHz |
+| 8 | class of partitions 1 and 3 | class carried in the state, formed when the element before begins | 82.3 MHz |
+| 10 | LPS test: two carry chains in series | carry-save stage and one chain per quarter | 80.4 MHz |
+| 11 | per-bin error checks gating every update | errors registered, commits blocked a cycle later | 83.0 MHz |
+| 13 | rangeTabLPS lookup merged into the multiplexers behind it | lookup module kept apart (`keep_hierarchy`) | 86.5 MHz |
+| 16 | synthesis moved the bin selection into the step logic | step outputs behind a kept boundary; forwarding flags from registers | 87.3 MHz |
+| 18 | transition table absorbed the state register (read port made synchronous), so the lookup sat in front of it | tables marked `mem2reg` | 76.7 MHz |
+| 20 | bit-window word shift on the late amount | three-word window, shift decided from registers, results for every amount formed ahead | 90.7 MHz |
+| 21 | queue occupancy into the engine stall | occupancy registered | 85.3 MHz |
+| 22 | fan-out of the decided bin | last selection replicated in six kept copies | 77.6 to 81.7 MHz |
+| 26 | next block's cbf context (27-way choice) into the RAM address | context carried in the state, formed when the block is named and at each level | 84.8 MHz |
+| 30 | update of the current context: transition table, then rangeTabLPS | both in one kept lookup of the 7-bit value | 85.5, 85.7 MHz |
+| 31 | offset and range update rebuilt around the LPS decision | candidates behind a kept boundary, LPS selects last | 89.6, 91.9 MHz |
+| 32 | drain arithmetic into the read pointer | drain conditions registered | 88.2, 92.6 MHz |
+| final | MPS shift into the read pointer | MPS shift, range and offset formed per quarter | 89.3, 90.5, 91.4 MHz |
+
+Runs that are missing from the table only moved a path by a few tenths of a
+nanosecond. The spread between seeds of one netlist is 2 to 5 MHz, so runs
+20 and 21 differ mostly by placement.
+
+## What 120 MHz would take
+
+The loop decides a bin in about 5 ns and then needs 3 to 6 ns of routing to
+reach some 400 registers: the two next states of 108 bits each, the candidate
+set, the RAM addresses, the arithmetic registers and the bit window. Halving
+that fan-out means a much smaller speculative state, for example carrying
+only the syntax position and the prepared contexts in the four copies and
+updating the rest a cycle after the bin. The same change would also cut most
+of the area. It is a larger change than the attempts above and was not made.
+
+## Not checked
+
+Only the final netlist was run on three seeds. Nothing was run in the lane or
+at the top level here.

@@ -1,0 +1,1646 @@
+// Slice header and parameter-set unit: source pictures in, row jobs and mosaic headers out.
+// One sequential engine owns every per-source table. It takes descriptors and parsed
+// header NAL units, sweeps each picture's deadline, and issues the row jobs of each
+// mosaic picture in running row order, deciding a tile's use at its top row and
+// letting a row wait until its source slices are in SDRAM.
+module header_unit (
+    input  wire              clk,
+    input  wire              rst,
+
+    input  wire              desc_valid,
+    output wire              desc_ready,
+    input  wire [74:0]       desc_data,
+
+    input  wire              hdr_valid,
+    output wire              hdr_ready,
+    input  wire [7:0]        hdr_data,
+    input  wire              hdr_last,
+
+    output reg               release_valid,
+    input  wire              release_ready,
+    output reg  [3:0]        release_source,
+    output reg  [20:0]       release_addr,
+
+    output reg  [16*20-1:0]  cfg_row_bit_limit,
+
+    input  wire              layout_commit_req,
+    output reg               layout_commit_ack,
+    input  wire [1151:0]     layout_shadow,
+
+    input  wire [31:0]       cfg_picture_period,
+    input  wire [31:0]       cfg_late_j,
+
+    output wire [5:0]        job_valid,
+    input  wire [5:0]        job_ready,
+    output wire [6*32-1:0]   job_data,
+    output wire [5:0]        job_last,
+
+    input  wire [5:0]        row_done,
+    input  wire [5:0]        seg_error_valid,
+    input  wire [6*4-1:0]    seg_error_source,
+
+    output wire [1:0]        mfrag_valid,
+    input  wire [1:0]        mfrag_ready,
+    output wire [2*32-1:0]   mfrag_data,
+    output wire [1:0]        mfrag_last,
+
+    output reg  [16*3-1:0]   source_state,
+    output reg  [16*16-1:0]  source_last_picture,
+    output reg  [15:0]       ev_late,
+    output reg  [15:0]       ev_decode_error
+);
+
+    // source states as SOURCE_STATUS
+    localparam DISABLED = 3'd0;
+    localparam WAITING  = 3'd1;
+    localparam LIVE     = 3'd2;
+    localparam LATE     = 3'd3;
+    localparam CORRUPT  = 3'd4;
+    localparam MISMATCH = 3'd5;
+
+    localparam [31:0] PICTURE_BITS = 32'd533333;
+
+    // ------------------------------------------------------------------
+    // Submodules
+
+    reg         parse_start;
+    reg  [4:0]  parse_type;
+    wire        parse_done;
+    wire        parse_ok;
+    wire [7:0]  parse_width_minus1;
+    wire [7:0]  parse_height_minus1;
+    wire [31:0] parse_word;
+    wire [15:0] parse_number;
+    wire [1:0]  parse_kind;
+    wire [5:0]  parse_qp;
+    wire [1:0]  parse_references_minus1;
+    wire [4:0]  parse_pps_id;
+    wire [1:0]  parse_max_refs_minus1;
+
+    header_parse parse (
+        .clk(clk), .rst(rst),
+        .start(parse_start), .nal_type(parse_type),
+        .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data), .hdr_last(hdr_last),
+        .done(parse_done), .ok(parse_ok),
+        .width_minus1(parse_width_minus1), .height_minus1(parse_height_minus1),
+        .word(parse_word), .number(parse_number), .kind(parse_kind),
+        .init_qp(parse_qp), .references_minus1(parse_references_minus1),
+        .pps_id(parse_pps_id), .max_refs_minus1(parse_max_refs_minus1)
+    );
+
+    reg         divide_start;
+    reg  [31:0] divide_dividend;
+    reg  [9:0]  divide_divisor;
+    wire        divide_busy;
+    wire [31:0] divide_quotient;
+
+    header_divide divide (
+        .clk(clk), .rst(rst), .start(divide_start), .dividend(divide_dividend),
+        .divisor(divide_divisor), .busy(divide_busy), .quotient(divide_quotient)
+    );
+
+    reg         timer_start;
+    reg  [15:0] timer_picture;
+    reg         timer_eligible;
+    wire        timer_running;
+    wire [15:0] timer_current;
+    wire [15:0] timer_oldest;
+    wire        timer_started;
+    wire        deadline_valid;
+    reg         deadline_done;
+    reg  [15:0] issue_picture;
+    wire        join_passed;
+
+    wire        skip_valid;
+    wire [15:0] skip_from;
+    wire [15:0] skip_to;
+
+    header_timer timer (
+        .clk(clk), .rst(rst), .period(cfg_picture_period), .late_j(cfg_late_j),
+        .start(timer_start), .start_picture(timer_picture), .start_eligible(timer_eligible),
+        .running(timer_running), .current(timer_current), .oldest(timer_oldest),
+        .picture_started(timer_started),
+        .deadline_valid(deadline_valid), .deadline_done(deadline_done),
+        .query_picture(issue_picture), .query_join(join_passed),
+        .skip_valid(skip_valid), .skip_from(skip_from), .skip_to(skip_to)
+    );
+
+    reg         layout_take;
+    wire        layout_busy;
+    wire [1:0]  mosaic_enable;
+    wire [15:0] mosaic_width;
+    wire [15:0] mosaic_height;
+    wire [9:0]  mosaic_crop;
+    wire [1:0]  size_changed;
+    wire [1:0]  tiles_changed;
+    wire [15:0] source_enabled;
+    wire [15:0] member;
+    wire [15:0] valid;
+    wire [15:0] moved;
+    wire [3:0]  walk_read;
+    wire [3:0]  nal_read;
+    wire [31:0] tile_read;
+    wire        nal_busy;
+    reg         nal_reads;
+
+    // the NAL generator reads tiles only a cycle after it turns busy
+    always @(posedge clk)
+        nal_reads <= nal_busy;
+
+    header_layout layout (
+        .clk(clk), .rst(rst), .shadow(layout_shadow),
+        .take(layout_take), .busy(layout_busy),
+        .mosaic_enable(mosaic_enable), .mosaic_width(mosaic_width),
+        .mosaic_height(mosaic_height), .mosaic_crop(mosaic_crop),
+        .size_changed(size_changed), .tiles_changed(tiles_changed),
+        .enabled(source_enabled), .member(member), .valid(valid), .moved(moved),
+        .read_source(nal_reads ? nal_read : walk_read), .read_tile(tile_read)
+    );
+
+    reg         walk_start;
+    reg         walk_mosaic;
+    reg  [7:0]  walk_row;
+    wire        seg_valid;
+    reg         seg_next;
+    wire        seg_tile;
+    wire [7:0]  seg_x;
+    wire [7:0]  seg_width;
+    wire [3:0]  seg_source;
+    wire [7:0]  seg_row;
+    wire [7:0]  seg_tile_width;
+    wire [7:0]  seg_tile_height;
+    wire        seg_last;
+
+    wire [7:0]  walk_width = walk_mosaic ? mosaic_width[15:8] : mosaic_width[7:0];
+
+    header_walk walk (
+        .clk(clk), .rst(rst),
+        .start(walk_start), .mosaic(walk_mosaic), .row(walk_row), .width(walk_width),
+        .valid(valid), .member(member),
+        .read_source(walk_read), .read_tile(tile_read),
+        .seg_valid(seg_valid), .seg_next(seg_next), .seg_tile(seg_tile),
+        .seg_x(seg_x), .seg_width(seg_width), .seg_source(seg_source), .seg_row(seg_row),
+        .seg_tile_width(seg_tile_width), .seg_tile_height(seg_tile_height), .seg_last(seg_last)
+    );
+
+    reg         nal_start;
+    reg         nal_mosaic;
+    reg  [1:0]  nal_which;
+    reg  [31:0] nal_capture;
+    reg  [31:0] ticks;
+    wire [31:0] nal_data;
+    wire        nal_last;
+    reg  [1:0]  idr_now;
+
+    header_nal nal (
+        .clk(clk), .rst(rst),
+        .start(nal_start), .mosaic(nal_mosaic), .which(nal_which), .picture(issue_picture),
+        .idr(idr_now[nal_mosaic]), .capture(nal_capture), .ticks(ticks),
+        .width(nal_mosaic ? mosaic_width[15:8] : mosaic_width[7:0]),
+        .height(nal_mosaic ? mosaic_height[15:8] : mosaic_height[7:0]),
+        .crop(nal_mosaic ? mosaic_crop[9:5] : mosaic_crop[4:0]),
+        .tiles(valid & (nal_mosaic ? member : ~member)),
+        .tile_source(nal_read), .tile_in(tile_read), .busy(nal_busy),
+        .frag_valid(mfrag_valid), .frag_ready(mfrag_ready), .frag_data(nal_data), .frag_last(nal_last)
+    );
+
+    assign mfrag_data = {nal_data, nal_data};
+    assign mfrag_last = {nal_last, nal_last};
+
+    reg         job_write;
+    reg  [8:0]  job_address;
+    reg  [35:0] job_word;
+    reg  [9:0]  job_published;
+    wire [9:0]  job_read_pointer;
+
+    header_jobs jobs (
+        .clk(clk), .rst(rst),
+        .write(job_write), .write_address(job_address), .write_data(job_word),
+        .published(job_published), .read_pointer(job_read_pointer),
+        .job_valid(job_valid), .job_ready(job_ready), .job_data(job_data), .job_last(job_last)
+    );
+
+
+    // ------------------------------------------------------------------
+    // Per-source table, one LUT RAM word per source, worked on in registers
+
+    reg         w_seen;
+    reg  [15:0] w_picture;
+    reg         w_open;
+    reg  [18:0] w_addr;
+    reg         w_addr_ok;
+    reg  [7:0]  w_write_row;
+    reg         w_late_ok;
+    reg  [15:0] w_late_picture;
+    reg  [2:0]  w_head;
+    reg  [2:0]  w_tail;
+    reg  [7:0]  w_free_row;
+    reg         w_use;
+    reg         w_fill;
+    reg         w_issued;
+    reg  [18:0] w_issue_addr;
+    reg  [1:0]  w_record;
+    reg         w_entry_ok;
+    reg  [15:0] w_entry_picture;
+    reg         w_barrier_ok;
+    reg  [15:0] w_barrier;
+    reg         w_a_ok;
+    reg  [9:0]  w_a_row;
+    reg  [18:0] w_a_start;
+    reg         w_b_ok;
+    reg  [9:0]  w_b_row;
+    reg  [18:0] w_b_start;
+    reg         w_sent_ok;
+    reg  [18:0] w_sent;
+    reg         w_sps_ok;
+    reg  [7:0]  w_width;
+    reg  [7:0]  w_height;
+    reg  [5:0]  w_qp;
+    reg  [1:0]  w_references;
+    reg  [4:0]  w_pps_id;
+    reg  [1:0]  w_max_refs;
+
+    localparam WORD_BITS = 247;
+    wire [WORD_BITS-1:0] word_out = {
+        w_seen, w_picture, w_open, w_addr, w_addr_ok, w_write_row, w_late_ok, w_late_picture,
+        w_head, w_tail, w_free_row,
+        w_use, w_fill, w_issued, w_issue_addr, w_record, w_entry_ok, w_entry_picture,
+        w_barrier_ok, w_barrier,
+        w_a_ok, w_a_row, w_a_start, w_b_ok, w_b_row, w_b_start, w_sent_ok, w_sent,
+        w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs};
+
+    reg  [WORD_BITS-1:0] source_table [0:15];
+    reg  [3:0]           cs;
+    reg  [3:0]           store_cs;
+    reg                  store;
+    wire [WORD_BITS-1:0] word_in = source_table[cs];
+
+    // a store is written one cycle after it is asked for, at the source of that cycle
+    always @(posedge clk) begin
+        store_cs <= cs;
+        if (store)
+            source_table[store_cs] <= word_out;
+    end
+
+    // ------------------------------------------------------------------
+    // Picture records, four per source, and the row lengths they point at
+
+    reg  [5:0]  record_read_address;
+    reg  [55:0] record_d;
+    reg         record_write;
+    reg  [5:0]  record_write_address;
+
+    reg  [15:0] r_picture;
+    reg         r_header;
+    reg         r_intra;
+    reg  [7:0]  r_base;
+    reg  [18:0] r_start;
+    reg  [7:0]  r_good;
+    reg         r_failed;
+    reg         r_late;
+    reg         r_complete;
+    reg         r_before_issue;
+    reg         r_at_issue;
+    reg         r_before_oldest;
+    reg         r_at_oldest;
+    reg  [7:0]  r_next_free;
+    reg         r_row_here;
+    wire [55:0] record_out = {r_picture, r_header, r_intra, r_base, r_start, r_good,
+                              r_failed, r_late, r_complete};
+
+    // Each record is two 28-bit words of one block RAM, written and read on consecutive
+    // cycles. A record split across two block RAMs of the same address gives the static
+    // placer two cells with the same connections, which it fails to pull apart. The
+    // engine never writes records in consecutive cycles, so the second word has its slot.
+    reg  [27:0] record_words [0:127];
+    reg         record_second;
+    reg  [5:0]  record_write_slot;
+    reg  [27:0] record_high;
+    reg         record_read_go;
+    reg  [27:0] record_word;
+    reg  [27:0] record_low;
+
+    always @(posedge clk) begin
+        record_second <= record_write;
+        if (record_write) begin
+            record_write_slot <= record_write_address;
+            record_high       <= record_out[55:28];
+        end
+        if (record_write)
+            record_words[{record_write_address, 1'b0}] <= record_out[27:0];
+        else if (record_second)
+            record_words[{record_write_slot, 1'b1}] <= record_high;
+
+        // low word in the cycle after the request, high word in the next
+        record_word <= record_words[{record_read_address, !record_read_go}];
+        record_low  <= record_word;
+        record_d    <= {record_word, record_low};
+    end
+
+    // four banks of 1024 row lengths, one block RAM each, for the same reason: as one
+    // 4096-deep memory the lengths map to pairs of block RAMs with the same connections
+    reg  [11:0] row_read_address;
+    reg  [16:0] row_d;
+    reg         row_write;
+    reg  [11:0] row_write_address;
+    reg  [16:0] row_write_length;
+    reg  [16:0] row_bank0 [0:1023];
+    reg  [16:0] row_bank1 [0:1023];
+    reg  [16:0] row_bank2 [0:1023];
+    reg  [16:0] row_bank3 [0:1023];
+    reg  [16:0] row_q0;
+    reg  [16:0] row_q1;
+    reg  [16:0] row_q2;
+    reg  [16:0] row_q3;
+    reg  [1:0]  row_bank;
+
+    always @(posedge clk) begin
+        if (row_write && row_write_address[11:10] == 2'd0)
+            row_bank0[row_write_address[9:0]] <= row_write_length;
+        if (row_write && row_write_address[11:10] == 2'd1)
+            row_bank1[row_write_address[9:0]] <= row_write_length;
+        if (row_write && row_write_address[11:10] == 2'd2)
+            row_bank2[row_write_address[9:0]] <= row_write_length;
+        if (row_write && row_write_address[11:10] == 2'd3)
+            row_bank3[row_write_address[9:0]] <= row_write_length;
+        row_q0   <= row_bank0[row_read_address[9:0]];
+        row_q1   <= row_bank1[row_read_address[9:0]];
+        row_q2   <= row_bank2[row_read_address[9:0]];
+        row_q3   <= row_bank3[row_read_address[9:0]];
+        row_bank <= row_read_address[11:10];
+        row_d    <= (row_bank == 2'd0) ? row_q0 : (row_bank == 2'd1) ? row_q1 :
+                    (row_bank == 2'd2) ? row_q2 : row_q3;
+    end
+
+    // ------------------------------------------------------------------
+    // Lane reports: decode errors wait for the engine, finished rows retire in order
+
+    reg  [5:0]  error_pending;
+    reg  [23:0] error_source;
+    reg  [5:0]  error_clear;
+    reg  [17:0] lane_done;
+    reg  [9:0]  retired;
+    reg  [2:0]  retire_lane;
+
+    wire [2:0]  lane_count [0:5];
+    genvar n;
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : lane_counts
+            assign lane_count[n] = lane_done[n*3 +: 3];
+        end
+    endgenerate
+    wire [2:0]  retire_count = lane_count[retire_lane];
+    wire        retire_step  = retire_count != 3'd0;
+
+    integer lane;
+    always @(posedge clk) begin
+        if (rst) begin
+            error_pending <= 6'd0;
+            lane_done     <= 18'd0;
+            retired       <= 10'd0;
+            retire_lane   <= 3'd0;
+        end else begin
+            for (lane = 0; lane < 6; lane = lane + 1) begin
+                if (seg_error_valid[lane]) begin
+                    error_pending[lane]       <= 1'b1;
+                    error_source[lane*4 +: 4] <= seg_error_source[lane*4 +: 4];
+                end else if (error_clear[lane]) begin
+                    error_pending[lane] <= 1'b0;
+                end
+                lane_done[lane*3 +: 3] <= lane_done[lane*3 +: 3] + {2'd0, row_done[lane]} -
+                                          {2'd0, retire_step && {29'd0, retire_lane} == lane};
+            end
+            if (retire_step) begin
+                retired     <= retired + 10'd1;
+                retire_lane <= (retire_lane == 3'd5) ? 3'd0 : retire_lane + 3'd1;
+            end
+        end
+    end
+
+    // rows in flight are far fewer than 512, so ten bits of g tell them apart
+    function row_retired;
+        input [9:0] row;
+        row_retired = $signed(retired - row) > 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Layout commits, sampled at each picture start and applied by the issuer
+
+    reg         commit_taken;
+    reg         commit_ok;
+    reg         commit_forced;
+    reg  [15:0] commit_picture;
+    reg         first_seen;
+    reg  [15:0] enabled_at [0:3];
+    reg  [15:0] enabled_latest;
+    reg         apply_commit;
+
+    wire [15:0] shadow_enabled;
+    genvar j;
+    generate
+        for (j = 0; j < 16; j = j + 1) begin : shadow_bits
+            assign shadow_enabled[j] = layout_shadow[(4 + 2*j)*32];
+        end
+    endgenerate
+
+    reg         layout_loaded;
+
+    // before the timer runs there is no picture boundary to wait for
+    wire early_commit = !timer_running && layout_commit_req && !commit_taken && !commit_ok;
+    wire commit_now   = timer_started && ((!first_seen && !layout_loaded) ||
+                                          (layout_commit_req && !commit_taken && !commit_ok));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            commit_ok      <= 1'b0;
+            commit_forced  <= 1'b0;
+            first_seen     <= 1'b0;
+            enabled_latest <= 16'd0;
+        end else begin
+            if (apply_commit) begin
+                commit_ok     <= 1'b0;
+                commit_forced <= 1'b0;
+                if (!timer_running)
+                    enabled_latest <= source_enabled;
+            end
+            if (timer_started) begin
+                first_seen <= 1'b1;
+                if (commit_now) begin
+                    commit_ok      <= 1'b1;
+                    commit_forced  <= !first_seen;
+                    commit_picture <= timer_current;
+                    enabled_latest <= shadow_enabled;
+                    enabled_at[timer_current[1:0]] <= shadow_enabled;
+                end else begin
+                    enabled_at[timer_current[1:0]] <= enabled_latest;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Engine
+
+    localparam E_INIT       = 6'd0;
+    localparam E_IDLE       = 6'd1;
+    localparam E_DESC_LOAD  = 6'd2;
+    localparam E_DESC_NEW   = 6'd3;
+    localparam E_DESC_WAIT  = 6'd4;
+    localparam E_DESC_KIND  = 6'd5;
+    localparam E_SLICE      = 6'd6;
+    localparam E_SLICE_SET  = 6'd7;
+    localparam E_PARSE      = 6'd8;
+    localparam E_PARSED     = 6'd9;
+    localparam E_SPS_LIMIT  = 6'd10;
+    localparam E_FINISH     = 6'd11;
+    localparam E_SWEEP_LOAD = 6'd12;
+    localparam E_SWEEP_READ = 6'd13;
+    localparam E_SWEEP_WAIT = 6'd14;
+    localparam E_SWEEP_TEST = 6'd15;
+    localparam E_SWEEP_NEXT = 6'd16;
+    localparam E_REL_LOAD   = 6'd17;
+    localparam E_REL_READ   = 6'd18;
+    localparam E_REL_WAIT   = 6'd19;
+    localparam E_REL_SEND   = 6'd20;
+    localparam E_PIC_START  = 6'd21;
+    localparam E_PIC_COMMIT = 6'd22;
+    localparam E_PIC_TICKS  = 6'd23;
+    localparam E_PIC_TIME   = 6'd24;
+    localparam E_PIC_ADD    = 6'd25;
+    localparam E_PIC_NAL    = 6'd26;
+    localparam E_ROW_BEGIN  = 6'd27;
+    localparam E_SEG        = 6'd28;
+    localparam E_SRC_LOAD   = 6'd29;
+    localparam E_SRC_SETTLE = 6'd30;
+    localparam E_SRC_FIND   = 6'd31;
+    localparam E_SRC_WAIT   = 6'd32;
+    localparam E_SRC_TEST   = 6'd33;
+    localparam E_SRC_DECIDE = 6'd34;
+    localparam E_SRC_ROW    = 6'd35;
+    localparam E_SRC_RTEST  = 6'd36;
+    localparam E_SRC_LWAIT  = 6'd37;
+    localparam E_SRC_ISSUE  = 6'd38;
+    localparam E_EMIT       = 6'd39;
+    localparam E_ROW_END    = 6'd40;
+    localparam E_REL_SCAN   = 6'd41;
+    localparam E_REL_TEST   = 6'd42;
+    localparam E_ERROR      = 6'd43;
+    localparam E_ABSORB     = 6'd44;
+    localparam E_DESC_CMP   = 6'd45;
+    localparam E_REL_KEEP   = 6'd46;
+    localparam E_SRC_FLAGS  = 6'd47;
+    localparam E_SRC_LEN    = 6'd48;
+    localparam E_PIC_LOOK   = 6'd49;
+    localparam E_PIC_HIT    = 6'd50;
+    localparam E_OLD_FIND   = 6'd51;
+    localparam E_OLD_TEST   = 6'd52;
+    localparam E_ERROR_SET  = 6'd53;
+    localparam E_ABSORB_WAIT = 6'd54;
+
+    reg  [5:0]  state;
+    reg  [5:0]  after_read;
+    reg  [2:0]  read_wait;
+    reg  [1:0]  turn;
+
+    // descriptor fields
+    reg         d_corrupt;
+    reg         d_header;
+    reg  [4:0]  d_type;
+    reg  [15:0] d_picture;
+    reg  [7:0]  d_row;
+    reg  [18:0] d_addr;
+    reg  [16:0] d_length;
+    reg         d_drop;
+    reg         d_new;
+    reg         d_same;
+    reg         d_eligible;
+    reg  [15:0] d_before;
+    reg         d_row_ok;
+    reg         d_addr_ok;
+    reg         d_room;
+    reg         d_last_row;
+    reg         d_accept;
+    reg         d_fail;
+
+    // issuer
+    reg  [5:0]  issue_resume;
+    reg         issue_init;
+    reg         issue_mosaic;
+    reg  [7:0]  issue_row;
+    reg  [31:0] g;
+    reg  [2:0]  g_lane;
+    reg  [9:0]  job_next;
+    reg  [9:0]  row_base;
+    reg  [4:0]  seg_count;
+    reg  [1:0]  idr_pending;
+    reg         changed_now;
+    reg  [1:0]  nal_step;
+    reg         overflow;
+    reg  [7:0]  overflow_x;
+    reg  [1:0]  seg_kind;
+    reg         seg_no_reference;
+    reg         src_entered;
+    reg         src_settled;
+    reg         src_size_ok;
+    reg  [1:0]  src_reference;
+    reg  [15:0] length_words;
+    reg         row_final;
+    reg  [15:0] capture_want;
+    reg  [1:0]  capture_slot;
+    reg         capture_hit;
+    reg  [18:0] seg_addr;
+    reg  [16:0] seg_length;
+    reg  [1:0]  seg_reference;
+    reg  [1:0]  emit_word;
+    reg  [2:0]  find_slot;
+    reg         ticks_ok;
+    reg         early;
+
+    // capture times of the picture headers, by picture number
+    reg  [3:0]   capture_ok;
+    reg  [15:0]  capture_picture [0:3];
+    reg  [31:0]  capture_time [0:3];
+    reg          capture_last_ok;
+    reg  [15:0]  capture_last_picture;
+    reg  [31:0]  capture_last_time;
+    reg  [1:0]   capture_back;
+    reg  [15:0]  capture_steps;
+    reg  [31:0]  capture_value;
+
+    // sweep, release and the divider
+    reg         found_any;
+    reg         sweep_enabled;
+    reg         release_found;
+    reg  [18:0] keep;
+    reg         keep_hold;
+    reg  [3:0]  release_next;
+    reg  [3:0]  divide_source;
+    reg         divide_pending;
+
+    wire [2:0]  w_count       = w_tail - w_head;
+    // a report is cleared one cycle after the engine takes it
+    wire [5:0]  error_live    = error_pending & ~error_clear;
+    wire [2:0]  error_lane    = error_live[0] ? 3'd0 : error_live[1] ? 3'd1 :
+                                error_live[2] ? 3'd2 : error_live[3] ? 3'd3 :
+                                error_live[4] ? 3'd4 : 3'd5;
+    wire [3:0]  error_sources [0:5];
+    wire [2:0]  states [0:15];
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : error_sources_of
+            assign error_sources[n] = error_source[n*4 +: 4];
+        end
+        for (n = 0; n < 16; n = n + 1) begin : states_of
+            assign states[n] = source_state[n*3 +: 3];
+        end
+    endgenerate
+    wire [3:0]  error_of      = error_sources[error_lane];
+    // the current source decoded and its state, a cycle after cs changes
+    reg  [15:0] cs_hot;
+    reg  [2:0]  state_of_cs;
+    always @(posedge clk) begin
+        cs_hot      <= 16'd1 << cs;
+        state_of_cs <= states[cs];
+    end
+    wire [15:0] oldest_enabled = enabled_at[timer_oldest[1:0]];
+    wire        issue_mosaic_on = mosaic_enable[issue_mosaic];
+    wire [7:0]  issue_height  = issue_mosaic ? mosaic_height[15:8] : mosaic_height[7:0];
+    wire        picture_idr   = idr_now[issue_mosaic];
+    wire        moved_now     = changed_now && moved[cs];
+    // picture comparisons a cycle behind their inputs
+    reg         swept_issue;
+    reg         timer_reached;
+    always @(posedge clk) begin
+        swept_issue   <= $signed(issue_picture - timer_oldest) < 0;
+        timer_reached <= timer_running && issue_init && $signed(timer_current - issue_picture) >= 0;
+    end
+    wire        issue_work    = (issue_resume != E_PIC_START) || timer_reached;
+    // room for a whole row job, a cycle late; the margin covers the word written meanwhile
+    reg         job_room;
+    always @(posedge clk)
+        job_room <= job_next - job_read_pointer < 10'd440;
+    wire [18:0] d_end         = d_addr + {4'd0, d_length[16:2]} + {18'd0, d_length[1:0] != 2'd0};
+    wire [15:0] barrier_age   = issue_picture - w_barrier - 16'd1;
+    wire [1:0]  max_reference = (!w_barrier_ok || barrier_age[15:2] != 14'd0) ? 2'd3 : barrier_age[1:0];
+    wire [9:0]  last_issued   = w_b_ok ? w_b_row : w_a_row;
+    wire [18:0] issue_from    = w_issued ? w_issue_addr : r_start;
+    wire [1:0]  filler_kind   = (picture_idr || w_fill) ? 2'd2 : 2'd1;
+    wire        gap_intra     = picture_idr || (changed_now && tiles_changed[issue_mosaic]);
+    wire        take_commit   = commit_ok && (commit_forced || $signed(commit_picture - issue_picture) <= 0);
+    wire        in_skip       = skip_valid && $signed(issue_picture - skip_from) >= 0 &&
+                                $signed(issue_picture - skip_to) < 0;
+
+    wire        take_descriptor = state == E_IDLE && error_live == 6'd0 &&
+                                  !(deadline_valid && !deadline_done) &&
+                                  !(early_commit && issue_resume == E_PIC_START) &&
+                                  desc_valid && turn == 2'd0;
+    assign desc_ready = !rst && take_descriptor;
+
+    // ring address that the lanes and the issuer still need: the oldest issued row that a
+    // lane may still read, else the first row of the first record the issuer has not passed
+    reg  [18:0] release_keep;
+    reg         release_hold;
+    always @* begin
+        release_hold = 1'b0;
+        release_keep = w_a_start;
+        if (!w_a_ok) begin
+            if (!release_found) begin
+                release_keep = w_addr;
+                release_hold = !w_addr_ok;
+            end else if (r_at_issue && w_entry_ok && w_entry_picture == issue_picture && w_issued) begin
+                release_keep = w_issue_addr;
+            end else if (r_good != 8'd0) begin
+                release_keep = r_start;
+            end else begin
+                release_keep = w_addr;
+                release_hold = !w_addr_ok || w_head + find_slot + 3'd1 != w_tail;
+            end
+        end
+    end
+
+    // state of the current source; cs must have been stable for a cycle
+    task set_state;
+        input [2:0] value;
+        integer i;
+        begin
+            for (i = 0; i < 16; i = i + 1)
+                if (cs_hot[i])
+                    source_state[i*3 +: 3] <= value;
+        end
+    endtask
+
+    task load_source;
+        begin
+            {w_seen, w_picture, w_open, w_addr, w_addr_ok, w_write_row, w_late_ok, w_late_picture,
+             w_head, w_tail, w_free_row,
+             w_use, w_fill, w_issued, w_issue_addr, w_record, w_entry_ok, w_entry_picture,
+             w_barrier_ok, w_barrier,
+             w_a_ok, w_a_row, w_a_start, w_b_ok, w_b_row, w_b_start, w_sent_ok, w_sent,
+             w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs} <= word_in;
+        end
+    endtask
+
+    // a loaded record comes with its picture number compared to the issuer's and the timer's
+    wire [15:0] record_picture = record_d[55:40];
+
+    task load_record;
+        begin
+            {r_picture, r_header, r_intra, r_base, r_start, r_good, r_failed, r_late,
+             r_complete} <= record_d;
+            r_before_issue  <= $signed(record_picture - issue_picture) < 0;
+            r_at_issue      <= record_picture == issue_picture;
+            r_before_oldest <= $signed(record_picture - timer_oldest) < 0;
+            r_at_oldest     <= record_picture == timer_oldest;
+            r_next_free     <= record_d[37:30] + record_d[10:3];
+            r_row_here      <= seg_row < record_d[10:3];
+        end
+    endtask
+
+    task read_record;
+        input [1:0] slot;
+        input [5:0] next;
+        begin
+            record_read_address <= {cs, slot};
+            record_read_go      <= 1'b1;
+            read_wait           <= 3'd3;
+            after_read          <= next;
+        end
+    endtask
+
+    // the oldest record leaves the table
+    task pop_record;
+        begin
+            w_head     <= w_head + 3'd1;
+            w_free_row <= r_next_free;
+            if (w_head + 3'd1 == w_tail)
+                w_open <= 1'b0;
+        end
+    endtask
+
+    task write_job;
+        input [31:0] value;
+        input        last;
+        begin
+            job_write   <= 1'b1;
+            job_address <= job_next[8:0];
+            job_word    <= {g_lane, last, value};
+            job_next    <= job_next + 10'd1;
+        end
+    endtask
+
+    // outcome of a tile's entry into the picture
+    task entry;
+        input use_it;
+        begin
+            w_use           <= use_it;
+            w_fill          <= picture_idr || moved_now;
+            w_entry_ok      <= 1'b1;
+            w_entry_picture <= issue_picture;
+            w_issued        <= 1'b0;
+            state           <= E_SRC_ROW;
+        end
+    endtask
+
+    task not_usable;
+        begin
+            entry(1'b0);
+            if (state_of_cs == LIVE || state_of_cs == MISMATCH)
+                set_state(WAITING);
+        end
+    endtask
+
+    // leave the issuer here and come back after other work
+    task issue_yield;
+        input [5:0] resume;
+        begin
+            issue_resume <= resume;
+            state        <= E_IDLE;
+        end
+    endtask
+
+    integer k;
+    always @(posedge clk) begin
+        store           <= 1'b0;
+        record_write    <= 1'b0;
+        record_read_go  <= 1'b0;
+        row_write       <= 1'b0;
+        parse_start     <= 1'b0;
+        divide_start    <= 1'b0;
+        timer_start     <= 1'b0;
+        deadline_done   <= 1'b0;
+        layout_take     <= 1'b0;
+        walk_start      <= 1'b0;
+        seg_next        <= 1'b0;
+        nal_start       <= 1'b0;
+        job_write       <= 1'b0;
+        error_clear     <= 6'd0;
+        apply_commit    <= 1'b0;
+        ev_late         <= 16'd0;
+        ev_decode_error <= 16'd0;
+
+        if (release_valid && release_ready)
+            release_valid <= 1'b0;
+
+        if (!layout_commit_req)
+            commit_taken <= 1'b0;
+
+        // row bit limit of the source whose SPS was parsed last
+        if (divide_pending && !divide_busy && !divide_start) begin
+            divide_pending <= 1'b0;
+            for (k = 0; k < 16; k = k + 1)
+                if ({28'd0, divide_source} == k)
+                    cfg_row_bit_limit[k*20 +: 20] <= divide_quotient[19:0];
+        end
+
+        if (read_wait != 3'd0)
+            read_wait <= read_wait - 3'd1;
+
+        if (timer_started && !issue_init) begin
+            issue_init    <= 1'b1;
+            issue_picture <= timer_current;
+        end
+
+        if (rst) begin
+            state               <= E_INIT;
+            cs                  <= 4'd0;
+            release_valid       <= 1'b0;
+            layout_commit_ack   <= 1'b0;
+            commit_taken        <= 1'b0;
+            source_state        <= {16{DISABLED}};
+            source_last_picture <= 256'd0;
+            cfg_row_bit_limit   <= {16{PICTURE_BITS[19:0]}};
+            divide_pending      <= 1'b0;
+            issue_init          <= 1'b0;
+            issue_resume        <= E_PIC_START;
+            idr_pending         <= 2'b11;
+            idr_now             <= 2'b00;
+            changed_now         <= 1'b0;
+            job_next            <= 10'd0;
+            job_published       <= 10'd0;
+            g                   <= 32'd0;
+            g_lane              <= 3'd0;
+            turn                <= 2'd0;
+            release_next        <= 4'd0;
+            capture_ok          <= 4'd0;
+            capture_last_ok     <= 1'b0;
+            ticks_ok            <= 1'b0;
+            read_wait           <= 3'd0;
+            early               <= 1'b0;
+            layout_loaded       <= 1'b0;
+            {w_seen, w_picture, w_open, w_addr, w_addr_ok, w_write_row, w_late_ok, w_late_picture,
+             w_head, w_tail, w_free_row,
+             w_use, w_fill, w_issued, w_issue_addr, w_record, w_entry_ok, w_entry_picture,
+             w_barrier_ok, w_barrier,
+             w_a_ok, w_a_row, w_a_start, w_b_ok, w_b_row, w_b_start, w_sent_ok, w_sent,
+             w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs} <= {WORD_BITS{1'b0}};
+        end else begin
+            case (state)
+                // clear the source table
+                E_INIT: begin
+                    store <= 1'b1;
+                    cs    <= cs + 4'd1;
+                    if (cs == 4'd15)
+                        state <= E_IDLE;
+                end
+
+                // lane errors and deadlines first, then descriptors, issuer and release in turn
+                E_IDLE:
+                    if (error_live != 6'd0) begin
+                        error_clear[error_lane] <= 1'b1;
+                        cs                      <= error_of;
+                        state                   <= E_ERROR;
+                    end else if (deadline_valid && !deadline_done) begin
+                        cs    <= 4'd0;
+                        state <= E_SWEEP_LOAD;
+                    end else if (early_commit && issue_resume == E_PIC_START) begin
+                        layout_take  <= 1'b1;
+                        early        <= 1'b1;
+                        state        <= E_PIC_COMMIT;
+                    end else if (take_descriptor) begin
+                        d_corrupt <= desc_data[4];
+                        d_header  <= desc_data[5];
+                        d_type    <= desc_data[10:6];
+                        d_picture <= desc_data[26:11];
+                        d_row     <= desc_data[34:27];
+                        d_addr    <= desc_data[55:37];
+                        d_length  <= desc_data[74:58];
+                        cs        <= desc_data[3:0];
+                        turn      <= 2'd1;
+                        state     <= E_DESC_LOAD;
+                    end else if (issue_work && turn != 2'd2) begin
+                        turn  <= 2'd2;
+                        state <= issue_resume;
+                    end else begin
+                        turn         <= 2'd0;
+                        cs           <= release_next;
+                        release_next <= release_next + 4'd1;
+                        state        <= E_REL_LOAD;
+                    end
+
+                // a lane found a decode error or a reference before the barrier
+                E_ERROR:
+                    state <= E_ERROR_SET;
+
+                E_ERROR_SET: begin
+                    ev_decode_error <= cs_hot;
+                    if (state_of_cs == LIVE)
+                        set_state(CORRUPT);
+                    state <= E_IDLE;
+                end
+
+                // ---------------------------------------------------------
+                // Descriptors
+
+                E_DESC_LOAD: begin
+                    load_source;
+                    d_before <= d_picture - 16'd1;
+                    state    <= E_DESC_CMP;
+                end
+
+                E_DESC_CMP: begin
+                    d_drop     <= w_seen && $signed(d_picture - w_picture) < 0;
+                    d_new      <= !w_seen || $signed(d_picture - w_picture) > 0;
+                    d_same     <= w_seen && d_picture == w_picture;
+                    d_eligible <= !(w_late_ok && w_late_picture == d_before);
+                    state      <= E_DESC_NEW;
+                end
+
+                E_DESC_NEW: begin
+                    state  <= E_DESC_KIND;
+                    if (d_drop && d_corrupt && !d_header) begin
+                        // news of a fault in an earlier picture of the source
+                        find_slot <= 3'd0;
+                        state     <= E_OLD_FIND;
+                    end else if (d_new) begin
+                        // a new picture of this source
+                        timer_start    <= 1'b1;
+                        timer_picture  <= d_picture;
+                        timer_eligible <= d_eligible;
+                        w_seen         <= 1'b1;
+                        w_picture      <= d_picture;
+                        if (w_count == 3'd4) begin
+                            w_open <= 1'b0;
+                        end else begin
+                            w_open     <= 1'b1;
+                            w_tail     <= w_tail + 3'd1;
+                            r_picture  <= d_picture;
+                            r_header   <= 1'b0;
+                            r_intra    <= 1'b0;
+                            r_base     <= w_write_row;
+                            r_start    <= 19'd0;
+                            r_good     <= 8'd0;
+                            r_failed   <= 1'b0;
+                            r_late     <= 1'b0;
+                            r_complete <= 1'b0;
+                        end
+                    end else if (w_open && d_same) begin
+                        read_record(w_tail[1:0] - 2'd1, E_DESC_KIND);
+                        state <= E_DESC_WAIT;
+                    end
+                end
+
+                E_DESC_WAIT:
+                    if (read_wait == 3'd0) begin
+                        load_record;
+                        state <= after_read;
+                    end
+
+                E_OLD_FIND:
+                    if (w_head + find_slot == w_tail) begin
+                        state <= E_SLICE;
+                    end else begin
+                        read_record(w_head[1:0] + find_slot[1:0], E_OLD_TEST);
+                        state <= E_DESC_WAIT;
+                    end
+
+                E_OLD_TEST: begin
+                    find_slot <= find_slot + 3'd1;
+                    state     <= E_OLD_FIND;
+                    if (r_picture == d_picture && !r_complete && !r_failed) begin
+                        r_failed             <= 1'b1;
+                        record_write         <= 1'b1;
+                        record_write_address <= {cs, w_head[1:0] + find_slot[1:0]};
+                    end
+                end
+
+                E_DESC_KIND:
+                    if (!d_header) begin
+                        state <= E_SLICE;
+                    end else if (d_length == 17'd0) begin
+                        // a header refused at its first fragment has no bytes
+                        d_fail <= 1'b1;
+                        state  <= E_PARSED;
+                    end else begin
+                        parse_start <= 1'b1;
+                        parse_type  <= d_type;
+                        state       <= E_PARSE;
+                    end
+
+                E_SLICE: begin
+                    d_accept   <= !d_drop && w_open && !r_failed && !r_complete && r_header && w_sps_ok &&
+                                  !d_corrupt && d_length != 17'd0 && (d_type == 5'd1 || d_type == 5'd5);
+                    d_row_ok   <= d_row == r_good && d_row < w_height;
+                    d_addr_ok  <= d_row == 8'd0 || (w_addr_ok && d_addr == w_addr);
+                    d_room     <= (w_write_row - w_free_row) != 8'd255;
+                    d_last_row <= r_good + 8'd1 == w_height;
+                    state      <= E_SLICE_SET;
+                end
+
+                E_SLICE_SET: begin
+                    w_addr    <= d_end;
+                    w_addr_ok <= 1'b1;
+                    if (d_accept && d_row_ok && d_addr_ok && d_room) begin
+                        row_write         <= 1'b1;
+                        row_write_address <= {cs, w_write_row};
+                        row_write_length  <= d_length;
+                        w_write_row       <= w_write_row + 8'd1;
+                        r_good            <= r_good + 8'd1;
+                        if (d_row == 8'd0)
+                            r_start <= d_addr;
+                        if (d_last_row) begin
+                            r_complete <= 1'b1;
+                            for (k = 0; k < 16; k = k + 1)
+                                if ({28'd0, cs} == k)
+                                    source_last_picture[k*16 +: 16] <= d_picture;
+                        end
+                    end else if (!d_drop && w_open && !r_complete) begin
+                        r_failed <= 1'b1;
+                    end
+                    state <= E_FINISH;
+                end
+
+                E_PARSE:
+                    if (parse_done) begin
+                        d_fail <= !parse_ok || d_corrupt;
+                        state  <= E_PARSED;
+                    end
+
+                E_PARSED: begin
+                    state <= E_FINISH;
+                    if (!d_drop) begin
+                        if (d_fail || !(d_type == 5'd7 || d_type == 5'd8 || d_type == 5'd9)) begin
+                            if (w_open && !r_complete)
+                                r_failed <= 1'b1;
+                        end else if (d_type == 5'd7) begin
+                            w_sps_ok <= 1'b1;
+                            w_width  <= parse_width_minus1 + 8'd1;
+                            w_height   <= parse_height_minus1 + 8'd1;
+                            w_max_refs <= parse_max_refs_minus1;
+                            state      <= E_SPS_LIMIT;
+                        end else if (d_type == 5'd8) begin
+                            w_qp         <= parse_qp;
+                            w_references <= parse_references_minus1;
+                            w_pps_id     <= parse_pps_id;
+                        end else begin
+                            if (w_open) begin
+                                if (r_header || r_good != 8'd0 || parse_number != d_picture) begin
+                                    if (!r_complete)
+                                        r_failed <= 1'b1;
+                                end else begin
+                                    r_header <= 1'b1;
+                                    r_intra  <= parse_kind != 2'd0;
+                                end
+                            end
+                            // capture time of the first header of each picture
+                            if (!capture_ok[d_picture[1:0]] ||
+                                    capture_picture[d_picture[1:0]] != d_picture) begin
+                                capture_ok[d_picture[1:0]]               <= 1'b1;
+                                capture_picture[d_picture[1:0]] <= d_picture;
+                                capture_time[d_picture[1:0]]    <= parse_word;
+                            end
+                            if (!capture_last_ok || $signed(d_picture - capture_last_picture) > 0) begin
+                                capture_last_ok      <= 1'b1;
+                                capture_last_picture <= d_picture;
+                                capture_last_time    <= parse_word;
+                            end
+                        end
+                    end
+                end
+
+                // floor(533333 / height) for the stream parser
+                E_SPS_LIMIT:
+                    if (!divide_busy && !divide_pending && !divide_start) begin
+                        divide_start    <= 1'b1;
+                        divide_dividend <= PICTURE_BITS;
+                        divide_divisor  <= {2'd0, w_height};
+                        divide_source   <= cs;
+                        divide_pending  <= 1'b1;
+                        state           <= E_FINISH;
+                    end
+
+                E_FINISH: begin
+                    if (w_open && !d_drop) begin
+                        record_write         <= 1'b1;
+                        record_write_address <= {cs, w_tail[1:0] - 2'd1};
+                    end
+                    store <= 1'b1;
+                    state <= E_IDLE;
+                end
+
+                // ---------------------------------------------------------
+                // Deadline of the oldest picture: late marks, counts and pops
+
+                E_SWEEP_LOAD: begin
+                    load_source;
+                    find_slot     <= 3'd0;
+                    found_any     <= 1'b0;
+                    sweep_enabled <= oldest_enabled[cs];
+                    state         <= E_SWEEP_READ;
+                end
+
+                E_SWEEP_READ:
+                    if (w_head + find_slot == w_tail) begin
+                        // a source that never started the picture is late for it too
+                        if (!found_any && sweep_enabled) begin
+                            ev_late        <= cs_hot;
+                            w_late_ok      <= 1'b1;
+                            w_late_picture <= timer_oldest;
+                        end
+                        state <= E_SWEEP_NEXT;
+                    end else begin
+                        read_record(w_head[1:0] + find_slot[1:0], E_SWEEP_TEST);
+                        state <= E_SWEEP_WAIT;
+                    end
+
+                E_SWEEP_WAIT:
+                    if (read_wait == 3'd0) begin
+                        load_record;
+                        state <= E_SWEEP_TEST;
+                    end
+
+                E_SWEEP_TEST: begin
+                    state <= E_SWEEP_READ;
+                    if (r_at_oldest) begin
+                        found_any <= 1'b1;
+                        if (sweep_enabled && !r_complete && !r_failed) begin
+                            r_failed             <= 1'b1;
+                            r_late               <= 1'b1;
+                            record_write         <= 1'b1;
+                            record_write_address <= {cs, w_head[1:0] + find_slot[1:0]};
+                            ev_late              <= cs_hot;
+                            w_late_ok            <= 1'b1;
+                            w_late_picture       <= timer_oldest;
+                        end
+                    end
+                    if (!r_before_oldest && !r_at_oldest)
+                        find_slot <= w_tail - w_head;
+                    else if (find_slot == 3'd0 && r_before_issue)
+                        pop_record;
+                    else
+                        find_slot <= find_slot + 3'd1;
+                end
+
+                E_SWEEP_NEXT: begin
+                    store <= 1'b1;
+                    if (cs == 4'd15) begin
+                        deadline_done <= 1'b1;
+                        state         <= E_IDLE;
+                    end else begin
+                        cs    <= cs + 4'd1;
+                        state <= E_SWEEP_LOAD;
+                    end
+                end
+
+                // ---------------------------------------------------------
+                // Ring release
+
+                E_REL_LOAD: begin
+                    load_source;
+                    state <= E_REL_READ;
+                end
+
+                E_REL_READ: begin
+                    if (w_a_ok && row_retired(w_a_row)) begin
+                        w_a_ok    <= w_b_ok;
+                        w_a_row   <= w_b_row;
+                        w_a_start <= w_b_start;
+                        w_b_ok    <= 1'b0;
+                    end
+                    find_slot     <= 3'd0;
+                    release_found <= 1'b0;
+                    state         <= E_REL_SCAN;
+                end
+
+                // the first record that the issuer has not passed
+                E_REL_SCAN:
+                    if (w_head + find_slot == w_tail) begin
+                        state <= E_REL_KEEP;
+                    end else begin
+                        read_record(w_head[1:0] + find_slot[1:0], E_REL_TEST);
+                        state <= E_REL_WAIT;
+                    end
+
+                E_REL_WAIT:
+                    if (read_wait == 3'd0) begin
+                        load_record;
+                        state <= after_read;
+                    end
+
+                E_REL_TEST:
+                    if (r_before_issue) begin
+                        find_slot <= find_slot + 3'd1;
+                        state     <= E_REL_SCAN;
+                    end else begin
+                        release_found <= 1'b1;
+                        state         <= E_REL_KEEP;
+                    end
+
+                E_REL_KEEP: begin
+                    keep      <= release_keep;
+                    keep_hold <= release_hold;
+                    state     <= E_REL_SEND;
+                end
+
+                E_REL_SEND: begin
+                    store <= 1'b1;
+                    state <= E_IDLE;
+                    if (!release_valid && !keep_hold && (!w_sent_ok || keep != w_sent)) begin
+                        release_valid  <= 1'b1;
+                        release_source <= cs;
+                        release_addr   <= {keep, 2'b00};
+                        w_sent_ok      <= 1'b1;
+                        w_sent         <= keep;
+                    end
+                end
+
+                // ---------------------------------------------------------
+                // Picture start: layout, IDR decisions, capture time, headers
+
+                E_PIC_START: begin
+                    ticks_ok     <= 1'b0;
+                    capture_back <= 2'd0;
+                    if (!timer_reached) begin
+                        issue_yield(E_PIC_START);
+                    end else if (in_skip) begin
+                        // pictures that the timer jumped over are not coded
+                        issue_picture <= skip_to;
+                        issue_yield(E_PIC_START);
+                    end else if (take_commit) begin
+                        layout_take <= 1'b1;
+                        early       <= 1'b0;
+                        state       <= E_PIC_COMMIT;
+                    end else begin
+                        changed_now <= 1'b0;
+                        state       <= E_PIC_TICKS;
+                    end
+                end
+
+                E_PIC_COMMIT:
+                    if (!layout_busy && !layout_take) begin
+                        apply_commit  <= 1'b1;
+                        changed_now   <= !early;
+                        early         <= 1'b0;
+                        layout_loaded <= 1'b1;
+                        idr_pending  <= idr_pending | size_changed;
+                        if (layout_commit_req && !commit_taken) begin
+                            layout_commit_ack <= !layout_commit_ack;
+                            commit_taken      <= 1'b1;
+                        end
+                        for (k = 0; k < 16; k = k + 1) begin
+                            if (!source_enabled[k])
+                                source_state[k*3 +: 3] <= DISABLED;
+                            else if (!valid[k])
+                                source_state[k*3 +: 3] <= MISMATCH;
+                            else if (moved[k] && (source_state[k*3 +: 3] == DISABLED ||
+                                                  source_state[k*3 +: 3] == MISMATCH))
+                                source_state[k*3 +: 3] <= WAITING;
+                        end
+                        state <= early ? E_IDLE : E_PIC_TICKS;
+                    end
+
+                // picture_period_ticks = PICTURE_PERIOD / 1000
+                E_PIC_TICKS:
+                    if (!ticks_ok) begin
+                        if (!divide_busy && !divide_pending && !divide_start) begin
+                            divide_start    <= 1'b1;
+                            divide_dividend <= cfg_picture_period;
+                            divide_divisor  <= 10'd1000;
+                            ticks_ok        <= 1'b1;
+                        end
+                    end else if (!divide_busy && !divide_start) begin
+                        ticks <= divide_quotient;
+                        for (k = 0; k < 2; k = k + 1) begin
+                            if (!mosaic_enable[k]) begin
+                                idr_pending[k] <= 1'b1;
+                                idr_now[k]     <= 1'b0;
+                            end else begin
+                                idr_now[k]     <= idr_pending[k] || (changed_now && size_changed[k]);
+                                idr_pending[k] <= 1'b0;
+                            end
+                        end
+                        state <= E_PIC_LOOK;
+                    end
+
+                // the picture's capture time, or the latest earlier one plus whole periods
+                E_PIC_LOOK: begin
+                    capture_want <= issue_picture - {14'd0, capture_back};
+                    capture_slot <= issue_picture[1:0] - capture_back;
+                    state        <= E_PIC_HIT;
+                end
+
+                E_PIC_HIT: begin
+                    capture_hit <= capture_ok[capture_slot] && capture_picture[capture_slot] == capture_want;
+                    state       <= E_PIC_TIME;
+                end
+
+                E_PIC_TIME:
+                    if (capture_hit) begin
+                        capture_value <= capture_time[capture_slot];
+                        capture_steps <= {14'd0, capture_back};
+                        state         <= E_PIC_ADD;
+                    end else if (capture_back == 2'd0 && !swept_issue) begin
+                        // until a source's picture header arrives or the picture's deadline passes
+                        issue_yield(E_PIC_LOOK);
+                    end else if (capture_back != 2'd3) begin
+                        capture_back <= capture_back + 2'd1;
+                        state        <= E_PIC_LOOK;
+                    end else begin
+                        capture_value <= capture_last_ok ? capture_last_time : 32'd0;
+                        capture_steps <= (capture_last_ok && $signed(issue_picture - capture_last_picture) > 0) ?
+                                         issue_picture - capture_last_picture : 16'd0;
+                        state         <= E_PIC_ADD;
+                    end
+
+                E_PIC_ADD:
+                    if (capture_steps != 16'd0) begin
+                        capture_value <= capture_value + ticks;
+                        capture_steps <= capture_steps - 16'd1;
+                    end else begin
+                        nal_capture <= capture_value;
+                        nal_mosaic  <= 1'b0;
+                        nal_step    <= 2'd0;
+                        state       <= E_PIC_NAL;
+                    end
+
+                // SPS at an IDR, PPS at an IDR or a changed tile list, then the picture header
+                E_PIC_NAL:
+                    if (!nal_busy && !nal_start) begin
+                        if (!mosaic_enable[nal_mosaic] || nal_step == 2'd3) begin
+                            nal_step <= 2'd0;
+                            if (nal_mosaic) begin
+                                issue_mosaic <= !mosaic_enable[0];
+                                issue_row    <= 8'd0;
+                                state        <= (mosaic_enable != 2'b00) ? E_ROW_BEGIN : E_ROW_END;
+                            end else begin
+                                nal_mosaic <= 1'b1;
+                            end
+                        end else begin
+                            nal_step <= nal_step + 2'd1;
+                            if (nal_step == 2'd0 && idr_now[nal_mosaic]) begin
+                                nal_start <= 1'b1;
+                                nal_which <= 2'd0;
+                            end else if (nal_step == 2'd1 &&
+                                         (idr_now[nal_mosaic] || (changed_now && tiles_changed[nal_mosaic]))) begin
+                                nal_start <= 1'b1;
+                                nal_which <= 2'd1;
+                            end else if (nal_step == 2'd2) begin
+                                nal_start <= 1'b1;
+                                nal_which <= 2'd2;
+                            end
+                        end
+                    end
+
+                // ---------------------------------------------------------
+                // Rows
+
+                E_ROW_BEGIN:
+                    if (job_room) begin
+                        row_base       <= job_next;
+                        write_job(g, 1'b0);
+                        job_next       <= job_next + 10'd2;
+                        seg_count      <= 5'd0;
+                        overflow       <= 1'b0;
+                        row_final      <= issue_row + 8'd1 == issue_height;
+                        walk_start     <= 1'b1;
+                        walk_mosaic    <= issue_mosaic;
+                        walk_row       <= issue_row;
+                        issue_yield(E_SEG);
+                    end else begin
+                        issue_yield(E_ROW_BEGIN);
+                    end
+
+                E_SEG:
+                    if (!seg_valid) begin
+                        issue_yield(E_SEG);
+                    end else if (overflow) begin
+                        cs    <= seg_source;
+                        state <= E_ABSORB_WAIT;
+                    end else if (seg_count == 5'd15 && !seg_last) begin
+                        overflow   <= 1'b1;
+                        overflow_x <= seg_x;
+                    end else if (!seg_tile) begin
+                        // a gap loses its reference whenever the tile list changes
+                        seg_kind         <= gap_intra ? 2'd2 : 2'd1;
+                        seg_no_reference <= gap_intra;
+                        emit_word <= 2'd0;
+                        state     <= E_EMIT;
+                    end else begin
+                        cs    <= seg_source;
+                        state <= E_SRC_LOAD;
+                    end
+
+                E_ABSORB_WAIT:
+                    state <= E_ABSORB;
+
+                // tiles past the sixteenth segment are shown as filler
+                E_ABSORB: begin
+                    if (seg_tile)
+                        set_state(MISMATCH);
+                    seg_next <= 1'b1;
+                    if (seg_last) begin
+                        seg_kind         <= picture_idr ? 2'd2 : 2'd1;
+                        seg_no_reference <= picture_idr;
+                        emit_word        <= 2'd0;
+                        state            <= E_EMIT;
+                    end else begin
+                        issue_yield(E_SEG);
+                    end
+                end
+
+                // ---------------------------------------------------------
+                // A tile segment: the tile's entry at its top row, then the row itself
+
+                E_SRC_LOAD: begin
+                    load_source;
+                    state <= E_SRC_FLAGS;
+                end
+
+                E_SRC_FLAGS: begin
+                    src_entered   <= w_entry_ok && w_entry_picture == issue_picture;
+                    src_settled   <= !(w_a_ok || w_b_ok) || row_retired(last_issued);
+                    src_size_ok   <= w_sps_ok && w_width == seg_tile_width && w_height == seg_tile_height;
+                    src_reference <= max_reference;
+                    state         <= E_SRC_SETTLE;
+                end
+
+                E_SRC_SETTLE:
+                    if (src_entered) begin
+                        state <= E_SRC_ROW;
+                    end else if (seg_row != 8'd0) begin
+                        // the tile's top row was not decided in this picture
+                        w_use  <= 1'b0;
+                        w_fill <= picture_idr || moved_now;
+                        state  <= E_SRC_ROW;
+                    end else if (!src_settled) begin
+                        // lane errors in the tile's previous picture must be in first
+                        issue_yield(E_SEG);
+                    end else if (!src_size_ok) begin
+                        if (w_sps_ok || state_of_cs == MISMATCH)
+                            set_state(MISMATCH);
+                        entry(1'b0);
+                    end else begin
+                        find_slot <= 3'd0;
+                        state     <= E_SRC_FIND;
+                    end
+
+                E_SRC_FIND:
+                    if (w_head + find_slot == w_tail) begin
+                        // no record of this picture yet
+                        if (swept_issue) begin
+                            not_usable;
+                        end else if (state_of_cs == LIVE || !join_passed) begin
+                            store <= 1'b1;
+                            issue_yield(E_SEG);
+                        end else begin
+                            not_usable;
+                        end
+                    end else begin
+                        read_record(w_head[1:0] + find_slot[1:0], E_SRC_TEST);
+                        state <= E_SRC_WAIT;
+                    end
+
+                E_SRC_WAIT:
+                    if (read_wait == 3'd0) begin
+                        load_record;
+                        state <= after_read;
+                    end
+
+                E_SRC_TEST:
+                    if (r_before_issue) begin
+                        if (find_slot == 3'd0 && r_before_oldest)
+                            pop_record;
+                        else
+                            find_slot <= find_slot + 3'd1;
+                        state <= E_SRC_FIND;
+                    end else if (r_at_issue) begin
+                        state <= E_SRC_DECIDE;
+                    end else begin
+                        find_slot <= w_tail - w_head;
+                        state     <= E_SRC_FIND;
+                    end
+
+                E_SRC_DECIDE:
+                    if (!r_header && !r_failed && !swept_issue) begin
+                        store <= 1'b1;
+                        issue_yield(E_SEG);
+                    end else if (r_header && (r_intra || (state_of_cs == LIVE && !picture_idr && !moved_now))) begin
+                        entry(1'b1);
+                        w_record <= w_head[1:0] + find_slot[1:0];
+                        set_state(LIVE);
+                        if (r_intra) begin
+                            w_barrier_ok <= 1'b1;
+                            w_barrier    <= issue_picture;
+                        end
+                    end else begin
+                        not_usable;
+                    end
+
+                E_SRC_ROW:
+                    if (!w_use) begin
+                        seg_no_reference <= picture_idr || w_fill;
+                        seg_kind  <= filler_kind;
+                        store     <= 1'b1;
+                        emit_word <= 2'd0;
+                        state     <= E_EMIT;
+                    end else begin
+                        read_record(w_record, E_SRC_RTEST);
+                        state <= E_SRC_WAIT;
+                    end
+
+                E_SRC_RTEST:
+                    if (r_row_here) begin
+                        row_read_address <= {cs, r_base + seg_row};
+                        read_wait        <= 3'd2;
+                        state            <= E_SRC_LWAIT;
+                    end else if (r_failed) begin
+                        set_state(r_late ? LATE : CORRUPT);
+                        w_use     <= 1'b0;
+                        seg_no_reference <= picture_idr || w_fill;
+                        seg_kind  <= filler_kind;
+                        store     <= 1'b1;
+                        emit_word <= 2'd0;
+                        state     <= E_EMIT;
+                    end else begin
+                        store <= 1'b1;
+                        issue_yield(E_SEG);
+                    end
+
+                E_SRC_LWAIT:
+                    if (read_wait == 3'd0)
+                        state <= E_SRC_LEN;
+
+                E_SRC_LEN: begin
+                    length_words <= row_d[16:2] + {14'd0, row_d[1:0] != 2'd0};
+                    state        <= E_SRC_ISSUE;
+                end
+
+                E_SRC_ISSUE: begin
+                    seg_kind      <= 2'd0;
+                    seg_no_reference <= picture_idr || w_fill;
+                    seg_addr      <= issue_from;
+                    seg_length    <= row_d;
+                    seg_reference <= r_intra ? 2'd0 : src_reference;
+                    w_issued      <= 1'b1;
+                    w_issue_addr  <= issue_from + {3'd0, length_words};
+                    // the oldest issued rows of the source and the newest
+                    if (!w_a_ok) begin
+                        w_a_ok    <= 1'b1;
+                        w_a_row   <= g[9:0];
+                        w_a_start <= issue_from;
+                    end else if (!w_b_ok) begin
+                        w_b_ok    <= 1'b1;
+                        w_b_row   <= g[9:0];
+                        w_b_start <= issue_from;
+                    end else begin
+                        w_b_row <= g[9:0];
+                    end
+                    store     <= 1'b1;
+                    emit_word <= 2'd0;
+                    state     <= E_EMIT;
+                end
+
+                // segment word (two halves) and its two parameter words
+                E_EMIT: begin
+                    emit_word <= emit_word + 2'd1;
+                    case (emit_word)
+                        2'd0: write_job({seg_kind == 2'd0 ? seg_addr[5:0] : 6'd0, 2'b00, seg_no_reference,
+                                         seg_tile && seg_row == 8'd0 && !overflow,
+                                         (seg_tile && !overflow) ? seg_source : 4'd0, seg_kind,
+                                         overflow ? walk_width - overflow_x : seg_width,
+                                         overflow ? overflow_x : seg_x}, 1'b0);
+                        2'd1: write_job(seg_kind == 2'd0 ? {seg_length, 2'b00, seg_addr[18:6]} : 32'd0,
+                                        1'b0);
+                        2'd2: write_job(seg_kind == 2'd0 ? {6'd0, seg_row, w_pps_id, r_intra, seg_reference,
+                                                            w_max_refs, w_references, w_qp} : 32'd0, 1'b0);
+                        default: begin
+                            write_job(seg_kind == 2'd0 ? {16'd0, r_picture} : 32'd0, seg_last);
+                            seg_count <= seg_count + 5'd1;
+                            if (!overflow)
+                                seg_next <= 1'b1;
+                            if (seg_last)
+                                state <= E_ROW_END;
+                            else
+                                issue_yield(E_SEG);
+                        end
+                    endcase
+                end
+
+                E_ROW_END: begin
+                    if (issue_mosaic_on) begin
+                        job_write     <= 1'b1;
+                        job_address   <= row_base[8:0] + 9'd1;
+                        job_word      <= {g_lane, 1'b0, seg_count[3:0] - 4'd1, issue_picture,
+                                          issue_row == 8'd0, picture_idr, picture_idr,
+                                          issue_mosaic, issue_row};
+                        job_published <= job_next;
+                        g             <= g + 32'd1;
+                        g_lane        <= (g_lane == 3'd5) ? 3'd0 : g_lane + 3'd1;
+                    end
+                    if (issue_mosaic_on && !row_final) begin
+                        issue_row <= issue_row + 8'd1;
+                        state     <= E_ROW_BEGIN;
+                    end else if (issue_mosaic_on && !issue_mosaic && mosaic_enable[1]) begin
+                        issue_mosaic <= 1'b1;
+                        issue_row    <= 8'd0;
+                        state        <= E_ROW_BEGIN;
+                    end else begin
+                        issue_picture <= issue_picture + 16'd1;
+                        issue_yield(E_PIC_START);
+                    end
+                end
+
+                default: state <= E_IDLE;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Write the header unit's own model cases (gaps left by a removed tile, a row of more
+than sixteen segments, a slice lost whole) in the tests/cases format.
+
+usage: extra_cases.py OUT_DIR [NAME...]
+"""
+
+import os
+import sys
+
+root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(root, "model"))
+
+from mosaic.cases import Case, SourceSpec, grid_layout, write  # noqa: E402
+from mosaic.gateway import Layout, MosaicConfig, SourceConfig  # noqa: E402
+
+PERIOD = 180_000
+LATE = 27_000
+
+
+def small(width, height, seed, **options):
+    options.setdefault("phase", 0.05 + 0.004 * (seed % 16))
+    return SourceSpec(width, height, seed, **options)
+
+
+def cases():
+    full = grid_layout(3, 1, 6, 4)
+    entries = list(full.sources)
+    entries[1] = SourceConfig(False, 0, 0x11, 6, 0, 6, 4)
+    without = Layout(full.mosaics, tuple(entries))
+    entries = list(full.sources)
+    entries[1] = SourceConfig(True, 0, 0x11, 12, 0, 6, 4)
+    entries[2] = SourceConfig(True, 0, 0x12, 6, 0, 6, 4)
+    swapped = Layout(full.mosaics, tuple(entries))
+    yield Case(
+        "gap_change", "a tile is removed at picture 2, leaving a gap that gets intra filler once, "
+                      "and comes back at another place at picture 4",
+        pictures=7, sources={s: small(6, 4, 1601 + s, intra_period=5) for s in range(3)},
+        layouts=[(0, full), (2, without), (4, swapped)],
+        period_cycles=PERIOD, late_cycles=LATE)
+
+    # nine one-macroblock tiles with gaps between them: nineteen segments a row
+    mosaics = (MosaicConfig(True, 20, 2, 0, 0x40), MosaicConfig())
+    sources = [SourceConfig() for _ in range(16)]
+    for s in range(9):
+        sources[s] = SourceConfig(True, 0, 0x10 + s, 2 * s + 1, 0, 1, 2)
+    yield Case(
+        "narrow_tiles", "nine narrow tiles with gaps between them need more segments than a "
+                        "row job holds",
+        pictures=3, sources={s: small(1, 2, 1701 + s, intra_period=3) for s in range(9)},
+        layouts=[(0, Layout(mosaics, tuple(sources)))],
+        period_cycles=PERIOD, late_cycles=LATE)
+
+    yield Case(
+        "lost_last_row", "the last slice of a picture is lost whole, so the sequence gap shows "
+                         "only at the next picture's first datagram",
+        pictures=4, sources={s: small(6, 4, 1801 + s, intra_period=3) for s in range(3)},
+        layouts=[(0, grid_layout(3, 1, 6, 4))],
+        faults=[("drop", 1, 1, 3)],
+        period_cycles=PERIOD, late_cycles=LATE)
+
+
+def main():
+    out = sys.argv[1]
+    names = sys.argv[2:]
+    for case in cases():
+        if names and case.name not in names:
+            continue
+        write(case, os.path.join(out, case.name))
+        print(f"{case.name}: written")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

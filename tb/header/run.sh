@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Header unit testbench over the model's cases; prints one summary and fails on any failure.
+# usage: tb/header/run.sh [verilator|icarus] [CASE...]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+simulator=${1:-verilator}
+shift || true
+cases=("$@")
+if [ ${#cases[@]} -eq 0 ]; then
+    cases=(size_change crc_error stall stall_intra late_previous lost_datagram oversize
+           out_of_order interleaved rejoin_reference intra_row_fail tile_move two_mosaics
+           qp_seam grid4x4 single1080 gap_change narrow_tiles lost_last_row reset:stall)
+fi
+
+out="$root/build/rtl-header/tb"
+mkdir -p "$out"
+sources=("$root/tb/header/tb_header_unit.v" "$root"/rtl/header/header_*.v)
+
+case "$simulator" in
+    verilator)
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_header_unit \
+            -Mdir "$out/obj" -o sim "${sources[@]}" >"$out/build.log" 2>&1 \
+            || { tail -30 "$out/build.log"; echo "FAIL: testbench did not build"; exit 1; }
+        run=("$out/obj/sim")
+        ;;
+    icarus)
+        iverilog -g2012 -s tb_header_unit -o "$out/sim.vvp" "${sources[@]}" >"$out/build.log" 2>&1 \
+            || { tail -30 "$out/build.log"; echo "FAIL: testbench did not build"; exit 1; }
+        run=(vvp -n "$out/sim.vvp")
+        ;;
+    *) echo "FAIL: unknown simulator $simulator"; exit 1 ;;
+esac
+
+python3 "$root/tb/header/extra_cases.py" "$out/extra" >"$out/extra.log" 2>&1 \
+    || { tail -5 "$out/extra.log"; echo "FAIL: extra cases"; exit 1; }
+
+total_passed=0
+total_failed=0
+for entry in "${cases[@]}"; do
+    name=${entry#reset:}
+    extra=()
+    if [ "$entry" != "$name" ]; then
+        # a clk_lane reset in the middle of the case's third picture
+        period=$(python3 -c "import json;print(json.load(open('$root/tests/cases/$name/case.json'))['picture_period_cycles'])")
+        extra=(+reset_at=$((period * 2 + period / 2)))
+    fi
+    dir="$out/cases/$entry"
+    mkdir -p "$out/cases"
+    source_dir="$root/tests/cases/$name"
+    [ -d "$source_dir" ] || source_dir="$out/extra/$name"
+    [ -d "$source_dir" ] || { echo "FAIL: no case $name"; total_failed=$((total_failed + 1)); continue; }
+    python3 "$root/tb/header/make_stimulus.py" "$source_dir" "$dir" >"$dir.gen.log" 2>&1 \
+        || { tail -5 "$dir.gen.log"; echo "FAIL: $entry stimulus"; total_failed=$((total_failed + 1)); continue; }
+    status=0
+    timeout 1800 "${run[@]}" +case="$dir" "${extra[@]}" >"$dir.log" 2>&1 || status=$?
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$dir.log" | tail -1 || true)
+    echo "$entry: ${summary:-no summary line}"
+    if [ -z "$summary" ]; then
+        tail -5 "$dir.log"
+        total_failed=$((total_failed + 1))
+        continue
+    fi
+    passed=$(echo "$summary" | sed -E 's/^([0-9]+) passed.*/\1/')
+    failed=$(echo "$summary" | sed -E 's/.*passed, ([0-9]+) failed.*/\1/')
+    if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
+        failed=1
+    fi
+    total_passed=$((total_passed + passed))
+    total_failed=$((total_failed + failed))
+done
+
+echo "header unit: $total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ]

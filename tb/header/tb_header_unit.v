@@ -1,0 +1,685 @@
+// Header unit testbench: plays a model case's descriptors into the unit and checks its output
+`timescale 1ns / 1ps
+
+module tb_header_unit;
+
+    reg clk = 1'b0;
+    always #5 clk = !clk;
+
+    reg          rst = 1'b1;
+    integer      cycle = 0;
+    integer      passed = 0;
+    integer      failed = 0;
+
+    // ------------------------------------------------------------------
+    // Unit under test
+
+    wire         desc_ready;
+    reg          desc_valid;
+    reg  [74:0]  desc_data;
+    wire         hdr_ready;
+    reg          hdr_valid;
+    reg  [7:0]   hdr_data;
+    reg          hdr_last;
+    wire         release_valid;
+    reg          release_ready;
+    wire [3:0]   release_source;
+    wire [20:0]  release_addr;
+    wire [319:0] cfg_row_bit_limit;
+    reg          layout_commit_req;
+    wire         layout_commit_ack;
+    reg  [1151:0] layout_shadow;
+    reg  [31:0]  cfg_picture_period;
+    reg  [31:0]  cfg_late_j;
+    wire [5:0]   job_valid;
+    reg  [5:0]   job_ready;
+    wire [191:0] job_data;
+    wire [5:0]   job_last;
+    reg  [5:0]   row_done;
+    reg  [5:0]   seg_error_valid;
+    reg  [23:0]  seg_error_source;
+    wire [1:0]   mfrag_valid;
+    wire [1:0]   mfrag_ready = 2'b11;
+    wire [63:0]  mfrag_data;
+    wire [1:0]   mfrag_last;
+    wire [47:0]  source_state;
+    wire [255:0] source_last_picture;
+    wire [15:0]  ev_late;
+    wire [15:0]  ev_decode_error;
+
+    header_unit dut (
+        .clk(clk), .rst(rst),
+        .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_data(desc_data),
+        .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data), .hdr_last(hdr_last),
+        .release_valid(release_valid), .release_ready(release_ready),
+        .release_source(release_source), .release_addr(release_addr),
+        .cfg_row_bit_limit(cfg_row_bit_limit),
+        .layout_commit_req(layout_commit_req), .layout_commit_ack(layout_commit_ack),
+        .layout_shadow(layout_shadow),
+        .cfg_picture_period(cfg_picture_period), .cfg_late_j(cfg_late_j),
+        .job_valid(job_valid), .job_ready(job_ready), .job_data(job_data), .job_last(job_last),
+        .row_done(row_done), .seg_error_valid(seg_error_valid), .seg_error_source(seg_error_source),
+        .mfrag_valid(mfrag_valid), .mfrag_ready(mfrag_ready), .mfrag_data(mfrag_data),
+        .mfrag_last(mfrag_last),
+        .source_state(source_state), .source_last_picture(source_last_picture),
+        .ev_late(ev_late), .ev_decode_error(ev_decode_error)
+    );
+
+    task check;
+        input       ok;
+        input [8*80-1:0] what;
+        begin
+            if (ok) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("FAIL at cycle %0d: %0s", cycle, what);
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Expected results, from make_stimulus.py
+
+    localparam JOBS = 4096;
+    localparam NALS = 256;
+
+    integer      first_picture;
+    integer      last_picture;
+    integer      job_count = 0;
+    reg  [2:0]   exp_lane    [0:JOBS-1];
+    reg          exp_mosaic  [0:JOBS-1];
+    reg  [7:0]   exp_y       [0:JOBS-1];
+    reg  [15:0]  exp_picture [0:JOBS-1];
+    reg          exp_idr     [0:JOBS-1];
+    reg  [4:0]   exp_segs    [0:JOBS-1];
+    reg  [7:0]   exp_width   [0:JOBS-1];
+    reg          absorbed    [0:15];
+    reg  [63:0]  exp_seg     [0:JOBS*16-1];
+    reg  [63:0]  exp_param   [0:JOBS*16-1];
+    reg          job_seen    [0:JOBS-1];
+
+    integer      nal_count [0:1];
+    reg  [15:0]  exp_nal_picture [0:2*NALS-1];
+    reg  [4:0]   exp_nal_type    [0:2*NALS-1];
+    integer      exp_nal_bytes   [0:2*NALS-1];
+    reg  [2047:0] exp_nal_data   [0:2*NALS-1];
+
+    integer      exp_late   [0:15];
+    integer      exp_errors [0:15];
+    integer      exp_state  [0:15];
+
+    reg  [8*64-1:0] case_dir;
+    integer      file;
+    integer      status;
+    reg  [8*8-1:0] tag;
+    integer      a, b, c, d, e, f, h;
+    reg  [2047:0] wide;
+    integer      job;
+    integer      segment;
+
+    initial begin
+        if (!$value$plusargs("case=%s", case_dir)) begin
+            $display("FAIL: no +case=DIR given");
+            $fatal(1, "no case");
+        end
+        nal_count[0] = 0;
+        nal_count[1] = 0;
+        for (a = 0; a < JOBS; a = a + 1)
+            job_seen[a] = 1'b0;
+        for (a = 0; a < 16; a = a + 1)
+            absorbed[a] = 1'b0;
+        file = $fopen({case_dir, "/expected.txt"}, "r");
+        if (file == 0) begin
+            $display("FAIL: cannot open %0s/expected.txt", case_dir);
+            $fatal(1, "no expected results");
+        end
+        job = -1;
+        while (!$feof(file)) begin
+            tag = 0;
+            status = $fscanf(file, "%s", tag);
+            if (status == 1) begin
+                if (tag == "F") begin
+                    status = $fscanf(file, "%d %d", first_picture, last_picture);
+                end else if (tag == "J") begin
+                    status = $fscanf(file, "%d %d %d %d %d %d %d %d", a, b, c, d, e, f, h, wide);
+                    exp_width[a] = wide[7:0];
+                    job = a;
+                    segment = 0;
+                    exp_lane[a] = b[2:0];
+                    exp_mosaic[a] = c[0];
+                    exp_y[a] = d[7:0];
+                    exp_picture[a] = e[15:0];
+                    exp_idr[a] = f[0];
+                    exp_segs[a] = h[4:0];
+                    if (a + 1 > job_count)
+                        job_count = a + 1;
+                end else if (tag == "S") begin
+                    status = $fscanf(file, "%h %h %h", wide, a, b);
+                    exp_seg[job*16 + segment]    = wide[63:0];
+                    exp_param[job*16 + segment]  = {a[31:0], b[31:0]};
+                    // a row job holds sixteen segments; the tiles from the sixteenth on are filler
+                    if (segment >= 15 && wide[17:16] == 2'd0 || segment >= 15 && wide[22])
+                        absorbed[wide[21:18]] = 1'b1;
+                    segment = segment + 1;
+                end else if (tag == "N") begin
+                    status = $fscanf(file, "%d %d %d %d %h", a, b, c, d, wide);
+                    e = a * NALS + nal_count[a];
+                    exp_nal_picture[e] = b[15:0];
+                    exp_nal_type[e] = c[4:0];
+                    exp_nal_bytes[e] = d;
+                    exp_nal_data[e] = wide;
+                    nal_count[a] = nal_count[a] + 1;
+                end else if (tag == "C") begin
+                    status = $fscanf(file, "%d %d %d %d", a, b, c, d);
+                    exp_late[a] = b;
+                    exp_errors[a] = c;
+                    exp_state[a] = d;
+                end
+            end
+        end
+        $fclose(file);
+        $display("case %0s: pictures %0d..%0d, %0d jobs, %0d + %0d header NAL units", case_dir,
+                 first_picture, last_picture, job_count, nal_count[0], nal_count[1]);
+    end
+
+    // ------------------------------------------------------------------
+    // Stimulus: register writes, descriptors with their header bytes, lane errors
+
+    localparam QUEUE = 8192;
+    reg  [74:0]  desc_queue [0:QUEUE-1];
+    integer      desc_in = 0;
+    integer      desc_out = 0;
+    reg  [8:0]   byte_queue [0:65535];
+    integer      byte_in = 0;
+    integer      byte_out = 0;
+
+    reg  [31:0]  registers [0:4095];
+    reg          pending = 1'b0;
+    reg  [1:0]   pending_sync = 2'b00;
+    reg  [2:0]   ack_sync = 3'b000;
+    integer      refused = 0;
+    integer      commits = 0;
+
+    integer      error_rules = 0;
+    reg  [3:0]   error_source_of [0:63];
+    reg  [18:0]  error_addr_of   [0:63];
+
+    integer      stim;
+    integer      next_cycle;
+    reg  [8*8-1:0] next_tag;
+    reg  [74:0]  next_word;
+    integer      next_count;
+    reg  [4095:0] next_bytes;
+    integer      end_cycle = -1;
+    integer      reset_at = -1;
+    reg          trace = 1'b0;
+    integer      n;
+
+    task read_event;
+        reg more;
+        begin
+            more = 1'b1;
+            while (more) begin
+                more = 1'b0;
+                next_tag = 0;
+                status = $fscanf(stim, "%s", next_tag);
+                if (status != 1) begin
+                    next_tag = "T";
+                    next_cycle = 0;
+                end else if (next_tag == "W") begin
+                    status = $fscanf(stim, "%d %h %h", next_cycle, a, b);
+                    next_word = {a[42:0], b};
+                end else if (next_tag == "D") begin
+                    status = $fscanf(stim, "%d %h %d %h", next_cycle, next_word, next_count, next_bytes);
+                end else if (next_tag == "L") begin
+                    status = $fscanf(stim, "%d %h %h", next_cycle, a, b);
+                    error_source_of[error_rules] = a[3:0];
+                    error_addr_of[error_rules] = b[18:0];
+                    error_rules = error_rules + 1;
+                    more = 1'b1;
+                end else if (next_tag == "T") begin
+                    status = $fscanf(stim, "%d", next_cycle);
+                end
+            end
+        end
+    endtask
+
+    initial begin
+        for (n = 0; n < 4096; n = n + 1)
+            registers[n] = 32'd0;
+        registers[12'h008] = 32'd3000000;
+        registers[12'h009] = 32'd450000;
+        if (!$value$plusargs("reset_at=%d", reset_at))
+            reset_at = -1;
+        trace = $test$plusargs("trace");
+        #1;
+        stim = $fopen({case_dir, "/stimulus.txt"}, "r");
+        if (stim == 0) begin
+            $display("FAIL: cannot open %0s/stimulus.txt", case_dir);
+            $fatal(1, "no stimulus");
+        end
+        read_event;
+    end
+
+    // host register file as seen by the header unit
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        pending_sync <= {pending_sync[0], pending};
+        ack_sync     <= {ack_sync[1:0], layout_commit_ack};
+        if (ack_sync[2] != ack_sync[1] && pending) begin
+            pending <= 1'b0;
+            commits = commits + 1;
+        end
+
+        while (end_cycle < 0 && next_cycle <= cycle) begin
+            if (next_tag == "W") begin
+                a = next_word[43:32];
+                if (a == 12'h07F) begin
+                    if (next_word[0])
+                        pending <= 1'b1;
+                end else if (pending && ((a >= 12'h040 && a < 12'h044) || (a >= 12'h080 && a < 12'h0A0))) begin
+                    refused = refused + 1;
+                end else begin
+                    registers[a] = next_word[31:0];
+                end
+            end else if (next_tag == "D") begin
+                desc_queue[desc_in % QUEUE] = next_word;
+                desc_in = desc_in + 1;
+                for (n = 0; n < next_count; n = n + 1) begin
+                    byte_queue[byte_in % 65536] = {n == next_count - 1,
+                                                   next_bytes[(next_count - 1 - n)*8 +: 8]};
+                    byte_in = byte_in + 1;
+                end
+            end else if (next_tag == "T") begin
+                end_cycle = next_cycle;
+            end
+            if (end_cycle < 0)
+                read_event;
+        end
+    end
+
+    always @* begin
+        layout_commit_req  = pending_sync[1];
+        cfg_picture_period = registers[12'h008];
+        cfg_late_j         = registers[12'h009];
+        for (n = 0; n < 4; n = n + 1)
+            layout_shadow[n*32 +: 32] = registers[12'h040 + n];
+        for (n = 0; n < 32; n = n + 1)
+            layout_shadow[(4 + n)*32 +: 32] = registers[12'h080 + n];
+    end
+
+    // descriptor and header byte queues
+    always @* begin
+        desc_valid = !rst && desc_out != desc_in;
+        desc_data  = desc_queue[desc_out % QUEUE];
+        hdr_valid  = !rst && byte_out != byte_in;
+        {hdr_last, hdr_data} = byte_queue[byte_out % 65536];
+    end
+
+    always @(posedge clk) begin
+        if (desc_valid && desc_ready)
+            desc_out <= desc_out + 1;
+        if (hdr_valid && hdr_ready)
+            byte_out <= byte_out + 1;
+    end
+
+    // ------------------------------------------------------------------
+    // Lanes: take a job, work on it, report the row and any decode error
+
+    localparam WORK = 300;
+    integer      lane_phase [0:5];
+    integer      lane_words [0:5];
+    integer      lane_timer [0:5];
+    reg  [31:0]  lane_job   [0:6*128-1];
+    reg          lane_error [0:5];
+    reg  [3:0]   lane_error_source [0:5];
+    integer      k, m, s;
+    integer      jobs_checked = 0;
+    integer      job_errors = 0;
+    integer      after_reset = 0;
+    integer      idr_after_reset = 0;
+    reg          in_reset_mode = 1'b0;
+
+    // outstanding kind-0 NAL units per source for the release check
+    reg  [20:0]  outstanding_addr [0:16*64-1];
+    reg          outstanding      [0:16*64-1];
+    reg  [20:0]  released [0:15];
+    reg          released_ok [0:15];
+    integer      release_errors = 0;
+    integer      releases = 0;
+
+    task check_job;
+        input integer lane;
+        reg  [31:0] g;
+        reg  [31:0] head;
+        integer     segs;
+        integer     i;
+        reg  [63:0] want;
+        reg  [63:0] got;
+        reg         ok;
+        reg  [7:0]  x;
+        begin
+            g    = lane_job[lane*128];
+            head = lane_job[lane*128 + 1];
+            segs = head[31:28] + 1;
+            ok   = 1'b1;
+
+            // every job covers its row exactly, whatever the case
+            x = 8'd0;
+            for (i = 0; i < segs; i = i + 1) begin
+                got = {lane_job[lane*128 + 3 + 4*i], lane_job[lane*128 + 2 + 4*i]};
+                if (got[7:0] != x)
+                    ok = 1'b0;
+                x = got[7:0] + got[15:8];
+            end
+            if (g % 6 != lane)
+                ok = 1'b0;
+
+            if (in_reset_mode) begin
+                after_reset = after_reset + 1;
+                if (head[11] && head[10])
+                    idr_after_reset = idr_after_reset + 1;
+            end else if (g >= job_count || $signed(head[27:12] - last_picture[15:0]) > 0) begin
+                // past the model's last picture
+            end else begin
+                jobs_checked = jobs_checked + 1;
+                job_seen[g] = 1'b1;
+                if (head[7:0] != exp_y[g] || head[8] != exp_mosaic[g] || head[27:12] != exp_picture[g] ||
+                        head[10] != exp_idr[g] || head[9] != exp_idr[g] || head[11] != (exp_y[g] == 0) ||
+                        segs != (exp_segs[g] > 16 ? 16 : exp_segs[g]) || exp_lane[g] != lane)
+                    ok = 1'b0;
+                for (i = 0; i < segs && i < 16; i = i + 1) begin
+                    got = {lane_job[lane*128 + 3 + 4*i], lane_job[lane*128 + 2 + 4*i]};
+                    if (exp_segs[g] > 16 && i == 15) begin
+                        // the sixteenth segment runs to the end of the row as filler
+                        want = exp_seg[g*16 + i];
+                        if (got != {40'd0, exp_idr[g], 1'b0, 4'd0, exp_idr[g] ? 2'd2 : 2'd1,
+                                     exp_width[g] - want[7:0], want[7:0]} ||
+                                {lane_job[lane*128 + 4 + 4*i], lane_job[lane*128 + 5 + 4*i]} != 64'd0)
+                            ok = 1'b0;
+                    end else if (got != exp_seg[g*16 + i] ||
+                            {lane_job[lane*128 + 4 + 4*i], lane_job[lane*128 + 5 + 4*i]} != exp_param[g*16 + i]) begin
+                        ok = 1'b0;
+                    end
+                end
+                if (!ok) begin
+                    job_errors = job_errors + 1;
+                    $display("job %0d lane %0d: mosaic %0d y %0d picture %0d idr %0d, %0d segments", g, lane,
+                             head[8], head[7:0], head[27:12], head[10], segs);
+                    for (i = 0; i < segs && i < 16; i = i + 1)
+                        $display("    got  %h %h %h", {lane_job[lane*128 + 3 + 4*i], lane_job[lane*128 + 2 + 4*i]},
+                                 lane_job[lane*128 + 4 + 4*i], lane_job[lane*128 + 5 + 4*i]);
+                    $display("    expected mosaic %0d y %0d picture %0d idr %0d, %0d segments",
+                             exp_mosaic[g], exp_y[g], exp_picture[g], exp_idr[g], exp_segs[g]);
+                    for (i = 0; i < exp_segs[g] && i < 16; i = i + 1)
+                        $display("    want %h %h %h", exp_seg[g*16 + i], exp_param[g*16 + i][63:32],
+                                 exp_param[g*16 + i][31:0]);
+                end
+            end
+            check(ok, "row job");
+        end
+    endtask
+
+    always @(posedge clk) begin
+        row_done        <= 6'd0;
+        seg_error_valid <= 6'd0;
+        if (rst) begin
+            for (k = 0; k < 6; k = k + 1) begin
+                lane_phase[k] = 0;
+                lane_words[k] = 0;
+            end
+            job_ready <= 6'd0;
+        end else begin
+            for (k = 0; k < 6; k = k + 1) begin
+                if (lane_phase[k] == 0) begin
+                    job_ready[k] <= 1'b1;
+                    if (job_valid[k] && job_ready[k]) begin
+                        if (trace)
+                            $display("%0d lane %0d word %0d: %h last %0d", cycle, k, lane_words[k],
+                                     job_data[k*32 +: 32], job_last[k]);
+                        lane_job[k*128 + lane_words[k]] = job_data[k*32 +: 32];
+                        lane_words[k] = lane_words[k] + 1;
+                        if (job_last[k]) begin
+                            job_ready[k] <= 1'b0;
+                            check_job(k);
+                            lane_error[k] = 1'b0;
+                            for (m = 0; m < (lane_words[k] - 2) / 4; m = m + 1) begin
+                                if (lane_job[k*128 + 2 + 4*m][17:16] == 2'd0) begin
+                                    s = lane_job[k*128 + 2 + 4*m][21:18];
+                                    for (a = 0; a < error_rules; a = a + 1)
+                                        if (error_source_of[a] == s &&
+                                                error_addr_of[a] == {lane_job[k*128 + 3 + 4*m][12:0],
+                                                                     lane_job[k*128 + 2 + 4*m][31:26]}) begin
+                                            lane_error[k] = 1'b1;
+                                            lane_error_source[k] = s;
+                                        end
+                                    for (a = 0; a < 64; a = a + 1)
+                                        if (!outstanding[s*64 + a]) begin
+                                            outstanding[s*64 + a] = 1'b1;
+                                            outstanding_addr[s*64 + a] = {lane_job[k*128 + 3 + 4*m][12:0],
+                                                                          lane_job[k*128 + 2 + 4*m][31:24]};
+                                            a = 64;
+                                        end
+                                end
+                            end
+                            lane_phase[k] = 1;
+                            lane_timer[k] = WORK + (k * 37) % 101;
+                        end
+                    end
+                end else begin
+                    job_ready[k] <= 1'b0;
+                    lane_timer[k] = lane_timer[k] - 1;
+                    if (lane_timer[k] == 1 && lane_error[k]) begin
+                        seg_error_valid[k] <= 1'b1;
+                        seg_error_source[k*4 +: 4] <= lane_error_source[k];
+                    end
+                    if (lane_timer[k] == 0) begin
+                        row_done[k] <= 1'b1;
+                        for (m = 0; m < (lane_words[k] - 2) / 4; m = m + 1) begin
+                            if (lane_job[k*128 + 2 + 4*m][17:16] == 2'd0) begin
+                                s = lane_job[k*128 + 2 + 4*m][21:18];
+                                for (a = 0; a < 64; a = a + 1)
+                                    if (outstanding[s*64 + a] && outstanding_addr[s*64 + a] ==
+                                            {lane_job[k*128 + 3 + 4*m][12:0], lane_job[k*128 + 2 + 4*m][31:24]}) begin
+                                        outstanding[s*64 + a] = 1'b0;
+                                        a = 64;
+                                    end
+                            end
+                        end
+                        lane_phase[k] = 0;
+                        lane_words[k] = 0;
+                    end
+                end
+            end
+        end
+    end
+
+    // ring release: never past a slice that a lane still reads, never backwards
+    always @(posedge clk) begin
+        release_ready <= !rst && (cycle % 7 != 0);
+        if (release_valid && release_ready && !in_reset_mode) begin
+            releases = releases + 1;
+            s = release_source;
+            for (a = 0; a < 64; a = a + 1)
+                if (outstanding[s*64 + a] && release_addr > outstanding_addr[s*64 + a]) begin
+                    release_errors = release_errors + 1;
+                    $display("release of source %0d to %h passes %h, still read by a lane", s, release_addr,
+                             outstanding_addr[s*64 + a]);
+                end
+            if (released_ok[s] && release_addr < released[s]) begin
+                release_errors = release_errors + 1;
+                $display("release of source %0d goes back from %h to %h", s, released[s], release_addr);
+            end
+            released[s]    = release_addr;
+            released_ok[s] = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Mosaic header fragments
+
+    integer      frag_words [0:1];
+    integer      frag_bytes [0:1];
+    reg  [4:0]   frag_type  [0:1];
+    reg  [15:0]  frag_picture [0:1];
+    reg  [2047:0] frag_data [0:1];
+    integer      nal_seen [0:1];
+    integer      nal_errors = 0;
+    integer      sps_after_reset = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            frag_words[0] = 0;
+            frag_words[1] = 0;
+        end else begin
+            for (m = 0; m < 2; m = m + 1) begin
+                if (mfrag_valid[m] && mfrag_ready[m]) begin
+                    if (frag_words[m] == 0) begin
+                        frag_type[m] = mfrag_data[m*32 + 25 +: 5];
+                        frag_data[m] = 2048'd0;
+                    end else if (frag_words[m] == 1) begin
+                        frag_picture[m] = mfrag_data[m*32 + 16 +: 16];
+                        frag_bytes[m]   = mfrag_data[m*32 +: 11];
+                    end else if (frag_words[m] >= 4) begin
+                        frag_data[m] = {frag_data[m][2015:0], mfrag_data[m*32 +: 32]};
+                    end
+                    frag_words[m] = frag_words[m] + 1;
+                    if (mfrag_last[m]) begin
+                        // drop the padding of the last word
+                        frag_data[m] = frag_data[m] >> (8 * (4 * (frag_words[m] - 4) - frag_bytes[m]));
+                        if (in_reset_mode) begin
+                            if (frag_type[m] == 5'd7)
+                                sps_after_reset = sps_after_reset + 1;
+                        end else if ($signed(frag_picture[m] - last_picture[15:0]) <= 0) begin
+                            e = m * NALS + nal_seen[m];
+                            if (nal_seen[m] >= nal_count[m] || exp_nal_picture[e] != frag_picture[m] ||
+                                    exp_nal_type[e] != frag_type[m] || exp_nal_bytes[e] != frag_bytes[m] ||
+                                    exp_nal_data[e] != frag_data[m]) begin
+                                nal_errors = nal_errors + 1;
+                                $display("mosaic %0d header NAL type %0d picture %0d, %0d bytes: %h", m,
+                                         frag_type[m], frag_picture[m], frag_bytes[m], frag_data[m][255:0]);
+                                $display("    expected type %0d picture %0d, %0d bytes: %h", exp_nal_type[e],
+                                         exp_nal_picture[e], exp_nal_bytes[e], exp_nal_data[e][255:0]);
+                            end
+                            check(nal_seen[m] < nal_count[m] && exp_nal_picture[e] == frag_picture[m] &&
+                                  exp_nal_type[e] == frag_type[m] && exp_nal_bytes[e] == frag_bytes[m] &&
+                                  exp_nal_data[e] == frag_data[m], "mosaic header NAL unit");
+                            nal_seen[m] = nal_seen[m] + 1;
+                        end
+                        frag_words[m] = 0;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // No unknown control output once reset is over (seen in a four-state simulator)
+
+    integer      unknown_cycles = 0;
+    always @(posedge clk) begin
+        if (!rst && cycle > 40 &&
+                ^{desc_ready, hdr_ready, job_valid, job_last, mfrag_valid, mfrag_last, release_valid,
+                  layout_commit_ack, source_state, ev_late, ev_decode_error} === 1'bx) begin
+            if (unknown_cycles == 0)
+                $display("unknown control output at cycle %0d", cycle);
+            unknown_cycles = unknown_cycles + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Counters
+
+    integer      late_count  [0:15];
+    integer      error_count [0:15];
+
+    always @(posedge clk) begin
+        for (s = 0; s < 16; s = s + 1) begin
+            if (ev_late[s])
+                late_count[s] = late_count[s] + 1;
+            if (ev_decode_error[s])
+                error_count[s] = error_count[s] + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Run
+
+    initial begin
+        for (s = 0; s < 16; s = s + 1) begin
+            late_count[s]  = 0;
+            error_count[s] = 0;
+            released_ok[s] = 1'b0;
+        end
+        for (a = 0; a < 16*64; a = a + 1)
+            outstanding[a] = 1'b0;
+        nal_seen[0] = 0;
+        nal_seen[1] = 0;
+        release_ready    = 1'b0;
+        row_done         = 6'd0;
+        seg_error_valid  = 6'd0;
+        seg_error_source = 24'd0;
+        job_ready        = 6'd0;
+        repeat (20) @(posedge clk);
+        rst <= 1'b0;
+
+        // a clk_lane reset in mid-traffic: afterwards each mosaic must start with an IDR
+        if (reset_at > 0) begin
+            wait (cycle >= reset_at);
+            @(posedge clk);
+            rst <= 1'b1;
+            in_reset_mode <= 1'b1;
+            repeat (8) @(posedge clk);
+            rst <= 1'b0;
+        end
+
+        wait (end_cycle >= 0 && cycle >= end_cycle);
+        repeat (2000) @(posedge clk);
+
+        if (reset_at > 0) begin
+            check(after_reset > 0, "rows issued after the clk_lane reset");
+            check(idr_after_reset > 0, "first row after the reset is an IDR row");
+            check(sps_after_reset > 0, "SPS sent again after the reset");
+        end else begin
+            for (a = 0; a < job_count; a = a + 1)
+                if (!job_seen[a]) begin
+                    $display("FAIL: job %0d (mosaic %0d y %0d picture %0d) never issued", a, exp_mosaic[a],
+                             exp_y[a], exp_picture[a]);
+                    failed = failed + 1;
+                end
+            check(jobs_checked == job_count, "every expected row job issued");
+            check(nal_seen[0] == nal_count[0] && nal_seen[1] == nal_count[1], "every header NAL unit sent");
+            for (s = 0; s < 16; s = s + 1) begin
+                if (late_count[s] != exp_late[s] || error_count[s] != exp_errors[s])
+                    $display("source %0d: late pictures %0d (model %0d), decode errors %0d (model %0d)", s,
+                             late_count[s], exp_late[s], error_count[s], exp_errors[s]);
+                check(late_count[s] == exp_late[s], "late picture count");
+                check(error_count[s] == exp_errors[s], "decode error count");
+                if (exp_state[s] >= 0 && !absorbed[s]) begin
+                    if (source_state[s*3 +: 3] != exp_state[s])
+                        $display("source %0d: state %0d, model %0d", s, source_state[s*3 +: 3], exp_state[s]);
+                    check(source_state[s*3 +: 3] == exp_state[s], "source state after the last picture");
+                end
+            end
+            check(release_errors == 0, "ring release stays behind the lanes");
+            check(releases > 0, "ring releases sent");
+            check(refused == 0, "no shadow write refused");
+        end
+        check(commits > 0, "layout commit acknowledged");
+        check(unknown_cycles == 0, "no unknown control output after reset");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "header unit testbench failed");
+        $finish;
+    end
+
+    initial begin
+        #(64'd400000000);
+        $display("FAIL: time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "time-out");
+    end
+
+endmodule

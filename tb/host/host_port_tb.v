@@ -208,6 +208,7 @@ module host_port_tb;
     wire [15:0] source_enable;
     wire [47:0] a_mac;
     wire [31:0] picture_period;
+    wire [31:0] late_j;
     reg  [1:0]  pll_lock = 2'b11;
     reg  [1:0]  rx_present = 2'b01;
     integer     sys_changes = 0;
@@ -225,7 +226,7 @@ module host_port_tb;
         .a_mac(a_mac), .a_ip(), .a_udp(), .source_enable(source_enable), .source_stream(),
         .b_mac(), .b_ip(), .b_udp(), .b_dest_mac(), .b_dest_ip(), .b_dest_udp(),
         .mosaic_stream(), .sys_config_changed(sys_config_changed),
-        .picture_period(picture_period), .late_j(), .lane_config_changed(lane_config_changed),
+        .picture_period(picture_period), .late_j(late_j), .lane_config_changed(lane_config_changed),
         .layout_mosaic_config(layout_mosaic_config), .layout_mosaic_output(layout_mosaic_output),
         .layout_source_config(layout_source_config), .layout_source_tile(layout_source_tile),
         .layout_pending(layout_pending), .layout_commit_ack(commit_ack),
@@ -404,6 +405,8 @@ module host_port_tb;
         read_check(16'h001, 32'h00010000, "VERSION");
         read_check(16'h008, 32'd3000000, "PICTURE_PERIOD default");
         read_check(16'h009, 32'd450000, "LATE_J default");
+        check_value(picture_period, 32'd3000000, "picture period output default");
+        check_value(late_j, 32'd450000, "late J output default");
         read_check(16'h013, 32'd5004, "A_UDP default");
         read_check(16'h002, 32'd0, "CONTROL default");
         read_check(16'h003, 32'h0000_0007, "STATUS after reset");

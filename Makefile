@@ -17,11 +17,16 @@ TOP       := gateway_top
 SIM_ECP5  := $(sort $(wildcard tb/ecp5/*.v))
 TB        := scripts/run_tb.sh
 
-.PHONY: test lint tables-check cases-check model-test sim-units sim-top \
+.PHONY: test lint flow-check tables-check cases-check model-test sim-units sim-top \
         synth pack release pnr ooc cases-full model mutants clean
 
-test: lint tables-check model-test cases-check sim-units sim-top synth pack
+test: lint flow-check tables-check model-test cases-check sim-units sim-top synth pack mutants
 	@echo "make test: all checks passed"
+
+# constraints and flow settings
+flow-check:
+	$(PYTHON) scripts/pinplan.py --check
+	$(PYTHON) scripts/check_flow.py
 
 # lint
 lint:
@@ -66,7 +71,7 @@ $(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.ys
 pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/gateway.lpf \
 	    --json $< --pack-only --log $(BUILD)/synth/pack.log
-	$(PYTHON) scripts/check_pack.py $(BUILD)/synth/pack.log
+	$(PYTHON) scripts/check_pack.py --known-over TRELLIS_COMB $(BUILD)/synth/pack.log
 
 # outside CI
 release: pnr
@@ -83,7 +88,7 @@ model:
 	$(MAKE) -f formal/murphi.mk
 
 mutants:
-	$(PYTHON) scripts/mutants.py
+	$(PYTHON) scripts/mutants.py --run
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/synth

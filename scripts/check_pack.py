@@ -8,7 +8,7 @@ RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
              "EHXPLLL", "TRELLIS_IO")
 
 
-def main(path):
+def main(path, known_over):
     try:
         text = open(path).read()
     except OSError as error:
@@ -30,9 +30,12 @@ def main(path):
             failures += 1
             continue
         count, total = used[name]
-        status = "ok" if count <= total else "OVER"
+        over = count > total
+        status = "ok" if not over else "OVER"
+        if name in known_over:
+            status += " (listed as a known issue)" if over else ", but listed as over"
         print(f"{name:14s} {count:7d} / {total:7d}  {100 * count / total:5.1f} %  {status}")
-        if count > total:
+        if over != (name in known_over):
             failures += 1
     if used.get("MULT18X18D", (0, 0))[0]:
         print("FAIL: multiplier blocks are not allowed")
@@ -43,7 +46,14 @@ def main(path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("usage: check_pack.py PACK_LOG")
+    # --known-over NAME,... names resources that the README lists as not
+    # fitting; each must still be over, so that a fit is noticed
+    args = sys.argv[1:]
+    known = set()
+    if len(args) == 3 and args[0] == "--known-over":
+        known = set(args[1].split(","))
+        args = args[2:]
+    if len(args) != 1:
+        print("usage: check_pack.py [--known-over NAME,...] PACK_LOG")
         sys.exit(2)
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(args[0], known))

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Out-of-context timing of the units, each a third faster than its clock
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=build/ooc
+mkdir -p "$out"
+seed=${SEED:-1}
+
+lane_decode="rtl/lane/dec_*.v rtl/lane/mv_predict.v rtl/lane/intra_mode_predict.v"
+lane_encode="rtl/lane/lane_encode.v rtl/lane/enc_engine.v rtl/lane/enc_mv_predict.v"
+lane_top="rtl/lane/lane.v rtl/lane/row_store.v rtl/lane/lane_syntax_buffer.v rtl/lane/lane_fragment.v"
+
+# unit, top module, MHz, sources
+units=(
+    "lane_decode lane_decode 120 $lane_decode"
+    "lane_encode lane_encode 120 $lane_encode"
+    "lane lane 120 $lane_decode $lane_encode $lane_top"
+    "header_unit header_unit 120 rtl/header/*.v rtl/cdc/*.v"
+    "stream_parser stream_parser 160 rtl/eth/stream_parser.v rtl/eth/eth_crc32.v rtl/eth/eth_small_fifo.v"
+    "sdram_core sdram_core 160 rtl/sdram/sdram_core.v rtl/sdram/sdram_write_buffer.v rtl/sdram/sdram_read_ports.v rtl/sdram/sdram_sequencer.v rtl/sdram/sdram_round_robin.v rtl/cdc/*.v"
+)
+
+status=0
+for entry in "${units[@]}"; do
+    read -r name top mhz sources <<<"$entry"
+    yosys -q -l "$out/$name.yosys.log" -p "read_verilog -Irtl/gen -DDEC_TABLE_DIR=\"rtl/gen/\" $sources; synth_ecp5 -top $top -nodsp -json $out/$name.json" \
+        || { echo "FAIL: $name synthesis"; status=1; continue; }
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$name.json" --out-of-context \
+        --freq "$mhz" --placer static --seed "$seed" --log "$out/$name.nextpnr.log" >/dev/null 2>&1 || true
+    fmax=$(grep -E "Max frequency for clock" "$out/$name.nextpnr.log" | tail -3 | sed 's/^Info: *//')
+    comb=$(grep -E "TRELLIS_COMB:" "$out/$name.nextpnr.log" | tail -1 | awk '{print $2}')
+    echo "$name: LUTs $comb; ${fmax:-no timing report}"
+    grep -q "PASS at" <<<"$fmax" && ! grep -q "FAIL at" <<<"$fmax" || status=1
+done
+exit $status

@@ -158,3 +158,39 @@ the finding and says whether it exists at the commit named in the README.
      - At every IDR, each source whose current picture is not intra waits
        for intra and shows intra filler in that picture.
      - Case ``size_change``.
+
+Coverage at this commit
+-----------------------
+
+========  =====================================================================
+Finding   Covering tests and runs: which exist and pass, and which do not
+========  =====================================================================
+R1        tb/lane six-lane chain with both store-order assertions, including
+          the narrow-mosaic case; formal/wavefront.m; schedule tests. All pass.
+R2        model tests and top-level case ``oversize`` pass. The full-length
+          rate run with an all-intra period has not been run.
+R3        ``late_previous`` passes in the model and at the top level. The
+          full-length lane-efficiency figure does not exist yet.
+R4        ``lost_datagram`` passes in the model, the parser testbench and at
+          the top level (in CI).
+R5        parser testbench and cases ``out_of_order`` and ``interleaved``
+          pass; formal/transport.m passes.
+R6        ``stall_intra`` passes in the model and at the top level.
+R7        ``rejoin_reference`` passes in the model and at the top level.
+R8        the model test of every case's PPS tile map passes.
+R9        ``qp_seam`` passes in the model and at the top level (in CI).
+R10       out-of-context runs exist (runs/ooc_decode.md, runs/ooc_encode.md):
+          the context RAMs hold the tables in 2 block RAMs per half, but the
+          decode half is far over its LUT estimate.
+S1        schedule and parser row-limit tests pass. The lane does not yet
+          enforce the per-slice bin limit, because the row job carries none.
+S2        scripts/check_crossings.py exists and was shown to fail on bad
+          input, but no routed whole design exists to run it on.
+S3        the model case passes; the top-level case ``intra_row_fail`` fails,
+          because the decode half does not flag an end_of_slice_flag that
+          comes too early, and it runs in CI as a listed failure.
+S4        rule in the format chapter only (the model checks syntax).
+S5        model transport tests, the assembler testbench and every top-level
+          comparison check ``length_valid`` and the last flag.
+S6        ``size_change`` passes in the model and at the top level.
+========  =====================================================================

@@ -128,7 +128,7 @@ class SourceEncoder:
         self.index = 0
         self.last_intra = 0
         self.qp_p = initial_qp
-        self.qp_i = initial_qp + 2
+        self.qp_i = min(51, initial_qp + 2)
         self.row_bits_limit = row_bit_limit(height_mbs)
         self.row_bins_limit = row_bin_limit(height_mbs)
         self.grid = None

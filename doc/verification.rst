@@ -1,0 +1,70 @@
+Verification
+============
+
+The Python model is the reference. It writes every test case from fixed
+seeds, and every testbench compares the RTL with it, either bit for bit or
+through the mosaic decoder's per-tile check. Each check prints a closing
+"N passed, M failed" line and fails when it cannot run.
+
+Checks in ``make test``
+-----------------------
+
+==============================  ================================================
+Check                           What it shows
+==============================  ================================================
+lint                            Verilator -Wall on the whole top level
+flow-check                      the LPF is what ``scripts/pinplan.py`` writes
+                                from the Trellis database; every clock has its
+                                frequency; device and tool options are as
+                                specified (``scripts/check_flow.py``)
+tables-check, cases-check       generated tables and committed cases regenerate
+                                byte for byte
+model-test                      about 460 pytest cases written from the format,
+                                contract, transport and behavior chapters
+tb/eth                          receive with drifting clocks, FCS, filtering,
+                                parser faults of every kind, assembler, transmit
+tb/sdram                        controller against a reference with 16 writers
+                                and six readers at 90 and 166 MHz, resets; the
+                                SDRAM model's 22 timing checks each fire once
+tb/host                         QSPI protocol, registers, refused writes during
+                                a commit, snapshots, MDIO, IRQ, first-cycle
+                                access after reset
+tb/header                       row jobs and mosaic headers of every case
+                                against the model, word for word
+tb/lane_dec                     every record word of the decode half against
+                                the model, error segments, forwarding assertion
+tb/lane                         encode half bit for bit; six chained lanes with
+                                store-order assertions (R1), including a narrow
+                                mosaic below a wide one and a mid-run reset
+top level                       the CI set (4x4 grid, single 1080p source, two
+                                mosaics), a stall, a lost datagram, a CRC
+                                error, a QP step at a seam, soft resets of
+                                clk_sys, rx_a and rx_b in mid-traffic, and a
+                                four-state Icarus run after reset
+listed failures                 ``intra_row_fail`` and the clk_lane soft reset
+                                must still fail until they are fixed
+synth, pack                     the whole design through synth_ecp5 and
+                                nextpnr packing; the LUT overflow is listed
+mutants                         planted faults (tests/mutants.tsv) in copies of
+                                the RTL, the constraints and the flow must each
+                                be caught
+==============================  ================================================
+
+Outside CI
+----------
+
+``make -f tb/top/top.mk CASE=all`` runs every case at the top level.
+``make model`` runs the Murphi models of the transport and the wavefront
+(doc/protocols.rst). ``make ooc`` times each unit alone. ``make release``
+places and routes the whole design on four seeds and checks timing, hold and
+every crossing's routed skew.
+
+Not yet run
+-----------
+
+* Full-length rate runs in Verilator (16 sources at the cap for 60 pictures,
+  with the all-intra period), so lane efficiency at full rate is not
+  measured.
+* Line coverage of the testbenches (the release needs 90 %).
+* The smoke test on the synthesized netlist.
+* Any routed result of the whole design (runs/full-run1.md).

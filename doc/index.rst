@@ -49,6 +49,7 @@ clocks.rst                clocks, resets and every clock crossing
 pins.rst                  pin and bank plan
 sdram.rst                 SDRAM controller, rings and interface timing
 budgets.rst               rates, latency, bandwidth and memory sizes
+protocols.rst             Murphi models of the transport and the wavefront
 design_review.rst         review findings and the tests that cover them
 verification.rst          testbenches, cases and what each one shows
 ========================  ====================================================

@@ -24,12 +24,15 @@ status=0
 for entry in "${units[@]}"; do
     read -r name top mhz sources <<<"$entry"
     yosys -q -l "$out/$name.yosys.log" -p "read_verilog -Irtl/gen -DDEC_TABLE_DIR=\"rtl/gen/\" $sources; synth_ecp5 -top $top -nodsp -json $out/$name.json" \
-        || { echo "FAIL: $name synthesis"; status=1; continue; }
+        >/dev/null 2>&1 || { echo "FAIL: $name synthesis"; status=1; continue; }
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$name.json" --out-of-context \
         --freq "$mhz" --placer static --seed "$seed" --log "$out/$name.nextpnr.log" >/dev/null 2>&1 || true
-    fmax=$(grep -E "Max frequency for clock" "$out/$name.nextpnr.log" | tail -3 | sed 's/^Info: *//')
-    comb=$(grep -E "TRELLIS_COMB:" "$out/$name.nextpnr.log" | tail -1 | awk '{print $2}')
-    echo "$name: LUTs $comb; ${fmax:-no timing report}"
+    # the last report of each clock is the routed one
+    fmax=$(grep -E "Max frequency for clock" "$out/$name.nextpnr.log" \
+        | awk -F"'" '{last[$2] = $0} END {for (c in last) print last[c]}' | sed 's/^Info: *//')
+    comb=$(grep -E "TRELLIS_COMB:" "$out/$name.nextpnr.log" | tail -1 | awk '{sub("\/", "", $3); print $3}')
+    echo "$name: TRELLIS_COMB ${comb:-unknown}"
+    echo "${fmax:-no timing report}" | sed 's/^/    /'
     grep -q "PASS at" <<<"$fmax" && ! grep -q "FAIL at" <<<"$fmax" || status=1
 done
 exit $status

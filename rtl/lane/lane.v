@@ -198,9 +198,11 @@ module lane #(
     wire        enc_rec_ready;
     wire [31:0] enc_rec_data;
 
+    // A segment's unfinished record is dropped when the segment ends.
     lane_syntax_buffer buffer (
         .clk(clk), .rst(rst),
         .write_valid(buffer_write), .write_ready(buffer_ready), .write_data(buffer_data),
+        .write_last(filling || dec_rec_last), .write_drop(seg_done),
         .read_valid(enc_rec_valid), .read_ready(enc_rec_ready), .read_data(enc_rec_data)
     );
 

@@ -6,8 +6,10 @@
 // Script per segment: a header word with the start delay in bits 63:48, the
 // record words that follow in 47:32, cycles per macroblock in 31:24, the slice
 // QP in 23:18 with bit 17 set when the slice header passes, the error flag in
-// bit 16 and the macroblock count in 15:8, then the record words with bit 32
-// marking the last word of each record.
+// bit 16, the macroblock count in 15:8 and the words of an unfinished record
+// in 7:0, then the record words with bit 32 marking the last word of each
+// record. The unfinished record's words come last and leave before seg_done,
+// as those of a macroblock that fails do.
 module lane_decode (
     input  wire         clk,
     input  wire         rst,
@@ -70,13 +72,15 @@ module lane_decode (
         cursor = 1;
     end
 
-    localparam IDLE = 3'd0, DELAY = 3'd1, TOP = 3'd2, EMIT = 3'd3, GAP = 3'd4, FINISH = 3'd5;
+    localparam IDLE = 3'd0, DELAY = 3'd1, TOP = 3'd2, EMIT = 3'd3, GAP = 3'd4, FINISH = 3'd5,
+               UNFINISHED = 3'd6;
 
     reg  [2:0]  phase;
     reg  [31:0] words_left;
     reg  [31:0] delay;
     reg  [7:0]  per_mb;
     reg  [7:0]  mbs_left;
+    reg  [7:0]  unfinished;
     reg  [7:0]  mb_index;
     reg         error_at_end;
     reg         tile_top;
@@ -123,6 +127,7 @@ module lane_decode (
                     per_mb       <= script[cursor][31:24];
                     error_at_end <= script[cursor][16];
                     mbs_left     <= script[cursor][15:8];
+                    unfinished   <= script[cursor][7:0];
                     seg_mb_count <= 8'd0;
                     seg_qp       <= script[cursor][23:18];
                     header_ok    <= script[cursor][17];
@@ -142,7 +147,7 @@ module lane_decode (
                         delay <= delay - 1;
                     else if (header_words == 3'd4 || words_left == 0) begin
                         seg_qp_valid <= header_ok;
-                        phase        <= (mbs_left == 0) ? FINISH : TOP;
+                        phase        <= (mbs_left == 0) ? UNFINISHED : TOP;
                     end
                 end
 
@@ -179,11 +184,24 @@ module lane_decode (
                         seg_mb_count <= seg_mb_count + 8'd1;
                         mb_index     <= mb_index + 8'd1;
                         mbs_left     <= mbs_left - 8'd1;
-                        phase        <= (mbs_left == 8'd1) ? FINISH : TOP;
+                        phase        <= (mbs_left == 8'd1) ? UNFINISHED : TOP;
                     end else begin
                         rec_data <= script[cursor][31:0];
                         rec_last <= script[cursor][32];
                         cursor   <= cursor + 1;
+                    end
+                end
+
+                UNFINISHED: if (!rec_valid || rec_ready) begin
+                    if (unfinished != 8'd0) begin
+                        rec_valid  <= 1'b1;
+                        rec_data   <= script[cursor][31:0];
+                        rec_last   <= 1'b0;
+                        cursor     <= cursor + 1;
+                        unfinished <= unfinished - 8'd1;
+                    end else begin
+                        rec_valid <= 1'b0;
+                        phase     <= FINISH;
                     end
                 end
 

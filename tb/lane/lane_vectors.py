@@ -222,9 +222,19 @@ def main():
                         words_mb, _ = records(mb, seg["x0"] + c, int(c == seg["width"] - 1), False, None,
                                               source_amvd(info))
                         body += [w | (1 << 32 if i == len(words_mb) - 1 else 0) for i, w in enumerate(words_mb)]
+                    # the failing macroblock's words, all but its last
+                    unfinished = []
+                    if seg["error"] and header_good and decoded < seg["width"]:
+                        mb = source_grid.mbs[row * seg["width"] + decoded]
+                        info = source_grid.info[row * seg["width"] + decoded]
+                        words_mb, _ = records(mb, seg["x0"] + decoded, 0, False, None,
+                                              source_amvd(info))
+                        unfinished = words_mb[:-1][:255]
+                    body += unfinished
                     header_word = pack([(delay, 48, 16), (len(body), 32, 16), (per_mb, 24, 8),
                                         (row_qps[row], 18, 6), (int(header_good), 17, 1),
-                                        (int(seg["error"]), 16, 1), (decoded, 8, 8)])
+                                        (int(seg["error"]), 16, 1), (decoded, 8, 8),
+                                        (len(unfinished), 0, 8)])
                     scripts[lane].append(header_word)
                     scripts[lane] += body
                 g += 1

@@ -77,6 +77,43 @@ def crc_good(nal):
     return struct.unpack("<I", nal[-4:])[0] == zlib.crc32(nal[:-4]) & 0xFFFFFFFF
 
 
+def early_end_column(nal, grid, row, pps):
+    """Column before the last whose end_of_slice_flag decodes as 1, or None."""
+    try:
+        header, start = parse_slice_header(nal)
+        qp = header.slice_qp(pps)
+        slice_class = SLICE_I if header.slice_type == SLICE_TYPE_I else SLICE_P
+        state = SliceState(slice_class, qp, header.num_ref_idx(pps))
+        dec = Decoder(nal, start, len(nal) - 4)
+        dec.init_contexts(slice_class, qp)
+        for x in range(grid.width - 1):
+            decode_macroblock(dec, grid, x, row, state)
+            if dec.decode_terminate():
+                return x
+    except DecodeError:
+        pass
+    return None
+
+
+def early_end(rng, nal, grid, row, pps):
+    """The slice with one byte changed, CRC recomputed, so that end_of_slice_flag
+    comes after a macroblock in the middle of the row."""
+    _, start = parse_slice_header(nal)
+    positions = list(range(start + 1, len(nal) - 4))
+    rng.shuffle(positions)
+    for position in positions:
+        for mask in (0xFF, 0x0F, 0xF0, 0x3C, 0x81, 0x10):
+            body = bytearray(nal[:-4])
+            body[position] ^= mask
+            candidate = append_crc(bytes(body))
+            trial = Grid(grid.width, grid.height)
+            trial.info = list(grid.info)
+            trial.mbs = list(grid.mbs)
+            if early_end_column(candidate, trial, row, pps) not in (None, 0):
+                return candidate
+    raise RuntimeError(f"no single-byte change ends row {row} early")
+
+
 # Records and row-store entries
 
 def clamp63(value):
@@ -312,6 +349,8 @@ def picture_segments(rng, picture, tag, faults):
             position = rng.randrange(len(body) // 3, len(body))
             body[position] ^= rng.choice((0xFF, 0x10, 0x81))
             nal = append_crc(bytes(body))
+        elif fault == "end":
+            nal = early_end(rng, nal, clean, y, pps)
         elif fault == "crc":
             body = bytearray(nal)
             body[-1 - rng.randrange(4)] ^= 0x40
@@ -408,9 +447,9 @@ def main():
     for index, picture in enumerate(source_pictures(args.seed, 22, 6, 2 if args.quick else 4)):
         segments += picture_segments(rng, picture, f"source {index}", {})
 
-    faults = ["payload", "crc", "reference", "bins", "failed", "header", "payload", "payload"]
+    faults = ["payload", "crc", "reference", "bins", "failed", "header", "payload", "payload", "end"]
     for i, fault in enumerate(faults):
-        picture = stress_picture(rng, rng.randint(4, 10), 3, fault == "crc", rng.randrange(65536),
+        picture = stress_picture(rng, rng.randint(4, 10), 3, fault in ("crc", "end"), rng.randrange(65536),
                                  heavy=True)
         segments += picture_segments(rng, picture, f"fault {i}", {1: fault, 2: fault})
 

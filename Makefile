@@ -49,16 +49,13 @@ include tb/units.mk
 
 sim-units: $(UNIT_TBS)
 
-# top level: the short layouts, stalls, errors and soft resets, and the two
-# runs listed as failing in the README
+# top level: the short layouts, stalls, errors and a soft reset of each domain
 TOP_MK := $(MAKE) --no-print-directory -f tb/top/top.mk
 
 sim-top:
 	$(TOP_MK) -j4 CASE=short
 	$(TOP_MK) -j4 case-stall case-lost_datagram case-crc_error case-qp_seam \
-	    reset-sys reset-rx_a reset-rx_b
-	scripts/expect_fail.sh top-intra_row_fail $(TOP_MK) case-intra_row_fail
-	scripts/expect_fail.sh top-reset-lane $(TOP_MK) reset-lane
+	    case-intra_row_fail reset-sys reset-lane reset-rx_a reset-rx_b
 
 # synthesis and packing
 synth: $(BUILD)/synth/$(TOP).json

@@ -578,6 +578,12 @@ def disturbed_pictures(case_dir, reset, assembly, first, last, tally):
     touched = {p for _, p, _, _, _, i in assembly.nals
                if i >= reset["frames_start"] and in_range(p, first, last)}
     touched |= {p for _, p, _, _ in assembly.open if in_range(p, first, last)}
+    if domain == 1:
+        # the picture in flight is aborted and may send nothing after the reset
+        before = [p for _, p, _, _, _, i in assembly.nals
+                  if i < reset["frames_start"] and in_range(p, first, last)]
+        if before:
+            touched.add(max(before))
     if not touched:
         tally.check(False, f"reset of domain {domain}: no picture of {first}..{last} after it")
         return set(), {}

@@ -951,8 +951,10 @@ module header_unit (
                         find_slot <= 3'd0;
                         state     <= E_OLD_FIND;
                     end else if (d_new) begin
-                        // a new picture of this source
-                        timer_start    <= 1'b1;
+                        // a new picture of this source. A source not seen since reset starts
+                        // the timer only with a header: its first slices may belong to the
+                        // picture in flight when the reset came, already sent.
+                        timer_start    <= d_header || w_seen;
                         timer_picture  <= d_picture;
                         timer_eligible <= d_eligible;
                         w_seen         <= 1'b1;

@@ -9,7 +9,7 @@ cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
     cases=(size_change crc_error stall stall_intra late_previous lost_datagram oversize
            out_of_order interleaved rejoin_reference intra_row_fail tile_move two_mosaics
-           qp_seam grid4x4 single1080 gap_change narrow_tiles lost_last_row reset:stall)
+           qp_seam grid4x4 single1080 gap_change narrow_tiles lost_last_row reset:stall reset_traffic:stall)
 fi
 
 out="$root/build/rtl-header/tb"
@@ -37,13 +37,9 @@ python3 "$root/tb/header/extra_cases.py" "$out/extra" >"$out/extra.log" 2>&1 \
 total_passed=0
 total_failed=0
 for entry in "${cases[@]}"; do
-    name=${entry#reset:}
-    extra=()
-    if [ "$entry" != "$name" ]; then
-        # a clk_lane reset in the middle of the case's third picture
-        period=$(python3 -c "import json;print(json.load(open('$root/tests/cases/$name/case.json'))['picture_period_cycles'])")
-        extra=(+reset_at=$((period * 2 + period / 2)))
-    fi
+    name=${entry#*:}
+    kind=${entry%%:*}
+    [ "$entry" != "$name" ] || kind=plain
     dir="$out/cases/$entry"
     mkdir -p "$out/cases"
     source_dir="$root/tests/cases/$name"
@@ -51,6 +47,30 @@ for entry in "${cases[@]}"; do
     [ -d "$source_dir" ] || { echo "FAIL: no case $name"; total_failed=$((total_failed + 1)); continue; }
     python3 "$root/tb/header/make_stimulus.py" "$source_dir" "$dir" >"$dir.gen.log" 2>&1 \
         || { tail -5 "$dir.gen.log"; echo "FAIL: $entry stimulus"; total_failed=$((total_failed + 1)); continue; }
+    extra=()
+    case "$kind" in
+        plain) ;;
+        reset)
+            # a clk_lane reset in the middle of the case's third picture, after its traffic
+            period=$(python3 -c "import json;print(json.load(open('$source_dir/case.json'))['picture_period_cycles'])")
+            extra=(+reset_at=$((period * 2 + period / 2)))
+            ;;
+        reset_traffic)
+            # a clk_lane reset right after the middle descriptor of picture 2, so that
+            # descriptors of the picture in flight still arrive after it
+            reset_at=$(python3 - "$dir/stimulus.txt" <<'PYTHON'
+import sys
+cycles = [int(line.split()[1]) for line in open(sys.argv[1])
+          if line.startswith("D ") and (int(line.split()[2], 16) >> 11) & 0xFFFF == 2]
+if not cycles:
+    sys.exit("no descriptor of picture 2")
+print(cycles[len(cycles) // 2] + 1)
+PYTHON
+            ) || { echo "FAIL: $entry has no reset point"; total_failed=$((total_failed + 1)); continue; }
+            extra=(+reset_at=$reset_at)
+            ;;
+        *) echo "FAIL: unknown run $entry"; total_failed=$((total_failed + 1)); continue ;;
+    esac
     status=0
     timeout 1800 "${run[@]}" +case="$dir" "${extra[@]}" >"$dir.log" 2>&1 || status=$?
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$dir.log" | tail -1 || true)

@@ -341,6 +341,26 @@ module tb_header_unit;
     integer      idr_after_reset = 0;
     reg          in_reset_mode = 1'b0;
 
+    // newest picture out before the reset; none may come out again after it
+    reg          newest_ok = 1'b0;
+    reg  [15:0]  newest_picture;
+    integer      repeated_after_reset = 0;
+
+    task picture_out;
+        input [15:0] picture;
+        begin
+            if (!in_reset_mode) begin
+                if (!newest_ok || $signed(picture - newest_picture) > 0)
+                    newest_picture = picture;
+                newest_ok = 1'b1;
+            end else if (newest_ok && $signed(picture - newest_picture) <= 0) begin
+                if (repeated_after_reset == 0)
+                    $display("picture %0d out again after the clk_lane reset", picture);
+                repeated_after_reset = repeated_after_reset + 1;
+            end
+        end
+    endtask
+
     // outstanding kind-0 NAL units per source for the release check
     reg  [20:0]  outstanding_addr [0:16*64-1];
     reg          outstanding      [0:16*64-1];
@@ -375,6 +395,7 @@ module tb_header_unit;
             end
             if (g % 6 != lane)
                 ok = 1'b0;
+            picture_out(head[27:12]);
 
             if (in_reset_mode) begin
                 after_reset = after_reset + 1;
@@ -548,6 +569,7 @@ module tb_header_unit;
                     if (mfrag_last[m]) begin
                         // drop the padding of the last word
                         frag_data[m] = frag_data[m] >> (8 * (4 * (frag_words[m] - 4) - frag_bytes[m]));
+                        picture_out(frag_picture[m]);
                         if (in_reset_mode) begin
                             if (frag_type[m] == 5'd7)
                                 sps_after_reset = sps_after_reset + 1;
@@ -641,6 +663,7 @@ module tb_header_unit;
             check(after_reset > 0, "rows issued after the clk_lane reset");
             check(idr_after_reset > 0, "first row after the reset is an IDR row");
             check(sps_after_reset > 0, "SPS sent again after the reset");
+            check(repeated_after_reset == 0, "no picture out again after the reset");
         end else begin
             for (a = 0; a < job_count; a = a + 1)
                 if (!job_seen[a]) begin

@@ -183,12 +183,14 @@ R10       out-of-context runs exist (runs/ooc_decode.md, runs/ooc_encode.md):
           the context RAMs hold the tables in 2 block RAMs per half, but the
           decode half is far over its LUT estimate.
 S1        schedule and parser row-limit tests pass. The lane does not yet
-          enforce the per-slice bin limit, because the row job carries none.
+          enforce the per-slice bin limit, because the row job carries none,
+          and the header unit gives the parser floor(533,333 / h), which
+          lacks the chain cap that binds for 36 heights below 68 rows.
 S2        scripts/check_crossings.py exists and was shown to fail on bad
           input, but no routed whole design exists to run it on.
-S3        the model case passes; the top-level case ``intra_row_fail`` fails,
-          because the decode half does not flag an end_of_slice_flag that
-          comes too early, and it runs in CI as a listed failure.
+S3        the model case and the top-level case ``intra_row_fail`` pass (in
+          CI). The top-level case first failed because the lane kept a failed
+          segment's partial record; the syntax buffer now drops it.
 S4        rule in the format chapter only (the model checks syntax).
 S5        model transport tests, the assembler testbench and every top-level
           comparison check ``length_valid`` and the last flag.

@@ -38,11 +38,10 @@ tb/lane                         encode half bit for bit; six chained lanes with
                                 mosaic below a wide one and a mid-run reset
 top level                       the CI set (4x4 grid, single 1080p source, two
                                 mosaics), a stall, a lost datagram, a CRC
-                                error, a QP step at a seam, soft resets of
-                                clk_sys, rx_a and rx_b in mid-traffic, and a
-                                four-state Icarus run after reset
-listed failures                 ``intra_row_fail`` and the clk_lane soft reset
-                                must still fail until they are fixed
+                                error, a QP step at a seam, a source failing
+                                inside an IDR row, a soft reset of each domain
+                                in mid-traffic, and a four-state Icarus run
+                                after reset
 synth, pack                     the whole design through synth_ecp5 and
                                 nextpnr packing; the LUT overflow is listed
 mutants                         planted faults (tests/mutants.tsv) in copies of

@@ -34,7 +34,8 @@ Outside CI:
 ## Status
 
 Figures below come from commit `4b36963` (the CI run of `.ci/run` on a
-clean clone: 1,732 s, every check passed with the two listed failures)
+clean clone: 1,732 s, every check passed; two top-level runs were listed
+failures then and are fixed since, see below)
 unless a run record in `runs/` names another. Nothing here has been placed
 and routed as a whole design.
 
@@ -56,8 +57,8 @@ and routed as a whole design.
 | Per-row limit that keeps 16 Mb/s for common source heights and bounds L at 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
 | Pin and bank plan from the Trellis database, every port placed and typed, every clock constrained | `constraints/gateway.lpf`, `doc/pins.rst` |
 | Top level with both PLLs, a reset synchronizer per domain, every unit at full size | `rtl/top/gateway_top.v` |
-| Top-level testbench bit for bit against the model: 15 of 16 cases pass, including the 4x4 grid of 960x544 sources, one 1080p source, two mosaics and the QP step at a seam | `tb/top/`, `scripts/check_top_output.py` |
-| Soft resets of clk_sys, rx_a and rx_b in mid-traffic at the top level; no unknown control output after reset (Icarus) | `tb/top/` |
+| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls and every error case: all 16 cases pass at `bff0eea` (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
+| Soft reset of each domain in mid-traffic at the top level; no unknown control output after reset (Icarus) | `tb/top/` |
 | Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught | `tests/mutants.tsv`, `make mutants` |
@@ -83,49 +84,54 @@ Every missed target, failing test and part not yet built, with its reason:
    against 3,000, host port and counters about 3,350 LUT4 against 1,500,
    encode half with lane top and store about 4,100 LUT4 plus 500 carry cells
    against 3,200. The estimates are not changed.
-4. **Top-level case `intra_row_fail` fails** (S3): the decode half does not
-   flag an end_of_slice_flag that comes before the segment's last column,
-   and encodes the following bits instead of intra filler. It runs in CI as a
-   listed failure.
-5. **Top-level clk_lane soft reset fails:** the header unit restarts the
-   picture in flight as an IDR, so its picture header and row 0 go out twice.
-   It runs in CI as a listed failure.
-6. **The lane does not enforce the per-slice bin limit,** because the row
-   job carries no limit; the parser enforces the bit limits.
-7. **Full-length rate runs have not been run.** Lane efficiency at full rate
+4. **The per-row limit is enforced only in part in the RTL.** The lane does
+   not check the per-slice bin limit, because the row job carries no limit.
+   The header unit gives the parser floor(533,333 / h) bits per slice. That
+   equals the contract's R(h) for the common heights 30, 34, 45 and 68 and
+   for every height from 68 up, but it lacks the chain cap of
+   95,000 / ceil(h/6), which binds for 36 smaller heights (1 to 67, among
+   them 56, 61 and 67).
+5. **Full-length rate runs have not been run.** Lane efficiency at full rate
    is not measured (the halves alone reach 0.91 to 0.98 bins per cycle).
    The model takes about 20 minutes for the full-length case, and its
    source encoder reaches about 400 kbit and 1.18 bins per bit, not the cap,
    so that case does not load the lanes to 11.95 Mbin.
-8. **L exceeds the balanced 26.0 ms:** the worst distribution that the row
+6. **L exceeds the balanced 26.0 ms:** the worst distribution that the row
    limit permits takes 27.8 ms, because the requirements fix 16 Mb/s per
    source. LATE_J must stay at or below 5.3 ms. A diagonal of heavy
    macroblocks is not bounded by any per-row limit and can take 39.1 ms
    (`doc/contract.rst`).
-9. **Release checks not run:** line coverage (90 % needed), the smoke test
+7. **Release checks not run:** line coverage (90 % needed), the smoke test
    on the synthesized netlist, seeds 2 to 4, and the routed crossing check.
-10. **SDRAM interface timing rests on assumed figures** and keeps about 0.6
+8. **SDRAM interface timing rests on assumed figures** and keeps about 0.6
     ns on each side of the read window; the controller reached 157.2 MHz on
     one of three seeds against 160 MHz (`doc/sdram.rst`).
-11. **IDDRX1F output pairing** (Q0 from the rising edge) is an assumption
+9. **IDDRX1F output pairing** (Q0 from the rising edge) is an assumption
     of our own simulation model and has not been checked against the
     vendor's model.
-12. **Differences between model and RTL that no test fails on:** after a
+10. **Differences between model and RTL that no test fails on:** after a
     sequence gap the model marks the new picture at its first slice
     fragment, the RTL at the end of the slice; the PICTURES counter counts
     on a different event; when every source has gone silent the header unit
     restarts its timer at the next picture that arrives, where the model
     stops.
-13. **The host counters are exact only** while no event input pulses more
+11. **The host counters are exact only** while no event input pulses more
     than three times in 129 cycles.
-14. **A true first-cycle register access after a soft reset is not shown at
+12. **A true first-cycle register access after a soft reset is not shown at
     the top level,** because the QSPI word that clears the reset bit takes
     640 ns; the unit testbenches make that access.
-15. **CI takes about 29 minutes** against an aim of twenty, mostly the
+13. **CI takes about 29 minutes** against an aim of twenty, mostly the
     whole-design synthesis (about 23 minutes alone), which runs beside the
     simulations.
-16. **B slices are not built.** The row-store entry, syntax buffer and
+14. **B slices are not built.** The row-store entry, syntax buffer and
     context RAMs have room for the second list.
+15. **Lane reset corner not covered:** after a clk_lane reset the header
+    unit starts a picture only from a picture header seen after the reset.
+    A source whose header of the picture in flight arrives only after the
+    reset could still have that picture started again; no case covers it.
+16. **The encode half now waits for a whole record** in the syntax buffer
+    before it starts a macroblock (so that a failed segment's partial record
+    can be dropped); its effect on lane efficiency is not measured (item 5).
 
 ## Layout
 

@@ -33,17 +33,16 @@ Outside CI:
 
 ## Status
 
-Figures below come from commit `4b36963` (the CI run of `.ci/run` on a
-clean clone: 1,732 s, every check passed; two top-level runs were listed
-failures then and are fixed since, see below)
-unless a run record in `runs/` names another. Nothing here has been placed
-and routed as a whole design.
+Figures below come from commit `bff0eea` (the CI run of `.ci/run` on a
+clean clone: 1,821 s, every check passed) unless a run record in `runs/`
+names another. Later commits change only documents. Nothing here has been
+placed and routed as a whole design.
 
-| Whole design at `4b36963` | Value | Device | Estimate |
+| Whole design at `bff0eea` | Value | Device | Estimate |
 |---|---|---|---|
-| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 109,692 | | 50,700 LUTs |
-| TRELLIS_COMB after packing | 119,118 | 83,640 (142 %) | |
-| TRELLIS_FF | 46,896 | 83,640 (56 %) | |
+| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 109,138 | | 50,700 LUTs |
+| TRELLIS_COMB after packing | 118,674 | 83,640 (142 %) | |
+| TRELLIS_FF after packing | 47,154 | 83,640 (56 %) | |
 | DP16KD | 100 | 208 (48 %) | 130 |
 | MULT18X18D | 0 | 156 | 0 |
 
@@ -54,7 +53,7 @@ and routed as a whole design.
 | Specification of the format, coder, contract, transport, behavior, records, register map, clocks, pins, SDRAM, budgets | `doc/` |
 | Bit-exact model with generated tables, C coder core, source encoder, gateway rewrite, mosaic decoder and per-tile check; the full-length case (16 sources, 60 pictures) takes about 20 minutes with the C coder core | `model/mosaic/`, 463 pytest cases in `tests/model` |
 | 16 committed cases from fixed seeds, reproducible byte for byte | `tests/cases/`, `make cases-check` |
-| Per-row limit that keeps 16 Mb/s for common source heights and bounds L at 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
+| Per-row limit that keeps 16 Mb/s for common source heights and holds the worst row distribution to L = 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
 | Pin and bank plan from the Trellis database, every port placed and typed, every clock constrained | `constraints/gateway.lpf`, `doc/pins.rst` |
 | Top level with both PLLs, a reset synchronizer per domain, every unit at full size | `rtl/top/gateway_top.v` |
 | Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls and every error case: all 16 cases pass at `bff0eea` (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
@@ -69,7 +68,7 @@ and routed as a whole design.
 
 Every missed target, failing test and part not yet built, with its reason:
 
-1. **The design does not fit the device.** It packs to 119,118 logic cells
+1. **The design does not fit the device.** It packs to 118,674 logic cells
    of 83,640 (142 %), against an estimate of 50,700 LUTs. Full run 1 (139 %)
    did not place, and there is no routed result: no Fmax of any clock at the top
    level, no hold figure, no routed crossing check and no bitstream
@@ -120,7 +119,7 @@ Every missed target, failing test and part not yet built, with its reason:
 12. **A true first-cycle register access after a soft reset is not shown at
     the top level,** because the QSPI word that clears the reset bit takes
     640 ns; the unit testbenches make that access.
-13. **CI takes about 29 minutes** against an aim of twenty, mostly the
+13. **CI takes about 30 minutes** against an aim of twenty, mostly the
     whole-design synthesis (about 23 minutes alone), which runs beside the
     simulations.
 14. **B slices are not built.** The row-store entry, syntax buffer and

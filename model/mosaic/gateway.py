@@ -17,7 +17,7 @@ from .grid import Grid
 from .headers import (NAL_IDR_SLICE, NAL_PICTURE_HEADER, NAL_PPS, NAL_SLICE, NAL_SPS,
                       PICTURE_IDR, PICTURE_P, PPS, SLICE_TYPE_I, SLICE_TYPE_P, SPS,
                       PictureHeader, SliceHeader, Tile, check_crc, nal_type)
-from .schedule import PICTURE_BITS, row_limit_bits
+from .schedule import PICTURE_BITS, row_limit_bins, row_limit_bits
 from .slicecodec import encode_slice, parse_slice_header
 from .syntax import Macroblock, SliceState, decode_macroblock
 from .transport import TransportError, parse_frame
@@ -52,7 +52,7 @@ SOURCE, SKIP_FILLER, INTRA_FILLER = 0, 1, 2
 
 def bin_limit(height_mbs):
     """Bins allowed in one slice: 1.4 times the row limit in bits."""
-    return 14 * row_limit_bits(height_mbs) // 10
+    return row_limit_bins(height_mbs)
 
 
 def intra_filler(qp):

@@ -109,6 +109,11 @@ def row_limit_bits(height_mbs):
                CHAIN_BITS // math.ceil(height_mbs / LANES))
 
 
+def row_limit_bins(height_mbs):
+    """Bins of one slice: 1.4 times the row limit in bits, rounded down."""
+    return 14 * row_limit_bits(height_mbs) // 10
+
+
 def simple_row_limit_bits(height_mbs):
     return PICTURE_BITS // height_mbs
 

@@ -26,7 +26,7 @@ def row_bit_limit(height_mbs):
 
 
 def row_bin_limit(height_mbs):
-    return 14 * row_bit_limit(height_mbs) // 10
+    return schedule.row_limit_bins(height_mbs)
 
 
 def pad_slice(nal, count):

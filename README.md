@@ -35,7 +35,8 @@ Outside CI:
 
 Figures below come from commit `bff0eea` (the CI run of `.ci/run` on a
 clean clone: 1,821 s, every check passed) unless a run record in `runs/`
-names another. Later commits change only documents. Nothing here has been
+names another. Later commits change documents and put the model's bin-limit
+formula in one function (model tests and cases rerun). Nothing here has been
 placed and routed as a whole design.
 
 | Whole design at `bff0eea` | Value | Device | Estimate |

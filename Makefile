@@ -58,21 +58,17 @@ sim-top:
 	    case-intra_row_fail reset-sys reset-lane reset-rx_a reset-rx_b
 
 # synthesis and packing
-synth: $(BUILD)/synth/$(TOP).json
+synth:
+	flow/synth.sh
 
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.ys
-	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
-	$(PYTHON) scripts/report_utilization.py $(BUILD)/synth/stat.json
-
-pack: $(BUILD)/synth/$(TOP).json
+pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/gateway.lpf \
-	    --json $< --pack-only --log $(BUILD)/synth/pack.log
+	    --json $(BUILD)/synth/$(TOP).json --pack-only --log $(BUILD)/synth/pack.log
 	$(PYTHON) scripts/check_pack.py --known-over TRELLIS_COMB $(BUILD)/synth/pack.log
 
 # outside CI
 release: pnr
-pnr:
+pnr: synth
 	flow/pnr.sh
 
 ooc:

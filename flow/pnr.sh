@@ -12,33 +12,49 @@ if [ ! -f "$netlist" ]; then
     exit 1
 fi
 
+# nextpnr runs on one core, so the seeds run side by side. Timing failures
+# still finish the run, so that the reports exist; check_pnr.py judges them.
+for seed in "${seeds[@]}"; do
+    out=build/pnr/seed$seed
+    rm -rf "$out"
+    mkdir -p "$out"
+    ( start=$SECONDS
+      timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+        --json "$netlist" --lpf constraints/gateway.lpf \
+        --placer static --seed "$seed" --timing-allow-fail \
+        --report "$out/report.json" --detailed-timing-report \
+        --write "$out/placed.json" --textcfg "$out/gateway.config" \
+        --log "$out/nextpnr.log" >/dev/null 2>&1 && code=0 || code=$?
+      echo "$code" > "$out/exit"
+      echo "$((SECONDS - start)) s" > "$out/time.txt" ) &
+done
+wait
+
 results=()
 for seed in "${seeds[@]}"; do
     out=build/pnr/seed$seed
-    mkdir -p "$out"
-
     status=pass
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-        --json "$netlist" --lpf constraints/gateway.lpf \
-        --placer static --seed "$seed" \
-        --report "$out/report.json" --detailed-timing-report \
-        --textcfg "$out/gateway.config" --log "$out/nextpnr.log" >/dev/null || status=fail
+    [ "$(cat "$out/exit")" = 0 ] || { echo "seed $seed: nextpnr exit $(cat "$out/exit")"; status=fail; }
 
     python3 scripts/check_pnr.py --report "$out/report.json" --log "$out/nextpnr.log" \
         --lpf constraints/gateway.lpf | tee "$out/check_pnr.txt" || status=fail
     python3 scripts/check_crossings.py --report "$out/report.json" --netlist "$netlist" \
         --plan doc/clocks.rst | tee "$out/check_crossings.txt" || status=fail
+    if [ -f "$out/placed.json" ]; then
+        python3 scripts/placement_picture.py "$out/placed.json" "$out/placement.png" \
+            | tee "$out/placement.txt" || status=fail
+    fi
 
     if [ "$status" = pass ]; then
         ecppack --compress "$out/gateway.config" "$out/gateway.bit" || status=fail
     fi
-    results+=("seed $seed: $status")
+    results+=("seed $seed: $status ($(cat "$out/time.txt" 2>/dev/null || echo 'no time'))")
 done
 
 printf '%s\n' "${results[@]}" | tee build/pnr/summary.txt
 
 # the first seed is the committed one; one of the others must pass too
-[ "${results[0]##*: }" = pass ] || exit 1
+[[ "${results[0]}" == *": pass "* ]] || exit 1
 if [ ${#results[@]} -gt 1 ]; then
-    printf '%s\n' "${results[@]:1}" | grep -q ': pass$' || exit 1
+    printf '%s\n' "${results[@]:1}" | grep -q ': pass ' || exit 1
 fi

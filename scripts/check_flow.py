@@ -20,7 +20,12 @@ DEVICE_OPTIONS = {"--12k", "--25k", "--45k", "--85k", "--um-25k", "--um-45k", "-
 
 # Each of these would let a run pass with a clock short of its target or
 # with paths that no constraint times.
-FORBIDDEN_PNR = {"--timing-allow-fail", "--ignore-loops", "--freq", "--out-of-context"}
+FORBIDDEN_PNR = {"--ignore-loops", "--freq", "--out-of-context"}
+
+# A run may finish with failed timing, so that its reports exist, only in a
+# script that then judges the Fmax of every clock with check_pnr.py.
+FINISH_ANYWAY = "--timing-allow-fail"
+JUDGE = "scripts/check_pnr.py"
 
 
 class FlowError(Exception):
@@ -154,7 +159,10 @@ def check_place_and_route(path):
         if option_value(tokens, "--lpf") != LPF:
             failures.append(f"{where} constraints {option_value(tokens, '--lpf')}, expected {LPF}")
         for token in tokens:
-            if token.split("=")[0] in FORBIDDEN_PNR or "allow" in token:
+            if token == FINISH_ANYWAY:
+                if JUDGE not in read(path):
+                    failures.append(f"{where} has {token} and {path} never runs {JUDGE}")
+            elif token.split("=")[0] in FORBIDDEN_PNR or "allow" in token:
                 failures.append(f"{where} has {token}")
     return failures
 

@@ -470,7 +470,7 @@ module gateway_top (
             localparam PREVIOUS = (index + 5) % 6;
             localparam NEXT     = (index + 1) % 6;
 
-            lane #(.LANE(index)) unit (
+            lane unit (
                 .clk(clk_lane), .rst(rst_lane),
                 .job_valid(job_valid[index]), .job_ready(job_ready[index]),
                 .job_data(job_data[index*32 +: 32]), .job_last(job_last[index]),

@@ -4,6 +4,7 @@
 #                 testbenches, synthesis and device packing
 # make release    full-size flow outside CI (place and route on four seeds,
 #                 bitstream, checks), from committed files only
+# make coverage   line coverage of the RTL over the top-level runs
 
 SHELL     := /bin/bash
 PYTHON    ?= python3
@@ -18,7 +19,7 @@ SIM_ECP5  := $(sort $(wildcard tb/ecp5/*.v))
 TB        := scripts/run_tb.sh
 
 .PHONY: test lint flow-check tables-check cases-check model-test sim-units sim-top \
-        synth pack release pnr ooc cases-full model mutants clean
+        synth pack release pnr ooc coverage cases-full model mutants clean
 
 test: lint flow-check tables-check model-test cases-check sim-units sim-top synth pack mutants
 	@echo "make test: all checks passed"
@@ -73,6 +74,14 @@ pnr: synth
 
 ooc:
 	flow/ooc.sh
+
+# line coverage of the RTL over every top-level case and reset run
+COV_DIR := $(BUILD)/sim/top-cov
+coverage:
+	$(TOP_MK) -j4 COV=1 CASE=all
+	$(TOP_MK) -j4 COV=1 resets
+	verilator_coverage --write-info $(COV_DIR)/coverage.info $(COV_DIR)/*/coverage.dat
+	$(PYTHON) scripts/coverage_report.py $(COV_DIR)/coverage.info --list 12
 
 cases-full:
 	$(PYTHON) scripts/make_cases.py --full $(BUILD)/cases-full

@@ -13,7 +13,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 CASE    ?= short
-SIM     := build/sim/top
+COV     ?= 0
 CHECK   := $(PYTHON) scripts/check_top_output.py
 export PYTHONPATH := $(CURDIR)/model
 
@@ -41,6 +41,16 @@ DOMAIN_sys    := 0
 DOMAIN_lane   := 1
 DOMAIN_rx_a   := 2
 DOMAIN_rx_b   := 3
+
+# COV=1 builds a line-coverage model apart, and every run leaves its
+# coverage.dat in its folder
+ifeq ($(COV),1)
+SIM       := build/sim/top-cov
+COV_FLAGS := --coverage-line
+else
+SIM       := build/sim/top
+COV_FLAGS :=
+endif
 
 SHORT := grid4x4 single1080 two_mosaics
 ALL   := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/case.json))))
@@ -73,7 +83,7 @@ units:
 $(SIM)/obj/tb_gateway: tb/top/tb_gateway.v $(RTL) $(MODELS) | units
 	@mkdir -p $(SIM)
 	@echo "verilator: building $@"
-	@verilator --binary --timing -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	@verilator --binary --timing -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style -j 4 $(COV_FLAGS) \
 	    --top-module tb_gateway -Mdir $(SIM)/obj -o tb_gateway -Irtl/gen \
 	    tb/top/tb_gateway.v $(MODELS) $(RTL) >$(SIM)/build.log 2>&1 \
 	    || { tail -30 $(SIM)/build.log; echo "FAIL: tb_gateway did not build"; exit 1; }

@@ -1,7 +1,9 @@
 // Slice NAL header and slice header parser of the decode lane.
 // Fixed fields are taken eight bits at a time and Exp-Golomb codes one bit a
 // cycle. Every field is checked against the limits of the format and against
-// the picture that the row job names.
+// the picture that the row job names. The checks compare the code number plus
+// one, which is the Exp-Golomb code read as a binary number, so no field needs
+// a subtraction.
 
 module dec_header (
     input  wire        clk,
@@ -40,12 +42,6 @@ module dec_header (
 
     reg  [3:0]  phase;
 
-    // Exp-Golomb reader
-    reg         info;
-    reg  [4:0]  zeros;
-    reg  [4:0]  remaining;
-    reg  [16:0] code;
-
     wire        fixed_field = phase == NAL || phase == PICTURE_HIGH || phase == PICTURE_LOW;
     wire        golomb = phase == FIRST_MB || phase == SLICE_TYPE || phase == PPS_ID
                       || phase == ACTIVE || phase == QP_DELTA;
@@ -56,19 +52,27 @@ module dec_header (
     assign take_count = fixed_field ? 4'd8 : 4'd1;
 
     wire        next_bit = bits[11];
-    wire [16:0] code_next = {code[15:0], next_bit};
-    wire        golomb_end = golomb && info && remaining == 5'd1 || golomb && !info && next_bit && zeros == 5'd0;
-    wire [16:0] value = (info ? code_next : 17'd1) - 17'd1;
+    wire [7:0]  next_byte = bits[11:4];
 
-    // first_mb_in_slice must be row * width
-    reg  [15:0] row_start;
+    // Exp-Golomb reader. The count goes up over the leading zeros and back
+    // down over the info bits, and the code shifts in every bit, so it holds
+    // 1 followed by the info bits when the last one arrives.
+    reg         info;
+    reg  [4:0]  count;
+    reg  [16:0] code;
+    wire [16:0] code_next = {code[15:0], next_bit};
+    wire        golomb_end = golomb && (info ? count == 5'd1 : next_bit && count == 5'd0);
+
+    // first_mb_in_slice + 1 must be row * width + 1, shift and add from 1
+    reg  [15:0] row_start_plus1;
     reg  [7:0]  multiplier;
     reg  [15:0] multiplicand;
 
-    // signed QP delta from the code number
-    wire [16:0] half = (value + 17'd1) >> 1;
-    wire signed [8:0] qp_delta = value[0] ? $signed({1'b0, half[7:0]}) : -$signed({1'b0, half[7:0]});
-    wire signed [8:0] qp_total = $signed({3'b000, init_qp}) + qp_delta;
+    // SliceQP, the delta has magnitude code / 2 and is negative for odd codes
+    wire        qp_down = code_next[0];
+    wire [7:0]  qp_total = {2'b00, init_qp} + ({8{qp_down}} ^ {2'b00, code_next[6:1]}) + {7'd0, qp_down};
+    wire        code_small = code_next[16:7] == 10'd0;
+    wire [5:0]  pps_code = {1'b0, pps_id} + 6'd1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -80,86 +84,79 @@ module dec_header (
             done <= 1'b0;
             fail <= 1'b0;
             info <= 1'b0;
-            zeros <= 5'd0;
+            count <= 5'd0;
             code <= 17'd0;
-            row_start <= 16'd0;
+            row_start_plus1 <= 16'd1;
             multiplier <= row;
             multiplicand <= {8'd0, width};
             num_ref <= {1'b0, default_refs_minus1} + 3'd1;
         end else begin
-            // row * width, shift and add
+            // row * width
             if (multiplier != 8'd0) begin
                 if (multiplier[0])
-                    row_start <= row_start + multiplicand;
+                    row_start_plus1 <= row_start_plus1 + multiplicand;
                 multiplier <= multiplier >> 1;
                 multiplicand <= multiplicand << 1;
             end
 
             if (active && golomb) begin
-                if (!info) begin
-                    if (next_bit) begin
-                        info <= 1'b1;
-                        remaining <= zeros;
-                        code <= 17'd1;
-                    end else if (zeros == 5'd16)
-                        fail <= 1'b1;
-                    else
-                        zeros <= zeros + 5'd1;
-                end else begin
-                    code <= code_next;
-                    remaining <= remaining - 5'd1;
-                end
+                code <= golomb_end ? 17'd0 : code_next;
                 if (golomb_end) begin
                     info <= 1'b0;
-                    zeros <= 5'd0;
-                end
+                    count <= 5'd0;
+                end else if (!info && next_bit)
+                    info <= 1'b1;
+                else if (!info && count == 5'd16)
+                    fail <= 1'b1;
+                else
+                    count <= info ? count - 5'd1 : count + 5'd1;
             end
 
             if (active) begin
                 case (phase)
                     NAL: begin
-                        if (!(bits[11:4] == 8'h61 || bits[11:4] == 8'h65))
+                        if (!(next_byte == 8'h61 || next_byte == 8'h65))
                             fail <= 1'b1;
                         phase <= FIRST_MB;
                     end
                     FIRST_MB: if (golomb_end) begin
-                        if (value > 17'd65025 || value[15:0] != row_start)
+                        if (code_next != {1'b0, row_start_plus1})
                             fail <= 1'b1;
                         phase <= SLICE_TYPE;
                     end
                     SLICE_TYPE: if (golomb_end) begin
-                        if (!(value == 17'd0 || value == 17'd2) || (intra_picture && value != 17'd2))
+                        if (!(code_next == 17'd1 || code_next == 17'd3) || (intra_picture && code_next != 17'd3))
                             fail <= 1'b1;
-                        p_slice <= value == 17'd0;
-                        if (value == 17'd2)
+                        p_slice <= code_next == 17'd1;
+                        if (code_next == 17'd3)
                             num_ref <= 3'd1;
                         phase <= PPS_ID;
                     end
                     PPS_ID: if (golomb_end) begin
-                        if (value != {12'd0, pps_id})
+                        if (!code_small || code_next[6:0] != {1'b0, pps_code})
                             fail <= 1'b1;
                         phase <= PICTURE_HIGH;
                     end
                     PICTURE_HIGH: begin
-                        if (bits[11:4] != picture_number[15:8])
+                        if (next_byte != picture_number[15:8])
                             fail <= 1'b1;
                         phase <= PICTURE_LOW;
                     end
                     PICTURE_LOW: begin
-                        if (bits[11:4] != picture_number[7:0])
+                        if (next_byte != picture_number[7:0])
                             fail <= 1'b1;
                         phase <= p_slice ? OVERRIDE : QP_DELTA;
                     end
                     OVERRIDE:
                         phase <= next_bit ? ACTIVE : QP_DELTA;
                     ACTIVE: if (golomb_end) begin
-                        if (value > 17'd3)
+                        if (!code_small || code_next[6:0] > 7'd4)
                             fail <= 1'b1;
-                        num_ref <= value[2:0] + 3'd1;
+                        num_ref <= code_next[2:0];
                         phase <= QP_DELTA;
                     end
                     QP_DELTA: if (golomb_end) begin
-                        if (value > 17'd102 || qp_total < 9'sd0 || qp_total > 9'sd51)
+                        if (!code_small || code_next[6:0] > 7'd103 || qp_total > 8'd51)
                             fail <= 1'b1;
                         slice_qp <= qp_total[5:0];
                         phase <= ALIGN;

@@ -3,9 +3,9 @@
 // neighbor data of the source view and writes the macroblock's syntax buffer
 // record into a small output queue. The header word's slot is reserved at
 // macroblock start and filled once the QP is known. Motion vectors are
-// predicted by a sequential unit into slots reserved when the macroblock type
-// is known, and a record's last word leaves only once the macroblock has ended
-// and every slot is filled.
+// predicted one partition after another into slots reserved when the
+// macroblock type is known, and a record's last word leaves only once the
+// macroblock has ended and every slot is filled.
 
 module dec_values #(
     parameter STATE_WIDTH = 108
@@ -102,6 +102,11 @@ module dec_values #(
     wire [4:0] nsig = dp_state[F_NSIG +: 5];
     wire       b    = dp_bin;
 
+    // A failing bin still writes and updates. Its error is registered, and
+    // nothing is committed in the cycle after, because a macroblock ends at
+    // least one cycle after its last bin and words leave one behind the newest.
+    wire       bin_ok = dp_valid && !error;
+
     function [3:0] raster;
         input [3:0] block;
         raster = {block[3], block[1], block[2], block[0]};
@@ -113,7 +118,12 @@ module dec_values #(
         reg   [6:0] sum;
         begin
             sum = {1'b0, value_a} + {1'b0, value_b};
-            mvd_class = (sum < 7'd3) ? 2'd0 : (sum <= 7'd32) ? 2'd1 : 2'd2;
+            if (sum[6:2] == 5'd0 && sum[1:0] != 2'd3)
+                mvd_class = 2'd0;
+            else if (!sum[6] && (!sum[5] || sum[4:0] == 5'd0))
+                mvd_class = 2'd1;
+            else
+                mvd_class = 2'd2;
         end
     endfunction
 
@@ -123,24 +133,25 @@ module dec_values #(
     reg          qp_delta_nonzero;
     reg  [1:0]   chroma_mode;
     reg  [1:0]   i16_mode;
-    reg  [63:0]  modes;
+    reg  [15:0]  row_modes;
+    reg  [15:0]  column_modes;
+    reg  [31:0]  mode_words;
     reg  [2:0]   rem;
     reg  [7:0]   part_ref;
-    reg  [11:0]  quad_ref;
-    reg  [103:0] quad_mv;
-    reg  [47:0]  quad_amvd;
+    reg  [11:0]  amvd_0;
+    reg  [11:0]  amvd_1;
+    reg  [11:0]  amvd_2;
     reg  [16:0]  magnitude;
     reg  [5:0]   amvd_x;
     reg  [17:0]  mvd_x;
-    reg  [143:0] part_mvd;
-    reg  [23:0]  mvd_current;
+    reg  [35:0]  part_mvd [0:3];
     reg  [2:0]   mvd_count;
     reg  [15:0]  cbf_raster;
     reg          cbf_dc;
     reg  [1:0]   cbf_cdc;
     reg  [7:0]   cbf_cac;
-    reg  [15:0]  sig_mask;
-    reg  [15:0]  level_abs;
+    reg  [3:0]   sig_positions [0:15];
+    reg  [4:0]   sig_count;
     reg  [3:0]   cbpl_held;
     reg  [1:0]   cbpc_held;
     reg  [7:0]   x;
@@ -161,14 +172,9 @@ module dec_values #(
     reg  [25:0]  left_top_mv;
     reg  [25:0]  left_bottom_mv;
     reg  [23:0]  left_amvd;
-    reg  [15:0]  left_modes;
 
-    // top and top-left neighbors, from the row-store entries
-    reg  [143:0] top;
-    reg  [143:0] corner;
     reg          have_left;
     reg          have_top;
-    reg          have_corner;
 
     // neighbor terms at macroblock start
     wire        left_coded = left_avail && left_kind != MB_SKIP;
@@ -258,10 +264,9 @@ module dec_values #(
     intra_mode_predict mode_predictor (
         .block(blk),
         .left_avail(have_left),
-        .left_modes(left_modes),
         .top_avail(have_top),
-        .top_modes(top[25:10]),
-        .current_modes(modes),
+        .row_modes(row_modes),
+        .column_modes(column_modes),
         .predicted(predicted_mode)
     );
 
@@ -270,56 +275,42 @@ module dec_values #(
                         : (rem_full < predicted_mode) ? rem_full : rem_full + 4'd1;
     wire       mode_final = (elem == E_PREV && b) || (elem == E_REM && k == 6'd2);
 
-    function [31:0] mode_word;
-        input [63:0] all;
-        input        upper;
-        integer i;
-        reg [3:0] r;
-        begin
-            for (i = 0; i < 8; i = i + 1) begin
-                r = {upper, i[1], i[2], i[0]};
-                mode_word[4*i +: 4] = all[4*r +: 4];
-            end
-        end
-    endfunction
-
-    // mvd and level magnitudes
-    wire [16:0] magnitude_step = (elem == E_MVD) ? {11'd0, k} + {16'd0, b}
-                               : !sph ? magnitude + (b ? (17'd1 << sk) : 17'd0)
-                               : magnitude + ({16'd0, b} << (sk - 4'd1));
+    // Magnitude of an mvd or a level. The two never overlap, so they share
+    // one register and one adder. A prefix bin counts up from k, and a suffix
+    // bin adds b << sk, or b << (sk - 1) past the first suffix part.
+    wire        mvd_prefix = elem == E_MVD;
+    wire        level_prefix = elem == E_LVL;
+    wire [16:0] magnitude_base = (mvd_prefix || level_prefix) ? {11'd0, k} : magnitude;
+    wire        step_bit = level_prefix || b;
+    wire [3:0]  step_shift = level_prefix ? {3'd0, b && k == 6'd13}
+                           : mvd_prefix ? 4'd0 : sph ? sk - 4'd1 : sk;
+    wire [16:0] magnitude_step = magnitude_base + ({16'd0, step_bit} << step_shift);
     wire        mvd_final = (elem == E_MVD && k == 6'd0 && !b) || elem == E_MVD_SIGN;
     wire [16:0] magnitude_final = (elem == E_MVD) ? 17'd0 : magnitude;
-    wire [17:0] mvd_value = (elem == E_MVD_SIGN && b) ? -{1'b0, magnitude_final}
-                                                      : {1'b0, magnitude_final};
-    wire [5:0]  amvd_held = (magnitude > 17'd63) ? 6'd63 : magnitude[5:0];
+    // sign and magnitude, negated only where the vector is summed
+    wire [17:0] mvd_value = {elem == E_MVD_SIGN && b, magnitude_final};
+    wire [5:0]  amvd_held = (magnitude[16:6] != 11'd0) ? 6'd63 : magnitude[5:0];
     wire [5:0]  amvd_now = (elem == E_MVD) ? 6'd0 : amvd_held;
-    wire [1:0]  class2_x = (elem == E_MVD) ? mvd_class(mvd_left[17:12], 6'd0)
-                                           : mvd_class(mvd_left[17:12], amvd_held);
-    wire [1:0]  class2_y = (elem == E_MVD) ? mvd_class(mvd_left[23:18], 6'd0)
-                                           : mvd_class(mvd_left[23:18], amvd_held);
+    wire [1:0]  class2_x = mvd_class(mvd_left[17:12], amvd_now);
+    wire [1:0]  class2_y = mvd_class(mvd_left[23:18], amvd_now);
 
-    wire [15:0] level_step = (elem == E_LVL) ? {10'd0, k} + 16'd1 + {15'd0, b && k == 6'd13}
-                           : !sph ? level_abs + (b ? (16'd1 << sk) : 16'd0)
-                           : level_abs + ({15'd0, b} << (sk - 4'd1));
-
-    reg  [3:0]  top_position;
-    integer     bit_index;
-    always @* begin
-        top_position = 4'd0;
-        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
-            if (sig_mask[bit_index])
-                top_position = bit_index[3:0];
-    end
-
+    // Significant positions of the block go on a stack as the map is
+    // decoded, in rising order, so the levels that follow in falling order
+    // pop them.
     wire [3:0]  last_pos = (cat == 3'd3) ? 4'd3 : (cat == 3'd1 || cat == 3'd4) ? 4'd14 : 4'd15;
+    wire        sig_found = elem == E_SIG && b;
+    wire        sig_last = (elem == E_SIG || elem == E_LAST) && !b && pos + 4'd1 == last_pos;
+    wire [3:0]  top_position = sig_positions[sig_count[3:0] - 4'd1];
 
-    // QP
+    always @(posedge clk)
+        if (!rst && !seg_start && bin_ok && (sig_found || sig_last))
+            sig_positions[sig_count[3:0]] <= sig_found ? pos : last_pos;
+
+    // QP, with k mapped to +1, -1, +2, -2 and so on, modulo 52
     wire [5:0]  mapped = k;
-    wire [7:0]  qp_up = {2'b00, qp} + 8'd52 + {3'd0, mapped[5:1]} + {7'd0, mapped[0]};
-    wire [7:0]  qp_down = {2'b00, qp} + 8'd52 - {3'd0, mapped[5:1]};
-    wire [7:0]  qp_sum = mapped[0] ? qp_up : qp_down;
-    wire [7:0]  qp_wrapped = (qp_sum >= 8'd104) ? qp_sum - 8'd104
-                           : (qp_sum >= 8'd52) ? qp_sum - 8'd52 : qp_sum;
+    wire [7:0]  qp_delta = mapped[0] ? {3'd0, mapped[5:1]} : ~{3'd0, mapped[5:1]};
+    wire [7:0]  qp_sum = {2'b00, qp} + 8'd53 + qp_delta;
+    wire [7:0]  qp_wrapped = qp_sum - ((qp_sum >= 8'd104) ? 8'd104 : (qp_sum >= 8'd52) ? 8'd52 : 8'd0);
     wire [5:0]  qp_new = qp_wrapped[5:0];
 
     // errors of this bin
@@ -331,9 +322,9 @@ module dec_values #(
                 E_I16_TERM: bin_error = b;
                 E_REF: bin_error = (b && (k + 6'd1 >= {3'd0, num_ref}))
                                 || (!b && k > {4'd0, allowed_ref});
-                E_MVD_SUF: bin_error = magnitude_step > 17'd32768;
+                E_MVD_SUF: bin_error = magnitude_step[16] || (magnitude_step[15] && magnitude_step[14:0] != 15'd0);
                 E_QPD: bin_error = b && k == 6'd52;
-                E_LVL_SUF: bin_error = level_step > 16'd32767;
+                E_LVL_SUF: bin_error = magnitude_step[15];
                 E_EOS: bin_error = (b != last_mb) || bin_total > bin_limit;
                 default: ;
             endcase
@@ -342,7 +333,7 @@ module dec_values #(
 
     // output queue
     reg  [31:0] queue [0:31];
-    reg  [31:0] queue_last;
+    reg         queue_last [0:31];
     reg  [5:0]  write_pointer;
     reg  [5:0]  read_pointer;
     reg  [5:0]  commit_pointer;
@@ -351,7 +342,6 @@ module dec_values #(
     reg         header_done;
     reg         end_pending;
     reg         mode_pending;
-    reg         mode_upper;
 
     assign rec_valid = read_pointer != commit_pointer;
     assign rec_data = queue[read_pointer[4:0]];
@@ -361,7 +351,7 @@ module dec_values #(
     reg        queue_full;
     assign space_low = queue_full;
     always @(posedge clk)
-        queue_full <= queue_used >= 6'd22;
+        queue_full <= queue_used[5] || (queue_used[4] && (queue_used[3] || (queue_used[2] && queue_used[1])));
 
     wire [31:0] header_word = {2'b00, 1'b0, last_mb, x, i16_mode, chroma_mode, cbpc, cbpl,
                                qp_new, 1'b0, mbk};
@@ -373,10 +363,6 @@ module dec_values #(
     reg [5:0]  word_address;
     reg [31:0] word_data;
     reg [4:0]  block_count;
-    // A failing bin still writes and updates. Its error is registered, and
-    // nothing is committed in the cycle after, because a macroblock ends at
-    // least one cycle after its last bin and words leave one behind the newest.
-    wire       bin_ok = dp_valid && !error;
 
     always @* begin
         word_write = 1'b0;
@@ -386,7 +372,7 @@ module dec_values #(
         block_count = 5'd0;
         if (mode_pending && !error) begin
             word_write = 1'b1;
-            word_data = mode_word(modes, mode_upper);
+            word_data = mode_words;
         end else if (bin_ok) begin
             case (elem)
                 E_SKIP: if (b) begin
@@ -417,7 +403,7 @@ module dec_values #(
                 end
                 E_LVL_SIGN: begin
                     word_write = 1'b1;
-                    word_data = {b ? -level_abs : level_abs, 12'd0, top_position};
+                    word_data = {(magnitude[15:0] ^ {16{b}}) + {15'd0, b}, 12'd0, top_position};
                 end
                 default: ;
             endcase
@@ -435,52 +421,121 @@ module dec_values #(
     wire [13:0] mvp_x;
     wire [11:0] mvp_y;
 
+    // Neighbors of the partitions. The top macroblock's bottom blocks and the
+    // top-left block are taken at macroblock start, and the vectors stored so
+    // far are kept newest first. The left macroblock's right column stays in
+    // the left_* registers until this macroblock ends.
+    localparam [29:0] NONE = {1'b0, 3'b111, 26'd0};
+
+    reg  [29:0] top_left_block;
+    reg  [29:0] top_right_block;
+    reg  [29:0] corner_block;
+    reg  [28:0] stored_0;
+    reg  [28:0] stored_1;
+    reg  [28:0] stored_2;
+
+    function [29:0] entry_block;
+        input         avail;
+        input [143:0] entry;
+        input         right;
+        begin
+            if (!avail)
+                entry_block = NONE;
+            else if (entry[4])
+                entry_block = {1'b1, 3'b111, 26'd0};
+            else if (right)
+                entry_block = {1'b1, 1'b0, entry[48:47], entry[100:75]};
+            else
+                entry_block = {1'b1, 1'b0, entry[46:45], entry[74:49]};
+        end
+    endfunction
+
+    // absMvdComp of the bottom row and the right column, from the newest
+    // partitions, {y, x} per 8x8 block
+    wire [23:0] amvd_bottom = {amvd_0, (kind == MB_P16X16 || kind == MB_P16X8) ? amvd_0 : amvd_1};
+    wire [23:0] amvd_right = {amvd_0, (kind == MB_P16X8) ? amvd_1 : (kind == MB_P8X8) ? amvd_2 : amvd_0};
+
+    wire [29:0] left_top_block = have_left ? {1'b1, left_top_ref, left_top_mv} : NONE;
+    wire [29:0] left_bottom_block = have_left ? {1'b1, left_bottom_ref, left_bottom_mv} : NONE;
+
+    // A, B and C of the partition in flight. B and C trade places where
+    // the predictor treats them alike, which keeps these multiplexers small.
+    reg  [29:0] neighbor_a;
+    reg  [29:0] neighbor_b;
+    reg  [29:0] neighbor_c;
+    always @* begin
+        neighbor_a = left_top_block;
+        neighbor_b = top_left_block;
+        neighbor_c = corner_block;
+        case ({kind, mv_part})
+            {MB_P16X8, 2'd1}: begin
+                neighbor_a = left_bottom_block;
+                neighbor_b = left_top_block;
+                neighbor_c = {1'b1, stored_0};
+            end
+            {MB_P8X16, 2'd0}, {MB_P8X8, 2'd0}:
+                neighbor_c = top_right_block;
+            {MB_P8X16, 2'd1}, {MB_P8X8, 2'd1}: begin
+                neighbor_a = {1'b1, stored_0};
+                neighbor_c = top_right_block;
+            end
+            {MB_P8X8, 2'd2}: begin
+                neighbor_a = left_bottom_block;
+                neighbor_b = {1'b1, stored_1};
+                neighbor_c = {1'b1, stored_0};
+            end
+            {MB_P8X8, 2'd3}: begin
+                neighbor_a = {1'b1, stored_0};
+                neighbor_b = {1'b1, stored_1};
+                neighbor_c = {1'b1, stored_2};
+            end
+            default: ;
+        endcase
+    end
+
     mv_predict mv_predictor (
         .clk(clk),
         .shape(kind),
         .part(mv_part),
         .ref_idx(part_ref[2*mv_part +: 2]),
-        .left_avail(have_left),
-        .left_top_ref(left_top_ref),
-        .left_top_mv(left_top_mv),
-        .left_bottom_ref(left_bottom_ref),
-        .left_bottom_mv(left_bottom_mv),
-        .top_avail(have_top),
-        .top_left_ref(top[4] ? 3'b111 : {1'b0, top[46:45]}),
-        .top_left_mv(top[4] ? 26'd0 : top[74:49]),
-        .top_right_ref(top[4] ? 3'b111 : {1'b0, top[48:47]}),
-        .top_right_mv(top[4] ? 26'd0 : top[100:75]),
-        .corner_avail(have_corner),
-        .corner_ref(corner[4] ? 3'b111 : {1'b0, corner[48:47]}),
-        .corner_mv(corner[4] ? 26'd0 : corner[100:75]),
-        .quad0_ref(quad_ref[2:0]),
-        .quad0_mv(quad_mv[25:0]),
-        .quad1_ref(quad_ref[5:3]),
-        .quad1_mv(quad_mv[51:26]),
-        .quad2_ref(quad_ref[8:6]),
-        .quad2_mv(quad_mv[77:52]),
+        .a(neighbor_a),
+        .b(neighbor_b),
+        .c(neighbor_c),
         .mvp_x(mvp_x),
         .mvp_y(mvp_y)
     );
 
-    reg  [35:0] mvd_pair;
-    always @* begin
-        case (mv_part)
-            2'd0: mvd_pair = part_mvd[35:0];
-            2'd1: mvd_pair = part_mvd[71:36];
-            2'd2: mvd_pair = part_mvd[107:72];
-            default: mvd_pair = part_mvd[143:108];
-        endcase
-    end
+    // mvd of each partition until its vector is summed
+    wire        mvd_store = !rst && !seg_start && bin_ok && mvd_final && comp;
+    always @(posedge clk)
+        if (mvd_store)
+            part_mvd[part] <= {mvd_value, mvd_x};
+    wire [35:0] mvd_pair = part_mvd[mv_part];
 
-    wire [17:0] mv_x_sum = {{4{mvp_x[13]}}, mvp_x} + mvd_pair[17:0];
-    wire [17:0] mv_y_sum = {{6{mvp_y[11]}}, mvp_y} + mvd_pair[35:18];
-    wire        mv_bad = $signed(mv_x_sum) < -18'sd8192 || $signed(mv_x_sum) > 18'sd8191
-                      || $signed(mv_y_sum) < -18'sd2048 || $signed(mv_y_sum) > 18'sd2047;
+    wire [17:0] mv_x_sum = {{4{mvp_x[13]}}, mvp_x} + ({18{mvd_pair[17]}} ^ {1'b0, mvd_pair[16:0]})
+                         + {17'd0, mvd_pair[17]};
+    wire [17:0] mv_y_sum = {{6{mvp_y[11]}}, mvp_y} + ({18{mvd_pair[35]}} ^ {1'b0, mvd_pair[34:18]})
+                         + {17'd0, mvd_pair[35]};
+    // in range when the bits above the field are copies of its sign
+    wire        mv_bad = (mv_x_sum[17:13] != 5'd0 && mv_x_sum[17:13] != 5'h1f)
+                      || (mv_y_sum[17:11] != 7'd0 && mv_y_sum[17:11] != 7'h7f);
     wire [25:0] mv_now = {mv_y_sum[11:0], mv_x_sum[13:0]};
     wire [2:0]  mv_ref = {1'b0, part_ref[2*mv_part +: 2]};
     wire        slot_free = !word_write;
     wire        mv_write = (mv_phase == MV_STORE || mv_phase == MV_AMVD) && slot_free;
+
+    // The last flags sit in a RAM of their own with one write port. A record
+    // end never meets a word write, because the engine is stopped from the
+    // end_of_slice_flag bin until the next macroblock starts.
+    wire       record_end = end_pending && !mv_busy && !error && !force_error;
+    wire       final_end = final_pending && commit_final && !mv_busy && !error;
+    wire       last_write = !rst && !seg_start && (record_end || final_end || word_write || mv_write);
+    wire [4:0] last_address = (record_end || final_end) ? write_pointer[4:0] - 5'd1
+                            : word_write ? word_address[4:0] : vector_slot[4:0];
+
+    always @(posedge clk)
+        if (last_write)
+            queue_last[last_address] <= record_end || final_end;
 
     // state
     always @(posedge clk) begin
@@ -510,15 +565,13 @@ module dec_values #(
 
             if (word_write) begin
                 queue[word_address[4:0]] <= word_data;
-                queue_last[word_address[4:0]] <= 1'b0;
                 if (word_in_slot)
                     header_done <= 1'b1;
                 else
                     write_pointer <= write_pointer + 6'd1;
             end else if (mv_write) begin
-                queue[vector_slot[4:0]] <= (mv_phase == MV_AMVD) ? {8'd0, quad_amvd[47:24]}
+                queue[vector_slot[4:0]] <= (mv_phase == MV_AMVD) ? {8'd0, amvd_bottom}
                                                                  : {4'd0, mv_now, mv_ref[1:0]};
-                queue_last[vector_slot[4:0]] <= 1'b0;
                 vector_slot <= vector_slot + 6'd1;
             end
 
@@ -544,18 +597,17 @@ module dec_values #(
                 last_mb <= mb_last;
                 have_left <= left_avail;
                 have_top <= top_avail;
-                have_corner <= corner_avail;
-                top <= top_entry;
-                corner <= corner_entry;
+                top_left_block <= entry_block(top_avail, top_entry, 1'b0);
+                top_right_block <= entry_block(top_avail, top_entry, 1'b1);
+                corner_block <= entry_block(corner_avail, corner_entry, 1'b1);
                 kind <= MB_SKIP;
                 chroma_mode <= 2'd0;
                 i16_mode <= 2'd0;
-                modes <= {16{4'd2}};
+                // Blocks of macroblocks that are not I4x4 count as mode 2.
+                if (left_kind != MB_I4X4)
+                    row_modes <= {4{4'd2}};
+                column_modes <= top_entry[25:10];
                 part_ref <= 8'd0;
-                quad_ref <= 12'd0;
-                quad_mv <= 104'd0;
-                quad_amvd <= 48'd0;
-                mvd_current <= 24'd0;
                 mvd_class2 <= 4'd0;
                 mvd_count <= 3'd0;
                 cbf_raster <= 16'd0;
@@ -572,7 +624,7 @@ module dec_values #(
                 MV_PREDICT:
                     mv_phase <= MV_STORE;
                 MV_STORE: if (mv_write) begin
-                    store_vector(mv_now, mv_ref);
+                    {stored_2, stored_1, stored_0} <= {stored_1, stored_0, mv_ref, mv_now};
                     mv_part <= mv_part + 2'd1;
                     mv_phase <= (mv_part == mv_last) ? MV_AMVD : MV_WAIT;
                 end
@@ -582,13 +634,12 @@ module dec_values #(
             endcase
 
             // macroblock end, once its vectors are in and no error came up
-            if (end_pending && !mv_busy && !error && !force_error) begin
+            if (record_end) begin
                 end_pending <= 1'b0;
                 header_done <= 1'b0;
                 mb_done <= 1'b1;
                 mb_count <= mb_count + 8'd1;
                 commit_pointer <= write_pointer;
-                queue_last[write_pointer[4:0] - 5'd1] <= 1'b1;
                 left_kind <= kind;
                 left_cbpl <= (kind == MB_SKIP) ? 4'd0 : cbpl_held;
                 left_cbpc <= (kind == MB_SKIP) ? 2'd0 : cbpc_held;
@@ -597,19 +648,28 @@ module dec_values #(
                 left_cbf_dc <= cbf_dc;
                 left_cbf_cdc <= cbf_cdc;
                 left_cbf_cac <= {cbf_cac[7], cbf_cac[5], cbf_cac[3], cbf_cac[1]};
-                left_top_ref <= missing ? 3'b111 : quad_ref[5:3];
-                left_bottom_ref <= missing ? 3'b111 : quad_ref[11:9];
-                left_top_mv <= quad_mv[51:26];
-                left_bottom_mv <= quad_mv[103:78];
-                left_amvd <= {quad_amvd[47:42], quad_amvd[41:36], quad_amvd[23:18], quad_amvd[17:12]};
-                left_modes <= {modes[63:60], modes[47:44], modes[31:28], modes[15:12]};
+                // The right column takes the newest vector at the bottom and
+                // the vector of the upper or right partition at the top.
+                if (kind == MB_SKIP || missing) begin
+                    left_top_ref <= missing ? 3'b111 : 3'b000;
+                    left_bottom_ref <= missing ? 3'b111 : 3'b000;
+                    left_top_mv <= 26'd0;
+                    left_bottom_mv <= 26'd0;
+                end else begin
+                    {left_bottom_ref, left_bottom_mv} <= stored_0;
+                    case (kind)
+                        MB_P16X8: {left_top_ref, left_top_mv} <= stored_1;
+                        MB_P8X8:  {left_top_ref, left_top_mv} <= stored_2;
+                        default:  {left_top_ref, left_top_mv} <= stored_0;
+                    endcase
+                end
+                left_amvd <= (kind == MB_SKIP || missing) ? 24'd0 : amvd_right;
             end
 
-            if (final_pending && commit_final && !mv_busy && !error) begin
+            if (final_end) begin
                 final_pending <= 1'b0;
                 header_done <= 1'b0;
                 commit_pointer <= write_pointer;
-                queue_last[write_pointer[4:0] - 5'd1] <= 1'b1;
                 mb_count <= mb_count + 8'd1;
             end
 
@@ -637,9 +697,10 @@ module dec_values #(
                         if (elem == E_REM)
                             rem[k[1:0]] <= b;
                         if (mode_final) begin
-                            modes[4*raster(blk) +: 4] <= mode_now;
+                            row_modes[4*{blk[3], blk[1]} +: 4] <= mode_now;
+                            column_modes[4*{blk[2], blk[0]} +: 4] <= mode_now;
+                            mode_words <= {mode_now, mode_words[31:4]};
                             mode_pending <= blk[2:0] == 3'd7;
-                            mode_upper <= blk[3];
                         end
                     end
                     E_CHROMA:
@@ -655,20 +716,12 @@ module dec_values #(
                                 amvd_x <= amvd_now;
                                 // Partition 2 of a P8x8 reads these classes at
                                 // least three bins after partition 0 ends.
-                                if (part == 2'd0) begin
-                                    mvd_current[5:0] <= amvd_now;
+                                if (part == 2'd0)
                                     mvd_class2[1:0] <= class2_x;
-                                end
-                                if (part == 2'd1)
-                                    mvd_current[17:12] <= amvd_now;
                             end else begin
-                                if (part == 2'd0) begin
-                                    mvd_current[11:6] <= amvd_now;
+                                if (part == 2'd0)
                                     mvd_class2[3:2] <= class2_y;
-                                end
-                                if (part == 2'd1)
-                                    mvd_current[23:18] <= amvd_now;
-                                store_mvd({mvd_value, mvd_x}, {amvd_now, amvd_x});
+                                {amvd_2, amvd_1, amvd_0} <= {amvd_1, amvd_0, amvd_now, amvd_x};
                                 mvd_count <= mvd_count + 3'd1;
                             end
                         end
@@ -678,7 +731,7 @@ module dec_values #(
                         qp_delta_nonzero <= mapped != 6'd0;
                     end
                     E_CBF: if (b) begin
-                        sig_mask <= 16'd0;
+                        sig_count <= 5'd0;
                         case (cat)
                             3'd0: cbf_dc <= 1'b1;
                             3'd3: cbf_cdc[blk[0]] <= 1'b1;
@@ -686,16 +739,13 @@ module dec_values #(
                             default: cbf_raster[raster(blk)] <= 1'b1;
                         endcase
                     end
-                    E_SIG, E_LAST: begin
-                        if (elem == E_SIG && b)
-                            sig_mask[pos] <= 1'b1;
-                        else if (!(elem == E_LAST && b) && pos + 4'd1 == last_pos)
-                            sig_mask[last_pos] <= 1'b1;
-                    end
+                    E_SIG, E_LAST:
+                        if (sig_found || sig_last)
+                            sig_count <= sig_count + 5'd1;
                     E_LVL, E_LVL_SUF:
-                        level_abs <= level_step;
+                        magnitude <= magnitude_step;
                     E_LVL_SIGN:
-                        sig_mask[top_position] <= 1'b0;
+                        sig_count <= sig_count - 5'd1;
                     E_EOS: begin
                         cbpl_held <= cbpl;
                         cbpc_held <= cbpc;
@@ -710,96 +760,5 @@ module dec_values #(
             end
         end
     end
-
-    // mvd of a finished partition, kept per partition, and its absMvdComp per 8x8 block
-    task store_mvd;
-        input [35:0] mvd;
-        input [11:0] amvd;
-        begin
-            case (part)
-                2'd0: part_mvd[35:0] <= mvd;
-                2'd1: part_mvd[71:36] <= mvd;
-                2'd2: part_mvd[107:72] <= mvd;
-                default: part_mvd[143:108] <= mvd;
-            endcase
-            case (kind)
-                MB_P16X16:
-                    quad_amvd <= {4{amvd}};
-                MB_P16X8:
-                    if (part == 2'd0)
-                        quad_amvd[23:0] <= {2{amvd}};
-                    else
-                        quad_amvd[47:24] <= {2{amvd}};
-                MB_P8X16:
-                    if (part == 2'd0) begin
-                        quad_amvd[11:0] <= amvd;
-                        quad_amvd[35:24] <= amvd;
-                    end else begin
-                        quad_amvd[23:12] <= amvd;
-                        quad_amvd[47:36] <= amvd;
-                    end
-                default:
-                    case (part)
-                        2'd0: quad_amvd[11:0] <= amvd;
-                        2'd1: quad_amvd[23:12] <= amvd;
-                        2'd2: quad_amvd[35:24] <= amvd;
-                        default: quad_amvd[47:36] <= amvd;
-                    endcase
-            endcase
-        end
-    endtask
-
-    // motion vector of a predicted partition, per 8x8 block
-    task store_vector;
-        input [25:0] mv;
-        input [2:0]  ref_value;
-        begin
-            case (kind)
-                MB_P16X16: begin
-                    quad_ref <= {4{ref_value}};
-                    quad_mv <= {4{mv}};
-                end
-                MB_P16X8:
-                    if (mv_part == 2'd0) begin
-                        quad_ref[5:0] <= {2{ref_value}};
-                        quad_mv[51:0] <= {2{mv}};
-                    end else begin
-                        quad_ref[11:6] <= {2{ref_value}};
-                        quad_mv[103:52] <= {2{mv}};
-                    end
-                MB_P8X16:
-                    if (mv_part == 2'd0) begin
-                        quad_ref[2:0] <= ref_value;
-                        quad_ref[8:6] <= ref_value;
-                        quad_mv[25:0] <= mv;
-                        quad_mv[77:52] <= mv;
-                    end else begin
-                        quad_ref[5:3] <= ref_value;
-                        quad_ref[11:9] <= ref_value;
-                        quad_mv[51:26] <= mv;
-                        quad_mv[103:78] <= mv;
-                    end
-                default:
-                    case (mv_part)
-                        2'd0: begin
-                            quad_ref[2:0] <= ref_value;
-                            quad_mv[25:0] <= mv;
-                        end
-                        2'd1: begin
-                            quad_ref[5:3] <= ref_value;
-                            quad_mv[51:26] <= mv;
-                        end
-                        2'd2: begin
-                            quad_ref[8:6] <= ref_value;
-                            quad_mv[77:52] <= mv;
-                        end
-                        default: begin
-                            quad_ref[11:9] <= ref_value;
-                            quad_mv[103:78] <= mv;
-                        end
-                    endcase
-            endcase
-        end
-    endtask
 
 endmodule

@@ -1,9 +1,10 @@
 // Binary arithmetic encoder of the encode half. Commands (regular, bypass and
 // terminate bins, raw header bits, coder start, context initialization) go
-// through a four-stage pipeline: context read, state select with forwarding,
-// range update, low update. The low stage turns each bin's renormalization
-// into one event record, and the put stage expands outstanding bits and packs
-// bytes, to which the CRC-32 is appended at the end of the slice.
+// through a five-stage pipeline: context read, state select with forwarding,
+// rangeLPS read, range update, low update. The low stage turns each bin's
+// renormalization into one event record, and the put stage expands
+// outstanding bits and packs bytes, to which the CRC-32 is appended at the end
+// of the slice.
 `ifndef DEC_TABLE_DIR
 `define DEC_TABLE_DIR "rtl/gen/"
 `endif
@@ -39,6 +40,7 @@ module enc_engine #(
     localparam EV_START = 2'd2;
 
     // Tables
+    (* ram_style = "block" *)
     reg [7:0] range_lps_rom [0:255];
     reg [7:0] trans_lps_rom [0:63];
     reg [7:0] trans_mps_rom [0:63];
@@ -84,17 +86,19 @@ module enc_engine #(
     end
 
     // Pipeline registers
-    reg        b_valid, m_valid, r_valid, l_valid;
-    reg [2:0]  b_op, m_op, r_op;
+    reg        b_valid, m_valid, t_valid, r_valid, l_valid;
+    reg [2:0]  b_op, m_op, t_op, r_op;
     reg        b_bin, m_bin;
-    reg [8:0]  b_ctx, m_ctx, r_ctx, l_ctx;
-    reg [20:0] b_raw, m_raw, r_raw;
-    reg        b_regular, m_regular, r_regular, l_regular;
-    reg        m_forward_r, m_forward_l, m_forward_p;
+    reg [8:0]  b_ctx, m_ctx, t_ctx, l_ctx;
+    reg [20:0] b_raw, m_raw, t_raw, r_raw;
+    reg        b_regular, m_regular, t_regular, l_regular;
+    reg        m_forward_t, m_forward_l, m_forward_p;
     reg [6:0]  b_state;
-    reg [6:0]  r_next, l_next, p_next;
+    reg [6:0]  t_next, l_next, p_next;
 
-    // M stage results
+    // M and T stage results
+    reg [31:0] t_lps_range;
+    reg        t_lps;
     reg [31:0] r_lps_range;
     reg        r_lps;
 
@@ -117,13 +121,13 @@ module enc_engine #(
     wire       event_pop;
 
     // Issue is allowed while the event FIFO has room for everything in
-    // flight: five stages and the push register. The count is compared a
+    // flight: six stages and the push register. The count is compared a
     // cycle early, so the limit leaves one more place.
     always @(posedge clk) begin
         if (rst)
             cmd_ready <= 1'b0;
         else
-            cmd_ready <= !init_busy && !start_init && event_count <= 5'd9;
+            cmd_ready <= !init_busy && !start_init && event_count <= 5'd8;
     end
 
     // Issue and B stage
@@ -148,7 +152,7 @@ module enc_engine #(
     end
 
     // M stage input, with forwarding flags set against the bins that will be
-    // in R, L and P when this bin reaches M
+    // in T, L and P when this bin reaches M
     always @(posedge clk) begin
         if (rst) begin
             m_valid <= 1'b0;
@@ -161,89 +165,86 @@ module enc_engine #(
         m_raw       <= b_raw;
         m_regular   <= b_regular;
         b_state     <= ram_copy0_out[6:0];
-        m_forward_r <= b_regular && m_regular && b_ctx == m_ctx;
-        m_forward_l <= b_regular && r_regular && b_ctx == r_ctx;
+        m_forward_t <= b_regular && m_regular && b_ctx == m_ctx;
+        m_forward_l <= b_regular && t_regular && b_ctx == t_ctx;
         m_forward_p <= b_regular && l_regular && b_ctx == l_ctx;
     end
 
-    // M stage: state select and table look-up
+    // M stage: state select, next state and the rangeLPS row address
     reg  [6:0] m_state;
-    reg  [7:0] m_lps_range [0:3];
     wire       m_mps = m_state[0];
     wire [5:0] m_index = m_state[6:1];
     wire       m_is_lps = m_bin != m_mps;
-    integer    quarter;
 
     always @(*) begin
-        if (m_forward_r)
-            m_state = r_next;
+        if (m_forward_t)
+            m_state = t_next;
         else if (m_forward_l)
             m_state = l_next;
         else if (m_forward_p)
             m_state = p_next;
         else
             m_state = b_state;
+    end
 
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
-            if (m_op == OP_TERMINATE)
-                m_lps_range[quarter] = 8'd2;
-            else
-                m_lps_range[quarter] = range_lps_rom[{m_index, quarter[1:0]}];
-        end
+    // T stage: the block RAM reads the four rangeLPS of the state (synthesis
+    // merges the four reads into one 32-bit port) while the new state is
+    // written back. The range stage waits a cycle for it, because the RAM
+    // output is too slow to feed the range update directly.
+    always @(posedge clk) begin
+        t_lps_range[7:0]   <= range_lps_rom[{m_index, 2'd0}];
+        t_lps_range[15:8]  <= range_lps_rom[{m_index, 2'd1}];
+        t_lps_range[23:16] <= range_lps_rom[{m_index, 2'd2}];
+        t_lps_range[31:24] <= range_lps_rom[{m_index, 2'd3}];
     end
 
     always @(posedge clk) begin
         if (rst) begin
+            t_valid <= 1'b0;
             r_valid <= 1'b0;
         end else begin
-            r_valid <= m_valid;
+            t_valid <= m_valid;
+            r_valid <= t_valid;
         end
-        r_op      <= m_op;
-        r_ctx     <= m_ctx;
-        r_raw     <= m_raw;
-        r_regular <= m_regular;
-        r_lps     <= (m_op == OP_REGULAR) ? m_is_lps : m_bin;
-        r_next    <= m_is_lps ? {trans_lps_rom[m_index][5:0], m_mps ^ (m_index == 6'd0)}
-                              : {trans_mps_rom[m_index][5:0], m_mps};
-        for (quarter = 0; quarter < 4; quarter = quarter + 1)
-            r_lps_range[8*quarter +: 8] <= m_lps_range[quarter];
+        t_op        <= m_op;
+        t_ctx       <= m_ctx;
+        t_raw       <= m_raw;
+        t_regular   <= m_regular;
+        t_lps       <= (m_op == OP_REGULAR) ? m_is_lps : m_bin;
+        t_next      <= m_is_lps ? {trans_lps_rom[m_index][5:0], m_mps ^ (m_index == 6'd0)}
+                                : {trans_mps_rom[m_index][5:0], m_mps};
+        r_op        <= t_op;
+        r_raw       <= t_raw;
+        r_lps       <= t_lps;
+        r_lps_range <= (t_op == OP_TERMINATE) ? {4{8'd2}} : t_lps_range;
     end
 
     // R stage: range update and state write-back
     //
-    // The MPS range and its renormalization are worked out for all four
-    // quarters at once, and the range bits only select among them. The
-    // format caps rangeTabLPS at 144 + 32q in quarter q, so an MPS range is at
-    // least 112 and needs at most two steps (a terminate bin at most one).
-    reg  [8:0] r_mps_candidate [0:3];
-    reg  [2:0] r_mps_candidate_shift [0:3];
-    reg  [2:0] r_lps_candidate_shift [0:3];
-    reg  [8:0] r_lps_candidate [0:3];
+    // The range bits pick the quarter's rangeLPS first, and the MPS range and
+    // both renormalizations are worked out once from it. The format caps
+    // rangeTabLPS at 144 + 32q in quarter q, so an MPS range is at least 112
+    // and needs at most two steps (a terminate bin at most one).
     wire [1:0] r_quarter = coder_range[7:6];
+    wire [7:0] r_lps_selected = r_lps_range[8*r_quarter +: 8];
+    wire [8:0] r_mps_range = coder_range - {1'b0, r_lps_selected};
+    wire [2:0] r_mps_shift = r_mps_range[8] ? 3'd0 : r_mps_range[7] ? 3'd1 : 3'd2;
+    wire [8:0] r_mps_normal = r_mps_range << r_mps_shift;
+    reg  [2:0] r_lps_steps;
 
     always @(*) begin
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
-            r_mps_candidate[quarter] = coder_range - {1'b0, r_lps_range[8*quarter +: 8]};
-            r_mps_candidate_shift[quarter] = r_mps_candidate[quarter][8] ? 3'd0
-                                           : r_mps_candidate[quarter][7] ? 3'd1 : 3'd2;
-            casez (r_lps_range[8*quarter +: 8])
-                8'b1???????: r_lps_candidate_shift[quarter] = 3'd1;
-                8'b01??????: r_lps_candidate_shift[quarter] = 3'd2;
-                8'b001?????: r_lps_candidate_shift[quarter] = 3'd3;
-                8'b0001????: r_lps_candidate_shift[quarter] = 3'd4;
-                8'b00001???: r_lps_candidate_shift[quarter] = 3'd5;
-                8'b000001??: r_lps_candidate_shift[quarter] = 3'd6;
-                default:     r_lps_candidate_shift[quarter] = 3'd7;
-            endcase
-            r_lps_candidate[quarter] = {1'b0, r_lps_range[8*quarter +: 8]} << r_lps_candidate_shift[quarter];
-        end
+        casez (r_lps_selected)
+            8'b1???????: r_lps_steps = 3'd1;
+            8'b01??????: r_lps_steps = 3'd2;
+            8'b001?????: r_lps_steps = 3'd3;
+            8'b0001????: r_lps_steps = 3'd4;
+            8'b00001???: r_lps_steps = 3'd5;
+            8'b000001??: r_lps_steps = 3'd6;
+            default:     r_lps_steps = 3'd7;
+        endcase
     end
 
-    wire [8:0] r_mps_range = r_mps_candidate[r_quarter];
-    wire [2:0] r_mps_shift = r_mps_candidate_shift[r_quarter];
-    wire [8:0] r_mps_normal = r_mps_range << r_mps_shift;
-    wire [8:0] r_lps_value = r_lps_candidate[r_quarter];
-    wire [2:0] r_lps_steps = r_lps_candidate_shift[r_quarter];
+    wire [8:0] r_lps_value = {1'b0, r_lps_selected} << r_lps_steps;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -262,10 +263,10 @@ module enc_engine #(
             end
         end
         l_op      <= r_op;
-        l_ctx     <= r_ctx;
+        l_ctx     <= t_ctx;
         l_raw     <= r_raw;
-        l_regular <= r_regular;
-        l_next    <= r_next;
+        l_regular <= t_regular;
+        l_next    <= t_next;
         l_lps     <= r_lps;
         if (r_op == OP_BYPASS) begin
             l_add   <= coder_range;
@@ -283,8 +284,8 @@ module enc_engine #(
             ram_write         = 1'b1;
             ram_write_address = init3_index;
         end else begin
-            ram_write         = r_valid && r_regular;
-            ram_write_address = r_ctx;
+            ram_write         = t_valid && t_regular;
+            ram_write_address = t_ctx;
         end
     end
 
@@ -420,7 +421,7 @@ module enc_engine #(
         else
             init_pre = init_pre_wide[6:0];
         if (!init_busy)
-            ram_write_data = {2'b00, r_next};
+            ram_write_data = {2'b00, t_next};
         else if (init_pre <= 7'd63)
             ram_write_data = {2'b00, 6'd63 - init_pre[5:0], 1'b0};
         else
@@ -445,7 +446,7 @@ module enc_engine #(
             end
 
             // wait for the write stage to drain before taking the write port
-            if (init_busy && !init_reading && !b_valid && !m_valid && !r_valid &&
+            if (init_busy && !init_reading && !b_valid && !m_valid && !t_valid &&
                 !init0_valid && !init1_valid && !init2_valid && !init3_valid)
                 init_reading <= 1'b1;
             if (init_reading) begin
@@ -803,7 +804,7 @@ module enc_engine #(
         end
     end
 
-    assign idle = !init_busy && !b_valid && !m_valid && !r_valid && !l_valid && !e_valid && !event_push &&
+    assign idle = !init_busy && !b_valid && !m_valid && !t_valid && !r_valid && !l_valid && !e_valid && !event_push &&
                   event_count == 5'd0 && !event_ready && put_idle && !chunk_valid &&
                   packer_count == 4'd0 && !end_pending && byte_count == 4'd0;
 

@@ -1,7 +1,8 @@
 // Motion-vector predictor of one partition over two cycles: the comparisons
-// are registered first and the selection follows. References are 3-bit two's
-// complement, -1 for intra or unavailable neighbors; C is already replaced by
-// D where the format says so.
+// are registered first and the selection follows, while the inputs hold.
+// References are 3-bit two's complement, -1 for intra or unavailable
+// neighbors. C is already replaced by D where the format says so, and B and C
+// already carry A's values where A is the only available neighbor.
 module enc_mv_predict (
     input  wire               clk,
 
@@ -9,15 +10,12 @@ module enc_mv_predict (
     input  wire               partition,
     input  wire [1:0]         ref_index,
 
-    input  wire               a_avail,
     input  wire signed [2:0]  a_ref,
     input  wire signed [13:0] a_mvx,
     input  wire signed [11:0] a_mvy,
-    input  wire               b_avail,
     input  wire signed [2:0]  b_ref,
     input  wire signed [13:0] b_mvx,
     input  wire signed [11:0] b_mvy,
-    input  wire               c_avail,
     input  wire signed [2:0]  c_ref,
     input  wire signed [13:0] c_mvx,
     input  wire signed [11:0] c_mvy,
@@ -29,23 +27,11 @@ module enc_mv_predict (
     localparam P16X8 = 3'd2;
     localparam P8X16 = 3'd3;
 
-    // With only A available, B and C take A's values. The directional rules
-    // never pick a copied B or C, because an unavailable neighbor has
-    // reference -1.
-    wire              copy_a = !b_avail && !c_avail && a_avail;
-    wire signed [2:0] b_ref_used = copy_a ? a_ref : b_ref;
-    wire signed [2:0] c_ref_used = copy_a ? a_ref : c_ref;
-    wire signed [13:0] b_mvx_used = copy_a ? a_mvx : b_mvx;
-    wire signed [11:0] b_mvy_used = copy_a ? a_mvy : b_mvy;
-    wire signed [13:0] c_mvx_used = copy_a ? a_mvx : c_mvx;
-    wire signed [11:0] c_mvy_used = copy_a ? a_mvy : c_mvy;
     wire signed [2:0] ref_wide = {1'b0, ref_index};
 
     // Stage 1
     reg  [1:0]         choice;
     reg                x_ab, x_bc, x_ac, y_ab, y_bc, y_ac;
-    reg  signed [13:0] a_x, b_x, c_x;
-    reg  signed [11:0] a_y, b_y, c_y;
 
     localparam CHOOSE_A      = 2'd0;
     localparam CHOOSE_B      = 2'd1;
@@ -53,8 +39,8 @@ module enc_mv_predict (
     localparam CHOOSE_MEDIAN = 2'd3;
 
     wire a_match = a_ref == ref_wide;
-    wire b_match = b_ref_used == ref_wide;
-    wire c_match = c_ref_used == ref_wide;
+    wire b_match = b_ref == ref_wide;
+    wire c_match = c_ref == ref_wide;
 
     always @(posedge clk) begin
         if (kind == P16X8 && !partition && b_ref == ref_wide)
@@ -72,14 +58,12 @@ module enc_mv_predict (
         else
             choice <= CHOOSE_MEDIAN;
 
-        a_x <= a_mvx;  b_x <= b_mvx_used;  c_x <= c_mvx_used;
-        a_y <= a_mvy;  b_y <= b_mvy_used;  c_y <= c_mvy_used;
-        x_ab <= a_mvx < b_mvx_used;
-        x_bc <= b_mvx_used < c_mvx_used;
-        x_ac <= a_mvx < c_mvx_used;
-        y_ab <= a_mvy < b_mvy_used;
-        y_bc <= b_mvy_used < c_mvy_used;
-        y_ac <= a_mvy < c_mvy_used;
+        x_ab <= a_mvx < b_mvx;
+        x_bc <= b_mvx < c_mvx;
+        x_ac <= a_mvx < c_mvx;
+        y_ab <= a_mvy < b_mvy;
+        y_bc <= b_mvy < c_mvy;
+        y_ac <= a_mvy < c_mvy;
     end
 
     // Stage 2: median from the three ordered pairs
@@ -100,12 +84,12 @@ module enc_mv_predict (
 
     always @(*) begin
         case (choice)
-            CHOOSE_A:     begin pred_mvx = a_x;     pred_mvy = a_y;     end
-            CHOOSE_B:     begin pred_mvx = b_x;     pred_mvy = b_y;     end
-            CHOOSE_C:     begin pred_mvx = c_x;     pred_mvy = c_y;     end
+            CHOOSE_A: begin pred_mvx = a_mvx; pred_mvy = a_mvy; end
+            CHOOSE_B: begin pred_mvx = b_mvx; pred_mvy = b_mvy; end
+            CHOOSE_C: begin pred_mvx = c_mvx; pred_mvy = c_mvy; end
             default: begin
-                pred_mvx = (x_middle == 2'd1) ? b_x : (x_middle == 2'd2) ? c_x : a_x;
-                pred_mvy = (y_middle == 2'd1) ? b_y : (y_middle == 2'd2) ? c_y : a_y;
+                pred_mvx = (x_middle == 2'd1) ? b_mvx : (x_middle == 2'd2) ? c_mvx : a_mvx;
+                pred_mvy = (y_middle == 2'd1) ? b_mvy : (y_middle == 2'd2) ? c_mvy : a_mvy;
             end
         endcase
     end

@@ -88,12 +88,11 @@ module lane #(
     reg  [7:0]  row_width;
     reg         row_finished;
 
-    // segment table: segment word halves and parameter words
-    reg  [31:0] segment_low    [0:15];
-    reg  [31:0] segment_high   [0:15];
-    reg  [31:0] segment_param0 [0:15];
-    reg  [31:0] segment_param1 [0:15];
-    // copies for the entry side: source, tile top and the column range
+    // Segment table in block RAM, four words a segment (segment word low and
+    // high, parameter words 0 and 1). The entry side keeps its own small
+    // copies of source, tile top and end column, and the failing column.
+    (* no_rw_check *)
+    reg  [31:0] segment_table  [0:63];
     reg  [12:0] segment_side   [0:15];
     reg  [7:0]  segment_failed [0:15];
 
@@ -102,12 +101,7 @@ module lane #(
 
     always @(posedge clk) begin
         if (job_take && job_state == J_SEGMENT) begin
-            case (load_word)
-                2'd0: segment_low[load_segment]    <= job_data;
-                2'd1: segment_high[load_segment]   <= job_data;
-                2'd2: segment_param0[load_segment] <= job_data;
-                default: segment_param1[load_segment] <= job_data;
-            endcase
+            segment_table[{load_segment, load_word}] <= job_data;
             if (load_word == 2'd0)
                 segment_side[load_segment] <= {job_data[21:18], job_data[22], job_data[7:0] + job_data[15:8]};
         end
@@ -120,6 +114,7 @@ module lane #(
     localparam W_FILL   = 3'd3;
     localparam W_NEXT   = 3'd4;
     localparam W_WAIT   = 3'd5;
+    localparam W_LOAD   = 3'd6;
 
     reg  [2:0]  walk_state;
     reg  [3:0]  walk_segment;
@@ -129,9 +124,11 @@ module lane #(
     reg         failed_write;
     reg  [7:0]  failed_x;
 
-    wire [31:0] walk_low    = segment_low[walk_segment];
-    wire [31:0] walk_high   = segment_high[walk_segment];
-    wire [63:0] walk_word   = {walk_high, walk_low};
+    reg  [2:0]  table_step;
+    reg  [31:0] table_word;
+    reg  [31:0] walk_param0;
+    reg  [31:0] walk_param1;
+    reg  [63:0] walk_word;
     wire [7:0]  walk_x0     = walk_word[7:0];
     wire [7:0]  walk_width  = walk_word[15:8];
     wire [1:0]  walk_kind   = walk_word[17:16];
@@ -140,6 +137,9 @@ module lane #(
     wire        walk_no_reference = walk_word[23];
     wire [20:0] walk_address = walk_word[44:24];
     wire [16:0] walk_length = walk_word[63:47];
+
+    always @(posedge clk)
+        table_word <= segment_table[{walk_segment, table_step[1:0]}];
 
     // One write port: the job sets "no failure", the walker a failing column.
     always @(posedge clk) begin
@@ -172,8 +172,8 @@ module lane #(
         .clk(clk), .rst(rst),
         .seg_valid(seg_valid), .seg_ready(seg_ready),
         .seg_x0(walk_x0), .seg_width(walk_width), .seg_tile_top(walk_tile_top),
-        .seg_nal_length(walk_length), .seg_param0(segment_param0[walk_segment]),
-        .seg_param1(segment_param1[walk_segment]), .bin_limit(BIN_LIMIT),
+        .seg_nal_length(walk_length), .seg_param0(walk_param0),
+        .seg_param1(walk_param1), .bin_limit(BIN_LIMIT),
         .in_valid(dec_in_valid), .in_ready(dec_in_ready), .in_data(rd_data),
         .top_req(dec_top_req), .top_x(dec_top_x), .top_valid(dec_top_valid), .top_entry(top_word0),
         .rec_valid(dec_rec_valid), .rec_ready(dec_rec_ready), .rec_data(dec_rec_data), .rec_last(dec_rec_last),
@@ -255,8 +255,24 @@ module lane #(
 
             case (walk_state)
                 W_IDLE: if (job_state == J_RUN && !row_finished) begin
-                    walk_segment   <= 4'd0;
-                    walk_state     <= W_START;
+                    walk_segment <= 4'd0;
+                    table_step   <= 3'd0;
+                    walk_state   <= W_LOAD;
+                end
+
+                // the table answers a cycle after the address
+                W_LOAD: begin
+                    table_step <= table_step + 3'd1;
+                    case (table_step)
+                        3'd1: walk_word[31:0]  <= table_word;
+                        3'd2: walk_word[63:32] <= table_word;
+                        3'd3: walk_param0      <= table_word;
+                        3'd4: begin
+                            walk_param1 <= table_word;
+                            walk_state  <= W_START;
+                        end
+                        default: ;
+                    endcase
                 end
 
                 W_START: begin
@@ -271,7 +287,7 @@ module lane #(
                         // a NAL unit that runs past the ring end is read in two parts
                         if (ring_wraps) begin
                             rd_cmd_len     <= 17'd0 - {walk_address[16:0]};
-                            second_length  <= walk_length - (17'd0 - walk_address[16:0]);
+                            second_length  <= ring_end[16:0];
                             second_pending <= 1'b1;
                         end else begin
                             rd_cmd_len <= walk_length;
@@ -327,7 +343,8 @@ module lane #(
 
                 W_NEXT: begin
                     walk_segment <= walk_segment + 4'd1;
-                    walk_state   <= (walk_segment == segment_total) ? W_WAIT : W_START;
+                    table_step   <= 3'd0;
+                    walk_state   <= (walk_segment == segment_total) ? W_WAIT : W_LOAD;
                 end
 
                 default: if (row_finished) walk_state <= W_IDLE;
@@ -349,7 +366,11 @@ module lane #(
     wire [7:0]   enc_byte_data;
     wire         enc_byte_last;
     wire         enc_idle;
-    reg  [149:0] top_entry_wide;
+    // One word-0 register serves both halves. A decode answer is taken in
+    // the cycle after T_DATA0 and an encode answer in the cycle after
+    // T_DATA1, and the next load comes two cycles later at the earliest.
+    reg  [143:0] top_hold;
+    reg  [5:0]   top_word1;
 
     lane_encode #(.MEM_DIR(MEM_DIR)) encode (
         .clk(clk), .rst(rst),
@@ -358,7 +379,7 @@ module lane #(
         .row_first(row_first), .row_picture(row_picture), .row_qp(qp_value),
         .rec_valid(enc_rec_valid), .rec_ready(enc_rec_ready), .rec_data(enc_rec_data),
         .top_request(enc_top_request), .top_x(enc_top_x), .top_valid(enc_top_valid),
-        .top_entry(top_entry_wide),
+        .top_entry({top_word1, top_hold}),
         .entry_valid(entry_valid), .entry_x(entry_x), .entry_data(entry_data),
         .byte_valid(enc_byte_valid), .byte_ready(enc_byte_ready), .byte_data(enc_byte_data),
         .byte_last(enc_byte_last), .idle(enc_idle)
@@ -434,19 +455,22 @@ module lane #(
     // row (or any later row) counts as past every column.
     reg  [31:0]  gate_row;
     reg  [8:0]   gate_x;
-    wire [31:0]  row_before = row_g - 32'd1;
-    wire [31:0]  row_lead = gate_row - row_before;
-    wire         gate_later = !row_lead[31] && row_lead != 32'd0;
+    // gate_row - row_g is -1 while the previous lane is on row g-1, and from 0
+    // up once it has moved past it.
+    wire [31:0]  row_lead = gate_row - row_g;
+    wire         lead_ones = &row_lead[30:0];
+    wire         gate_same = row_lead[31] && lead_ones;
+    wire         gate_later = !row_lead[31] && !lead_ones;
 
     function gate_open;
         input [7:0] x;
-        gate_open = gate_later || (gate_row == row_before && gate_x > {1'b0, x});
+        gate_open = gate_later || (gate_same && gate_x > {1'b0, x});
     endfunction
 
     // A row counts as finished only when its own columns are written and
     // row g-1 has finished too. Otherwise a narrow row would let a later
     // lane overwrite entries that a wider row above still has to read.
-    wire         previous_finished = gate_later || (gate_row == row_before && gate_x[8]);
+    wire         previous_finished = gate_later || (gate_same && gate_x[8]);
 
     localparam T_IDLE    = 3'd0;
     localparam T_DECODE  = 3'd1;
@@ -459,9 +483,7 @@ module lane #(
     reg  [7:0]   dec_top_column;
     reg          enc_top_pending;
     reg  [7:0]   enc_top_column;
-    reg  [143:0] top_hold;
-    reg  [143:0] top_word0_reg;
-    assign top_word0 = top_word0_reg;
+    assign top_word0 = top_hold;
 
     always @(posedge clk) begin
         gate_row <= prev_progress_row;
@@ -500,7 +522,7 @@ module lane #(
                 T_DECODE: top_state <= T_DATA0;
                 // a request that the decode half dropped meanwhile is not answered
                 T_DATA0: begin
-                    top_word0_reg <= store_rd_data;
+                    top_hold      <= store_rd_data;
                     dec_top_valid <= dec_top_req && dec_top_x == dec_top_column;
                     top_state     <= T_IDLE;
                 end
@@ -513,7 +535,7 @@ module lane #(
                     top_state <= T_DATA1;
                 end
                 default: begin
-                    top_entry_wide  <= {store_rd_data[5:0], top_hold};
+                    top_word1       <= store_rd_data[5:0];
                     enc_top_valid   <= 1'b1;
                     enc_top_pending <= 1'b0;
                     top_state       <= T_IDLE;
@@ -533,12 +555,10 @@ module lane #(
     reg          progress_pending;
     reg          columns_done;
 
-    wire [12:0]  side = segment_side[entry_segment];
-    wire [7:0]   side_end = side[7:0];
-    wire [12:0]  side_next = segment_side[entry_segment + 4'd1];
-    wire         entry_in_next = entry_x >= side_end;
-    wire [12:0]  entry_side = entry_in_next ? side_next : side;
-    wire [7:0]   entry_failed_x = segment_failed[entry_in_next ? entry_segment + 4'd1 : entry_segment];
+    // Entries come in column order, so the segment moves on after its last
+    // column and one read port serves each copy.
+    wire [12:0]  entry_side = segment_side[entry_segment];
+    wire [7:0]   entry_failed_x = segment_failed[entry_segment];
 
     row_store store (
         .clk(clk),
@@ -575,7 +595,7 @@ module lane #(
                 entry_word1   <= {138'd0, entry_data[149:144]};
                 entry_column  <= entry_x;
                 entry_second  <= 1'b1;
-                if (entry_in_next)
+                if (entry_x + 8'd1 >= entry_side[7:0])
                     entry_segment <= entry_segment + 4'd1;
             end else if (entry_second) begin
                 store_write      <= 1'b1;

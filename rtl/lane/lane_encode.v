@@ -117,11 +117,6 @@ module lane_encode #(
         end
     endfunction
 
-    function [3:0] block_index;
-        input [3:0] raster_position;
-        block_index = {raster_position[3], raster_position[1], raster_position[2], raster_position[0]};
-    endfunction
-
     function [5:0] clamp63;
         input [14:0] value;
         clamp63 = (value > 15'd63) ? 6'd63 : value[5:0];
@@ -155,13 +150,11 @@ module lane_encode #(
     reg         slice_p;
     reg         slice_idr;
     reg         first_row;
-    reg  [7:0]  mosaic_y;
     reg  [7:0]  width;
     reg  [15:0] picture;
     reg  [5:0]  slice_qp;
     reg  [7:0]  mb_x;
-    reg  [15:0] first_mb;
-    reg  [3:0]  multiply_step;
+    reg  [7:0]  multiply_count;
 
     // Macroblock header from word 0
     reg         mb_loaded;
@@ -214,7 +207,8 @@ module lane_encode #(
     wire [2:0]  luma_blocks = {2'b00, rec_data[10]} + rec_data[11] + rec_data[12] + rec_data[13];
     wire [4:0]  chroma_blocks = (rec_data[15:14] == 2'd2) ? 5'd10 : (rec_data[15:14] == 2'd1) ? 5'd2 : 5'd0;
     wire [15:0] level_value = rec_data[31:16];
-    wire [15:0] level_magnitude_minus1 = (level_value[15] ? -level_value : level_value) - 16'd1;
+    // |level| - 1 is ~level for a negative level
+    wire [15:0] level_magnitude_minus1 = level_value[15] ? ~level_value : level_value - 16'd1;
 
     always @(*) begin
         case (load_state)
@@ -467,7 +461,7 @@ module lane_encode #(
     // mvd of the current partition
     reg  [14:0] mvd_abs_x, mvd_abs_y;
     reg         mvd_neg_x, mvd_neg_y;
-    reg  [1:0]  mvd_inc_x, mvd_inc_y;
+    reg  [1:0]  mvd_inc;
     wire [14:0] mvd_abs = component ? mvd_abs_y : mvd_abs_x;
     wire        mvd_neg = component ? mvd_neg_y : mvd_neg_x;
     wire [8:0]  mvd_base = component ? 9'd47 : 9'd40;
@@ -482,8 +476,7 @@ module lane_encode #(
     reg  [4:0]  qp_delta_length;
 
     always @(posedge clk) begin
-        first_code      <= first_mb + 16'd1;
-        first_length    <= bit_length(first_mb + 16'd1);
+        first_length    <= bit_length(first_code);
         qp_delta_code   <= qp_delta_mapped + 7'd1;
         qp_delta_length <= bit_length({9'd0, qp_delta_mapped + 7'd1});
     end
@@ -492,26 +485,25 @@ module lane_encode #(
     assign idle = gen_state == G_IDLE && !cmd_valid && engine_idle;
 
     // Neighbor look-ups for the current step
-    //
-    // Edge position e runs along the shared edge: rows of A, columns of B.
-    function [3:0] edge_mode;
-        input [149:0] entry;
-        input [1:0]   position;
-        edge_mode = entry[E_MODES_LSB + 4*position +: 4];
-    endfunction
-
     // intra 4x4 prediction, worked out for the block after the current one
+    //
+    // The modes left of each block row and above each block column are kept
+    // as edge registers, loaded from the neighbors and overwritten by each
+    // block as it is predicted. In coding order the last block written into
+    // row y (column x) is always the one just left of (above) the next block
+    // there, so a 4:1 select replaces the look-up across the macroblock.
     reg  [3:0] block_ahead;
     reg        mode_hit;
     reg  [2:0] mode_remainder;
-    wire [3:0] block_raster = {block_ahead[3], block_ahead[1], block_ahead[2], block_ahead[0]};
-    wire [1:0] block_x4 = block_raster[1:0];
-    wire [1:0] block_y4 = block_raster[3:2];
-    wire [3:0] mode_left  = (block_x4 != 2'd0) ? mb_modes[4*block_index(block_raster - 4'd1) +: 4]
-                                               : edge_mode(left, block_y4);
-    wire [3:0] mode_above = (block_y4 != 2'd0) ? mb_modes[4*block_index(block_raster - 4'd4) +: 4]
-                                               : edge_mode(top, block_x4);
-    wire       mode_pred_dc = (block_x4 == 2'd0 && !left_avail) || (block_y4 == 2'd0 && !top_avail);
+    reg  [15:0] row_modes;
+    reg  [15:0] column_modes;
+    reg  [3:0]  row_dc;
+    reg  [3:0]  column_dc;
+    wire [1:0] block_x4 = {block_ahead[2], block_ahead[0]};
+    wire [1:0] block_y4 = {block_ahead[3], block_ahead[1]};
+    wire [3:0] mode_left  = row_modes[4*block_y4 +: 4];
+    wire [3:0] mode_above = column_modes[4*block_x4 +: 4];
+    wire       mode_pred_dc = row_dc[block_y4] || column_dc[block_x4];
     wire [3:0] mode_pred = mode_pred_dc ? 4'd2 : (mode_left < mode_above) ? mode_left : mode_above;
     wire [3:0] mode_current = mb_modes[4*block_ahead +: 4];
     wire [3:0] mode_rem = (mode_current < mode_pred) ? mode_current : mode_current - 4'd1;
@@ -527,8 +519,7 @@ module lane_encode #(
             default: begin part_quadrant = 2'd0;                  part_count = 3'd1; end
         endcase
     end
-    wire [27:0] part_word = mb_quad[part_quadrant];
-    wire [1:0]  part_ref = part_word[1:0];
+    wire [1:0]  part_ref = mb_quad[part_quadrant][1:0];
 
     // ref_idx and mvd contexts from the blocks left of and above the partition
     wire [1:0] ref_left_inside  = part_quadrant[1] ? quad_word2[1:0] : quad_word0[1:0];
@@ -548,50 +539,101 @@ module lane_encode #(
     wire [5:0] amvd_above_y = part_quadrant[1] ? cur_amvd_y[part_quadrant - 2'd2]
                                                : (top_avail ? top[(part_quadrant[0] ? E_AMY1_LSB : E_AMY0_LSB) +: 6] : 6'd0);
 
-    // Motion-vector prediction neighbors. Left and top halves: h = 0 is the
-    // upper half of A and the left half of B.
-    function [29:0] edge_motion;
-        input [149:0] entry;
-        input         half;
-        input         avail;
-        reg   [2:0]   kind;
-        begin
-            kind = entry[E_KIND_LSB +: 3];
-            if (!avail)
-                edge_motion = {1'b0, 3'b111, 26'd0};
-            else if (kind >= K_I4X4)
-                edge_motion = {1'b1, 3'b111, 26'd0};
-            else
-                edge_motion = {1'b1, 1'b0, entry[E_REF_LSB + 2*half +: 2],
-                               entry[(half ? E_MVX1_LSB : E_MVX0_LSB) +: 14],
-                               entry[(half ? E_MVY1_LSB : E_MVY0_LSB) +: 12]};
-        end
-    endfunction
+    // Motion-vector prediction neighbors, one a cycle (A, B, then C) through a
+    // shared select, and after them the partition's own word. Sources: 0 left
+    // upper, 1 left lower, 2 top left, 3 top right, 4 corner, 5..8 partition
+    // words 0..3 of this macroblock. C is already D where the top-right block
+    // is never available.
+    localparam N_LEFT_UPPER = 3'd0;
+    localparam N_LEFT_LOWER = 3'd1;
+    localparam N_TOP_LEFT   = 3'd2;
+    localparam N_TOP_RIGHT  = 3'd3;
+    localparam N_CORNER     = 3'd4;
+    localparam N_QUAD0      = 3'd5;
+    localparam N_QUAD1      = 3'd6;
+    localparam N_QUAD2      = 3'd7;
+    localparam N_OWN        = 4'd5;
 
-    function [29:0] quad_motion;
-        input [27:0] word;
-        quad_motion = {1'b1, 1'b0, word[1:0], word[15:2], word[27:16]};
-    endfunction
-
-    wire [29:0] left_upper  = edge_motion(left, 1'b0, left_avail);
-    wire [29:0] left_lower  = edge_motion(left, 1'b1, left_avail);
-    wire [29:0] top_left    = edge_motion(top, 1'b0, top_avail);
-    wire [29:0] top_right   = edge_motion(top, 1'b1, top_avail);
-    wire [29:0] corner      = !corner_avail ? {1'b0, 3'b111, 26'd0}
-                            : corner_intra  ? {1'b1, 3'b111, 26'd0}
-                            : {1'b1, 1'b0, corner_ref, corner_mvx, corner_mvy};
-
-    reg  [29:0] neighbor_a, neighbor_b, neighbor_c;
+    reg  [1:0] neighbor_pick;
+    reg  [8:0] neighbor_plan;
     always @(*) begin
         case ({mb_kind, part})
-            {K_P16X8, 2'd1}: begin neighbor_a = left_lower;  neighbor_b = quad_motion(quad_word0); neighbor_c = left_upper; end
-            {K_P8X16, 2'd0}: begin neighbor_a = left_upper;  neighbor_b = top_left;  neighbor_c = top_right; end
-            {K_P8X16, 2'd1}: begin neighbor_a = quad_motion(quad_word0); neighbor_b = top_right; neighbor_c = top_left; end
-            {K_P8X8,  2'd0}: begin neighbor_a = left_upper;  neighbor_b = top_left;  neighbor_c = top_right; end
-            {K_P8X8,  2'd1}: begin neighbor_a = quad_motion(quad_word0); neighbor_b = top_right; neighbor_c = top_left; end
-            {K_P8X8,  2'd2}: begin neighbor_a = left_lower;  neighbor_b = quad_motion(quad_word0); neighbor_c = quad_motion(quad_word1); end
-            {K_P8X8,  2'd3}: begin neighbor_a = quad_motion(quad_word2); neighbor_b = quad_motion(quad_word1); neighbor_c = quad_motion(quad_word0); end
-            default:         begin neighbor_a = left_upper;  neighbor_b = top_left;  neighbor_c = corner; end
+            {K_P16X8, 2'd1}: neighbor_plan = {N_LEFT_LOWER, N_QUAD0,     N_LEFT_UPPER};
+            {K_P8X16, 2'd0}: neighbor_plan = {N_LEFT_UPPER, N_TOP_LEFT,  N_TOP_RIGHT};
+            {K_P8X16, 2'd1}: neighbor_plan = {N_QUAD0,      N_TOP_RIGHT, N_TOP_LEFT};
+            {K_P8X8,  2'd0}: neighbor_plan = {N_LEFT_UPPER, N_TOP_LEFT,  N_TOP_RIGHT};
+            {K_P8X8,  2'd1}: neighbor_plan = {N_QUAD0,      N_TOP_RIGHT, N_TOP_LEFT};
+            {K_P8X8,  2'd2}: neighbor_plan = {N_LEFT_LOWER, N_QUAD0,     N_QUAD1};
+            {K_P8X8,  2'd3}: neighbor_plan = {N_QUAD2,      N_QUAD1,     N_QUAD0};
+            default:         neighbor_plan = {N_LEFT_UPPER, N_TOP_LEFT,  N_CORNER};
+        endcase
+    end
+
+    // With A the only available neighbor, B and C are read from A's source
+    // too, as the median rule copies A into them.
+    function source_avail;
+        input [2:0] source;
+        input [2:0] flags;
+        case (source)
+            N_LEFT_UPPER, N_LEFT_LOWER: source_avail = flags[0];
+            N_TOP_LEFT, N_TOP_RIGHT:    source_avail = flags[1];
+            N_CORNER:                   source_avail = flags[2];
+            default:                    source_avail = 1'b1;
+        endcase
+    endfunction
+
+    // The source is registered a cycle ahead, so the select lines of the wide
+    // multiplexer come straight from flops.
+    wire [2:0] avail_flags = {corner_avail, top_avail, left_avail};
+    wire       copy_a = source_avail(neighbor_plan[8:6], avail_flags) &&
+                        !source_avail(neighbor_plan[5:3], avail_flags) &&
+                        !source_avail(neighbor_plan[2:0], avail_flags);
+    reg  [3:0] neighbor_source;
+
+    always @(posedge clk) begin
+        if (neighbor_pick == 2'd3)
+            neighbor_source <= N_OWN + {2'b00, part_quadrant};
+        else if (copy_a && neighbor_pick != 2'd0)
+            neighbor_source <= {1'b0, neighbor_plan[8:6]};
+        else
+            neighbor_source <= {1'b0, neighbor_plan[3*(2'd2 - neighbor_pick) +: 3]};
+    end
+
+    // selected neighbor: {available, ref (3 bits, -1 for intra or none), mvx, mvy}
+    reg         neighbor_avail;
+    reg         neighbor_intra;
+    reg  [27:0] neighbor_fields;
+    wire [29:0] neighbor = !neighbor_avail ? {1'b0, 3'b111, 26'd0}
+                         : neighbor_intra  ? {1'b1, 3'b111, 26'd0}
+                         : {1'b1, 1'b0, neighbor_fields};
+
+    always @(*) begin
+        neighbor_avail  = 1'b1;
+        neighbor_intra  = 1'b0;
+        case (neighbor_source)
+            4'd0, 4'd1: begin
+                neighbor_avail  = left_avail;
+                neighbor_intra  = left_intra;
+                neighbor_fields = {left[E_REF_LSB + 2*neighbor_source[0] +: 2],
+                                   left[(neighbor_source[0] ? E_MVX1_LSB : E_MVX0_LSB) +: 14],
+                                   left[(neighbor_source[0] ? E_MVY1_LSB : E_MVY0_LSB) +: 12]};
+            end
+            4'd2, 4'd3: begin
+                neighbor_avail  = top_avail;
+                neighbor_intra  = top_intra;
+                neighbor_fields = {top[E_REF_LSB + 2*neighbor_source[0] +: 2],
+                                   top[(neighbor_source[0] ? E_MVX1_LSB : E_MVX0_LSB) +: 14],
+                                   top[(neighbor_source[0] ? E_MVY1_LSB : E_MVY0_LSB) +: 12]};
+            end
+            4'd4: begin
+                neighbor_avail  = corner_avail;
+                neighbor_intra  = corner_intra;
+                neighbor_fields = {corner_ref, corner_mvx, corner_mvy};
+            end
+            4'd5:    neighbor_fields = {quad_word0[1:0], quad_word0[15:2], quad_word0[27:16]};
+            4'd6:    neighbor_fields = {quad_word1[1:0], quad_word1[15:2], quad_word1[27:16]};
+            4'd7:    neighbor_fields = {quad_word2[1:0], quad_word2[15:2], quad_word2[27:16]};
+            default: neighbor_fields = {quad_word3[1:0], quad_word3[15:2], quad_word3[27:16]};
         endcase
     end
 
@@ -606,11 +648,16 @@ module lane_encode #(
     enc_mv_predict predictor (
         .clk(clk),
         .kind(mb_kind), .partition(part[0]), .ref_index(predict_ref),
-        .a_avail(predict_a[29]), .a_ref(predict_a[28:26]), .a_mvx(predict_a[25:12]), .a_mvy(predict_a[11:0]),
-        .b_avail(predict_b[29]), .b_ref(predict_b[28:26]), .b_mvx(predict_b[25:12]), .b_mvy(predict_b[11:0]),
-        .c_avail(predict_c[29]), .c_ref(predict_c[28:26]), .c_mvx(predict_c[25:12]), .c_mvy(predict_c[11:0]),
+        .a_ref(predict_a[28:26]), .a_mvx(predict_a[25:12]), .a_mvy(predict_a[11:0]),
+        .b_ref(predict_b[28:26]), .b_mvx(predict_b[25:12]), .b_mvy(predict_b[11:0]),
+        .c_ref(predict_c[28:26]), .c_mvx(predict_c[25:12]), .c_mvy(predict_c[11:0]),
         .pred_mvx(pred_mvx), .pred_mvy(pred_mvy)
     );
+
+    // one class adder: x in G_MVD0, y when the sign of x goes out
+    wire [5:0]  class_left  = (gen_state == G_MVD0) ? predict_left_x : predict_left_y;
+    wire [5:0]  class_above = (gen_state == G_MVD0) ? predict_above_x : predict_above_y;
+    wire [1:0]  mvd_class_now = mvd_class(class_left, class_above);
 
     reg  signed [14:0] mvd_x;
     reg  signed [12:0] mvd_y;
@@ -700,25 +747,28 @@ module lane_encode #(
     wire [4:0]  level_next_index = level_index + 5'd1;
     wire [14:0] level_minus1 = level_word[14:0];
 
+    // One read port: a block's first level is read in G_CBF, the one after
+    // the level being coded in every other state.
+    wire [4:0]  level_address = (gen_state == G_CBF) ? {gen_slot, 4'd0} : {gen_slot, level_next_index[3:0]};
+    wire [15:0] level_read = level_memory[level_address];
+
     always @(posedge clk)
-        level_following <= level_memory[{gen_slot, level_next_index[3:0]}];
+        level_following <= level_read;
     wire [2:0]  first_inc = (above_one != 3'd0) ? 3'd0 : (equal_one >= 3'd3) ? 3'd4 : equal_one + 3'd1;
     wire [2:0]  above_cap = (block_category == 3'd3) ? 3'd3 : 3'd4;
     wire [3:0]  rest_inc = 4'd5 + ((above_one > above_cap) ? {1'b0, above_cap} : {1'b0, above_one});
-    wire [15:0] level_suffix_value = {1'b0, level_minus1} - 16'd13;
 
     // The suffixes start 14 and 9 bins after their values settle, so their
-    // set-up is registered.
-    reg  [15:0] level_suffix;
-    reg  [4:0]  level_suffix_length;
-    reg  [15:0] mvd_suffix;
-    reg  [4:0]  mvd_suffix_length;
+    // set-up is registered. Level and mvd share it, because a level's prefix
+    // runs only in G_LEVEL and an mvd's only in G_MVD.
+    wire        escape_level = gen_state == G_LEVEL;
+    wire [15:0] escape_source = {1'b0, escape_level ? level_minus1 : mvd_abs} - (escape_level ? 16'd13 : 16'd1);
+    reg  [15:0] escape_value;
+    reg  [4:0]  escape_length;
 
     always @(posedge clk) begin
-        level_suffix        <= level_suffix_value;
-        level_suffix_length <= bit_length(level_suffix_value);
-        mvd_suffix          <= {1'b0, mvd_abs} - 16'd1;
-        mvd_suffix_length   <= bit_length({1'b0, mvd_abs} - 16'd1);
+        escape_value  <= escape_source;
+        escape_length <= bit_length(escape_source);
     end
 
     // mb_type bins: {terminate, ctx, bin, last}
@@ -829,9 +879,27 @@ module lane_encode #(
     // starts the next macroblock from the old word 0.
     assign mb_finished = advance && gen_state == G_DONE;
 
+    // next block's flag and remainder
+    wire mode_next = advance && (gen_state == G_PRED0 && extra_loaded ||
+                                 gen_state == G_PRED4 && (step == 4'd3 || (step == 4'd0 && mode_hit)));
+
     always @(posedge clk) begin
-        if (advance && (gen_state == G_PRED0 ||
-                        gen_state == G_PRED4 && (step == 4'd3 || (step == 4'd0 && mode_hit)))) begin
+        if (gen_state == G_TYPE) begin
+            row_modes    <= left[E_MODES_LSB +: 16];
+            column_modes <= top[E_MODES_LSB +: 16];
+            row_dc       <= {4{!left_avail}};
+            column_dc    <= {4{!top_avail}};
+        end else if (mode_next) begin
+            row_modes[4*block_y4 +: 4]    <= mode_current;
+            column_modes[4*block_x4 +: 4] <= mode_current;
+            row_dc[block_y4]              <= 1'b0;
+            column_dc[block_x4]           <= 1'b0;
+        end
+
+        // the remainder goes out from its least significant bit
+        if (advance && gen_state == G_PRED4 && step != 4'd0)
+            mode_remainder <= mode_remainder >> 1;
+        if (mode_next) begin
             mode_hit       <= mode_current == mode_pred;
             mode_remainder <= mode_rem[2:0];
         end
@@ -857,11 +925,12 @@ module lane_encode #(
                 top_next_valid <= 1'b1;
             end
 
-            // first_mb_in_slice = y * width, one bit a cycle
-            if (multiply_step != 4'd0) begin
-                if (mosaic_y[8 - multiply_step])
-                    first_mb <= first_mb + ({8'd0, width} << (8 - multiply_step));
-                multiply_step <= multiply_step - 4'd1;
+            // first_mb_in_slice + 1 = y * width + 1, one addition a cycle. At
+            // most 255 cycles, so it ends while the engine still initializes
+            // its contexts.
+            if (multiply_count != 8'd0) begin
+                first_code     <= first_code + {8'd0, width};
+                multiply_count <= multiply_count - 8'd1;
             end
 
             if (advance) begin
@@ -871,14 +940,13 @@ module lane_encode #(
                         slice_p            <= !row_intra;
                         slice_idr          <= row_idr;
                         first_row          <= row_first;
-                        mosaic_y           <= row_y;
                         width              <= row_width;
                         picture            <= row_picture;
                         slice_qp           <= row_qp;
                         qp_pred            <= row_qp;
                         prev_delta_nonzero <= 1'b0;
-                        first_mb           <= 16'd0;
-                        multiply_step      <= 4'd8;
+                        first_code         <= 16'd1;
+                        multiply_count     <= row_y;
                         mb_x               <= 8'd0;
                         left_avail         <= 1'b0;
                         row_active         <= 1'b1;
@@ -891,7 +959,7 @@ module lane_encode #(
                         gen_state          <= G_HEAD;
                     end
 
-                    G_HEAD: if (multiply_step == 4'd0) begin
+                    G_HEAD: if (multiply_count == 8'd0) begin
                         cmd_valid <= 1'b1;
                         step      <= step + 4'd1;
                         case (step)
@@ -936,6 +1004,7 @@ module lane_encode #(
                         step          <= 4'd0;
                         block_ahead   <= 4'd0;
                         part          <= 2'd0;
+                        neighbor_pick <= 2'd0;
                         gen_state     <= slice_p ? G_SKIP : G_TYPE;
                     end
 
@@ -967,7 +1036,7 @@ module lane_encode #(
                         if (step == 4'd0)
                             cmd_data <= regular(9'd68, mode_hit);
                         else
-                            cmd_data <= regular(9'd69, mode_remainder[step[1:0] - 2'd1]);
+                            cmd_data <= regular(9'd69, mode_remainder[0]);
                         step <= step + 4'd1;
                         if (step == 4'd3 || (step == 4'd0 && mode_hit)) begin
                             step        <= 4'd0;
@@ -980,10 +1049,8 @@ module lane_encode #(
                     G_CHROMA: begin
                         cmd_valid <= 1'b1;
                         step      <= step + 4'd1;
-                        if (step == 4'd0)
-                            cmd_data <= regular(9'd64 + {7'd0, chroma_inc}, mb_chroma_mode != 2'd0);
-                        else
-                            cmd_data <= regular(9'd67, {2'b00, mb_chroma_mode} > step);
+                        cmd_data  <= regular((step == 4'd0) ? 9'd64 + {7'd0, chroma_inc} : 9'd67,
+                                             {2'b00, mb_chroma_mode} > step);
                         if ({2'b00, mb_chroma_mode} == step || step == 4'd2) begin
                             step      <= 4'd0;
                             count     <= 6'd0;
@@ -995,10 +1062,8 @@ module lane_encode #(
                     G_REF: if (extra_loaded) begin
                         cmd_valid <= 1'b1;
                         step      <= step + 4'd1;
-                        if (step == 4'd0)
-                            cmd_data <= regular(9'd54 + {7'd0, ref_inc}, part_ref != 2'd0);
-                        else
-                            cmd_data <= regular((step == 4'd1) ? 9'd58 : 9'd59, {2'b00, part_ref} > step);
+                        cmd_data  <= regular((step == 4'd0) ? 9'd54 + {7'd0, ref_inc} : (step == 4'd1) ? 9'd58 : 9'd59,
+                                             {2'b00, part_ref} > step);
                         if ({2'b00, part_ref} == step) begin
                             step <= 4'd0;
                             part <= part + 2'd1;
@@ -1009,20 +1074,30 @@ module lane_encode #(
                         end
                     end
 
+                    // one set-up cycle, then A, B and C
                     G_MVP: begin
-                        predict_a    <= neighbor_a;
-                        predict_b    <= neighbor_b;
-                        predict_c    <= neighbor_c;
-                        predict_ref  <= part_ref;
-                        predict_word <= part_word;
+                        case (neighbor_pick)
+                            2'd1:    predict_a <= neighbor;
+                            2'd2:    predict_b <= neighbor;
+                            2'd3:    predict_c <= neighbor;
+                            default: ;
+                        endcase
+                        neighbor_pick   <= neighbor_pick + 2'd1;
+                        predict_ref     <= part_ref;
                         predict_left_x  <= amvd_left_x;
                         predict_left_y  <= amvd_left_y;
                         predict_above_x <= amvd_above_x;
                         predict_above_y <= amvd_above_y;
-                        gen_state    <= G_MVP1;
+                        if (neighbor_pick == 2'd3) begin
+                            neighbor_pick <= 2'd0;
+                            gen_state     <= G_MVP1;
+                        end
                     end
 
-                    G_MVP1: gen_state <= G_MVP2;
+                    G_MVP1: begin
+                        predict_word <= {neighbor_fields[11:0], neighbor_fields[25:12], neighbor_fields[27:26]};
+                        gen_state    <= G_MVP2;
+                    end
 
                     G_MVP2: begin
                         mvd_x     <= {predict_word[15], predict_word[15:2]} - {pred_mvx[13], pred_mvx};
@@ -1035,8 +1110,7 @@ module lane_encode #(
                         mvd_abs_y <= {2'b00, mvd_y_abs};
                         mvd_neg_x <= mvd_x[14];
                         mvd_neg_y <= mvd_y[12];
-                        mvd_inc_x <= mvd_class(predict_left_x, predict_above_x);
-                        mvd_inc_y <= mvd_class(predict_left_y, predict_above_y);
+                        mvd_inc    <= mvd_class_now;
                         for (q = 0; q < 4; q = q + 1) begin
                             if (quad_partition[q] == part) begin
                                 cur_amvd_x[q] <= clamp63(mvd_x_abs);
@@ -1053,19 +1127,17 @@ module lane_encode #(
                     // UEG3 prefix: TU of min(abs, 9) with contexts by bin
                     G_MVD: begin
                         cmd_valid <= 1'b1;
-                        if (count == 6'd0)
-                            cmd_data <= regular(mvd_base + {7'd0, component ? mvd_inc_y : mvd_inc_x}, mvd_abs != 15'd0);
-                        else
-                            cmd_data <= regular(mvd_base + ((count >= 6'd4) ? 9'd6 : {3'd0, count} + 9'd2),
-                                                {9'd0, count} < mvd_abs);
+                        cmd_data <= regular(mvd_base + ((count == 6'd0) ? {7'd0, mvd_inc}
+                                                      : (count >= 6'd4) ? 9'd6 : {3'd0, count} + 9'd2),
+                                            {9'd0, count} < mvd_abs);
                         count <= count + 6'd1;
                         if ({9'd0, count} == mvd_abs) begin
                             gen_state <= G_SIGN;
                         end else if (count == 6'd8) begin
                             // EG3 of abs - 9, with w = abs - 1
-                            suffix_value   <= mvd_suffix;
-                            suffix_ones    <= mvd_suffix_length - 5'd4;
-                            suffix_bits    <= mvd_suffix_length - 5'd1;
+                            suffix_value   <= escape_value;
+                            suffix_ones    <= escape_length - 5'd4;
+                            suffix_bits    <= escape_length - 5'd1;
                             suffix_in_bits <= 1'b0;
                             gen_state      <= G_SUFFIX;
                         end
@@ -1100,6 +1172,7 @@ module lane_encode #(
                             count <= 6'd0;
                             if (!component) begin
                                 component <= 1'b1;
+                                mvd_inc   <= mvd_class_now;
                                 gen_state <= G_MVD;
                             end else begin
                                 part <= part + 2'd1;
@@ -1150,10 +1223,8 @@ module lane_encode #(
 
                     G_QPD: begin
                         cmd_valid <= 1'b1;
-                        if (count == 6'd0)
-                            cmd_data <= regular(9'd60 + {8'd0, prev_delta_nonzero}, qp_mapped != 6'd0);
-                        else
-                            cmd_data <= regular((count == 6'd1) ? 9'd62 : 9'd63, count < qp_mapped);
+                        cmd_data  <= regular((count == 6'd0) ? {8'd30, prev_delta_nonzero} : (count == 6'd1) ? 9'd62 : 9'd63,
+                                             count < qp_mapped);
                         count <= count + 6'd1;
                         if (count == qp_mapped) begin
                             gen_state <= G_BLOCK;
@@ -1188,7 +1259,7 @@ module lane_encode #(
                         sig_last_pending <= 1'b0;
                         level_sign       <= 1'b1;
                         level_index      <= 5'd0;
-                        level_word       <= level_memory[{gen_slot, 4'd0}];
+                        level_word       <= level_read;
                         equal_one        <= 3'd0;
                         above_one        <= 3'd0;
                         count            <= 6'd0;
@@ -1206,9 +1277,10 @@ module lane_encode #(
                     // followed by its last_significant_coeff_flag; the final
                     // position of a full block is implied
                     G_SIG: begin
+                        cmd_data <= regular((sig_last_pending ? last_base : sig_base) + {5'd0, sig_inc},
+                                            sig_last_pending ? sig_is_last : sig_bit);
                         if (sig_last_pending) begin
                             cmd_valid        <= 1'b1;
-                            cmd_data         <= regular(last_base + {5'd0, sig_inc}, sig_is_last);
                             sig_last_pending <= 1'b0;
                             sig_position     <= sig_position + 4'd1;
                             if (sig_is_last)
@@ -1217,7 +1289,6 @@ module lane_encode #(
                             gen_state <= G_LEVEL;
                         end else begin
                             cmd_valid <= 1'b1;
-                            cmd_data  <= regular(sig_base + {5'd0, sig_inc}, sig_bit);
                             if (sig_bit)
                                 sig_last_pending <= 1'b1;
                             else
@@ -1228,18 +1299,15 @@ module lane_encode #(
                     // coeff_abs_level_minus1 prefix, then EG0 suffix and sign
                     G_LEVEL: begin
                         cmd_valid <= 1'b1;
-                        if (count == 6'd0) begin
-                            cmd_data <= regular(abs_base + {6'd0, first_inc}, level_minus1 != 15'd0);
-                        end else begin
-                            cmd_data <= regular(abs_base + {5'd0, rest_inc}, {9'd0, count} < level_minus1);
-                        end
+                        cmd_data <= regular(abs_base + ((count == 6'd0) ? {6'd0, first_inc} : {5'd0, rest_inc}),
+                                            {9'd0, count} < level_minus1);
                         count        <= count + 6'd1;
                         if ({9'd0, count} == level_minus1) begin
                             gen_state <= G_SIGN;
                         end else if (count == 6'd13) begin
-                            suffix_value   <= level_suffix;
-                            suffix_ones    <= level_suffix_length - 5'd1;
-                            suffix_bits    <= level_suffix_length - 5'd1;
+                            suffix_value   <= escape_value;
+                            suffix_ones    <= escape_length - 5'd1;
+                            suffix_bits    <= escape_length - 5'd1;
                             suffix_in_bits <= 1'b0;
                             gen_state      <= G_SUFFIX;
                         end

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write the model's test cases: the small ones to tests/cases, the full-length ones on request.
 
-usage: make_cases.py [--out DIR] [--only NAME...] [--full DIR] [--check DIR] [--jobs N]
+usage: make_cases.py [--out DIR] [--only NAME...] [--full DIR] [--rate DIR] [--check DIR]
+                     [--jobs N]
 """
 
 import argparse
@@ -166,6 +167,30 @@ def full_cases():
         period_cycles=3_000_000, late_cycles=450_000)]
 
 
+def rate_cases():
+    # Every source sends each picture at line rate, the top tile row first
+    # and the bottom one about 6 ms later, so that the lanes and not port A
+    # set the lane time. The rate target at the cap holds every P picture at
+    # the encoder's lowest QP (10), and the row limits then set the load.
+    cap = 533_333
+
+    def band(s, seed, intra_period):
+        return SourceSpec(60, 34, seed, rate_bits=cap, intra_period=intra_period, initial_qp=10,
+                          phase=0.02 + 0.06 * (s // 4) + 0.002 * (s % 4), spread=0.05, regions=6)
+
+    layout = grid_layout(4, 4, 60, 34, crop=16)
+    return [
+        Case("rate_mixed", "16 sources of 960x544 at the highest load of the source encoder, "
+                           "an IDR then three P pictures at 30 Hz",
+             pictures=4, sources={s: band(s, 9101 + s, 30) for s in range(16)},
+             layouts=[(0, layout)], period_cycles=3_000_000, late_cycles=450_000),
+        Case("rate_intra", "16 sources of 960x544 at the highest load of the source encoder, "
+                           "every picture intra, at 30 Hz",
+             pictures=3, sources={s: band(s, 9201 + s, 1) for s in range(16)},
+             layouts=[(0, layout)], period_cycles=3_000_000, late_cycles=450_000),
+    ]
+
+
 def check(directory, jobs):
     """Regenerate the small cases and compare them byte for byte with `directory`."""
     problems = []
@@ -198,13 +223,19 @@ def main():
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--full", metavar="DIR")
+    parser.add_argument("--rate", metavar="DIR", help="write the full-rate cases to DIR")
     parser.add_argument("--check", metavar="DIR", help="compare fresh small cases with DIR")
     parser.add_argument("--jobs", type=int, default=1, help="processes for the source encoders")
     args = parser.parse_args()
     if args.check:
         return check(args.check, args.jobs)
-    cases = full_cases() if args.full else small_cases()
-    out = args.full or args.out
+    if args.rate:
+        cases = rate_cases()
+    elif args.full:
+        cases = full_cases()
+    else:
+        cases = small_cases()
+    out = args.rate or args.full or args.out
     for case in cases:
         if args.only and case.name not in args.only:
             continue

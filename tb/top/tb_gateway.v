@@ -539,6 +539,149 @@ module tb_gateway #(
         end
     endtask
 
+    // lane activity report
+    //
+    // A lane is busy from the first word of a row job to its row_done, and
+    // each busy cycle goes to exactly one class, the first that applies in
+    // the order of the report's class line. A job can start before the
+    // previous row's row_done, so rows are counted open, and a cycle belongs
+    // to the row started last.
+    string  lane_report_name;
+    integer lane_report;
+    reg     lane_report_closing = 1'b0;
+    integer lane_cycle = 0;
+
+    initial begin
+        lane_report = 0;
+        if ($value$plusargs("lane_report=%s", lane_report_name)) begin
+            lane_report = $fopen(lane_report_name, "w");
+            if (lane_report == 0)
+                $fatal(1, "tb_gateway: cannot write %0s", lane_report_name);
+            $fwrite(lane_report, "classes bin wavefront buffer fetch slice walk tail finish other\n");
+        end
+    end
+
+    always @(posedge dut.clk_lane)
+        lane_cycle <= lane_cycle + 1;
+
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < 6; lane_index = lane_index + 1) begin : activity
+            // row jobs and bins at the lane ports
+            wire        job_take = dut.job_valid[lane_index] && dut.job_ready[lane_index];
+            wire [31:0] job_word = dut.job_data[lane_index*32 +: 32];
+            wire        job_end  = dut.job_last[lane_index];
+            wire        done     = dut.row_done[lane_index];
+            wire        bin      = dut.ev_bin[lane_index];
+
+            // decode half and walker state
+            wire [3:0]  phase        = dut.lanes[lane_index].unit.decode.phase;
+            wire        top_ready    = dut.lanes[lane_index].unit.decode.top_ready;
+            wire        bits_ready   = dut.lanes[lane_index].unit.decode.bits_ready;
+            wire        space_low    = dut.lanes[lane_index].unit.decode.space_low;
+            wire [1:0]  job_state    = dut.lanes[lane_index].unit.job_state;
+            wire [2:0]  walk_state   = dut.lanes[lane_index].unit.walk_state;
+            wire        row_finished = dut.lanes[lane_index].unit.row_finished;
+
+            // phases 0 IDLE, 1 HEADER, 2 INIT, 3 ARITH, 4 ARITH_CHECK, 5 MB_WAIT, 7 RUN
+            wire decoding = phase == 4'd1 || phase == 4'd3 || phase == 4'd7;
+            wire starting = phase >= 4'd1 && phase <= 4'd4;
+
+            // With the decode half idle, the row has either finished and
+            // waits for row g-1 or its fragments (J_IDLE or row_finished), or
+            // the encode half is coding its last records (W_WAIT), or the
+            // walker is between segments or loading the job.
+            reg [3:0] kind;
+            always @* begin
+                if (bin)
+                    kind = 4'd0;
+                else if (phase == 4'd5 && !top_ready)
+                    kind = 4'd1;
+                else if (phase == 4'd7 && space_low)
+                    kind = 4'd2;
+                else if (decoding && !bits_ready)
+                    kind = 4'd3;
+                else if (starting)
+                    kind = 4'd4;
+                else if (phase != 4'd0)
+                    kind = 4'd8;
+                else if (job_state == 2'd0 || (job_state == 2'd3 && row_finished))
+                    kind = 4'd7;
+                else if (walk_state == 3'd5)
+                    kind = 4'd6;
+                else
+                    kind = 4'd5;
+            end
+
+            integer counts [0:8];
+            integer open_rows;
+            integer k;
+            reg     word_first;
+            reg     header_next;
+
+            initial begin
+                for (k = 0; k < 9; k = k + 1)
+                    counts[k] = 0;
+                open_rows   = 0;
+                word_first  = 1'b1;
+                header_next = 1'b0;
+            end
+
+            always @(posedge dut.clk_lane) begin
+                if (dut.rst_lane) begin
+                    open_rows   = 0;
+                    word_first  = 1'b1;
+                    header_next = 1'b0;
+                end else begin
+                    if (done && open_rows > 0) begin
+                        if (lane_report != 0)
+                            $fwrite(lane_report, "done %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+                                    lane_index, lane_cycle, counts[0], counts[1], counts[2],
+                                    counts[3], counts[4], counts[5], counts[6], counts[7],
+                                    counts[8]);
+                        open_rows = open_rows - 1;
+                    end
+                    if (job_take && word_first) begin
+                        if (lane_report != 0)
+                            $fwrite(lane_report, "start %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+                                    lane_index, lane_cycle, job_word, counts[0], counts[1],
+                                    counts[2], counts[3], counts[4], counts[5], counts[6],
+                                    counts[7], counts[8]);
+                        open_rows = open_rows + 1;
+                    end
+                    if (job_take && header_next && lane_report != 0)
+                        $fwrite(lane_report, "row %0d %0d %0d %0d %0d\n", lane_index, job_word[8],
+                                job_word[27:12], job_word[7:0], job_word[10]);
+                    if (job_take) begin
+                        header_next = word_first;
+                        word_first  = job_end;
+                    end
+                    if (open_rows > 0)
+                        counts[kind] = counts[kind] + 1;
+                end
+            end
+
+            always @(posedge lane_report_closing)
+                $fwrite(lane_report, "lane %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+                        lane_index, open_rows, counts[0], counts[1], counts[2], counts[3],
+                        counts[4], counts[5], counts[6], counts[7], counts[8]);
+        end
+    endgenerate
+
+    // Totals go last, and only a run that finishes writes the end line, so a
+    // time-out or a crash leaves a report without one.
+    task end_lane_report;
+        begin
+            if (lane_report != 0) begin
+                lane_report_closing = 1'b1;
+                #1;
+                $fwrite(lane_report, "end %0d %0.1f\n", lane_cycle, $realtime);
+                $fclose(lane_report);
+                lane_report = 0;
+            end
+        end
+    endtask
+
     // main sequence
     realtime finish_time;
 
@@ -569,6 +712,7 @@ module tb_gateway #(
         $display("tb_gateway: %0d NAL units of pictures %0d..%0d by %0.3f ms", nals_in_range,
                  first_picture, last_picture, finish_time / 1.0e6);
         $fclose(capture_file);
+        end_lane_report;
         $display("tb_gateway: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "tb_gateway failed");

@@ -5,16 +5,18 @@
 # make -f tb/top/top.mk CASE=all        every case
 # make -f tb/top/top.mk resets          soft reset of each domain in mid-traffic
 # make -f tb/top/top.mk reset-x         four-state run after reset (Icarus)
+# make -f tb/top/top.mk -j2 rate        full-rate cases with the lane report (long)
 #
 # The CI set is grid4x4 and single1080 cut to pictures 0 (IDR) and 1 (P),
 # and two_mosaics with pictures 0 to 2 (IDR, P, P), plus the four-state run
-# and the checker's self-test.
+# and the self-tests of the checker and of the lane efficiency script.
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
 CASE    ?= short
 COV     ?= 0
 CHECK   := $(PYTHON) scripts/check_top_output.py
+EFFICIENCY := $(PYTHON) scripts/lane_efficiency.py
 export PYTHONPATH := $(CURDIR)/model
 
 RTL_DIRS := rtl/cdc rtl/eth rtl/sdram rtl/header rtl/lane rtl/host rtl/top
@@ -52,6 +54,10 @@ SIM       := build/sim/top
 COV_FLAGS :=
 endif
 
+# full-rate cases, written by make_cases.py --rate
+RATE_DIR   := build/cases-rate
+RATE_CASES := rate_mixed rate_intra
+
 SHORT := grid4x4 single1080 two_mosaics
 ALL   := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/case.json))))
 
@@ -66,8 +72,8 @@ RUNS := $(CASE)
 EXTRA :=
 endif
 
-.PHONY: all self-test reset-x resets units $(addprefix case-,$(ALL)) \
-        $(addprefix reset-,$(RESET_DOMAINS))
+.PHONY: all self-test reset-x resets units rate $(addprefix case-,$(ALL)) \
+        $(addprefix reset-,$(RESET_DOMAINS)) $(addprefix rate-,$(RATE_CASES))
 
 all: $(addprefix case-,$(RUNS)) $(EXTRA)
 
@@ -129,6 +135,27 @@ $(addprefix reset-,$(RESET_DOMAINS)): reset-%: $(SIM)/obj/tb_gateway
 	echo "reset $*: $$(tail -1 $$run/check.log)"; \
 	[ $$sim -eq 0 ] && [ $$check -eq 0 ] || { echo "FAIL: reset of $*"; exit 1; }
 
+# Full-rate runs: cases from make_cases.py --rate under build/, each checked
+# bit for bit and then measured for lane efficiency and lane time
+rate: $(addprefix rate-,$(RATE_CASES))
+
+$(RATE_DIR)/%/case.json: scripts/make_cases.py $(wildcard model/mosaic/*.py)
+	$(PYTHON) scripts/make_cases.py --rate $(RATE_DIR) --only $* --jobs 2
+
+$(addprefix rate-,$(RATE_CASES)): rate-%: $(RATE_DIR)/%/case.json $(SIM)/obj/tb_gateway
+	@run=$(SIM)/$*; rm -rf $$run; mkdir -p $$run; ln -s $(CURDIR)/rtl $$run/rtl; \
+	grep -v '^#' $(RATE_DIR)/$*/frames.txt >$$run/frames.txt; \
+	args=$$($(CHECK) --plusargs $(RATE_DIR)/$*) || { echo "$$args"; exit 1; }; \
+	( cd $$run && timeout 18000 ../obj/tb_gateway $$args +capture=port_b.txt \
+	    +lane_report=lanes.txt ) >$$run/sim.log 2>&1; sim=$$?; \
+	tail -4 $$run/sim.log; \
+	$(CHECK) $(RATE_DIR)/$* $$run/port_b.txt >$$run/check.log 2>&1; check=$$?; \
+	grep -E "^(FAIL|first mismatch|port B|  )" $$run/check.log | head -14; \
+	echo "$*: $$(tail -1 $$run/check.log)"; \
+	$(EFFICIENCY) $$run/lanes.txt --case $(RATE_DIR)/$* | tee $$run/efficiency.log; \
+	efficiency=$${PIPESTATUS[0]}; \
+	[ $$sim -eq 0 ] && [ $$check -eq 0 ] && [ $$efficiency -eq 0 ] || { echo "FAIL: rate run $*"; exit 1; }
+
 # Four-state run after reset
 reset-x: tb/top/tb_reset_x.v $(RTL) $(MODELS) | units
 	@mkdir -p $(SIM)/reset_x
@@ -144,3 +171,4 @@ reset-x: tb/top/tb_reset_x.v $(RTL) $(MODELS) | units
 
 self-test:
 	$(CHECK) --self-test
+	$(EFFICIENCY) --self-test

@@ -147,13 +147,25 @@ Counter snapshots
 Counters live in the domain of their events, in one counter bank per
 domain: clk_sys for the receive, transmit and parser counters, clk_lane for
 the mosaic, lane, lateness and decode counters. A write to SNAPSHOT toggles a
-request level that reaches each bank through a synchronizer. The bank then
-freezes every count at one cycle, writes the frozen counts into the idle half
-of a dual-clock snapshot RAM, and flips the halves. The active half is the
+request level that reaches each bank through a synchronizer.
+
+A bank keeps its counts in a block RAM. Events go into small accumulators,
+and a scanner folds one accumulator into its count each cycle, so a pass over
+the bank takes 98 clk_sys or 50 clk_lane cycles. The accumulators come in two
+sets that swap at the end of each pass, so a pass folds exactly the events
+up to the swap. A snapshot is a pass that also writes the idle half of a
+dual-clock snapshot RAM, after which the halves flip. The active half is the
 acknowledge back to the host, which reads the half it last saw. SNAPSHOT
-reads busy until both banks have answered or are in reset. A bank counts
-exactly as long as no event input pulses more than three times in 129
-cycles, which holds for events that come at most once per frame.
+reads busy until both banks have answered or are in reset.
+
+Every clk_lane counter and the MAC counters of the clk_sys bank count
+exactly with an event every cycle. The 80 per-source counters of the clk_sys
+bank have 2-bit accumulators and count exactly while no counter sees more
+than three events in one 98-cycle pass. The parser gives at most two,
+because a frame takes at least 62 header bytes and five states. The
+per-source pulses of one cycle must all belong to one source, which holds
+for the parser and the header unit, and the simulation stops on a violation
+of either rule.
 
 Clock crossings
 ---------------

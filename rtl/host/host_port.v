@@ -263,36 +263,36 @@ module host_port (
         end
     endfunction
 
-    (* ram_style = "distributed" *) reg [31:0] image [0:63];
-    reg  [63:0] image_valid;
+    // The image sits in a block RAM. Its valid bits sit in a 16 x 4 LUT RAM
+    // that is cleared while rst is held (16 cycles from cdc_reset_sync), so
+    // a word not written since reset reads its default.
+    (* ram_style = "block", no_rw_check *) reg [31:0] image [0:63];
+    (* ram_style = "distributed" *) reg [3:0] image_valid [0:15];
+
     wire        image_write = write_valid && image_backed(write_address) &&
                               !(write_layout && layout_pending);
+    wire [5:0]  write_index = image_index(write_address);
+    wire [5:0]  fetch_index = image_index(fetch_address);
+    reg  [31:0] image_read;
+
+    // The RAM output register is reset unless a written image word is
+    // fetched, so the read path can OR it in.
+    wire image_hit;
 
     always @(posedge clk) begin
         if (image_write)
-            image[image_index(write_address)] <= write_data & image_mask(write_address);
+            image[write_index] <= write_data & image_mask(write_address);
     end
 
     always @(posedge clk) begin
-        if (rst)
-            image_valid <= 64'd0;
-        else if (image_write)
-            image_valid[image_index(write_address)] <= 1'b1;
+        if (!image_hit)
+            image_read <= 32'd0;
+        else
+            image_read <= image[fetch_index];
     end
 
-    wire [5:0]  fetch_index = image_index(fetch_address);
-    reg  [31:0] image_default;
-
-    always @(*) begin
-        case (fetch_index)
-            6'd8:    image_default = 32'd3000000;
-            6'd9:    image_default = 32'd450000;
-            6'd19:   image_default = 32'd5004;
-            default: image_default = 32'd0;
-        endcase
-    end
-
-    wire [31:0] image_value = image_valid[fetch_index] ? image[fetch_index] : image_default;
+    reg  [3:0] clear_address;
+    initial clear_address = 4'd0;
 
     // source status words
     wire [31:0] source_status_word [0:15];
@@ -462,6 +462,34 @@ module host_port (
         end
     end
 
+    // image valid bits
+    always @(posedge clk)
+        clear_address <= rst ? clear_address + 1'b1 : 4'd0;
+
+    // writes and fetches come in different transactions, so they share the
+    // valid RAM address
+    wire [3:0] valid_address = rst ? clear_address :
+                               image_write ? write_index[5:2] : fetch_index[5:2];
+    wire [3:0] valid_word    = image_valid[valid_address];
+
+    assign image_hit = image_backed(fetch_address) && valid_word[fetch_index[1:0]];
+
+    always @(posedge clk) begin
+        if (rst || image_write)
+            image_valid[valid_address] <= rst ? 4'd0 : valid_word | (4'd1 << write_index[1:0]);
+    end
+
+    reg [31:0] image_default;
+
+    always @(*) begin
+        case (fetch_index)
+            6'd8:    image_default = 32'd3000000;
+            6'd9:    image_default = 32'd450000;
+            6'd19:   image_default = 32'd5004;
+            default: image_default = 32'd0;
+        endcase
+    end
+
     always @(posedge clk) begin
         if (rst)
             host_irq <= 1'b0;
@@ -469,15 +497,14 @@ module host_port (
             host_irq <= |(irq_status & irq_enable);
     end
 
-    // read path: registers sampled the cycle after the fetch, counters one
-    // cycle later out of the snapshot RAMs
+    // read path: registers sampled the cycle after the fetch, image words and
+    // counters one cycle later out of their RAMs
     wire [31:0] status_value = {14'd0, refused, layout_pending,
                                 4'd0, domain_reset_seen,
                                 4'd0, rx_clock_seen, pll_lock_seen};
 
     reg  [31:0] register_value;
     reg  [31:0] fetched_value;
-    reg         fetched_counter;
     reg         fetched_status;
     reg         fetch_stage;
     reg         loaded_status;
@@ -502,11 +529,14 @@ module host_port (
         endcase
     end
 
-    // Counters 0x210..0x28F are entries 0..127 of both banks. A bank keeps
-    // the entries of the other bank at zero, so the two are ORed.
-    wire   is_counter = fetch_address >= 16'h210 && fetch_address <= 16'h28F;
+    // Counters 0x210..0x28F are entries 0..127 of both banks, and a bank
+    // reads zero at every entry it does not count. Any other fetch points
+    // the banks at the reserved entry 15 (0x21F), so that the read path can
+    // OR all sources together.
+    wire       is_counter     = fetch_address >= 16'h210 && fetch_address <= 16'h28F;
     wire [7:0] counter_offset = fetch_address[7:0] - 8'h10;
-    assign counter_index = counter_offset[6:0];
+
+    assign counter_index = is_counter ? counter_offset[6:0] : 7'd15;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -516,13 +546,16 @@ module host_port (
         end else begin
             fetch_stage <= fetch_valid;
             if (fetch_valid) begin
-                fetched_value   <= image_backed(fetch_address) ? image_value : register_value;
-                fetched_counter <= is_counter;
+                if (image_hit)
+                    fetched_value <= 32'd0;
+                else if (image_backed(fetch_address))
+                    fetched_value <= image_default;
+                else
+                    fetched_value <= register_value;
                 fetched_status  <= fetch_address == ADDRESS_STATUS;
             end
             if (fetch_stage) begin
-                read_word     <= fetched_counter ? (sys_counter_data | lane_counter_data)
-                                                 : fetched_value;
+                read_word     <= sys_counter_data | lane_counter_data | fetched_value | image_read;
                 loaded_status <= fetched_status;
             end
             // a STATUS word clears the refused flag once it goes out

@@ -14,11 +14,11 @@ module qspi_slave (
     output wire        qspi_io_oe,
 
     output reg         write_valid,
-    output reg  [15:0] write_address,
+    output wire [15:0] write_address,
     output reg  [31:0] write_data,
 
     output reg         fetch_valid,
-    output reg  [15:0] fetch_address,
+    output wire [15:0] fetch_address,
     input  wire [31:0] fetch_data,
     output reg         load_valid
 );
@@ -65,6 +65,13 @@ module qspi_slave (
     reg  [31:0] shift_out;
     reg         drive;
 
+    // one word address serves both directions, since a transaction either
+    // writes or reads
+    reg  [15:0] address;
+
+    assign write_address = address;
+    assign fetch_address = address;
+
     wire [31:0] shifted = {shift_in[27:0], io_sync};
 
     always @(posedge clk) begin
@@ -97,15 +104,10 @@ module qspi_slave (
 
                 PHASE_ADDRESS:
                     if (nibble == 3'd3) begin
-                        nibble <= 3'd0;
-                        if (reading) begin
-                            fetch_valid   <= 1'b1;
-                            fetch_address <= shifted[15:0];
-                            phase         <= PHASE_WAIT;
-                        end else begin
-                            write_address <= shifted[15:0];
-                            phase         <= PHASE_DATA;
-                        end
+                        nibble      <= 3'd0;
+                        address     <= shifted[15:0];
+                        fetch_valid <= reading;
+                        phase       <= reading ? PHASE_WAIT : PHASE_DATA;
                     end
 
                 PHASE_WAIT:
@@ -128,7 +130,7 @@ module qspi_slave (
         end
 
         if (write_valid)
-            write_address <= write_address + 1'b1;
+            address <= address + 1'b1;
 
         // read data: the word is loaded on the last wait clock and after each
         // eighth data nibble, and the next word is fetched as it is loaded
@@ -139,7 +141,7 @@ module qspi_slave (
                 drive         <= 1'b1;
                 load_valid    <= 1'b1;
                 fetch_valid   <= 1'b1;
-                fetch_address <= fetch_address + 1'b1;
+                address       <= address + 1'b1;
             end else if (phase == PHASE_DATA) begin
                 shift_out <= {shift_out[27:0], 4'b0000};
             end

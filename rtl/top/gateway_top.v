@@ -618,7 +618,7 @@ module gateway_top (
         5'd0
     };
 
-    counter_bank sys_counters (
+    counter_bank #(.SOURCE_GROUPS(8'h6E), .SINGLES(16'h001F), .ACC(2), .SINGLE_ACC(7)) sys_counters (
         .clk(clk_sys), .rst(rst_sys), .event_pulse(sys_events),
         .wide_add_0(3'd0), .wide_add_1(3'd0),
         .host_clk(clk_host), .snapshot_request(snapshot_request),
@@ -626,7 +626,8 @@ module gateway_top (
         .host_data(sys_counter_data)
     );
 
-    counter_bank #(.WIDE_0(7), .WIDE_1(8)) lane_counters (
+    counter_bank #(.SOURCE_GROUPS(8'h90), .SINGLES(16'h0060), .WIDE_0(7), .WIDE_1(8),
+                   .ACC(6), .SINGLE_ACC(6)) lane_counters (
         .clk(clk_lane), .rst(rst_lane), .event_pulse(lane_events),
         .wide_add_0(bins_added), .wide_add_1(busy_added),
         .host_clk(clk_host), .snapshot_request(snapshot_request),

@@ -141,7 +141,7 @@ module host_port_tb;
     wire [6:0]   counter_index;
     wire [31:0]  sys_counter_data, lane_counter_data;
 
-    counter_bank sys_bank (
+    counter_bank #(.SOURCE_GROUPS(8'h6E), .SINGLES(16'h001F), .ACC(2), .SINGLE_ACC(7)) sys_bank (
         .clk(clk_sys), .rst(rst_sys), .event_pulse(sys_events),
         .wide_add_0(3'd0), .wide_add_1(3'd0),
         .host_clk(clk_host), .snapshot_request(snapshot_request),
@@ -149,7 +149,9 @@ module host_port_tb;
         .host_data(sys_counter_data)
     );
 
-    counter_bank #(.WIDE_0(7), .WIDE_1(8)) lane_bank (
+    counter_bank #(.SOURCE_GROUPS(8'h90), .SINGLES(16'h0060), .WIDE_0(7), .WIDE_1(8), .ACC(6),
+                  .SINGLE_ACC(6))
+        lane_bank (
         .clk(clk_lane), .rst(rst_lane), .event_pulse(lane_events),
         .wide_add_0(lane_bins), .wide_add_1(lane_busy),
         .host_clk(clk_host), .snapshot_request(snapshot_request),
@@ -260,19 +262,33 @@ module host_port_tb;
         end
     end
 
-    // Events about one per counter every 200 cycles and never two within 64.
-    // A bank counts what is visible in a cycle out of reset and freezes
-    // before that cycle's events, and the references follow the same order.
-    reg [7:0] sys_gap [0:127];
-    reg [7:0] lane_gap [0:127];
-    integer   k;
-    initial for (k = 0; k < 128; k = k + 1) begin
-        sys_gap[k] = 0;
-        lane_gap[k] = 0;
-    end
+    // Event traffic at the fastest rates of the real sources. In clk_sys the
+    // stream parser reports one frame in 60 cycles at most (67 in the RTL),
+    // all of one source, and the MAC counters may pulse in any cycle. In
+    // clk_lane the header unit may name a new source in every cycle and the
+    // wide inputs add up to 6 a cycle. A bank counts what is visible in a
+    // cycle out of reset and freezes before that cycle's events, and the
+    // references follow the same order.
+    localparam [7:0]  SYS_SOURCE_GROUPS  = 8'h6E;
+    localparam [7:0]  LANE_SOURCE_GROUPS = 8'h90;
+    localparam [15:0] SYS_SINGLES        = 16'h001F;
+    localparam [15:0] LANE_SINGLES       = 16'h0060;
+
+    localparam FRAME_CYCLES = 60;
+
+    integer sys_frame_wait = 0;
+    integer sys_crc_wait   = -1;
+    integer sys_source     = 0;
+    integer single_mode    = 0;
+    integer single_burst   = 0;
+    integer lane_mode      = 0;
+    integer lane_burst     = 0;
+    integer g;
+    integer k;
 
     always @(posedge clk_sys) begin : sys_traffic
         integer c;
+        reg [127:0] next_events;
         if (sys_bank.freeze)
             for (c = 0; c < 128; c = c + 1)
                 sys_at_freeze[c] = sys_reference[c];
@@ -282,26 +298,50 @@ module host_port_tb;
             else if (sys_events[c])
                 sys_reference[c] = sys_reference[c] + 1;
         end
-        for (c = 0; c < 128; c = c + 1) begin
-            if (sys_gap[c] != 0)
-                sys_gap[c] = sys_gap[c] - 1;
-            if (traffic && sys_gap[c] == 0 && ($random(seed) & 255) == 0 && c % 3 != 2) begin
-                sys_events[c] <= 1'b1;
-                sys_gap[c] = 64;
-            end else begin
-                sys_events[c] <= 1'b0;
-            end
+
+        next_events = 128'd0;
+        if (sys_frame_wait > 0)
+            sys_frame_wait = sys_frame_wait - 1;
+        if (sys_crc_wait >= 0)
+            sys_crc_wait = sys_crc_wait - 1;
+
+        // one frame: gap, picture, oversize and overflow together, the CRC
+        // error of the same source later in the frame
+        if (traffic && sys_frame_wait == 0) begin
+            sys_source = $random(seed) & 15;
+            for (g = 1; g < 8; g = g + 1)
+                if (SYS_SOURCE_GROUPS[g] && g != 2 && ($random(seed) & 3) != 0)
+                    next_events[g*16 + sys_source] = 1'b1;
+            sys_crc_wait = ($random(seed) & 31) + 1;
+            sys_frame_wait = FRAME_CYCLES + (($random(seed) & 7) == 0 ? ($random(seed) & 63) : 0);
         end
+        if (sys_crc_wait == 0 && ($random(seed) & 1))
+            next_events[2*16 + sys_source] = 1'b1;
+
+        // runts on port A can make the MAC counters pulse in almost every
+        // cycle, long stretches of every cycle are covered too
+        if (single_burst == 0) begin
+            single_mode  = $random(seed) & 1;
+            single_burst = ($random(seed) & 255) + 1;
+        end
+        single_burst = single_burst - 1;
+        for (c = 0; c < 16; c = c + 1)
+            if (traffic && SYS_SINGLES[c] && (single_mode == 1 || ($random(seed) & 1)))
+                next_events[c] = 1'b1;
+
         // an event in the first cycle after the reset ends
-        if (rst_sys && !reset_sys.cdc_reset_chain[14] && sys_gap[0] == 0) begin
-            sys_events[0] <= 1'b1;
-            sys_gap[0] = 64;
+        if (rst_sys && !reset_sys.cdc_reset_chain[14]) begin
+            next_events[0] = 1'b1;
             first_cycle_events = first_cycle_events + 1;
         end
+
+        sys_events <= next_events;
     end
 
     always @(posedge clk_lane) begin : lane_traffic
         integer c;
+        reg [127:0] next_events;
+        reg [3:0]   source;
         if (lane_bank.freeze)
             for (c = 0; c < 128; c = c + 1)
                 lane_at_freeze[c] = lane_reference[c];
@@ -315,17 +355,24 @@ module host_port_tb;
             lane_reference[7] = lane_reference[7] + lane_bins;
             lane_reference[8] = lane_reference[8] + lane_busy;
         end
-        for (c = 0; c < 128; c = c + 1) begin
-            if (lane_gap[c] != 0)
-                lane_gap[c] = lane_gap[c] - 1;
-            if (traffic && lane_gap[c] == 0 && c % 5 == 1 && c != 7 && c != 8 &&
-                ($random(seed) & 511) == 0) begin
-                lane_events[c] <= 1'b1;
-                lane_gap[c] = 64;
-            end else begin
-                lane_events[c] <= 1'b0;
-            end
+
+        // bursts of one source in every cycle, or of random sources
+        next_events = 128'd0;
+        if (lane_burst == 0) begin
+            lane_mode  = $random(seed) & 3;
+            lane_burst = ($random(seed) & 255) + 1;
         end
+        lane_burst = lane_burst - 1;
+        if (traffic && lane_mode != 0) begin
+            source = lane_mode == 1 ? 4'd9 : $random(seed);
+            for (g = 1; g < 8; g = g + 1)
+                if (LANE_SOURCE_GROUPS[g] && (lane_mode == 1 || ($random(seed) & 1)))
+                    next_events[g*16 + source] = 1'b1;
+            for (c = 0; c < 16; c = c + 1)
+                if (LANE_SINGLES[c] && (lane_mode == 1 || ($random(seed) & 1)))
+                    next_events[c] = 1'b1;
+        end
+        lane_events <= next_events;
         lane_bins <= traffic ? ($random(seed) & 7) % 7 : 3'd0;
         lane_busy <= traffic ? 3'd6 : 3'd0;
     end
@@ -383,10 +430,11 @@ module host_port_tb;
     endtask
 
     initial begin
-        // access in the first cycle after reset: the first SCLK rise is
+        // Access in the first cycle after reset. The first SCLK rise is
         // synchronized while the port is still in reset and is taken in the
-        // first cycle after it
-        #200;
+        // first cycle after it. The reset lasts at least 16 cycles, as
+        // cdc_reset_sync holds it at the top.
+        #400;
         fork
             host.write_word(16'h011, 32'hA1B2C3D4);
             begin
@@ -555,6 +603,18 @@ module host_port_tb;
         wait_snapshot;
         compare_counters("snapshot after clk_sys reset");
         check(first_cycle_events > 0, "event in the first cycle after reset counted");
+
+        // a clk_lane soft reset in mid-traffic clears the lane counters, and
+        // a snapshot asked for during it completes
+        host.write_word(16'h002, 32'h201);
+        #2000;
+        host.write_word(16'h200, 32'h1);
+        wait_snapshot;
+        host.write_word(16'h002, 32'h001);
+        #40000;
+        host.write_word(16'h200, 32'h1);
+        wait_snapshot;
+        compare_counters("snapshot after clk_lane reset");
         traffic = 1'b0;
 
         // source status

@@ -1,10 +1,11 @@
 // Arithmetic decoding loop of the decode lane, one bin per cycle.
-// While bin n is decided, the context states of both candidates for bin n+1
-// come out of the two RAM copies and are looked up, and the syntax state
-// machine runs two steps ahead in four copies, so that bin n only selects
-// registers and the two RAM addresses for bin n+2. A context used again at
-// once is forwarded from its update, and one written at the read edge from
-// the write register.
+// We keep one syntax state, the state of bin n. While bin n is decided, the
+// context states of both candidates for bin n+1 come out of the two RAM copies,
+// the state is stepped for both values of bin n, and behind each step the
+// contexts of bin n+2 are chosen for both values of bin n+1. Bin n then selects
+// one step result and the two RAM addresses. A context used again at once is
+// forwarded from its update, and one written at the read edge from the write
+// register.
 
 module dec_engine #(
     parameter STATE_WIDTH = 108
@@ -22,7 +23,6 @@ module dec_engine #(
 
     // macroblock start and flow
     input  wire                restart,
-    input  wire [STATE_WIDTH-1:0] restart_state,
     input  wire [8:0]          restart_ctx,
     input  wire                hold,
     output wire                stopped,
@@ -59,6 +59,10 @@ module dec_engine #(
     output wire                bin_strobe
 );
 
+    // The step state carries the block after the next one and the mvd class
+    // that follows a sign above the fields that the value datapath reads.
+    localparam STEP_WIDTH = STATE_WIDTH + 10;
+
     localparam [1:0] K_REGULAR = 2'd0, K_BYPASS = 2'd1, K_TERMINATE = 2'd2, K_STOP = 2'd3;
 
     localparam [6:0] TERMINATE_VALUE = 7'b1111110;
@@ -75,17 +79,14 @@ module dec_engine #(
     reg  [11:0] sel_shift;
     reg         virtual_bin;
 
-    // syntax states after the bin being decided, for bin 0 and bin 1
-    reg  [STATE_WIDTH-1:0] next0;
-    reg  [STATE_WIDTH-1:0] next1;
+    // syntax state of the bin being decided, and the contexts that can follow
+    // it. A macroblock restarts from the all-zero state, whose step enters the
+    // first element, with the virtual bin taken as 0.
+    reg  [STEP_WIDTH-1:0]  current;
     reg  [1:0]  next0_kind;
     reg  [1:0]  next1_kind;
     reg  [8:0]  next0_ctx;
     reg  [8:0]  next1_ctx;
-    reg  [STATE_WIDTH-1:0] current0;
-    reg  [STATE_WIDTH-1:0] current1;
-    reg                    current_branch;
-    wire [STATE_WIDTH-1:0] current = current_branch ? current1 : current0;
 
     // forwarding
     reg  [6:0]  written_value;
@@ -175,8 +176,7 @@ module dec_engine #(
     wire        lps_update;
     wire        bin;
     wire        branch_sel;
-    wire        branch_state0;
-    wire        branch_state1;
+    wire        branch_state;
     wire        branch_address;
 
     dec_bin_select select_arith (
@@ -188,12 +188,9 @@ module dec_engine #(
     dec_bin_select select_sel (
         .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
         .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_sel));
-    dec_bin_select select_state0 (
+    dec_bin_select select_state (
         .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
-        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state0));
-    dec_bin_select select_state1 (
-        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
-        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state1));
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state));
     dec_bin_select select_address (
         .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
         .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_address));
@@ -349,22 +346,66 @@ module dec_engine #(
     wire [50:0] candidate0 = use_ram0 ? from_ram0 : other0;
     wire [50:0] candidate1 = use_ram1 ? from_ram1 : other1;
 
-    // syntax states two bins ahead
-    // The outputs of the four copies pass a kept boundary, so that synthesis
-    // leaves the late bin a plain selection among finished results and cannot
-    // turn parts of the state machine into register enables behind it.
-    wire [STATE_WIDTH-1:0] step_state [0:3];
+    // The value datapath's terms are registered at each bin for the steps of
+    // the following bin. This keeps the datapath's logic out of the loop, and
+    // a step sees the terms of the cycle in which the bin before it was taken.
+    reg  [53:0] step_cbf_inc;
+    reg  [23:0] step_mvd_left;
+    reg  [23:0] step_mvd_top;
+    reg  [3:0]  step_mvd_class0;
+
+    always @(posedge clk)
+        if (advance) begin
+            step_cbf_inc <= cbf_inc;
+            step_mvd_left <= mvd_left;
+            step_mvd_top <= mvd_top;
+            step_mvd_class0 <= mvd_class0;
+        end
+
+    // both steps of the current state, then the contexts that follow each
+    wire [STEP_WIDTH-1:0]  step_state [0:1];
+    wire [STEP_WIDTH-1:0]  after_state [0:1];
     wire [1:0]             step_kind [0:3];
     wire [8:0]             step_ctx [0:3];
-    wire [STATE_WIDTH-1:0] ahead_state [0:3];
     wire [1:0]             ahead_kind [0:3];
     wire [8:0]             ahead_ctx [0:3];
 
     genvar i;
     generate
+        for (i = 0; i < 2; i = i + 1) begin : steps
+            dec_step #(.STATE_WIDTH(STEP_WIDTH)) step (
+                .state(current),
+                .bin(i[0]),
+                .p_slice(p_slice),
+                .multi_ref(multi_ref),
+                .ctx_chroma0(ctx_chroma0),
+                .ctx_cbp0(ctx_cbp0),
+                .ctx_cbp_chroma0(ctx_cbp_chroma0),
+                .ctx_cbp_chroma1(ctx_cbp_chroma1),
+                .ctx_qp_delta0(ctx_qp_delta0),
+                .ctx_ref0(ctx_ref0),
+                .ctx_mvd0(ctx_mvd0),
+                .mvd_class0(step_mvd_class0),
+                .mvd_class2(mvd_class2),
+                .cbp_cond(cbp_cond),
+                .ref_neighbor(ref_neighbor),
+                .mvd_left(step_mvd_left),
+                .mvd_top(step_mvd_top),
+                .cbf_inc(step_cbf_inc),
+                .next_state(step_state[i])
+            );
+
+            dec_boundary #(.WIDTH(STEP_WIDTH)) boundary (
+                .d(step_state[i]),
+                .q(after_state[i])
+            );
+        end
+
         for (i = 0; i < 4; i = i + 1) begin : ahead
-            dec_step #(.STATE_WIDTH(STATE_WIDTH)) step (
-                .state(i < 2 ? next0 : next1),
+            dec_context #(.STATE_WIDTH(STEP_WIDTH)) selection (
+                .parent(current),
+                .parent_bin(i[1]),
+                .state(step_state[i / 2]),
                 .bin(i[0]),
                 .p_slice(p_slice),
                 .multi_ref(multi_ref),
@@ -382,14 +423,13 @@ module dec_engine #(
                 .mvd_left(mvd_left),
                 .mvd_top(mvd_top),
                 .cbf_inc(cbf_inc),
-                .next_state(step_state[i]),
                 .next_kind(step_kind[i]),
                 .next_ctx(step_ctx[i])
             );
 
-            dec_boundary #(.WIDTH(STATE_WIDTH + 11)) boundary (
-                .d({step_state[i], step_kind[i], step_ctx[i]}),
-                .q({ahead_state[i], ahead_kind[i], ahead_ctx[i]})
+            dec_boundary #(.WIDTH(11)) boundary (
+                .d({step_kind[i], step_ctx[i]}),
+                .q({ahead_kind[i], ahead_ctx[i]})
             );
         end
     endgenerate
@@ -411,7 +451,7 @@ module dec_engine #(
             sel_bypass <= 1'b0;
             virtual_bin <= 1'b1;
             dp_valid <= 1'b0;
-            next0 <= restart_state;
+            current <= {STEP_WIDTH{1'b0}};
             next0_kind <= K_REGULAR;
             next0_ctx <= restart_ctx;
             next1_kind <= K_STOP;
@@ -420,19 +460,15 @@ module dec_engine #(
             dp_valid <= real_bin;
             if (advance) begin
                 virtual_bin <= 1'b0;
-                dp_state <= current;
+                dp_state <= current[STATE_WIDTH-1:0];
                 dp_bin <= bin;
-                current0 <= next0;
-                current1 <= next1;
-                current_branch <= branch_sel;
 
                 sel_kind <= branch_sel ? next1_kind : next0_kind;
                 sel_bypass <= branch_sel ? next1_kind == K_BYPASS : next0_kind == K_BYPASS;
                 sel_ctx <= branch_sel ? next1_ctx : next0_ctx;
                 {sel_shift, sel_rlps, sel_value} <= branch_sel ? candidate1 : candidate0;
 
-                next0 <= branch_state0 ? ahead_state[2] : ahead_state[0];
-                next1 <= branch_state1 ? ahead_state[3] : ahead_state[1];
+                current <= branch_state ? after_state[1] : after_state[0];
                 next0_kind <= branch_address ? ahead_kind[2] : ahead_kind[0];
                 next1_kind <= branch_address ? ahead_kind[3] : ahead_kind[1];
                 next0_ctx <= branch_address ? ahead_ctx[2] : ahead_ctx[0];
@@ -462,22 +498,17 @@ module dec_engine #(
     end
 
     // context RAM ports
+    // The read enable holds the RAM outputs through a stall, so the address
+    // follows the bin whenever no other read is due.
     always @* begin
-        ram_read = 1'b0;
-        ram_address0 = 11'd0;
-        ram_address1 = 11'd0;
+        ram_read = init_issue || restart || advance;
+        ram_address0 = {2'd0, branch_address ? ahead_ctx[2] : ahead_ctx[0]};
+        ram_address1 = {2'd0, branch_address ? ahead_ctx[3] : ahead_ctx[1]};
         if (init_issue) begin
-            ram_read = 1'b1;
             ram_address0 = {p_slice ? 2'd2 : 2'd1, init_count};
             ram_address1 = {p_slice ? 2'd2 : 2'd1, init_count};
-        end else if (restart) begin
-            ram_read = 1'b1;
+        end else if (restart)
             ram_address0 = {2'd0, restart_ctx};
-        end else if (advance) begin
-            ram_read = 1'b1;
-            ram_address0 = {2'd0, branch_address ? ahead_ctx[2] : ahead_ctx[0]};
-            ram_address1 = {2'd0, branch_address ? ahead_ctx[3] : ahead_ctx[1]};
-        end
 
         ram_write = 1'b0;
         ram_write_address = {2'd0, sel_ctx};

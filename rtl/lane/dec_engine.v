@@ -1,18 +1,13 @@
 // Arithmetic decoding loop of the decode lane, one bin per cycle.
 // While bin n is decided, the context states of both candidates for bin n+1
-// come out of the two RAM copies and are looked up, and four copies of the
-// syntax position step two bins ahead, so that bin n only selects registers
-// and the two RAM addresses for bin n+2. The rest of the syntax state is
-// committed a cycle after its bin and prepares the contexts that the copies
-// cannot form from the position alone. A context used again at once is
-// forwarded from its update, and one written at the read edge from the write
-// register.
+// come out of the two RAM copies and are looked up, and the syntax state
+// machine runs two steps ahead in four copies, so that bin n only selects
+// registers and the two RAM addresses for bin n+2. A context used again at
+// once is forwarded from its update, and one written at the read edge from
+// the write register.
 
 module dec_engine #(
-    parameter STATE_WIDTH = 108,
-    parameter POSITION_WIDTH = 67,
-    parameter REST_WIDTH = 53,
-    parameter PREPARED_WIDTH = 54
+    parameter STATE_WIDTH = 108
 ) (
     input  wire                clk,
     input  wire                rst,
@@ -59,7 +54,7 @@ module dec_engine #(
 
     // decoded bins to the value datapath
     output reg                 dp_valid,
-    output wire [STATE_WIDTH-1:0] dp_state,
+    output reg [STATE_WIDTH-1:0]  dp_state,
     output reg                 dp_bin,
     output wire                bin_strobe
 );
@@ -80,17 +75,17 @@ module dec_engine #(
     reg  [11:0] sel_shift;
     reg         virtual_bin;
 
-    // syntax positions after the bin being decided, for bin 0 and bin 1
-    reg  [POSITION_WIDTH-1:0] next0;
-    reg  [POSITION_WIDTH-1:0] next1;
+    // syntax states after the bin being decided, for bin 0 and bin 1
+    reg  [STATE_WIDTH-1:0] next0;
+    reg  [STATE_WIDTH-1:0] next1;
     reg  [1:0]  next0_kind;
     reg  [1:0]  next1_kind;
     reg  [8:0]  next0_ctx;
     reg  [8:0]  next1_ctx;
-    reg  [POSITION_WIDTH-1:0] current0;
-    reg  [POSITION_WIDTH-1:0] current1;
-    reg                       current_branch;
-    wire [POSITION_WIDTH-1:0] current = current_branch ? current1 : current0;
+    reg  [STATE_WIDTH-1:0] current0;
+    reg  [STATE_WIDTH-1:0] current1;
+    reg                    current_branch;
+    wire [STATE_WIDTH-1:0] current = current_branch ? current1 : current0;
 
     // forwarding
     reg  [6:0]  written_value;
@@ -174,10 +169,9 @@ module dec_engine #(
     endgenerate
 
     wire [10:0] bypass_difference = {1'b0, bypass_value} - {2'b00, range};
-    // The decided bin has many loads, so its last selection is made in
-    // separate copies, one for each group of loads and one for the bit window.
+    // The decided bin drives several hundred registers, so its last selection
+    // is made in separate copies, one for each group of loads.
     wire        lps;
-    wire        lps_take;
     wire        lps_update;
     wire        bin;
     wire        branch_sel;
@@ -185,9 +179,6 @@ module dec_engine #(
     wire        branch_state1;
     wire        branch_address;
 
-    dec_bin_select select_take (
-        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
-        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(lps_take), .bin(), .branch());
     dec_bin_select select_arith (
         .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
         .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(lps), .bin(bin), .branch());
@@ -286,7 +277,7 @@ module dec_engine #(
     assign take_enable = real_bin || arith_start;
     assign take_a = arith_start ? 4'd9 : bypass ? 4'd1 : {1'b0, mps_shift};
     assign take_b = arith_start ? 4'd9 : bypass ? 4'd1 : {1'b0, lps_shift};
-    assign take_select = arith_start ? 1'b0 : lps_take;
+    assign take_select = arith_start ? 1'b0 : lps;
 
     // updates of the current context
     wire [6:0]  after_mps;
@@ -358,54 +349,24 @@ module dec_engine #(
     wire [50:0] candidate0 = use_ram0 ? from_ram0 : other0;
     wire [50:0] candidate1 = use_ram1 ? from_ram1 : other1;
 
-    // committed syntax state
-    // The rest of the state and the prepared contexts are kept for both
-    // values of the last decided bin and picked with the registered bin, so
-    // the late bin drives none of them. In the cycle of bin n they describe
-    // the state before bin n, which the copies stepping bin n+1 read.
-    reg  [REST_WIDTH-1:0]     rest0;
-    reg  [REST_WIDTH-1:0]     rest1;
-    reg  [PREPARED_WIDTH-1:0] prepared0;
-    reg  [PREPARED_WIDTH-1:0] prepared1;
-    reg  [REST_WIDTH-1:0]     dp_rest;
-    reg  [POSITION_WIDTH-1:0] dp_position;
-
-    // The last bin is held in two more registers of its own, because the
-    // selection of the prepared values starts the path to the RAM address.
-    (* keep *) reg            rest_branch;
-    (* keep *) reg            prepared_branch;
-
-    wire [REST_WIDTH-1:0]     rest = rest_branch ? rest1 : rest0;
-    wire [PREPARED_WIDTH-1:0] prepared = prepared_branch ? prepared1 : prepared0;
-    wire [REST_WIDTH-1:0]     commit_rest [0:1];
-    wire [PREPARED_WIDTH-1:0] commit_prepared [0:1];
-
-    // contexts of the queued blocks, the same for both values of the bin
-    wire [8:0]                queue_ctx [0:2];
+    // syntax states two bins ahead
+    // The outputs of the four copies pass a kept boundary, so that synthesis
+    // leaves the late bin a plain selection among finished results and cannot
+    // turn parts of the state machine into register enables behind it.
+    wire [STATE_WIDTH-1:0] step_state [0:3];
+    wire [1:0]             step_kind [0:3];
+    wire [8:0]             step_ctx [0:3];
+    wire [STATE_WIDTH-1:0] ahead_state [0:3];
+    wire [1:0]             ahead_kind [0:3];
+    wire [8:0]             ahead_ctx [0:3];
 
     genvar i;
     generate
-        for (i = 0; i < 3; i = i + 1) begin : queue
-            dec_block_ctx lookup (
-                .block(rest[29 + 8*i +: 8]),
-                .terms(cbf_inc),
-                .ctx(queue_ctx[i])
-            );
-        end
-    endgenerate
-
-    generate
-        for (i = 0; i < 2; i = i + 1) begin : commit
-            dec_commit #(
-                .POSITION_WIDTH(POSITION_WIDTH),
-                .REST_WIDTH(REST_WIDTH),
-                .PREPARED_WIDTH(PREPARED_WIDTH),
-                .BIN(i)
-            ) update (
-                .rest(rest),
-                .state(current),
-                .state_after(virtual_bin ? next0 : i == 0 ? next0 : next1),
-                .clear(virtual_bin),
+        for (i = 0; i < 4; i = i + 1) begin : ahead
+            dec_step #(.STATE_WIDTH(STATE_WIDTH)) step (
+                .state(i < 2 ? next0 : next1),
+                .bin(i[0]),
+                .p_slice(p_slice),
                 .multi_ref(multi_ref),
                 .ctx_chroma0(ctx_chroma0),
                 .ctx_cbp0(ctx_cbp0),
@@ -415,57 +376,18 @@ module dec_engine #(
                 .ctx_ref0(ctx_ref0),
                 .ctx_mvd0(ctx_mvd0),
                 .mvd_class0(mvd_class0),
-                .mvd_left(mvd_left),
-                .mvd_top(mvd_top),
-                .cbf_inc(cbf_inc),
-                .next_ctx(queue_ctx[0]),
-                .after_ctx(queue_ctx[1]),
-                .after2_ctx(queue_ctx[2]),
-                .rest_next(commit_rest[i]),
-                .prepared(commit_prepared[i])
-            );
-        end
-    endgenerate
-
-    // dp_state keeps its layout. The value datapath reads bits 43:0, which
-    // come from the position. Above them the committed fields that still
-    // exist are filled in, the sig and last contexts hold their map values
-    // also during the levels, and the mvd class and block context are zero.
-    assign dp_state = {9'd0, 2'd0, dp_rest[29 +: 8], dp_position[57 +: 9],
-                       dp_position[48 +: 9], dp_rest[5 +: 6], dp_rest[17 +: 6], dp_rest[11 +: 6],
-                       dp_position[44 +: 4], dp_rest[2 +: 3], dp_rest[0 +: 2], dp_position[43:0]};
-
-    // syntax positions two bins ahead
-    // The outputs of the four copies pass a kept boundary, so that synthesis
-    // leaves the late bin a plain selection among finished results and cannot
-    // turn parts of the position step into register enables behind it.
-    wire [POSITION_WIDTH-1:0] step_state [0:3];
-    wire [1:0]                step_kind [0:3];
-    wire [8:0]                step_ctx [0:3];
-    wire [POSITION_WIDTH-1:0] ahead_state [0:3];
-    wire [1:0]                ahead_kind [0:3];
-    wire [8:0]                ahead_ctx [0:3];
-
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : ahead
-            dec_step #(
-                .POSITION_WIDTH(POSITION_WIDTH),
-                .PREPARED_WIDTH(PREPARED_WIDTH),
-                .BIN(i % 2)
-            ) step (
-                .state(i < 2 ? next0 : next1),
-                .p_slice(p_slice),
-                .multi_ref(multi_ref),
                 .mvd_class2(mvd_class2),
                 .cbp_cond(cbp_cond),
                 .ref_neighbor(ref_neighbor),
-                .prepared(prepared),
+                .mvd_left(mvd_left),
+                .mvd_top(mvd_top),
+                .cbf_inc(cbf_inc),
                 .next_state(step_state[i]),
                 .next_kind(step_kind[i]),
                 .next_ctx(step_ctx[i])
             );
 
-            dec_boundary #(.WIDTH(POSITION_WIDTH + 11)) boundary (
+            dec_boundary #(.WIDTH(STATE_WIDTH + 11)) boundary (
                 .d({step_state[i], step_kind[i], step_ctx[i]}),
                 .q({ahead_state[i], ahead_kind[i], ahead_ctx[i]})
             );
@@ -489,7 +411,7 @@ module dec_engine #(
             sel_bypass <= 1'b0;
             virtual_bin <= 1'b1;
             dp_valid <= 1'b0;
-            next0 <= {{(POSITION_WIDTH - 44){1'b0}}, restart_state[43:0]};
+            next0 <= restart_state;
             next0_kind <= K_REGULAR;
             next0_ctx <= restart_ctx;
             next1_kind <= K_STOP;
@@ -498,15 +420,8 @@ module dec_engine #(
             dp_valid <= real_bin;
             if (advance) begin
                 virtual_bin <= 1'b0;
-                dp_position <= current;
-                dp_rest <= rest;
+                dp_state <= current;
                 dp_bin <= bin;
-                rest_branch <= bin;
-                prepared_branch <= bin;
-                rest0 <= commit_rest[0];
-                rest1 <= commit_rest[1];
-                prepared0 <= commit_prepared[0];
-                prepared1 <= commit_prepared[1];
                 current0 <= next0;
                 current1 <= next1;
                 current_branch <= branch_sel;
@@ -547,34 +462,22 @@ module dec_engine #(
     end
 
     // context RAM ports
-    // The read address is chosen in a kept module of its own, because
-    // synthesis otherwise shares the choice by the decided bin with the one
-    // for next0_ctx and next1_ctx and adds the restart and initialization
-    // addresses behind it.
-    wire        fixed_address = init_issue || restart;
-    wire [8:0]  fixed_ctx = init_issue ? init_count : restart_ctx;
-    wire [8:0]  read_ctx0;
-    wire [8:0]  read_ctx1;
-
-    dec_address_select address0 (
-        .branch(branch_address), .fixed(fixed_address), .fixed_ctx(fixed_ctx),
-        .ctx0(ahead_ctx[0]), .ctx1(ahead_ctx[2]), .address(read_ctx0));
-    dec_address_select address1 (
-        .branch(branch_address), .fixed(fixed_address), .fixed_ctx(fixed_ctx),
-        .ctx0(ahead_ctx[1]), .ctx1(ahead_ctx[3]), .address(read_ctx1));
-
     always @* begin
         ram_read = 1'b0;
         ram_address0 = 11'd0;
         ram_address1 = 11'd0;
         if (init_issue) begin
             ram_read = 1'b1;
-            ram_address0[10:9] = p_slice ? 2'd2 : 2'd1;
-            ram_address1[10:9] = p_slice ? 2'd2 : 2'd1;
-        end else if (restart || advance)
+            ram_address0 = {p_slice ? 2'd2 : 2'd1, init_count};
+            ram_address1 = {p_slice ? 2'd2 : 2'd1, init_count};
+        end else if (restart) begin
             ram_read = 1'b1;
-        ram_address0[8:0] = read_ctx0;
-        ram_address1[8:0] = read_ctx1;
+            ram_address0 = {2'd0, restart_ctx};
+        end else if (advance) begin
+            ram_read = 1'b1;
+            ram_address0 = {2'd0, branch_address ? ahead_ctx[2] : ahead_ctx[0]};
+            ram_address1 = {2'd0, branch_address ? ahead_ctx[3] : ahead_ctx[1]};
+        end
 
         ram_write = 1'b0;
         ram_write_address = {2'd0, sel_ctx};
@@ -648,20 +551,5 @@ module dec_bin_select (
     assign lps = bypass ? bypass_lps : lps_quarter[quarter];
     assign bin = bypass ? bypass_lps : bin_quarter[quarter];
     assign branch = !virtual_bin && bin;
-
-endmodule
-
-// Read address of one RAM copy
-(* keep_hierarchy *)
-module dec_address_select (
-    input  wire       branch,
-    input  wire       fixed,
-    input  wire [8:0] fixed_ctx,
-    input  wire [8:0] ctx0,
-    input  wire [8:0] ctx1,
-    output wire [8:0] address
-);
-
-    assign address = fixed ? fixed_ctx : branch ? ctx1 : ctx0;
 
 endmodule

@@ -20,17 +20,29 @@ units=(
     "sdram_core sdram_core 160 rtl/sdram/sdram_core.v rtl/sdram/sdram_write_buffer.v rtl/sdram/sdram_read_ports.v rtl/sdram/sdram_sequencer.v rtl/sdram/sdram_round_robin.v rtl/cdc/*.v"
 )
 
+# each unit runs on its own core
+for entry in "${units[@]}"; do
+    read -r name top mhz sources <<<"$entry"
+    rm -f "$out/$name.json" "$out/$name.nextpnr.log"
+    ( yosys -q -l "$out/$name.yosys.log" -p "read_verilog -Irtl/gen -DDEC_TABLE_DIR=\"rtl/gen/\" $sources; synth_ecp5 -top $top -nodsp -json $out/$name.json" \
+        >/dev/null 2>&1 \
+      && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$name.json" --out-of-context \
+        --freq "$mhz" --placer static --seed "$seed" --log "$out/$name.nextpnr.log" >/dev/null 2>&1 ) || true &
+done
+wait
+
 status=0
 for entry in "${units[@]}"; do
     read -r name top mhz sources <<<"$entry"
-    yosys -q -l "$out/$name.yosys.log" -p "read_verilog -Irtl/gen -DDEC_TABLE_DIR=\"rtl/gen/\" $sources; synth_ecp5 -top $top -nodsp -json $out/$name.json" \
-        >/dev/null 2>&1 || { echo "FAIL: $name synthesis"; status=1; continue; }
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$name.json" --out-of-context \
-        --freq "$mhz" --placer static --seed "$seed" --log "$out/$name.nextpnr.log" >/dev/null 2>&1 || true
+    if [ ! -s "$out/$name.json" ]; then
+        echo "FAIL: $name synthesis"
+        status=1
+        continue
+    fi
     # the last report of each clock is the routed one
-    fmax=$(grep -E "Max frequency for clock" "$out/$name.nextpnr.log" \
-        | awk -F"'" '{last[$2] = $0} END {for (c in last) print last[c]}' | sed 's/^Info: *//')
-    comb=$(grep -E "TRELLIS_COMB:" "$out/$name.nextpnr.log" | tail -1 | awk '{sub("\/", "", $3); print $3}')
+    fmax=$(grep -E "Max frequency for clock" "$out/$name.nextpnr.log" 2>/dev/null \
+        | awk -F"'" '{last[$2] = $0} END {for (c in last) print last[c]}' | sed 's/^[A-Za-z]*: *//')
+    comb=$(grep -E "TRELLIS_COMB:" "$out/$name.nextpnr.log" 2>/dev/null | tail -1 | awk '{sub("\/", "", $3); print $3}')
     echo "$name: TRELLIS_COMB ${comb:-unknown}"
     echo "${fmax:-no timing report}" | sed 's/^/    /'
     grep -q "PASS at" <<<"$fmax" && ! grep -q "FAIL at" <<<"$fmax" || status=1

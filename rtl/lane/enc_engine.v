@@ -408,6 +408,7 @@ module enc_engine #(
     reg  signed [14:0] init_pre_wide;
     reg         [6:0]  init_pre;
     integer            pair;
+    integer            stage;
 
     always @(*) begin
         for (pair = 0; pair < 3; pair = pair + 1)
@@ -468,8 +469,8 @@ module enc_engine #(
         init1_n       <= ram_copy1_out;
         init2_index   <= init1_index;
         init2_n       <= init1_n;
-        for (pair = 0; pair < 3; pair = pair + 1)
-            init2_partial[pair] <= init_partial[pair];
+        for (stage = 0; stage < 3; stage = stage + 1)
+            init2_partial[stage] <= init_partial[stage];
         init3_index   <= init2_index;
         init3_n       <= init2_n;
         init3_product <= init2_partial[0] + init2_partial[1] + init2_partial[2];

@@ -395,13 +395,15 @@ module lane_encode #(
     // Quadrant views of the partitions
     reg  [1:0]  quad_partition [0:3];
 
+    integer     quad;
+
     always @(*) begin
-        for (q = 0; q < 4; q = q + 1) begin
+        for (quad = 0; quad < 4; quad = quad + 1) begin
             case (mb_kind)
-                K_P16X8:  quad_partition[q] = {1'b0, q[1]};
-                K_P8X16:  quad_partition[q] = {1'b0, q[0]};
-                K_P8X8:   quad_partition[q] = q[1:0];
-                default:  quad_partition[q] = 2'd0;
+                K_P16X8:  quad_partition[quad] = {1'b0, quad[1]};
+                K_P8X16:  quad_partition[quad] = {1'b0, quad[0]};
+                K_P8X8:   quad_partition[quad] = quad[1:0];
+                default:  quad_partition[quad] = 2'd0;
             endcase
         end
     end

@@ -65,6 +65,8 @@ Memory                             Count  EBR     Geometry
 decode context RAM copies          6      2 each  2K x 9: states 0..511, then
                                                   (m or n) for I, P and B
 encode context RAM copies          6      2 each  as the decode copies
+encode rangeLPS table              6      1 each  64 states x 4 quarters x 8
+lane segment and parameter words   6      1 each  the row job's words
 neighbor-row store                 6      4 each  240 entries x 288 bits as
                                                   480 x 144 over 4 x 512 x 36
 syntax buffer                      6      2 each  1K x 36, two maximum records
@@ -74,7 +76,8 @@ mosaic assembler FIFOs             2      4 each  frames across to clk_sys
 SDRAM write combining, prefetch    1      8       16 x 2 slots of 64 bytes,
                                                   6 lane FIFOs of 64 words
 receive frame buffer               1      2       4 KB in clk_sys
-host counter snapshots             1      4       counters of three domains
+host counters and snapshots        1      5       counts and snapshot halves
+                                                  of two banks, readback image
 =================================  =====  ======  =============================
 
 The row store is 240 x 288 = 69,120 bits in 73,728, so the second list's

@@ -1,4 +1,35 @@
-# Out-of-context runs of every unit, RTL of commit 7b4d757
+# Out-of-context runs of every unit
+
+## RTL of commit 1052999
+
+`make ooc` (flow/ooc.sh, units side by side, seed 1) on the RTL of 1052999,
+after the input, value datapath, encode half, lane top, header unit and host
+counters were made smaller. The figures of 7b4d757 follow for comparison.
+The header unit of 1052999 was returned to its earlier version by 69d9f4a,
+because the soft reset of clk_sys fails with it, so its row here holds only
+for 1052999. The lanes of e95568b differ from these only in the names of
+two loop variables.
+
+| Unit | TRELLIS_COMB | Fmax | Target | Result | At 7b4d757 |
+|---|---|---|---|---|---|
+| lane_decode | 8,643 | 95.10 MHz | 120 | fails | 11,513, 90.55 MHz |
+| lane_encode | 3,816 | 134.05 MHz | 120 | passes | 4,609, 125.02 MHz |
+| lane (both halves, store, buffers) | 12,896 | 87.83 MHz | 120 | fails | 16,873, 87.78 MHz |
+| header_unit | 6,493 | 130.50 MHz | 120 | passes | 6,937, 135.03 MHz |
+| stream_parser | 2,819 | 168.29 MHz | 160 | passes | unchanged |
+| sdram_core | 3,452 | clk_sys 160.67, clk_lane 205.17 MHz | 160 | passes | unchanged |
+
+The lane's worst path still starts in the decode half's arithmetic
+registers:
+
+    ERROR: Max frequency for clock 'clk': 87.83 MHz (FAIL at 120.00 MHz)
+    Source decode.engine.range_TRELLIS_FF_Q_1.Q
+
+Six lanes at 12,896 cells are 77,376 cells, 93 % of the device before any
+other unit. The host port with both counter banks was run alone by its own
+bench: clk_sys bank 195.7 MHz, clk_lane bank 165.6 MHz, host_port 163.5 MHz.
+
+## RTL of commit 7b4d757
 
 `make ooc` (flow/ooc.sh) synthesized each unit alone with `synth_ecp5
 -nodsp` and placed and routed it with `nextpnr-ecp5 --85k --package CABGA554

@@ -76,7 +76,44 @@ only the syntax position and the prepared contexts in the four copies and
 updating the rest a cycle after the bin. The same change would also cut most
 of the area. It is a larger change than the attempts above and was not made.
 
+Only the final netlist of these runs was run on three seeds.
+
+## Smaller input, value datapath and two restructured loops
+
+The input unit and the value datapath were rebuilt around LUT RAM (commits
+f701fee and 6b4567a), and two restructured loops were built and measured in
+full, then reverted (f7f9348 and d9f3152, reverted by 5e3453d). Each row
+below is lane_decode alone, synthesized flat and placed with `--placer
+static` at 120 MHz; the loops were measured on the tree before the input and
+value-datapath changes.
+
+| Change | LUT4 (flat) | Cells | Fmax, seeds 1 / 2 |
+|---|---|---|---|
+| before (7b4d757) | 9,045 | 11,513 | 90.55 / 92.87 MHz |
+| byte-queue input and narrow window (f701fee) | | 9,981 | 95.39 MHz (seed 1) |
+| value datapath with LUT RAMs (6b4567a) | | 10,236 | 91.17 MHz (seed 1) |
+| one committed state, two steps, four context choices (f7f9348) | 7,968 | 10,140 | 77.94 / 80.99 MHz |
+| four 67-bit position copies and a committed update (d9f3152) | 8,529 | 10,841 | 90.75 / 91.02 MHz |
+
+The input unit alone went from 1,619 to 482 LUT4 and from 88-95 to 136-147
+MHz, and the value datapath with both predictors from 3,037 to 1,359 LUT4
+and from 103 to 123 MHz. Both keep their ports and cycle behavior, and every
+decode and top-level test passes with them.
+
+The first loop keeps one syntax state, steps it for both values of the bin
+being decided and picks the contexts of bin n+2 behind each result. It saves
+about 1,400 cells per half (4,300 in the whole design), but the state now
+passes a full step and the context choice in one cycle, 10 to 13 logic levels
+with about 9.6 ns of routing, and the half drops to 78-81 MHz. The second
+loop steps only a position part in the four copies and updates the rest a
+cycle after its bin. It keeps the timing but saves only about 500 LUT4,
+because its committed side must prepare every context that a copy may need
+for both values of the last bin. Neither reaches half the loop's area, so
+the four-copy loop stays. The engine's own logic (about 1,500 LUT4) and the
+coder tables (about 740) are now a large part of what is left, and the
+arithmetic path near 90 MHz limits the loop whatever the syntax side does.
+
 ## Not checked
 
-Only the final netlist was run on three seeds. Nothing was run in the lane or
-at the top level here.
+The loops' figures come from two seeds each, on the older tree. The combined
+tree was measured again by `make ooc` (runs/ooc-units.md).

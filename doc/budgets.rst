@@ -29,8 +29,9 @@ start (header parsing and the initialization of about 280 contexts, about
 340 cycles a segment in the decode half), macroblock overhead (5 to 6 cycles),
 wavefront waits and fetch stalls. The contract's figures need 0.85. The
 decode half alone reaches 0.93 to 0.98 bins per cycle on full-rate content
-and the encode half 0.91 on full-width rows (tb/lane_dec and tb/lane), but
-the whole lane has not yet been measured at full rate.
+and the encode half 0.91 on full-width rows (tb/lane_dec and tb/lane). The
+whole gateway, measured at the source encoder's highest load, reaches 0.87
+on an intra period and 0.83 to 0.84 on P pictures (runs/rate-runs.md).
 
 Latency
 -------

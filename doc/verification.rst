@@ -53,17 +53,22 @@ Outside CI
 ----------
 
 ``make -f tb/top/top.mk CASE=all`` runs every case at the top level.
+``make coverage`` runs every case and the four reset runs with a
+line-coverage model and judges the RTL's lines against 90 %.
+``make -f tb/top/top.mk rate`` writes two cases at the source encoder's
+highest load (16 sources of 960 x 544, a mixed IDR and P case and an intra
+period), checks port B bit for bit and measures lane efficiency and L per
+picture (scripts/lane_efficiency.py, runs/rate-runs.md).
 ``make model`` runs the Murphi models of the transport and the wavefront
 (doc/protocols.rst). ``make ooc`` times each unit alone. ``make release``
 places and routes the whole design on four seeds and checks timing, hold and
-every crossing's routed skew.
+every crossing's routed skew, and draws a placement picture.
 
 Not yet run
 -----------
 
-* Full-length rate runs in Verilator (16 sources at the cap for 60 pictures,
-  with the all-intra period), so lane efficiency at full rate is not
-  measured.
-* Line coverage of the testbenches (the release needs 90 %).
+* Rate runs at the contract's full load and for 60 pictures. The source
+  encoder stops near 455 kbit and 1.13 bins per bit, about 70 % of the
+  bins that the contract allows.
 * The smoke test on the synthesized netlist.
-* Any routed result of the whole design (runs/full-run1.md).
+* Any routed result of the whole design (runs/fit-2.md).

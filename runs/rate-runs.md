@@ -161,6 +161,30 @@ the efficiency stays as it is, which we have not shown. Heavier macroblocks
 should dilute the slice and macroblock costs, while the tail grows with the
 bins per macroblock in the syntax buffer.
 
+## After the area work (e95568b)
+
+The same command on the RTL of `e95568b` (smaller decode input, value
+datapath, encode half, lane top and host counters) gives the same bins and
+port B output, but the P pictures lose about 0.008:
+
+| Picture | Efficiency at 0d903fe | Efficiency at e95568b | Buffer class at e95568b | L scaled to 11.95 Mbin |
+|---|---|---|---|---|
+| mixed 0 (IDR) | 0.884 | 0.884 | 0.000 | 25.0 ms |
+| mixed 1 (P) | 0.839 | 0.831 | 0.012 | 26.6 ms |
+| mixed 2 (P) | 0.844 | 0.836 | 0.012 | 26.5 ms |
+| mixed 3 (P) | 0.850 | 0.842 | 0.012 | 26.3 ms |
+| intra 0 to 2 | 0.866 to 0.878 | 0.866 to 0.878 | 0.000 to 0.001 | 25.2 to 25.6 ms |
+
+    all    544     37757487    32017415       0.848
+    FAIL: overall efficiency 0.8480 under 0.85
+
+The loss is in the buffer class, which rose from 0.005 to 0.008 to 0.012
+in the P pictures: the encode half now routes the motion-vector neighbors of
+each partition through one shared select, three cycles more per partition,
+so it drains the syntax buffer more slowly behind inter macroblocks. The
+intra period does not change. The previous section's figures (L scaled
+there with the whole run's efficiency) are kept for comparison.
+
 ## Simulation time
 
 Verilator ran at about 100 us of simulated time per second, one thread

@@ -72,7 +72,8 @@ neighbor-row store                 6      4 each  240 entries x 288 bits as
                                                   480 x 144 over 4 x 512 x 36
 syntax buffer                      6      2 each  1K x 36, two maximum records
 fragment double buffer             6      2 each  2 x 1400 bytes
-header unit tables                 1      6       picture records, row lengths
+header unit tables                 1      8       picture records, row lengths
+                                                  (5), R(h), row jobs
 mosaic assembler FIFOs             2      4 each  frames across to clk_sys
 SDRAM write combining, prefetch    1      8       16 x 2 slots of 64 bytes,
                                                   6 lane FIFOs of 64 words

@@ -182,10 +182,10 @@ R9        ``qp_seam`` passes in the model and at the top level (in CI).
 R10       out-of-context runs exist (runs/ooc_decode.md, runs/ooc_encode.md):
           the context RAMs hold the tables in 2 block RAMs per half, but the
           decode half is far over its LUT estimate.
-S1        schedule and parser row-limit tests pass. The lane does not yet
-          enforce the per-slice bin limit, because the row job carries none,
-          and the header unit gives the parser floor(533,333 / h), which
-          lacks the chain cap that binds for 36 heights below 68 rows.
+S1        schedule and parser row-limit tests pass, and the header unit's
+          R(h) table matches the model for every height from 1 to 255
+          (tb/header, row_limit). The lane does not yet enforce the
+          per-slice bin limit, because the row job carries none.
 S2        scripts/check_crossings.py exists and was shown to fail on bad
           input, but no routed whole design exists to run it on.
 S3        the model case and the top-level case ``intra_row_fail`` pass (in

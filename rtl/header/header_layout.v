@@ -2,7 +2,7 @@
 // A take copies the shadow into the active tile table and the previous active table
 // into the old one, then checks every tile against its mosaic and every other tile,
 // and finally compares each mosaic's list of valid tiles with the old list. The
-// walker and the NAL generator read the tables through two asynchronous ports.
+// walker and the NAL generator share the active table's asynchronous read port.
 module header_layout (
     input  wire          clk,
     input  wire          rst,
@@ -40,7 +40,9 @@ module header_layout (
     reg  [3:0]  inner;
     reg         stage_valid;
     reg         stage_last;
-    reg  [3:0]  stage_outer;
+    reg         stage_first_inner;
+    reg         stage_last_inner;
+    reg         overlap_any;
     reg         list_mosaic;
     reg  [4:0]  old_index;
     reg  [4:0]  new_index;
@@ -48,7 +50,6 @@ module header_layout (
     reg  [15:0] valid_old;
     reg  [15:0] member_old;
     reg  [15:0] overlap;
-    integer     q;
     reg  [15:0] in_bounds;
 
     // shadow words: mosaic m at 2m and 2m+1, source s at 4+2s and 5+2s
@@ -77,11 +78,12 @@ module header_layout (
 
     // tile tables
     reg  [31:0] tile_active [0:15];
-    reg  [31:0] tile_pair   [0:15];
     reg  [31:0] tile_old    [0:15];
 
+    reg         a_load;
     wire [3:0]  active_address = (state == S_IDLE || state == S_DONE) ? read_source :
-                                 (state == S_LIST) ? new_index[3:0] : outer;
+                                 (state == S_LIST) ? new_index[3:0] :
+                                 (state == S_CHECK && !a_load) ? inner : outer;
     wire [31:0] active_tile    = tile_active[active_address];
     wire [31:0] old_tile       = tile_old[old_index[3:0]];
     assign read_tile = active_tile;
@@ -100,7 +102,6 @@ module header_layout (
         if (copy_valid) begin
             tile_old[copy_source]    <= copy_old;
             tile_active[copy_source] <= copy_new;
-            tile_pair[copy_source]   <= copy_new;
         end
     end
 
@@ -117,13 +118,13 @@ module header_layout (
     reg  [8:0]  a_bottom;
     reg  [8:0]  b_right;
     reg  [8:0]  b_bottom;
-    wire [31:0] pair_tile = tile_pair[inner];
     reg  [7:0]  a_mosaic_width;
     reg  [7:0]  a_mosaic_height;
     wire        b_sized  = tile_b[23:16] != 8'd0 && tile_b[31:24] != 8'd0;
     wire        pair_overlap = b_member && b_same && !self_pair && b_sized &&
                                {1'b0, tile_a[7:0]} < b_right && {1'b0, tile_b[7:0]} < a_right &&
                                {1'b0, tile_a[15:8]} < b_bottom && {1'b0, tile_b[15:8]} < a_bottom;
+    wire        overlap_now  = pair_overlap || (overlap_any && !stage_first_inner);
     wire        a_in_bounds = tile_a[23:16] != 8'd0 && tile_a[31:24] != 8'd0 &&
                            a_right <= {1'b0, a_mosaic_width} && a_bottom <= {1'b0, a_mosaic_height};
 
@@ -134,6 +135,11 @@ module header_layout (
     wire        new_end = new_rest == 16'd0;
     wire        old_hit = old_rest[0];
     wire        new_hit = new_rest[0];
+    reg         list_settled;
+    reg         list_same;
+
+    always @(posedge clk)
+        list_same <= old_tile == active_tile;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -174,39 +180,47 @@ module header_layout (
                     if (outer == 4'd15) begin
                         outer       <= 4'd0;
                         inner       <= 4'd0;
-                        overlap     <= 16'd0;
+                        a_load      <= 1'b1;
                         stage_valid <= 1'b0;
                         state       <= S_CHECK;
                     end
                 end
 
-                // every ordered pair of the new table, read through two copies
+                // Every ordered pair of the new table: tile a is read once for its sixteen
+                // partners, so one read port serves both. The per-source flags are shifted
+                // in, source 0 first, to avoid a decoder.
                 S_CHECK: begin
-                    stage_valid <= 1'b1;
-                    stage_last  <= outer == 4'd15 && inner == 4'd15;
-                    stage_outer <= outer;
-                    tile_a      <= active_tile;
-                    tile_b      <= pair_tile;
-                    a_right     <= {1'b0, active_tile[7:0]}  + {1'b0, active_tile[23:16]};
-                    a_bottom    <= {1'b0, active_tile[15:8]} + {1'b0, active_tile[31:24]};
-                    b_right     <= {1'b0, pair_tile[7:0]}    + {1'b0, pair_tile[23:16]};
-                    b_bottom    <= {1'b0, pair_tile[15:8]}   + {1'b0, pair_tile[31:24]};
-                    b_member    <= enabled[inner];
-                    a_mosaic_width  <= member[outer] ? mosaic_width[15:8]  : mosaic_width[7:0];
-                    a_mosaic_height <= member[outer] ? mosaic_height[15:8] : mosaic_height[7:0];
-                    b_same      <= member[inner] == member[outer];
-                    self_pair   <= inner == outer;
-                    inner       <= inner + 1'b1;
-                    if (inner == 4'd15)
-                        outer <= outer + 1'b1;
+                    stage_valid       <= !a_load;
+                    stage_last        <= outer == 4'd15 && inner == 4'd15;
+                    stage_first_inner <= inner == 4'd0;
+                    stage_last_inner  <= inner == 4'd15;
+                    if (a_load) begin
+                        tile_a          <= active_tile;
+                        a_right         <= {1'b0, active_tile[7:0]}  + {1'b0, active_tile[23:16]};
+                        a_bottom        <= {1'b0, active_tile[15:8]} + {1'b0, active_tile[31:24]};
+                        a_mosaic_width  <= member[outer] ? mosaic_width[15:8]  : mosaic_width[7:0];
+                        a_mosaic_height <= member[outer] ? mosaic_height[15:8] : mosaic_height[7:0];
+                        a_load          <= 1'b0;
+                    end else begin
+                        tile_b    <= active_tile;
+                        b_right   <= {1'b0, active_tile[7:0]}  + {1'b0, active_tile[23:16]};
+                        b_bottom  <= {1'b0, active_tile[15:8]} + {1'b0, active_tile[31:24]};
+                        b_member  <= enabled[inner];
+                        b_same    <= member[inner] == member[outer];
+                        self_pair <= inner == outer;
+                        inner     <= inner + 1'b1;
+                        if (inner == 4'd15) begin
+                            outer  <= outer + 1'b1;
+                            a_load <= 1'b1;
+                        end
+                    end
 
                     if (stage_valid) begin
-                        for (q = 0; q < 16; q = q + 1) begin
-                            if (pair_overlap && {28'd0, stage_outer} == q)
-                                overlap[q] <= 1'b1;
-                            if (self_pair && {28'd0, stage_outer} == q)
-                                in_bounds[q] <= a_in_bounds;
-                        end
+                        overlap_any <= overlap_now;
+                        if (stage_last_inner)
+                            overlap <= {overlap_now, overlap[15:1]};
+                        if (self_pair)
+                            in_bounds <= {a_in_bounds, in_bounds[15:1]};
                         if (stage_last)
                             state <= S_VALID;
                     end
@@ -223,9 +237,10 @@ module header_layout (
                 S_MASK: begin
                     old_rest  <= valid_old & (list_mosaic ? member_old : ~member_old);
                     new_rest  <= valid & (list_mosaic ? member : ~member);
-                    old_index <= 5'd0;
-                    new_index <= 5'd0;
-                    state     <= S_LIST;
+                    old_index    <= 5'd0;
+                    new_index    <= 5'd0;
+                    list_settled <= 1'b0;
+                    state        <= S_LIST;
                 end
 
                 // each mosaic's valid tiles in source order, old list against new
@@ -236,8 +251,12 @@ module header_layout (
                     end else if (!new_end && !new_hit) begin
                         new_rest  <= {1'b0, new_rest[15:1]};
                         new_index <= new_index + 1'b1;
+                    end else if (!list_settled) begin
+                        // the tile comparison is registered, so each pair takes two cycles
+                        list_settled <= 1'b1;
                     end else begin
-                        if (old_end != new_end || (!old_end && old_tile != active_tile))
+                        list_settled <= 1'b0;
+                        if (old_end != new_end || (!old_end && !list_same))
                             tiles_changed[list_mosaic] <= 1'b1;
                         if (old_end || new_end) begin
                             list_mosaic <= 1'b1;
@@ -252,15 +271,13 @@ module header_layout (
                 end
 
                 default: begin
-                    moved <= valid & (~valid_old | differs);
+                    moved <= valid & (~valid_old | differs | (member ^ member_old));
                     state <= S_IDLE;
                 end
             endcase
 
             if (copy_valid)
-                for (q = 0; q < 16; q = q + 1)
-                    if ({28'd0, copy_source} == q)
-                        differs[q] <= tile_differs || member[q] != member_old[q];
+                differs <= {tile_differs, differs[15:1]};
         end
     end
 

@@ -94,10 +94,36 @@ module header_parse (
     wire        se_ok  = !ue_big && (code[0] ? (code <= 9'd49) : (code <= 9'd52));
     wire [5:0]  se_qp  = code[0] ? 6'd26 + code[6:1] + 6'd1 : 6'd26 - code[6:1];
 
-    function above;
-        input [8:0] limit;
-        above = ue_big || code > limit;
-    endfunction
+    // upper limit of each checked ue(v) field
+    reg         limited;
+    reg  [8:0]  limit;
+    always @* begin
+        limited = 1'b1;
+        limit   = 9'd254;
+        case (nal)
+            5'd7:
+                case (field)
+                    4'd2, 4'd5: limit = 9'd31;
+                    4'd3, 4'd4: limit = 9'd254;
+                    4'd6:       limit = 9'd4;
+                    default:    limited = 1'b0;
+                endcase
+            5'd8:
+                case (field)
+                    4'd0, 4'd3: limited = 1'b0;
+                    4'd1, 4'd2: limit = 9'd31;
+                    4'd4:       limit = 9'd3;
+                    4'd5:       limit = 9'd15;
+                    default:    limit = 9'd254;
+                endcase
+            default:
+                if (field == 4'd2)
+                    limit = 9'd31;
+                else
+                    limited = 1'b0;
+        endcase
+    end
+    wire        over_limit = limited && (ue_big || code > limit);
 
     always @(posedge clk) begin
         done <= 1'b0;
@@ -175,6 +201,9 @@ module header_parse (
                     field  <= field + 1'b1;
                     state  <= S_FIELD;
 
+                    if (over_limit)
+                        bad <= 1'b1;
+
                     if (field == 4'd0) begin
                         if (value[7:0] != {3'b011, nal})
                             bad <= 1'b1;
@@ -183,19 +212,13 @@ module header_parse (
                             5'd7:
                                 case (field)
                                     4'd1: if (value[7:0] != 8'd77) bad <= 1'b1;
-                                    4'd2: if (above(9'd31)) bad <= 1'b1;
-                                    4'd3: begin
-                                        width_minus1 <= code[7:0];
-                                        if (above(9'd254)) bad <= 1'b1;
-                                    end
-                                    4'd4: begin
-                                        height_minus1 <= code[7:0];
-                                        if (above(9'd254)) bad <= 1'b1;
-                                    end
-                                    4'd5: if (above(9'd31)) bad <= 1'b1;
+                                    4'd2: ;
+                                    4'd3: width_minus1  <= code[7:0];
+                                    4'd4: height_minus1 <= code[7:0];
+                                    4'd5: ;
                                     4'd6: begin
                                         max_refs_minus1 <= code[1:0] - 2'd1;
-                                        if (code == 9'd0 || above(9'd4)) bad <= 1'b1;
+                                        if (code == 9'd0) bad <= 1'b1;
                                     end
                                     default: begin
                                         word  <= value;
@@ -204,26 +227,15 @@ module header_parse (
                                 endcase
                             5'd8:
                                 case (field)
-                                    4'd1: begin
-                                        pps_id <= code[4:0];
-                                        if (above(9'd31)) bad <= 1'b1;
-                                    end
-                                    4'd2: if (above(9'd31)) bad <= 1'b1;
+                                    4'd1: pps_id <= code[4:0];
+                                    4'd2: ;
                                     4'd3: begin
                                         init_qp <= se_qp;
                                         if (!se_ok) bad <= 1'b1;
                                     end
-                                    4'd4: begin
-                                        references_minus1 <= code[1:0];
-                                        if (above(9'd3)) bad <= 1'b1;
-                                    end
-                                    4'd5: begin
-                                        tiles_left <= code[3:0];
-                                        if (above(9'd15)) bad <= 1'b1;
-                                    end
+                                    4'd4: references_minus1 <= code[1:0];
+                                    4'd5: tiles_left <= code[3:0];
                                     default: begin
-                                        if (above(9'd254))
-                                            bad <= 1'b1;
                                         // four fields per tile
                                         if (field == 4'd9) begin
                                             if (tiles_left == 4'd0) begin
@@ -238,7 +250,7 @@ module header_parse (
                             default:
                                 case (field)
                                     4'd1: number <= value[15:0];
-                                    4'd2: if (above(9'd31)) bad <= 1'b1;
+                                    4'd2: ;
                                     4'd3: begin
                                         kind <= value[1:0];
                                         if (value[1:0] == 2'd3) bad <= 1'b1;

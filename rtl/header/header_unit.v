@@ -337,39 +337,33 @@ module header_unit (
         record_d    <= {record_word, record_low};
     end
 
-    // four banks of 1024 row lengths, one block RAM each, for the same reason: as one
-    // 4096-deep memory the lengths map to pairs of block RAMs with the same connections
+    // Row lengths of 16 sources x 256 rows, held as five 4K-deep slices of the 17-bit length.
+    // Each slice is one block RAM, so the read needs no bank multiplexer, and no two block
+    // RAMs share their connections (the static placer fails to pull such pairs apart).
     reg  [11:0] row_read_address;
     reg  [16:0] row_d;
     reg         row_write;
     reg  [11:0] row_write_address;
     reg  [16:0] row_write_length;
-    reg  [16:0] row_bank0 [0:1023];
-    reg  [16:0] row_bank1 [0:1023];
-    reg  [16:0] row_bank2 [0:1023];
-    reg  [16:0] row_bank3 [0:1023];
-    reg  [16:0] row_q0;
-    reg  [16:0] row_q1;
-    reg  [16:0] row_q2;
-    reg  [16:0] row_q3;
-    reg  [1:0]  row_bank;
+    reg  [3:0]  row_bits_0  [0:4095];
+    reg  [3:0]  row_bits_4  [0:4095];
+    reg  [3:0]  row_bits_8  [0:4095];
+    reg  [3:0]  row_bits_12 [0:4095];
+    reg         row_bit_16  [0:4095];
+    reg  [16:0] row_q;
 
     always @(posedge clk) begin
-        if (row_write && row_write_address[11:10] == 2'd0)
-            row_bank0[row_write_address[9:0]] <= row_write_length;
-        if (row_write && row_write_address[11:10] == 2'd1)
-            row_bank1[row_write_address[9:0]] <= row_write_length;
-        if (row_write && row_write_address[11:10] == 2'd2)
-            row_bank2[row_write_address[9:0]] <= row_write_length;
-        if (row_write && row_write_address[11:10] == 2'd3)
-            row_bank3[row_write_address[9:0]] <= row_write_length;
-        row_q0   <= row_bank0[row_read_address[9:0]];
-        row_q1   <= row_bank1[row_read_address[9:0]];
-        row_q2   <= row_bank2[row_read_address[9:0]];
-        row_q3   <= row_bank3[row_read_address[9:0]];
-        row_bank <= row_read_address[11:10];
-        row_d    <= (row_bank == 2'd0) ? row_q0 : (row_bank == 2'd1) ? row_q1 :
-                    (row_bank == 2'd2) ? row_q2 : row_q3;
+        if (row_write) begin
+            row_bits_0[row_write_address]  <= row_write_length[3:0];
+            row_bits_4[row_write_address]  <= row_write_length[7:4];
+            row_bits_8[row_write_address]  <= row_write_length[11:8];
+            row_bits_12[row_write_address] <= row_write_length[15:12];
+            row_bit_16[row_write_address]  <= row_write_length[16];
+        end
+        row_q <= {row_bit_16[row_read_address], row_bits_12[row_read_address],
+                  row_bits_8[row_read_address], row_bits_4[row_read_address],
+                  row_bits_0[row_read_address]};
+        row_d <= row_q;
     end
 
     // ------------------------------------------------------------------
@@ -485,7 +479,7 @@ module header_unit (
     localparam E_IDLE       = 6'd1;
     localparam E_DESC_LOAD  = 6'd2;
     localparam E_DESC_NEW   = 6'd3;
-    localparam E_DESC_WAIT  = 6'd4;
+    localparam E_WAIT       = 6'd4;
     localparam E_DESC_KIND  = 6'd5;
     localparam E_SLICE      = 6'd6;
     localparam E_SLICE_SET  = 6'd7;
@@ -494,13 +488,11 @@ module header_unit (
     localparam E_SPS_LIMIT  = 6'd10;
     localparam E_FINISH     = 6'd11;
     localparam E_SWEEP_LOAD = 6'd12;
-    localparam E_SWEEP_READ = 6'd13;
-    localparam E_SWEEP_WAIT = 6'd14;
+    localparam E_SWEEP_END  = 6'd13;
     localparam E_SWEEP_TEST = 6'd15;
     localparam E_SWEEP_NEXT = 6'd16;
     localparam E_REL_LOAD   = 6'd17;
     localparam E_REL_READ   = 6'd18;
-    localparam E_REL_WAIT   = 6'd19;
     localparam E_REL_SEND   = 6'd20;
     localparam E_PIC_START  = 6'd21;
     localparam E_PIC_COMMIT = 6'd22;
@@ -512,8 +504,7 @@ module header_unit (
     localparam E_SEG        = 6'd28;
     localparam E_SRC_LOAD   = 6'd29;
     localparam E_SRC_SETTLE = 6'd30;
-    localparam E_SRC_FIND   = 6'd31;
-    localparam E_SRC_WAIT   = 6'd32;
+    localparam E_SRC_NONE   = 6'd31;
     localparam E_SRC_TEST   = 6'd33;
     localparam E_SRC_DECIDE = 6'd34;
     localparam E_SRC_ROW    = 6'd35;
@@ -522,7 +513,7 @@ module header_unit (
     localparam E_SRC_ISSUE  = 6'd38;
     localparam E_EMIT       = 6'd39;
     localparam E_ROW_END    = 6'd40;
-    localparam E_REL_SCAN   = 6'd41;
+    localparam E_SCAN       = 6'd41;
     localparam E_REL_TEST   = 6'd42;
     localparam E_ERROR      = 6'd43;
     localparam E_ABSORB     = 6'd44;
@@ -532,13 +523,14 @@ module header_unit (
     localparam E_SRC_LEN    = 6'd48;
     localparam E_PIC_LOOK   = 6'd49;
     localparam E_PIC_HIT    = 6'd50;
-    localparam E_OLD_FIND   = 6'd51;
     localparam E_OLD_TEST   = 6'd52;
     localparam E_ERROR_SET  = 6'd53;
     localparam E_ABSORB_WAIT = 6'd54;
 
     reg  [5:0]  state;
     reg  [5:0]  after_read;
+    reg  [5:0]  scan_test;
+    reg  [5:0]  scan_end;
     reg  [2:0]  read_wait;
     reg  [1:0]  turn;
 
@@ -559,6 +551,7 @@ module header_unit (
     reg         d_addr_ok;
     reg         d_room;
     reg         d_last_row;
+    reg         d_behind;
     reg         d_accept;
     reg         d_fail;
 
@@ -614,8 +607,40 @@ module header_unit (
     reg  [18:0] keep;
     reg         keep_hold;
     reg  [3:0]  release_next;
-    reg  [3:0]  divide_source;
-    reg         divide_pending;
+
+    // Row bit limit R(h) = min(floor(533333 / h), floor(95000 / ceil(h / 6))) of every
+    // source height, as a block RAM table filled at elaboration
+    function [19:0] row_limit;
+        input integer height;
+        integer share;
+        integer chain;
+        integer least;
+        begin
+            share     = 533333 / height;
+            chain     = 95000 / ((height + 5) / 6);
+            least     = (chain < share) ? chain : share;
+            row_limit = least[19:0];
+        end
+    endfunction
+
+    reg  [19:0] limit_table [0:255];
+    reg  [7:0]  limit_height;
+    reg  [3:0]  limit_source;
+    reg         limit_start;
+    reg         limit_ready;
+    reg  [19:0] limit_read;
+
+    integer h;
+    initial begin
+        limit_table[0] = 20'd0;
+        for (h = 1; h < 256; h = h + 1)
+            limit_table[h] = row_limit(h);
+    end
+
+    always @(posedge clk) begin
+        limit_read  <= limit_table[limit_height];
+        limit_ready <= limit_start;
+    end
 
     wire [2:0]  w_count       = w_tail - w_head;
     // a report is cleared one cycle after the engine takes it
@@ -659,6 +684,7 @@ module header_unit (
     always @(posedge clk)
         job_room <= job_next - job_read_pointer < 10'd440;
     wire [18:0] d_end         = d_addr + {4'd0, d_length[16:2]} + {18'd0, d_length[1:0] != 2'd0};
+    wire [18:0] end_step      = d_end - w_addr;
     wire [15:0] barrier_age   = issue_picture - w_barrier - 16'd1;
     wire [1:0]  max_reference = (!w_barrier_ok || barrier_age[15:2] != 14'd0) ? 2'd3 : barrier_age[1:0];
     wire [9:0]  last_issued   = w_b_ok ? w_b_row : w_a_row;
@@ -674,6 +700,33 @@ module header_unit (
                                   !(early_commit && issue_resume == E_PIC_START) &&
                                   desc_valid && turn == 2'd0;
     assign desc_ready = !rst && take_descriptor;
+
+    // Source states change in the cycle after the engine asks. A change is read back
+    // through state_of_cs two cycles later at the earliest, so the delay is not seen.
+    reg         state_write;
+    reg  [15:0] state_write_hot;
+    reg  [2:0]  state_value;
+    reg         states_commit;
+
+    integer s;
+    always @(posedge clk) begin
+        if (rst) begin
+            source_state <= {16{DISABLED}};
+        end else begin
+            for (s = 0; s < 16; s = s + 1) begin
+                if (state_write && state_write_hot[s])
+                    source_state[s*3 +: 3] <= state_value;
+                if (states_commit) begin
+                    if (!source_enabled[s])
+                        source_state[s*3 +: 3] <= DISABLED;
+                    else if (!valid[s])
+                        source_state[s*3 +: 3] <= MISMATCH;
+                    else if (moved[s] && (states[s] == DISABLED || states[s] == MISMATCH))
+                        source_state[s*3 +: 3] <= WAITING;
+                end
+            end
+        end
+    end
 
     // ring address that the lanes and the issuer still need: the oldest issued row that a
     // lane may still read, else the first row of the first record the issuer has not passed
@@ -700,11 +753,10 @@ module header_unit (
     // state of the current source; cs must have been stable for a cycle
     task set_state;
         input [2:0] value;
-        integer i;
         begin
-            for (i = 0; i < 16; i = i + 1)
-                if (cs_hot[i])
-                    source_state[i*3 +: 3] <= value;
+            state_write     <= 1'b1;
+            state_write_hot <= cs_hot;
+            state_value     <= value;
         end
     endtask
 
@@ -743,6 +795,17 @@ module header_unit (
             record_read_go      <= 1'b1;
             read_wait           <= 3'd3;
             after_read          <= next;
+        end
+    endtask
+
+    task scan;
+        input [5:0] test;
+        input [5:0] done;
+        begin
+            find_slot <= 3'd0;
+            scan_test <= test;
+            scan_end  <= done;
+            state     <= E_SCAN;
         end
     endtask
 
@@ -814,6 +877,9 @@ module header_unit (
         job_write       <= 1'b0;
         error_clear     <= 6'd0;
         apply_commit    <= 1'b0;
+        state_write     <= 1'b0;
+        states_commit   <= 1'b0;
+        limit_start     <= 1'b0;
         ev_late         <= 16'd0;
         ev_decode_error <= 16'd0;
 
@@ -824,12 +890,10 @@ module header_unit (
             commit_taken <= 1'b0;
 
         // row bit limit of the source whose SPS was parsed last
-        if (divide_pending && !divide_busy && !divide_start) begin
-            divide_pending <= 1'b0;
+        if (limit_ready)
             for (k = 0; k < 16; k = k + 1)
-                if ({28'd0, divide_source} == k)
-                    cfg_row_bit_limit[k*20 +: 20] <= divide_quotient[19:0];
-        end
+                if ({28'd0, limit_source} == k)
+                    cfg_row_bit_limit[k*20 +: 20] <= limit_read;
 
         if (read_wait != 3'd0)
             read_wait <= read_wait - 3'd1;
@@ -845,10 +909,8 @@ module header_unit (
             release_valid       <= 1'b0;
             layout_commit_ack   <= 1'b0;
             commit_taken        <= 1'b0;
-            source_state        <= {16{DISABLED}};
             source_last_picture <= 256'd0;
             cfg_row_bit_limit   <= {16{PICTURE_BITS[19:0]}};
-            divide_pending      <= 1'b0;
             issue_init          <= 1'b0;
             issue_resume        <= E_PIC_START;
             idr_pending         <= 2'b11;
@@ -948,8 +1010,7 @@ module header_unit (
                     state  <= E_DESC_KIND;
                     if (d_drop && d_corrupt && !d_header) begin
                         // news of a fault in an earlier picture of the source
-                        find_slot <= 3'd0;
-                        state     <= E_OLD_FIND;
+                        scan(E_OLD_TEST, E_SLICE);
                     end else if (d_new) begin
                         // a new picture of this source. A source not seen since reset starts
                         // the timer only with a header: its first slices may belong to the
@@ -976,27 +1037,28 @@ module header_unit (
                         end
                     end else if (w_open && d_same) begin
                         read_record(w_tail[1:0] - 2'd1, E_DESC_KIND);
-                        state <= E_DESC_WAIT;
+                        state <= E_WAIT;
                     end
                 end
 
-                E_DESC_WAIT:
+                E_WAIT:
                     if (read_wait == 3'd0) begin
                         load_record;
                         state <= after_read;
                     end
 
-                E_OLD_FIND:
+                // the source's records from the oldest, one test state per use
+                E_SCAN:
                     if (w_head + find_slot == w_tail) begin
-                        state <= E_SLICE;
+                        state <= scan_end;
                     end else begin
-                        read_record(w_head[1:0] + find_slot[1:0], E_OLD_TEST);
-                        state <= E_DESC_WAIT;
+                        read_record(w_head[1:0] + find_slot[1:0], scan_test);
+                        state <= E_WAIT;
                     end
 
                 E_OLD_TEST: begin
                     find_slot <= find_slot + 3'd1;
-                    state     <= E_OLD_FIND;
+                    state     <= E_SCAN;
                     if (r_picture == d_picture && !r_complete && !r_failed) begin
                         r_failed             <= 1'b1;
                         record_write         <= 1'b1;
@@ -1024,12 +1086,19 @@ module header_unit (
                     d_addr_ok  <= d_row == 8'd0 || (w_addr_ok && d_addr == w_addr);
                     d_room     <= (w_write_row - w_free_row) != 8'd255;
                     d_last_row <= r_good + 8'd1 == w_height;
+                    d_behind   <= d_corrupt && d_length != 17'd0 && w_addr_ok && end_step[18];
                     state      <= E_SLICE_SET;
                 end
 
+                // A corrupt descriptor of an abandoned slice can arrive after the next
+                // slice's descriptor, and it must not pull the write position (and the
+                // release) back. Fault descriptors and slices still move it, also back to
+                // the ring start after a clk_sys reset.
                 E_SLICE_SET: begin
-                    w_addr    <= d_end;
-                    w_addr_ok <= 1'b1;
+                    if (!d_behind) begin
+                        w_addr    <= d_end;
+                        w_addr_ok <= 1'b1;
+                    end
                     if (d_accept && d_row_ok && d_addr_ok && d_room) begin
                         row_write         <= 1'b1;
                         row_write_address <= {cs, w_write_row};
@@ -1098,16 +1167,13 @@ module header_unit (
                     end
                 end
 
-                // floor(533333 / height) for the stream parser
-                E_SPS_LIMIT:
-                    if (!divide_busy && !divide_pending && !divide_start) begin
-                        divide_start    <= 1'b1;
-                        divide_dividend <= PICTURE_BITS;
-                        divide_divisor  <= {2'd0, w_height};
-                        divide_source   <= cs;
-                        divide_pending  <= 1'b1;
-                        state           <= E_FINISH;
-                    end
+                // R(h) for the stream parser, two cycles from the table
+                E_SPS_LIMIT: begin
+                    limit_start  <= 1'b1;
+                    limit_height <= w_height;
+                    limit_source <= cs;
+                    state        <= E_FINISH;
+                end
 
                 E_FINISH: begin
                     if (w_open && !d_drop) begin
@@ -1123,34 +1189,13 @@ module header_unit (
 
                 E_SWEEP_LOAD: begin
                     load_source;
-                    find_slot     <= 3'd0;
                     found_any     <= 1'b0;
                     sweep_enabled <= oldest_enabled[cs];
-                    state         <= E_SWEEP_READ;
+                    scan(E_SWEEP_TEST, E_SWEEP_END);
                 end
 
-                E_SWEEP_READ:
-                    if (w_head + find_slot == w_tail) begin
-                        // a source that never started the picture is late for it too
-                        if (!found_any && sweep_enabled) begin
-                            ev_late        <= cs_hot;
-                            w_late_ok      <= 1'b1;
-                            w_late_picture <= timer_oldest;
-                        end
-                        state <= E_SWEEP_NEXT;
-                    end else begin
-                        read_record(w_head[1:0] + find_slot[1:0], E_SWEEP_TEST);
-                        state <= E_SWEEP_WAIT;
-                    end
-
-                E_SWEEP_WAIT:
-                    if (read_wait == 3'd0) begin
-                        load_record;
-                        state <= E_SWEEP_TEST;
-                    end
-
                 E_SWEEP_TEST: begin
-                    state <= E_SWEEP_READ;
+                    state <= E_SCAN;
                     if (r_at_oldest) begin
                         found_any <= 1'b1;
                         if (sweep_enabled && !r_complete && !r_failed) begin
@@ -1169,6 +1214,16 @@ module header_unit (
                         pop_record;
                     else
                         find_slot <= find_slot + 3'd1;
+                end
+
+                // a source that never started the picture is late for it too
+                E_SWEEP_END: begin
+                    if (!found_any && sweep_enabled) begin
+                        ev_late        <= cs_hot;
+                        w_late_ok      <= 1'b1;
+                        w_late_picture <= timer_oldest;
+                    end
+                    state <= E_SWEEP_NEXT;
                 end
 
                 E_SWEEP_NEXT: begin
@@ -1197,30 +1252,15 @@ module header_unit (
                         w_a_start <= w_b_start;
                         w_b_ok    <= 1'b0;
                     end
-                    find_slot     <= 3'd0;
                     release_found <= 1'b0;
-                    state         <= E_REL_SCAN;
+                    scan(E_REL_TEST, E_REL_KEEP);
                 end
 
                 // the first record that the issuer has not passed
-                E_REL_SCAN:
-                    if (w_head + find_slot == w_tail) begin
-                        state <= E_REL_KEEP;
-                    end else begin
-                        read_record(w_head[1:0] + find_slot[1:0], E_REL_TEST);
-                        state <= E_REL_WAIT;
-                    end
-
-                E_REL_WAIT:
-                    if (read_wait == 3'd0) begin
-                        load_record;
-                        state <= after_read;
-                    end
-
                 E_REL_TEST:
                     if (r_before_issue) begin
                         find_slot <= find_slot + 3'd1;
-                        state     <= E_REL_SCAN;
+                        state     <= E_SCAN;
                     end else begin
                         release_found <= 1'b1;
                         state         <= E_REL_KEEP;
@@ -1232,6 +1272,8 @@ module header_unit (
                     state     <= E_REL_SEND;
                 end
 
+                // After a clk_sys reset the parser's ring starts again at 0, and the release
+                // must follow it back, so any change of keep is sent.
                 E_REL_SEND: begin
                     store <= 1'b1;
                     state <= E_IDLE;
@@ -1277,22 +1319,14 @@ module header_unit (
                             layout_commit_ack <= !layout_commit_ack;
                             commit_taken      <= 1'b1;
                         end
-                        for (k = 0; k < 16; k = k + 1) begin
-                            if (!source_enabled[k])
-                                source_state[k*3 +: 3] <= DISABLED;
-                            else if (!valid[k])
-                                source_state[k*3 +: 3] <= MISMATCH;
-                            else if (moved[k] && (source_state[k*3 +: 3] == DISABLED ||
-                                                  source_state[k*3 +: 3] == MISMATCH))
-                                source_state[k*3 +: 3] <= WAITING;
-                        end
+                        states_commit <= 1'b1;
                         state <= early ? E_IDLE : E_PIC_TICKS;
                     end
 
                 // picture_period_ticks = PICTURE_PERIOD / 1000
                 E_PIC_TICKS:
                     if (!ticks_ok) begin
-                        if (!divide_busy && !divide_pending && !divide_start) begin
+                        if (!divide_busy && !divide_start) begin
                             divide_start    <= 1'b1;
                             divide_dividend <= cfg_picture_period;
                             divide_divisor  <= 10'd1000;
@@ -1470,30 +1504,18 @@ module header_unit (
                             set_state(MISMATCH);
                         entry(1'b0);
                     end else begin
-                        find_slot <= 3'd0;
-                        state     <= E_SRC_FIND;
+                        scan(E_SRC_TEST, E_SRC_NONE);
                     end
 
-                E_SRC_FIND:
-                    if (w_head + find_slot == w_tail) begin
-                        // no record of this picture yet
-                        if (swept_issue) begin
-                            not_usable;
-                        end else if (state_of_cs == LIVE || !join_passed) begin
-                            store <= 1'b1;
-                            issue_yield(E_SEG);
-                        end else begin
-                            not_usable;
-                        end
+                // no record of this picture yet
+                E_SRC_NONE:
+                    if (swept_issue) begin
+                        not_usable;
+                    end else if (state_of_cs == LIVE || !join_passed) begin
+                        store <= 1'b1;
+                        issue_yield(E_SEG);
                     end else begin
-                        read_record(w_head[1:0] + find_slot[1:0], E_SRC_TEST);
-                        state <= E_SRC_WAIT;
-                    end
-
-                E_SRC_WAIT:
-                    if (read_wait == 3'd0) begin
-                        load_record;
-                        state <= after_read;
+                        not_usable;
                     end
 
                 E_SRC_TEST:
@@ -1502,12 +1524,12 @@ module header_unit (
                             pop_record;
                         else
                             find_slot <= find_slot + 3'd1;
-                        state <= E_SRC_FIND;
+                        state <= E_SCAN;
                     end else if (r_at_issue) begin
                         state <= E_SRC_DECIDE;
                     end else begin
                         find_slot <= w_tail - w_head;
-                        state     <= E_SRC_FIND;
+                        state     <= E_SCAN;
                     end
 
                 E_SRC_DECIDE:
@@ -1535,7 +1557,7 @@ module header_unit (
                         state     <= E_EMIT;
                     end else begin
                         read_record(w_record, E_SRC_RTEST);
-                        state <= E_SRC_WAIT;
+                        state <= E_WAIT;
                     end
 
                 E_SRC_RTEST:

@@ -9,24 +9,33 @@ cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
     cases=(size_change crc_error stall stall_intra late_previous lost_datagram oversize
            out_of_order interleaved rejoin_reference intra_row_fail tile_move two_mosaics
-           qp_seam grid4x4 single1080 gap_change narrow_tiles lost_last_row reset:stall reset_traffic:stall)
+           qp_seam grid4x4 single1080 gap_change narrow_tiles lost_last_row reset:stall reset_traffic:stall
+           restart:stall row_limit)
 fi
 
 out="$root/build/rtl-header/tb"
 mkdir -p "$out"
 sources=("$root/tb/header/tb_header_unit.v" "$root"/rtl/header/header_*.v)
+limit_sources=("$root/tb/header/tb_row_limit.v" "$root"/rtl/header/header_*.v)
 
 case "$simulator" in
     verilator)
         verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_header_unit \
             -Mdir "$out/obj" -o sim "${sources[@]}" >"$out/build.log" 2>&1 \
             || { tail -30 "$out/build.log"; echo "FAIL: testbench did not build"; exit 1; }
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_row_limit \
+            -Mdir "$out/obj_limit" -o sim "${limit_sources[@]}" >"$out/build_limit.log" 2>&1 \
+            || { tail -30 "$out/build_limit.log"; echo "FAIL: row limit testbench did not build"; exit 1; }
         run=("$out/obj/sim")
+        run_limit=("$out/obj_limit/sim")
         ;;
     icarus)
         iverilog -g2012 -s tb_header_unit -o "$out/sim.vvp" "${sources[@]}" >"$out/build.log" 2>&1 \
             || { tail -30 "$out/build.log"; echo "FAIL: testbench did not build"; exit 1; }
+        iverilog -g2012 -s tb_row_limit -o "$out/limit.vvp" "${limit_sources[@]}" >"$out/build_limit.log" 2>&1 \
+            || { tail -30 "$out/build_limit.log"; echo "FAIL: row limit testbench did not build"; exit 1; }
         run=(vvp -n "$out/sim.vvp")
+        run_limit=(vvp -n "$out/limit.vvp")
         ;;
     *) echo "FAIL: unknown simulator $simulator"; exit 1 ;;
 esac
@@ -37,28 +46,38 @@ python3 "$root/tb/header/extra_cases.py" "$out/extra" >"$out/extra.log" 2>&1 \
 total_passed=0
 total_failed=0
 for entry in "${cases[@]}"; do
-    name=${entry#*:}
-    kind=${entry%%:*}
-    [ "$entry" != "$name" ] || kind=plain
-    dir="$out/cases/$entry"
-    mkdir -p "$out/cases"
-    source_dir="$root/tests/cases/$name"
-    [ -d "$source_dir" ] || source_dir="$out/extra/$name"
-    [ -d "$source_dir" ] || { echo "FAIL: no case $name"; total_failed=$((total_failed + 1)); continue; }
-    python3 "$root/tb/header/make_stimulus.py" "$source_dir" "$dir" >"$dir.gen.log" 2>&1 \
-        || { tail -5 "$dir.gen.log"; echo "FAIL: $entry stimulus"; total_failed=$((total_failed + 1)); continue; }
-    extra=()
-    case "$kind" in
-        plain) ;;
-        reset)
-            # a clk_lane reset in the middle of the case's third picture, after its traffic
-            period=$(python3 -c "import json;print(json.load(open('$source_dir/case.json'))['picture_period_cycles'])")
-            extra=(+reset_at=$((period * 2 + period / 2)))
-            ;;
-        reset_traffic)
-            # a clk_lane reset right after the middle descriptor of picture 2, so that
-            # descriptors of the picture in flight still arrive after it
-            reset_at=$(python3 - "$dir/stimulus.txt" <<'PYTHON'
+    if [ "$entry" = row_limit ]; then
+        # R(h) of every source height against the model's row_limit_bits
+        status=0
+        dir="$out/row_limit"
+        status=0
+        python3 "$root/tb/header/make_row_limit.py" "$dir.txt" >"$dir.log" 2>&1 \
+            && timeout 600 "${run_limit[@]}" +limits="$dir.txt" >>"$dir.log" 2>&1 \
+            || status=$?
+    else
+        name=${entry#*:}
+        kind=${entry%%:*}
+        [ "$entry" != "$name" ] || kind=plain
+        dir="$out/cases/$entry"
+        mkdir -p "$out/cases"
+        source_dir="$root/tests/cases/$name"
+        [ -d "$source_dir" ] || source_dir="$out/extra/$name"
+        [ -d "$source_dir" ] || { echo "FAIL: no case $name"; total_failed=$((total_failed + 1)); continue; }
+        python3 "$root/tb/header/make_stimulus.py" "$source_dir" "$dir" >"$dir.gen.log" 2>&1 \
+            || { tail -5 "$dir.gen.log"; echo "FAIL: $entry stimulus"; total_failed=$((total_failed + 1)); continue; }
+        extra=()
+        case "$kind" in
+            plain) ;;
+            reset)
+                # a clk_lane reset in the middle of the case's third picture, after its traffic
+                period=$(python3 -c "import json;print(json.load(open('$source_dir/case.json'))['picture_period_cycles'])")
+                extra=(+reset_at=$((period * 2 + period / 2)))
+                ;;
+            reset_traffic|restart)
+                # a clk_lane reset, or a ring restart as after a clk_sys reset, right after
+                # the middle descriptor of picture 2, so that descriptors of the picture in
+                # flight still arrive after it
+                reset_at=$(python3 - "$dir/stimulus.txt" <<'PYTHON'
 import sys
 cycles = [int(line.split()[1]) for line in open(sys.argv[1])
           if line.startswith("D ") and (int(line.split()[2], 16) >> 11) & 0xFFFF == 2]
@@ -66,13 +85,18 @@ if not cycles:
     sys.exit("no descriptor of picture 2")
 print(cycles[len(cycles) // 2] + 1)
 PYTHON
-            ) || { echo "FAIL: $entry has no reset point"; total_failed=$((total_failed + 1)); continue; }
-            extra=(+reset_at=$reset_at)
-            ;;
-        *) echo "FAIL: unknown run $entry"; total_failed=$((total_failed + 1)); continue ;;
-    esac
-    status=0
-    timeout 1800 "${run[@]}" +case="$dir" "${extra[@]}" >"$dir.log" 2>&1 || status=$?
+                ) || { echo "FAIL: $entry has no reset point"; total_failed=$((total_failed + 1)); continue; }
+                if [ "$kind" = restart ]; then
+                    extra=(+restart_at=$reset_at)
+                else
+                    extra=(+reset_at=$reset_at)
+                fi
+                ;;
+            *) echo "FAIL: unknown run $entry"; total_failed=$((total_failed + 1)); continue ;;
+        esac
+        status=0
+        timeout 1800 "${run[@]}" +case="$dir" "${extra[@]}" >"$dir.log" 2>&1 || status=$?
+    fi
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$dir.log" | tail -1 || true)
     echo "$entry: ${summary:-no summary line}"
     if [ -z "$summary" ]; then

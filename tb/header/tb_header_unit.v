@@ -213,8 +213,45 @@ module tb_header_unit;
     reg  [4095:0] next_bytes;
     integer      end_cycle = -1;
     integer      reset_at = -1;
+    integer      restart_at = -1;
     reg          trace = 1'b0;
     integer      n;
+
+    // Ring restart, as after a clk_sys reset: from restart_at on, each source's ring
+    // addresses start again at 0, and the parser forgets every release it had. Each
+    // slice is then checked against the parser's room rule with the releases sent since.
+    reg          ring_mode = 1'b0;
+    reg          ring_based [0:15];
+    reg  [20:0]  ring_base  [0:15];
+    reg  [20:0]  parser_release [0:15];
+    reg          parser_release_ok [0:15];
+    integer      ring_overflows = 0;
+    integer      restart_releases = 0;
+    integer      restart_slices = 0;
+    reg  [20:0]  ring_used;
+
+    task ring_descriptor;
+        reg [3:0] source;
+        begin
+            source = next_word[3:0];
+            if (!ring_based[source]) begin
+                ring_based[source] = 1'b1;
+                ring_base[source]  = next_word[55:35];
+            end
+            next_word[55:35] = next_word[55:35] - ring_base[source];
+            if (next_word[74:58] != 17'd0) begin
+                restart_slices = restart_slices + 1;
+                ring_used = parser_release_ok[source] ? next_word[55:35] - parser_release[source] :
+                                                        next_word[55:35];
+                if ({1'b0, ring_used} + {4'd0, (next_word[74:58] + 17'd3) & 17'h1FFFC} >= 22'h200000) begin
+                    if (ring_overflows == 0)
+                        $display("source %0d: slice at %h does not fit, ring released to %h", source,
+                                 next_word[55:35], parser_release[source]);
+                    ring_overflows = ring_overflows + 1;
+                end
+            end
+        end
+    endtask
 
     task read_event;
         reg more;
@@ -252,6 +289,8 @@ module tb_header_unit;
         registers[12'h009] = 32'd450000;
         if (!$value$plusargs("reset_at=%d", reset_at))
             reset_at = -1;
+        if (!$value$plusargs("restart_at=%d", restart_at))
+            restart_at = -1;
         trace = $test$plusargs("trace");
         #1;
         stim = $fopen({case_dir, "/stimulus.txt"}, "r");
@@ -284,6 +323,8 @@ module tb_header_unit;
                     registers[a] = next_word[31:0];
                 end
             end else if (next_tag == "D") begin
+                if (ring_mode && !next_word[5])
+                    ring_descriptor;
                 desc_queue[desc_in % QUEUE] = next_word;
                 desc_in = desc_in + 1;
                 for (n = 0; n < next_count; n = n + 1) begin
@@ -397,7 +438,7 @@ module tb_header_unit;
                 ok = 1'b0;
             picture_out(head[27:12]);
 
-            if (in_reset_mode) begin
+            if (in_reset_mode || ring_mode) begin
                 after_reset = after_reset + 1;
                 if (head[11] && head[10])
                     idr_after_reset = idr_after_reset + 1;
@@ -518,8 +559,14 @@ module tb_header_unit;
 
     // ring release: never past a slice that a lane still reads, never backwards
     always @(posedge clk) begin
-        release_ready <= !rst && (cycle % 7 != 0);
-        if (release_valid && release_ready && !in_reset_mode) begin
+        release_ready <= !rst && (cycle % 7 != 0) &&
+                         !(restart_at > 0 && cycle >= restart_at && cycle < restart_at + 2000);
+        if (ring_mode && release_valid && release_ready) begin
+            restart_releases = restart_releases + 1;
+            parser_release[release_source]    = release_addr;
+            parser_release_ok[release_source] = 1'b1;
+        end
+        if (release_valid && release_ready && !in_reset_mode && !ring_mode) begin
             releases = releases + 1;
             s = release_source;
             for (a = 0; a < 64; a = a + 1)
@@ -633,6 +680,8 @@ module tb_header_unit;
             late_count[s]  = 0;
             error_count[s] = 0;
             released_ok[s] = 1'b0;
+            ring_based[s]  = 1'b0;
+            parser_release_ok[s] = 1'b0;
         end
         for (a = 0; a < 16*64; a = a + 1)
             outstanding[a] = 1'b0;
@@ -656,10 +705,21 @@ module tb_header_unit;
             rst <= 1'b0;
         end
 
+        // the parser restarts while the release crossing is held for 2000 cycles
+        if (restart_at > 0) begin
+            wait (cycle >= restart_at);
+            ring_mode = 1'b1;
+        end
+
         wait (end_cycle >= 0 && cycle >= end_cycle);
         repeat (2000) @(posedge clk);
 
-        if (reset_at > 0) begin
+        if (restart_at > 0) begin
+            check(after_reset > 0, "rows issued after the ring restart");
+            check(restart_slices > 0, "slices stored after the ring restart");
+            check(restart_releases > 0, "ring releases sent after the ring restart");
+            check(ring_overflows == 0, "ring release follows the restarted ring");
+        end else if (reset_at > 0) begin
             check(after_reset > 0, "rows issued after the clk_lane reset");
             check(idr_after_reset > 0, "first row after the reset is an IDR row");
             check(sps_after_reset > 0, "SPS sent again after the reset");

@@ -5,10 +5,13 @@
 `make ooc` (flow/ooc.sh, units side by side, seed 1) on the RTL of 1052999,
 after the input, value datapath, encode half, lane top, header unit and host
 counters were made smaller. The figures of 7b4d757 follow for comparison.
-The header unit of 1052999 was returned to its earlier version by 69d9f4a,
-because the soft reset of clk_sys fails with it, so its row here holds only
-for 1052999. The lanes of e95568b differ from these only in the names of
-two loop variables.
+The header unit of 1052999 failed the soft reset of clk_sys, because its
+guard against a backward ring release also held back every release after
+the parser's rings restarted. It was returned to its earlier version by
+69d9f4a and came back with the guard moved to the write position. Alone
+(tb/header/synth_ooc.sh, seed 1) the fixed unit reaches 126.09 MHz with
+4,200 LUT4, 3,556 FF and 8 DP16KD. The lanes of e95568b differ from those
+here only in the names of two loop variables.
 
 | Unit | TRELLIS_COMB | Fmax | Target | Result | At 7b4d757 |
 |---|---|---|---|---|---|

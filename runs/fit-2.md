@@ -23,6 +23,7 @@ TRELLIS_COMB after packing, out of 83,640.
 | 1052999 | header unit (returned by 69d9f4a) | 87,552 | 95,038 (114 %) | 115 |
 | f7f9348 | as 1052999 with the one-state decode loop (reverted) | 83,308 | 90,098 (108 %) | 115 |
 | e95568b | as 21b8221, loop variables of the encode half renamed | 87,623 | 95,173 (114 %) | 113 |
+| 43a8e3d | header unit of 1052999 with its release fix | 87,447 | 94,957 (114 %) | 115 |
 
 Synthesis now takes about 4.3 minutes instead of about 23, because the six
 identical lanes are optimized once. The flat and the lane-kept netlists of
@@ -63,8 +64,8 @@ port. The estimates give a lane about 5,600 LUTs.
 The host port with both counter banks, synthesized alone, went from 5,603
 to 1,389 LUT4 + 2 x CCU2C (21b8221), within its estimate of 1,500. The
 header unit of 1052999 gave the parser the exact R(h) and saved about 100
-LUT equivalents flattened, but the soft reset of clk_sys fails with it, so
-69d9f4a returned the unit to its earlier version.
+LUT equivalents flattened, but the soft reset of clk_sys failed with it, so
+69d9f4a returned the unit to its earlier version until 43a8e3d fixed it.
 
 ## What follows
 

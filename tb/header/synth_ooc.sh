@@ -9,7 +9,7 @@ cd "$out"
 yosys -q -l synth.log -p "read_verilog $root/rtl/header/header_parse.v $root/rtl/header/header_divide.v \
     $root/rtl/header/header_timer.v $root/rtl/header/header_layout.v $root/rtl/header/header_walk.v \
     $root/rtl/header/header_nal.v $root/rtl/header/header_jobs.v $root/rtl/header/header_unit.v; \
-    synth_ecp5 -top header_unit -json header_unit.json; stat"
+    synth_ecp5 -top header_unit -nodsp -json header_unit.json; stat"
 
 # the static placer sometimes fails to converge on this design, so it gets a time limit
 timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json header_unit.json --out-of-context \

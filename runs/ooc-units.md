@@ -58,6 +58,6 @@ Six lanes at 16,873 cells are 101,238 cells, more than the device's 83,640
 before any other unit, which is why full run 1 could not place
 (runs/full-run1.md). The decode half is 68 % of a lane.
 
-Not run here: eth_rx and eth_tx (their DDR cells need pins; their engineer
+Not run here: eth_rx and eth_tx (their DDR cells need pins; their unit runs
 placed them with made-up bank 7 pins, 213 and 228 MHz), the mosaic assembler
 (158 MHz clk_lane, 168 MHz clk_sys in its unit run) and the host port.

@@ -35,7 +35,7 @@ same cells.
 ## Where the logic goes
 
 Out-of-context runs of the units (the records in runs/ooc_decode.md and
-runs/ooc_encode.md, and the unit engineers' runs, each synthesized alone)
+runs/ooc_encode.md, and the units' own runs, each synthesized alone)
 against the estimates:
 
 | Unit | Count | LUTs each (TRELLIS_COMB) | Estimate each | EBR each | Estimate each |

@@ -99,13 +99,13 @@ $(SIM)/obj/tb_gateway: tb/top/tb_gateway.v $(RTL) $(MODELS) | units
 # comment lines, which the port A BFM does not read.
 define run_folder
 rm -rf $(1); mkdir -p $(1); ln -s $(CURDIR)/rtl $(1)/rtl; \
-grep -v '^#' tests/cases/$(2)/frames.txt >$(1)/frames.txt
+grep -v '^#' $(2)/frames.txt >$(1)/frames.txt
 endef
 
 # One case: simulate, then check whatever was captured, even after a
 # simulation failure, so that the first mismatch is always reported.
 $(addprefix case-,$(ALL)): case-%: $(SIM)/obj/tb_gateway
-	@$(call run_folder,$(SIM)/$*,$*)
+	@$(call run_folder,$(SIM)/$*,tests/cases/$*)
 	@args=$$($(CHECK) --plusargs tests/cases/$* $(if $(LAST_$*),--last-picture $(LAST_$*))) \
 	    || { echo "$$args"; exit 1; }; \
 	( cd $(SIM)/$* && timeout 3600 ../obj/tb_gateway $$args +capture=port_b.txt ) \
@@ -121,7 +121,7 @@ $(addprefix case-,$(ALL)): case-%: $(SIM)/obj/tb_gateway
 resets: $(addprefix reset-,$(RESET_DOMAINS))
 
 $(addprefix reset-,$(RESET_DOMAINS)): reset-%: $(SIM)/obj/tb_gateway
-	@$(call run_folder,$(SIM)/reset_$*,$(RESET_CASE))
+	@$(call run_folder,$(SIM)/reset_$*,tests/cases/$(RESET_CASE))
 	@run=$(SIM)/reset_$*; \
 	args=$$($(CHECK) --plusargs tests/cases/$(RESET_CASE) --reset-picture $(RESET_PICTURE)) \
 	    || { echo "$$args"; exit 1; }; \
@@ -143,8 +143,8 @@ $(RATE_DIR)/%/case.json: scripts/make_cases.py $(wildcard model/mosaic/*.py)
 	$(PYTHON) scripts/make_cases.py --rate $(RATE_DIR) --only $* --jobs 2
 
 $(addprefix rate-,$(RATE_CASES)): rate-%: $(RATE_DIR)/%/case.json $(SIM)/obj/tb_gateway
-	@run=$(SIM)/$*; rm -rf $$run; mkdir -p $$run; ln -s $(CURDIR)/rtl $$run/rtl; \
-	grep -v '^#' $(RATE_DIR)/$*/frames.txt >$$run/frames.txt; \
+	@$(call run_folder,$(SIM)/$*,$(RATE_DIR)/$*)
+	@run=$(SIM)/$*; \
 	args=$$($(CHECK) --plusargs $(RATE_DIR)/$*) || { echo "$$args"; exit 1; }; \
 	( cd $$run && timeout 18000 ../obj/tb_gateway $$args +capture=port_b.txt \
 	    +lane_report=lanes.txt ) >$$run/sim.log 2>&1; sim=$$?; \

@@ -20,11 +20,14 @@ units=(
     "sdram_core sdram_core 160 rtl/sdram/sdram_core.v rtl/sdram/sdram_write_buffer.v rtl/sdram/sdram_read_ports.v rtl/sdram/sdram_sequencer.v rtl/sdram/sdram_round_robin.v rtl/cdc/*.v"
 )
 
-# each unit runs on its own core
+# each unit runs on its own core, with the short adders in LUTs as in
+# flow/synth.ys, except the SDRAM core
 for entry in "${units[@]}"; do
     read -r name top mhz sources <<<"$entry"
     rm -f "$out/$name.json" "$out/$name.nextpnr.log"
-    ( yosys -q -l "$out/$name.yosys.log" -p "read_verilog -Irtl/gen -DDEC_TABLE_DIR=\"rtl/gen/\" $sources; synth_ecp5 -top $top -nodsp -json $out/$name.json" \
+    short='techmap -map +/techmap.v t:$alu r:Y_WIDTH<9 %i;'
+    [ "$name" = sdram_core ] && short=
+    ( yosys -q -l "$out/$name.yosys.log" -p "read_verilog -Irtl/gen -DDEC_TABLE_DIR=\"rtl/gen/\" $sources; synth_ecp5 -top $top -nodsp -run begin:map_gates; $short synth_ecp5 -top $top -nodsp -run map_gates:; write_json $out/$name.json" \
         >/dev/null 2>&1 \
       && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$name.json" --out-of-context \
         --freq "$mhz" --placer static --seed "$seed" --log "$out/$name.nextpnr.log" >/dev/null 2>&1 ) || true &

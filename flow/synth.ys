@@ -6,8 +6,17 @@ hierarchy -top gateway_top
 # Flattening them first would have yosys optimize six copies of the same
 # logic, which takes six times as long for the same result.
 setattr -mod -set keep_hierarchy 1 lane
-synth_ecp5 -top gateway_top -nodsp
+setattr -mod -set keep_hierarchy 1 *sdram_core*
+synth_ecp5 -top gateway_top -nodsp -run begin:map_gates
+
+# Adders of up to 8 result bits go to LUTs, because a short carry chain
+# costs about six more cells in packing than its logic. The SDRAM core keeps
+# its carry chains, since it loses its clk_sys margin without them.
+techmap -map +/techmap.v t:$alu r:Y_WIDTH<9 %i *sdram_core*/* %d
+synth_ecp5 -top gateway_top -nodsp -run map_gates:
+
 setattr -mod -unset keep_hierarchy lane
+setattr -mod -unset keep_hierarchy *sdram_core*
 flatten
 opt_clean
 write_json build/synth/gateway_top.json

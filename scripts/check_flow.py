@@ -121,19 +121,41 @@ def check_clocks(plan, lpf, path):
 
 
 def check_synthesis(path):
+    """Every synth_ecp5 step keeps -nodsp and one top, and the steps run the
+    whole script once, in order, when it is split with -run."""
     found = []
     for line in read(path).splitlines():
         tokens = line.split("#")[0].split()
         if tokens and tokens[0] == "synth_ecp5":
             found.append(tokens)
-    if len(found) != 1:
-        return [f"{path}: {len(found)} synth_ecp5 commands, expected one"]
-    tokens = found[0]
+    if not found:
+        return [f"{path}: no synth_ecp5 command"]
     failures = []
-    if "-nodsp" not in tokens:
-        failures.append(f"{path}: synth_ecp5 without -nodsp would map multipliers to DSP blocks")
-    if "-top" not in tokens:
-        failures.append(f"{path}: synth_ecp5 without -top")
+    tops = set()
+    for tokens in found:
+        if "-nodsp" not in tokens:
+            failures.append(f"{path}: synth_ecp5 without -nodsp would map multipliers to DSP blocks")
+        if "-top" not in tokens:
+            failures.append(f"{path}: synth_ecp5 without -top")
+        tops.add(option_value(tokens, "-top"))
+    if len(tops) > 1:
+        failures.append(f"{path}: synth_ecp5 steps name different tops {sorted(map(str, tops))}")
+
+    # the -run ranges must chain from the first label to the last
+    label = "begin"
+    for tokens in found:
+        span = option_value(tokens, "-run")
+        if span is None and len(found) == 1:
+            return failures
+        if span is None or ":" not in span:
+            failures.append(f"{path}: synth_ecp5 split without a -run range")
+            return failures
+        start, end = span.split(":", 1)
+        if (start or "begin") != label:
+            failures.append(f"{path}: synth_ecp5 -run {span} does not start where the step before ended ({label})")
+        label = end
+    if label:
+        failures.append(f"{path}: the last synth_ecp5 step stops at {label}, not at the end")
     return failures
 
 

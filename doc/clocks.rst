@@ -58,6 +58,12 @@ Each domain has one reset synchronizer (``cdc_reset_sync``). It asserts as
 soon as any of its sources asserts, whether or not the clock runs, and
 releases 16 cycles after the last source has gone, synchronously to its
 own clock. The units use the result as a synchronous active-high reset.
+The last two of the 16 stages are repeated once for each large unit (the
+header unit, each lane, the parser, the SDRAM controller, each side of the
+assemblers, the transmit MAC, the host port), and the small units share one
+more copy. A single reset net across the device took 6 to 7 ns of routing
+in a trial placement, while each copy is placed between the chain and its
+own loads. Every copy releases in the same cycle.
 
 =========  ==========================================================
 Domain     Reset sources
@@ -235,9 +241,9 @@ Crossing                                              From      To        Kind  
 ``*.sync_ack.cdc_meta``                               *         *         level
 ``*reset*.cdc_meta``                                  *         *         level
 ``*rst*.cdc_meta``                                    *         *         level
-``reset_sys.cdc_reset_chain``                         clk_host  clk_sys   reset
-``reset_lane.cdc_reset_chain``                        clk_host  clk_lane  reset
-``reset_rx_*.cdc_reset_chain``                        *         *         reset
+``reset_sys*cdc_reset_chain*``                        clk_host  clk_sys   reset
+``reset_lane*cdc_reset_chain*``                       clk_host  clk_lane  reset
+``reset_rx_*cdc_reset_chain*``                        *         *         reset
 ====================================================  ========  ========  ======  ==========
 
 The single-bit rows cover families because synthesis merges synchronizers

@@ -15,8 +15,9 @@ synth_ecp5 -top gateway_top -nodsp -run begin:map_gates
 techmap -map +/techmap.v t:$alu r:Y_WIDTH<9 %i *sdram_core*/* %d
 synth_ecp5 -top gateway_top -nodsp -run map_gates:
 
-setattr -mod -unset keep_hierarchy lane
-setattr -mod -unset keep_hierarchy *sdram_core*
+# Kept boundaries only steer the optimization, so the netlist that leaves
+# synthesis is flat and holds device primitives alone.
+setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean
 write_json build/synth/gateway_top.json

@@ -91,25 +91,34 @@ module gateway_top (
     );
 
     // resets
-    wire       board_reset = !board_reset_n;
-    wire [3:0] soft_reset;
-    wire       rx_a_present;
-    wire       rx_b_present;
-    wire       rst_host;
-    wire       rst_sys;
-    wire       rst_lane;
-    wire       rst_rx_a;
-    wire       rst_rx_b;
+    wire        board_reset = !board_reset_n;
+    wire [3:0]  soft_reset;
+    wire        rx_a_present;
+    wire        rx_b_present;
+    wire        rst_host;
+    wire        rst_sys;
+    wire        rst_lane;
+    wire [1:0]  rst_host_copy;
+    wire [6:0]  rst_sys_copy;
+    wire [10:0] rst_lane_copy;
+    wire        rst_rx_a;
+    wire        rst_rx_b;
 
-    cdc_reset_sync reset_host (.clk(clk_host), .arst(board_reset), .rst(rst_host));
+    // Each large unit gets its own copy of its domain's reset; the small
+    // ones share copy 0.
+    cdc_reset_sync #(.COPIES(2)) reset_host (.clk(clk_host), .arst(board_reset), .rst(rst_host_copy));
 
-    cdc_reset_sync reset_sys (
-        .clk(clk_sys), .arst(board_reset || !pll_sys_lock || soft_reset[0]), .rst(rst_sys)
+    cdc_reset_sync #(.COPIES(7)) reset_sys (
+        .clk(clk_sys), .arst(board_reset || !pll_sys_lock || soft_reset[0]), .rst(rst_sys_copy)
     );
 
-    cdc_reset_sync reset_lane (
-        .clk(clk_lane), .arst(board_reset || !pll_lane_lock || soft_reset[1]), .rst(rst_lane)
+    cdc_reset_sync #(.COPIES(11)) reset_lane (
+        .clk(clk_lane), .arst(board_reset || !pll_lane_lock || soft_reset[1]), .rst(rst_lane_copy)
     );
+
+    assign rst_host = rst_host_copy[0];
+    assign rst_sys  = rst_sys_copy[0];
+    assign rst_lane = rst_lane_copy[0];
 
     // A receive domain is held in reset while its clock is missing. The
     // presence flag is a clk_sys register, so a clk_sys reset resets the
@@ -168,7 +177,7 @@ module gateway_top (
     wire [31:0]      lane_counter_data;
 
     host_port host (
-        .clk(clk_host), .rst(rst_host),
+        .clk(clk_host), .rst(rst_host_copy[1]),
         .qspi_sclk(qspi_sclk), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io),
         .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe), .host_irq(host_irq),
         .phy_mdc(phy_mdc), .phy_mdio_out(mdio_out), .phy_mdio_oe(mdio_oe),
@@ -287,7 +296,7 @@ module gateway_top (
     eth_rx rx_a (
         .rgmii_rxc(rgmii_a_rxc), .rgmii_rx_ctl(rgmii_a_rx_ctl), .rgmii_rxd(rgmii_a_rxd),
         .rx_rst(rst_rx_a),
-        .clk_sys(clk_sys), .sys_rst(rst_sys),
+        .clk_sys(clk_sys), .sys_rst(rst_sys_copy[6]),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last),
         .rx_length(rx_length),
         .ev_frame(ev_rx_frame), .ev_fcs_error(ev_rx_fcs_error), .ev_dropped(ev_rx_dropped)
@@ -297,7 +306,7 @@ module gateway_top (
     eth_rx rx_b (
         .rgmii_rxc(rgmii_b_rxc), .rgmii_rx_ctl(rgmii_b_rx_ctl), .rgmii_rxd(rgmii_b_rxd),
         .rx_rst(rst_rx_b),
-        .clk_sys(clk_sys), .sys_rst(rst_sys),
+        .clk_sys(clk_sys), .sys_rst(rst_sys_copy[6]),
         .rx_valid(), .rx_ready(1'b1), .rx_data(), .rx_last(), .rx_length(),
         .ev_frame(), .ev_fcs_error(), .ev_dropped()
     );
@@ -324,7 +333,7 @@ module gateway_top (
     wire        ev_filtered;
 
     stream_parser parser (
-        .clk(clk_sys), .rst(rst_sys),
+        .clk(clk_sys), .rst(rst_sys_copy[1]),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last),
         .rx_length(rx_length),
         .cfg_mac(cfg_mac), .cfg_ip(cfg_ip), .cfg_udp(cfg_udp),
@@ -383,8 +392,8 @@ module gateway_top (
     wire [6*32-1:0] rd_data;
 
     sdram_ctrl sdram (
-        .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_sdram(clk_sdram),
-        .clk_lane(clk_lane), .rst_lane(rst_lane),
+        .clk_sys(clk_sys), .rst_sys(rst_sys_copy[2]), .clk_sdram(clk_sdram),
+        .clk_lane(clk_lane), .rst_lane(rst_lane_copy[8]),
         .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready),
         .ring_wr_addr(ring_wr_addr), .ring_wr_data(ring_wr_data),
         .rd_cmd_valid(rd_cmd_valid), .rd_cmd_ready(rd_cmd_ready),
@@ -411,7 +420,7 @@ module gateway_top (
     wire [15:0]     ev_decode_error;
 
     header_unit header (
-        .clk(clk_lane), .rst(rst_lane),
+        .clk(clk_lane), .rst(rst_lane_copy[1]),
         .desc_valid(lane_desc_valid), .desc_ready(lane_desc_ready), .desc_data(lane_desc_data),
         .hdr_valid(lane_hdr_valid), .hdr_ready(lane_hdr_ready), .hdr_data(lane_hdr_data),
         .hdr_last(lane_hdr_last),
@@ -471,7 +480,7 @@ module gateway_top (
             localparam NEXT     = (index + 1) % 6;
 
             lane unit (
-                .clk(clk_lane), .rst(rst_lane),
+                .clk(clk_lane), .rst(rst_lane_copy[2 + index]),
                 .job_valid(job_valid[index]), .job_ready(job_ready[index]),
                 .job_data(job_data[index*32 +: 32]), .job_last(job_last[index]),
                 .rd_cmd_valid(rd_cmd_valid[index]), .rd_cmd_ready(rd_cmd_ready[index]),
@@ -504,7 +513,7 @@ module gateway_top (
     wire [1:0]  tx_last;
 
     mosaic_assembler assembler_0 (
-        .clk_lane(clk_lane), .lane_rst(rst_lane),
+        .clk_lane(clk_lane), .lane_rst(rst_lane_copy[9]),
         .frag_valid({header_frag_valid[0], frag0_valid}),
         .frag_ready({header_frag_ready[0], frag0_ready}),
         .frag_data({header_frag_data[0 +: 32], frag0_data}),
@@ -512,12 +521,12 @@ module gateway_top (
         .cfg_src_mac(cfg_b_mac), .cfg_src_ip(cfg_b_ip), .cfg_src_udp(cfg_b_udp),
         .cfg_dest_mac(cfg_b_dest_mac), .cfg_dest_ip(cfg_b_dest_ip),
         .cfg_dest_udp(cfg_b_dest_udp[15:0]), .cfg_stream(cfg_mosaic_stream[7:0]),
-        .clk_sys(clk_sys), .sys_rst(rst_sys),
+        .clk_sys(clk_sys), .sys_rst(rst_sys_copy[3]),
         .tx_valid(tx_valid[0]), .tx_ready(tx_ready[0]), .tx_data(tx_data[7:0]), .tx_last(tx_last[0])
     );
 
     mosaic_assembler assembler_1 (
-        .clk_lane(clk_lane), .lane_rst(rst_lane),
+        .clk_lane(clk_lane), .lane_rst(rst_lane_copy[10]),
         .frag_valid({header_frag_valid[1], frag1_valid}),
         .frag_ready({header_frag_ready[1], frag1_ready}),
         .frag_data({header_frag_data[32 +: 32], frag1_data}),
@@ -525,7 +534,7 @@ module gateway_top (
         .cfg_src_mac(cfg_b_mac), .cfg_src_ip(cfg_b_ip), .cfg_src_udp(cfg_b_udp),
         .cfg_dest_mac(cfg_b_dest_mac), .cfg_dest_ip(cfg_b_dest_ip),
         .cfg_dest_udp(cfg_b_dest_udp[31:16]), .cfg_stream(cfg_mosaic_stream[15:8]),
-        .clk_sys(clk_sys), .sys_rst(rst_sys),
+        .clk_sys(clk_sys), .sys_rst(rst_sys_copy[4]),
         .tx_valid(tx_valid[1]), .tx_ready(tx_ready[1]), .tx_data(tx_data[15:8]), .tx_last(tx_last[1])
     );
 
@@ -533,7 +542,7 @@ module gateway_top (
     wire ev_tx_frame;
 
     eth_tx tx_b (
-        .clk(clk_sys), .clk_90(clk_sys_90), .rst(rst_sys),
+        .clk(clk_sys), .clk_90(clk_sys_90), .rst(rst_sys_copy[5]),
         .frame_valid(tx_valid), .frame_ready(tx_ready), .frame_data(tx_data), .frame_last(tx_last),
         .rgmii_txc(rgmii_b_txc), .rgmii_tx_ctl(rgmii_b_tx_ctl), .rgmii_txd(rgmii_b_txd),
         .ev_frame(ev_tx_frame)

@@ -330,7 +330,7 @@ module host_port_tb;
                 next_events[c] = 1'b1;
 
         // an event in the first cycle after the reset ends
-        if (rst_sys && !reset_sys.cdc_reset_chain[14]) begin
+        if (rst_sys && !reset_sys.copies[0].cdc_reset_chain_copy[0]) begin
             next_events[0] = 1'b1;
             first_cycle_events = first_cycle_events + 1;
         end

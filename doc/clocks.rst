@@ -222,8 +222,7 @@ Crossing                                              From      To        Kind  
 ``hdr_fifo.read_gray_cdc_meta``                       clk_lane  clk_sys   gray    8.3 skew
 ``release_fifo.write_gray_cdc_meta``                  clk_lane  clk_sys   gray    8.3 skew
 ``release_fifo.read_gray_cdc_meta``                   clk_sys   clk_lane  gray    6.0 skew
-``sdram.*.command_fifo.write_gray_cdc_meta``          clk_lane  clk_sys   gray    8.3 skew
-``sdram.*.command_fifo.read_gray_cdc_meta``           clk_sys   clk_lane  gray    6.0 skew
+``sdram.*.command_crossing.cdc_hold``                 clk_lane  clk_sys   hold    6.0
 ``sdram.*.data_fifo.write_gray_cdc_meta``             clk_sys   clk_lane  gray    6.0 skew
 ``sdram.*.data_fifo.read_gray_cdc_meta``              clk_lane  clk_sys   gray    8.3 skew
 ``assembler_*.write_gray_cdc_meta``                   clk_lane  clk_sys   gray    8.3 skew

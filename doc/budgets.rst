@@ -67,6 +67,8 @@ decode context RAM copies          6      2 each  2K x 9: states 0..511, then
                                                   (m or n) for I, P and B
 encode context RAM copies          6      2 each  as the decode copies
 encode rangeLPS table              6      1 each  64 states x 4 quarters x 8
+encode context index table         6      1 each  2K x 9: kind, group and
+                                                  increment to context index
 lane segment and parameter words   6      1 each  the row job's words
 neighbor-row store                 6      4 each  240 entries x 288 bits as
                                                   480 x 144 over 4 x 512 x 36

@@ -532,7 +532,6 @@ module enc_engine #(
     reg         outstanding_grouped;
     reg         first_bit;
     reg         run_bit;
-    reg  [16:0] run_groups;
     reg  [6:0]  run_literal;
     reg  [2:0]  run_literal_length;
     reg         run_flush;
@@ -571,6 +570,14 @@ module enc_engine #(
         whole_bits   = lead_bits | (({event_head[19:13], 1'b0} >> lead_length) & ~(8'hFF >> whole_length));
     end
 
+    // A raw field of more than eight bits goes out as its high part, then
+    // its low byte. Either first chunk is left aligned by the same shift,
+    // because 16 - n and 8 - n agree in their low three bits. The packer
+    // overwrites whatever a chunk carries past its length.
+    wire        raw_long  = event_head[20:16] > 5'd8;
+    wire [2:0]  raw_shift = 3'd0 - event_head[18:16];
+    wire [7:0]  raw_first = (raw_long ? event_head[15:8] : event_head[7:0]) << raw_shift;
+
     assign event_take = event_ready && put_idle && put_advance;
     assign event_pop  = event_count != 5'd0 && (!event_ready || event_take);
 
@@ -597,7 +604,6 @@ module enc_engine #(
                                 if (head_emit) begin
                                     chunk_valid         <= 1'b1;
                                     first_bit           <= 1'b0;
-                                    outstanding_groups  <= 17'd0;
                                     outstanding_grouped <= 1'b0;
                                     outstanding_rest    <= head_trailing;
                                     if (!outstanding_grouped && !head_flush && whole_length <= 5'd8) begin
@@ -607,7 +613,6 @@ module enc_engine #(
                                         chunk_bits         <= lead_bits;
                                         chunk_length       <= lead_length;
                                         run_bit            <= event_head[20];
-                                        run_groups         <= outstanding_groups;
                                         run_literal        <= event_head[19:13];
                                         run_literal_length <= event_head[12:10];
                                         run_flush          <= head_flush;
@@ -628,13 +633,12 @@ module enc_engine #(
                             end
                             EV_RAW: begin
                                 chunk_valid <= 1'b1;
-                                if (event_head[20:16] > 5'd8) begin
-                                    chunk_bits   <= event_head[15:8] << (5'd16 - event_head[20:16]);
+                                chunk_bits  <= raw_first;
+                                if (raw_long) begin
                                     chunk_length <= event_head[19:16] - 4'd8;
                                     raw_low      <= event_head[7:0];
                                     put_state    <= PUT_RAW;
                                 end else begin
-                                    chunk_bits   <= event_head[7:0] << (5'd8 - event_head[20:16]);
                                     chunk_length <= event_head[19:16];
                                 end
                             end
@@ -647,10 +651,10 @@ module enc_engine #(
 
                     PUT_RUN: begin
                         chunk_valid <= 1'b1;
-                        if (run_groups != 17'd0) begin
-                            chunk_bits   <= {8{!run_bit}};
-                            chunk_length <= 4'd8;
-                            run_groups   <= run_groups - 17'd1;
+                        if (outstanding_groups != 17'd0) begin
+                            chunk_bits         <= {8{!run_bit}};
+                            chunk_length       <= 4'd8;
+                            outstanding_groups <= outstanding_groups - 17'd1;
                         end else begin
                             chunk_bits   <= {run_literal, 1'b0};
                             chunk_length <= {1'b0, run_literal_length};
@@ -673,11 +677,9 @@ module enc_engine #(
                         chunk_bits          <= lead_bits;
                         chunk_length        <= lead_length;
                         first_bit           <= 1'b0;
-                        outstanding_groups  <= 17'd0;
                         outstanding_grouped <= 1'b0;
                         outstanding_rest    <= 3'd0;
                         run_bit             <= run_flush_bits[1];
-                        run_groups          <= outstanding_groups;
                         run_literal         <= {run_flush_bits[0], 6'b100000};
                         run_literal_length  <= 3'd2;
                         run_final           <= 1'b1;

@@ -221,8 +221,10 @@ module lane #(
 
     reg  [16:0] second_length;
     reg         second_pending;
-    wire [21:0] ring_end = {1'b0, walk_address} + {5'd0, walk_length};
-    wire        ring_wraps = ring_end[21] && ring_end[20:0] != 21'd0;
+    // A NAL unit shorter than 128 KB can only cross the 2 MB ring end from
+    // the last 128 KB of the ring, so a 17-bit sum tells whether it wraps.
+    wire [17:0] ring_end = {1'b0, walk_address[16:0]} + {1'b0, walk_length};
+    wire        ring_wraps = &walk_address[20:17] && ring_end[17] && ring_end[16:0] != 17'd0;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -366,9 +368,10 @@ module lane #(
     wire [7:0]   enc_byte_data;
     wire         enc_byte_last;
     wire         enc_idle;
-    // One word-0 register serves both halves. A decode answer is taken in
-    // the cycle after T_DATA0 and an encode answer in the cycle after
-    // T_DATA1, and the next load comes two cycles later at the earliest.
+    // The decode half takes its word 0 straight from the store output in
+    // the cycle after T_DATA0, when the address has not yet moved. The
+    // encode half keeps reading its answer until it asks for the next one,
+    // so its words are held here.
     reg  [143:0] top_hold;
     reg  [5:0]   top_word1;
 
@@ -483,7 +486,7 @@ module lane #(
     reg  [7:0]   dec_top_column;
     reg          enc_top_pending;
     reg  [7:0]   enc_top_column;
-    assign top_word0 = top_hold;
+    assign top_word0 = store_rd_data;
 
     always @(posedge clk) begin
         gate_row <= prev_progress_row;
@@ -522,7 +525,6 @@ module lane #(
                 T_DECODE: top_state <= T_DATA0;
                 // a request that the decode half dropped meanwhile is not answered
                 T_DATA0: begin
-                    top_hold      <= store_rd_data;
                     dec_top_valid <= dec_top_req && dec_top_x == dec_top_column;
                     top_state     <= T_IDLE;
                 end

@@ -30,7 +30,8 @@ module lane_encode #(
     output reg          rec_ready,
     input  wire [31:0]  rec_data,
 
-    // top entries, one request at a time
+    // top entries, one request at a time; an answer holds until the next
+    // request
     output reg          top_request,
     output reg  [7:0]   top_x,
     input  wire         top_valid,
@@ -89,17 +90,6 @@ module lane_encode #(
     localparam OP_START     = 3'd4;
     localparam OP_INIT      = 3'd5;
 
-    function [23:0] regular;
-        input [8:0] ctx;
-        input       bin;
-        regular = {OP_REGULAR, 11'd0, ctx, bin};
-    endfunction
-
-    function [23:0] bypass;
-        input bin;
-        bypass = {OP_BYPASS, 20'd0, bin};
-    endfunction
-
     function [23:0] raw;
         input [4:0]  length;
         input [15:0] value;
@@ -131,6 +121,12 @@ module lane_encode #(
             mvd_class = (sum < 7'd3) ? 2'd0 : (sum <= 7'd32) ? 2'd1 : 2'd2;
         end
     endfunction
+
+    // Issue stage: op and payload in flops, the context index in the RAM
+    reg         issue_valid;
+    reg  [2:0]  issue_op;
+    reg  [20:0] issue_payload;
+    reg  [8:0]  issue_context;
 
     // Engine
     reg         cmd_valid;
@@ -172,7 +168,7 @@ module lane_encode #(
     wire        mb_inter = mb_kind != K_SKIP && mb_kind < K_I4X4;
     wire        mb_intra = mb_kind >= K_I4X4;
 
-    integer     q;
+    integer     i, q;
 
     // Residual blocks, two slots
     reg  [1:0]  slot_full;
@@ -304,12 +300,12 @@ module lane_encode #(
                         mb_source_amvd <= rec_data[23:0];
                     end else begin
                         // each partition word goes to every quadrant it covers
-                        for (q = 0; q < 4; q = q + 1)
+                        for (i = 0; i < 4; i = i + 1)
                             if (mb_kind == K_P16X16 ||
-                                mb_kind == K_P16X8 && q[1] == load_extra_index[0] ||
-                                mb_kind == K_P8X16 && q[0] == load_extra_index[0] ||
-                                mb_kind == K_P8X8 && q[1:0] == load_extra_index[1:0])
-                                mb_quad[q] <= rec_data[27:0];
+                                mb_kind == K_P16X8 && i[1] == load_extra_index[0] ||
+                                mb_kind == K_P8X16 && i[0] == load_extra_index[0] ||
+                                mb_kind == K_P8X8 && i[1:0] == load_extra_index[1:0])
+                                mb_quad[i] <= rec_data[27:0];
                     end
                     load_extra_index <= load_extra_index + 3'd1;
                     load_extra_left  <= load_extra_left - 3'd1;
@@ -366,7 +362,6 @@ module lane_encode #(
     reg         top_avail;
     reg [149:0] left;
     reg [149:0] top;
-    reg [149:0] top_next;
     reg         top_next_valid;
     reg         corner_avail;
     reg         corner_intra;
@@ -466,49 +461,47 @@ module lane_encode #(
     reg  [1:0]  mvd_inc;
     wire [14:0] mvd_abs = component ? mvd_abs_y : mvd_abs_x;
     wire        mvd_neg = component ? mvd_neg_y : mvd_neg_x;
-    wire [8:0]  mvd_base = component ? 9'd47 : 9'd40;
 
     // Header fields, registered: the header words go out at least a cycle
     // after the multiply ends
-    wire signed [6:0] qp_delta_slice = {1'b0, slice_qp} - 7'sd26;
-    wire [6:0]  qp_delta_mapped = (qp_delta_slice > 0) ? {qp_delta_slice[5:0], 1'b0} - 7'd1 : -{qp_delta_slice[5:0], 1'b0};
     reg  [15:0] first_code;
     reg  [4:0]  first_length;
-    reg  [6:0]  qp_delta_code;
-    reg  [4:0]  qp_delta_length;
 
-    always @(posedge clk) begin
-        first_length    <= bit_length(first_code);
-        qp_delta_code   <= qp_delta_mapped + 7'd1;
-        qp_delta_length <= bit_length({9'd0, qp_delta_mapped + 7'd1});
-    end
+    always @(posedge clk)
+        first_length <= bit_length(first_code);
 
     assign row_ready = gen_state == G_IDLE && !rst;
-    assign idle = gen_state == G_IDLE && !cmd_valid && engine_idle;
+    assign idle = gen_state == G_IDLE && !issue_valid && !cmd_valid && engine_idle;
 
     // Neighbor look-ups for the current step
-    // intra 4x4 prediction, worked out for the block after the current one
-    //
-    // The modes left of each block row and above each block column are kept
-    // as edge registers, loaded from the neighbors and overwritten by each
-    // block as it is predicted. In coding order the last block written into
-    // row y (column x) is always the one just left of (above) the next block
-    // there, so a 4:1 select replaces the look-up across the macroblock.
+    // intra 4x4 prediction, worked out for the block after the current one.
+    // The left and above modes come from this macroblock's own modes, or
+    // from the neighbor entries along its left and top edges.
     reg  [3:0] block_ahead;
     reg        mode_hit;
     reg  [2:0] mode_remainder;
-    reg  [15:0] row_modes;
-    reg  [15:0] column_modes;
-    reg  [3:0]  row_dc;
-    reg  [3:0]  column_dc;
     wire [1:0] block_x4 = {block_ahead[2], block_ahead[0]};
     wire [1:0] block_y4 = {block_ahead[3], block_ahead[1]};
-    wire [3:0] mode_left  = row_modes[4*block_y4 +: 4];
-    wire [3:0] mode_above = column_modes[4*block_x4 +: 4];
-    wire       mode_pred_dc = row_dc[block_y4] || column_dc[block_x4];
-    wire [3:0] mode_pred = mode_pred_dc ? 4'd2 : (mode_left < mode_above) ? mode_left : mode_above;
+    wire [1:0] left_x4  = block_x4 - 2'd1;
+    wire [1:0] above_y4 = block_y4 - 2'd1;
+    wire [3:0] left_block  = {block_y4[1], left_x4[1], block_y4[0], left_x4[0]};
+    wire [3:0] above_block = {above_y4[1], block_x4[1], above_y4[0], block_x4[0]};
+    wire [3:0] mode_left  = (block_x4 != 2'd0) ? mb_modes[4*left_block +: 4]
+                                               : left[E_MODES_LSB + 4*block_y4 +: 4];
+    wire [3:0] mode_above = (block_y4 != 2'd0) ? mb_modes[4*above_block +: 4]
+                                               : top[E_MODES_LSB + 4*block_x4 +: 4];
+    wire       mode_pred_dc = block_x4 == 2'd0 && !left_avail || block_y4 == 2'd0 && !top_avail;
     wire [3:0] mode_current = mb_modes[4*block_ahead +: 4];
-    wire [3:0] mode_rem = (mode_current < mode_pred) ? mode_current : mode_current - 4'd1;
+
+    // The current mode is compared with both neighbors and with 2 at once,
+    // and the predictor then picks one result, to keep the path from the
+    // block number short.
+    wire       pick_left  = mode_left < mode_above;
+    wire       hit_now    = mode_pred_dc ? mode_current == 4'd2
+                          : pick_left ? mode_current == mode_left : mode_current == mode_above;
+    wire       below_now  = mode_pred_dc ? mode_current < 4'd2
+                          : pick_left ? mode_current < mode_left : mode_current < mode_above;
+    wire [3:0] mode_rem = below_now ? mode_current : mode_current - 4'd1;
 
     // Partition geometry: top-left quadrant of `part`
     reg  [1:0] part_quadrant;
@@ -697,8 +690,7 @@ module lane_encode #(
     wire [7:0]  cac_of_above  = {cur_chroma_ac[5:0], 2'b00};
     wire        missing_value = mb_intra;
     reg         cbf_left, cbf_above;
-    reg  [8:0]  cbf_ctx_next;
-    reg  [8:0]  cbf_ctx;
+    reg  [1:0]  cbf_increment;
 
     always @(*) begin
         case (next_category)
@@ -723,22 +715,11 @@ module lane_encode #(
                           : top_avail ? top[E_CBF_LSB + {30'd0, next_raster[1:0]}] : missing_value;
             end
         endcase
-        cbf_ctx_next = 9'd85 + {4'd0, next_category, 2'b00} + {7'd0, cbf_above, cbf_left};
     end
 
     // sig map and levels
     wire [3:0]  max_position = (block_category == 3'd3) ? 4'd3
                              : (block_category == 3'd1 || block_category == 3'd4) ? 4'd14 : 4'd15;
-    reg  [8:0]  sig_base, last_base, abs_base;
-    always @(*) begin
-        case (block_category)
-            3'd0:    begin sig_base = 9'd105; last_base = 9'd166; abs_base = 9'd227; end
-            3'd1:    begin sig_base = 9'd120; last_base = 9'd181; abs_base = 9'd237; end
-            3'd2:    begin sig_base = 9'd134; last_base = 9'd195; abs_base = 9'd247; end
-            3'd3:    begin sig_base = 9'd149; last_base = 9'd210; abs_base = 9'd257; end
-            default: begin sig_base = 9'd152; last_base = 9'd213; abs_base = 9'd266; end
-        endcase
-    end
     wire [3:0]  sig_inc = (block_category == 3'd3 && sig_position > 4'd2) ? 4'd2 : sig_position;
     wire        sig_bit = block_mask[sig_position];
     wire        sig_is_last = sig_position == block_last;
@@ -773,36 +754,31 @@ module lane_encode #(
         escape_length <= bit_length(escape_source);
     end
 
-    // mb_type bins: {terminate, ctx, bin, last}
-    reg  [11:0] type_bin;
+    // mb_type bins: {terminate, bin, last}
+    reg  [2:0]  type_bin;
     wire [1:0]  mb_type_inc = {1'b0, left_avail && left_kind != K_I4X4} + {1'b0, top_avail && top_kind != K_I4X4};
+    wire        type_inter = slice_p && mb_inter;
+    wire        type_two_parts = mb_kind == K_P16X8 || mb_kind == K_P8X16;
 
     always @(*) begin
-        type_bin = 12'd0;
-        if (slice_p && mb_inter) begin
+        type_bin = 3'd0;
+        if (type_inter) begin
             case (step)
-                4'd0: type_bin = {1'b0, 9'd14, 1'b0, 1'b0};
-                4'd1: type_bin = {1'b0, 9'd15, mb_kind == K_P16X8 || mb_kind == K_P8X16, 1'b0};
-                default: type_bin = {1'b0, (mb_kind == K_P16X8 || mb_kind == K_P8X16) ? 9'd17 : 9'd16,
-                                     mb_kind == K_P16X8 || mb_kind == K_P8X8, 1'b1};
+                4'd0:    type_bin = 3'b000;
+                4'd1:    type_bin = {1'b0, type_two_parts, 1'b0};
+                default: type_bin = {1'b0, mb_kind == K_P16X8 || mb_kind == K_P8X8, 1'b1};
             endcase
         end else begin
-            // intra: a prefix in P slices, then the I-slice bins with their
-            // own contexts
+            // intra: a prefix in P slices, then the I-slice bins
             case (slice_p ? step : step + 4'd1)
-                4'd0: type_bin = {1'b0, 9'd14, 1'b1, 1'b0};
-                4'd1: type_bin = {1'b0, slice_p ? 9'd17 : 9'd3 + {7'd0, mb_type_inc},
-                                  mb_kind == K_I16X16, mb_kind == K_I4X4};
-                4'd2: type_bin = {1'b1, 9'd276, 1'b0, 1'b0};
-                4'd3: type_bin = {1'b0, slice_p ? 9'd18 : 9'd6, mb_cbp_luma != 4'd0, 1'b0};
-                4'd4: type_bin = {1'b0, slice_p ? 9'd19 : 9'd7, mb_cbp_chroma != 2'd0, 1'b0};
-                4'd5: type_bin = (mb_cbp_chroma != 2'd0)
-                                 ? {1'b0, slice_p ? 9'd19 : 9'd8, mb_cbp_chroma == 2'd2, 1'b0}
-                                 : {1'b0, slice_p ? 9'd20 : 9'd9, mb_i16_mode[1], 1'b0};
-                4'd6: type_bin = (mb_cbp_chroma != 2'd0)
-                                 ? {1'b0, slice_p ? 9'd20 : 9'd9, mb_i16_mode[1], 1'b0}
-                                 : {1'b0, slice_p ? 9'd20 : 9'd10, mb_i16_mode[0], 1'b1};
-                default: type_bin = {1'b0, slice_p ? 9'd20 : 9'd10, mb_i16_mode[0], 1'b1};
+                4'd0:    type_bin = 3'b010;
+                4'd1:    type_bin = {1'b0, mb_kind == K_I16X16, mb_kind == K_I4X4};
+                4'd2:    type_bin = 3'b100;
+                4'd3:    type_bin = {1'b0, mb_cbp_luma != 4'd0, 1'b0};
+                4'd4:    type_bin = {1'b0, mb_cbp_chroma != 2'd0, 1'b0};
+                4'd5:    type_bin = {1'b0, (mb_cbp_chroma != 2'd0) ? mb_cbp_chroma == 2'd2 : mb_i16_mode[1], 1'b0};
+                4'd6:    type_bin = (mb_cbp_chroma != 2'd0) ? {1'b0, mb_i16_mode[1], 1'b0} : {1'b0, mb_i16_mode[0], 1'b1};
+                default: type_bin = {1'b0, mb_i16_mode[0], 1'b1};
             endcase
         end
     end
@@ -886,31 +862,263 @@ module lane_encode #(
                                  gen_state == G_PRED4 && (step == 4'd3 || (step == 4'd0 && mode_hit)));
 
     always @(posedge clk) begin
-        if (gen_state == G_TYPE) begin
-            row_modes    <= left[E_MODES_LSB +: 16];
-            column_modes <= top[E_MODES_LSB +: 16];
-            row_dc       <= {4{!left_avail}};
-            column_dc    <= {4{!top_avail}};
-        end else if (mode_next) begin
-            row_modes[4*block_y4 +: 4]    <= mode_current;
-            column_modes[4*block_x4 +: 4] <= mode_current;
-            row_dc[block_y4]              <= 1'b0;
-            column_dc[block_x4]           <= 1'b0;
-        end
-
         // the remainder goes out from its least significant bit
         if (advance && gen_state == G_PRED4 && step != 4'd0)
             mode_remainder <= mode_remainder >> 1;
         if (mode_next) begin
-            mode_hit       <= mode_current == mode_pred;
+            mode_hit       <= hit_now;
             mode_remainder <= mode_rem[2:0];
         end
     end
+
+    // Context table
+    //
+    // Every regular bin names its context by a kind, a group (block category,
+    // mvd component or mb_type variant) and a small increment, and a block
+    // RAM turns the three into the context index. The RAM output is the
+    // issue stage, one cycle ahead of the command register, so that no RAM
+    // output reaches the engine's context RAM address directly.
+    localparam C_SKIP   = 4'd0;
+    localparam C_TYPE   = 4'd1;
+    localparam C_PRED   = 4'd2;
+    localparam C_CHROMA = 4'd3;
+    localparam C_REF    = 4'd4;
+    localparam C_MVD    = 4'd5;
+    localparam C_CBP    = 4'd6;
+    localparam C_QPD    = 4'd7;
+    localparam C_CBF    = 4'd8;
+    localparam C_SIG    = 4'd9;
+    localparam C_LAST   = 4'd10;
+    localparam C_LEVEL  = 4'd11;
+    localparam C_QP     = 4'd12;
+
+    // mb_type: group is {P slice, inter, two partitions or chroma coded}, and
+    // the increment the bin number, or 8 plus the neighbor count for the
+    // first bin of an I slice
+    function [8:0] type_context;
+        input [2:0] group;
+        input [3:0] increment;
+        reg   [3:0] bin;
+        begin
+            bin = group[2] ? increment : increment + 4'd1;
+            if (group[2] && group[1])
+                type_context = (increment == 4'd0) ? 9'd14 : (increment == 4'd1) ? 9'd15 : group[0] ? 9'd17 : 9'd16;
+            else if (increment[3])
+                type_context = 9'd3 + {7'd0, increment[1:0]};
+            else
+                case (bin)
+                    4'd0:    type_context = 9'd14;
+                    4'd1:    type_context = 9'd17;
+                    4'd2:    type_context = 9'd276;
+                    4'd3:    type_context = group[2] ? 9'd18 : 9'd6;
+                    4'd4:    type_context = group[2] ? 9'd19 : 9'd7;
+                    4'd5:    type_context = group[0] ? (group[2] ? 9'd19 : 9'd8) : (group[2] ? 9'd20 : 9'd9);
+                    4'd6:    type_context = group[0] ? (group[2] ? 9'd20 : 9'd9) : (group[2] ? 9'd20 : 9'd10);
+                    default: type_context = group[2] ? 9'd20 : 9'd10;
+                endcase
+        end
+    endfunction
+
+    function [8:0] residual_base;
+        input [3:0] kind;
+        input [2:0] category;
+        case ({kind, category})
+            {C_SIG, 3'd0}:   residual_base = 9'd105;
+            {C_SIG, 3'd1}:   residual_base = 9'd120;
+            {C_SIG, 3'd2}:   residual_base = 9'd134;
+            {C_SIG, 3'd3}:   residual_base = 9'd149;
+            {C_SIG, 3'd4}:   residual_base = 9'd152;
+            {C_LAST, 3'd0}:  residual_base = 9'd166;
+            {C_LAST, 3'd1}:  residual_base = 9'd181;
+            {C_LAST, 3'd2}:  residual_base = 9'd195;
+            {C_LAST, 3'd3}:  residual_base = 9'd210;
+            {C_LAST, 3'd4}:  residual_base = 9'd213;
+            {C_LEVEL, 3'd0}: residual_base = 9'd227;
+            {C_LEVEL, 3'd1}: residual_base = 9'd237;
+            {C_LEVEL, 3'd2}: residual_base = 9'd247;
+            {C_LEVEL, 3'd3}: residual_base = 9'd257;
+            {C_LEVEL, 3'd4}: residual_base = 9'd266;
+            default:         residual_base = 9'd0;
+        endcase
+    endfunction
+
+    // slice_qp_delta as {bit length, codeNum + 1} of its se(v) code, for the
+    // slice QP held in the group and the low three increment bits
+    function [8:0] qp_code;
+        input [5:0] qp;
+        reg   [6:0] code;
+        reg   [4:0] length;
+        begin
+            code    = (qp > 6'd26) ? {qp - 6'd26, 1'b0} : {6'd26 - qp, 1'b0} + 7'd1;
+            length  = bit_length({9'd0, code});
+            qp_code = {length[2:0], code[5:0]};
+        end
+    endfunction
+
+    function [8:0] context_of;
+        input [10:0] address;
+        reg   [2:0]  group;
+        reg   [3:0]  kind;
+        reg   [8:0]  increment;
+        begin
+            group     = address[10:8];
+            kind      = address[7:4];
+            increment = {5'd0, address[3:0]};
+            case (kind)
+                C_SKIP:   context_of = 9'd11 + increment;
+                C_TYPE:   context_of = type_context(group, address[3:0]);
+                C_PRED:   context_of = 9'd68 + increment;
+                C_CHROMA: context_of = 9'd64 + increment;
+                C_REF:    context_of = 9'd54 + increment;
+                C_MVD:    context_of = (group[0] ? 9'd47 : 9'd40) + increment;
+                C_CBP:    context_of = 9'd73 + increment;
+                C_QPD:    context_of = 9'd60 + increment;
+                C_CBF:    context_of = 9'd85 + {4'd0, group, 2'b00} + increment;
+                C_QP:     context_of = qp_code({group, address[2:0]});
+                default:  context_of = residual_base(kind, group) + increment;
+            endcase
+        end
+    endfunction
+
+    (* ram_style = "block" *)
+    reg  [8:0]  context_table [0:2047];
+    integer     entry;
+
+    initial begin
+        for (entry = 0; entry < 2048; entry = entry + 1)
+            context_table[entry] = context_of(entry[10:0]);
+    end
+
+    // Bin of the current step
+    reg  [2:0]  bin_op;
+    reg         bin_value;
+    reg  [2:0]  context_group;
+    reg  [3:0]  context_kind;
+    reg  [3:0]  context_increment;
+
+    always @(*) begin
+        bin_op            = OP_REGULAR;
+        bin_value         = 1'b0;
+        context_group     = 3'd0;
+        context_kind      = C_SKIP;
+        context_increment = 4'd0;
+        case (gen_state)
+            // the header reads its slice_qp_delta code
+            G_HEAD: begin
+                context_kind      = C_QP;
+                context_group     = slice_qp[5:3];
+                context_increment = {1'b0, slice_qp[2:0]};
+            end
+
+            G_SKIP: begin
+                context_increment = {2'b00, skip_inc};
+                bin_value         = mb_kind == K_SKIP;
+            end
+
+            G_TYPE: begin
+                bin_op            = type_bin[2] ? OP_TERMINATE : OP_REGULAR;
+                bin_value         = type_bin[1];
+                context_kind      = C_TYPE;
+                context_group     = {slice_p, type_inter, type_inter ? type_two_parts : mb_cbp_chroma != 2'd0};
+                context_increment = (!slice_p && step == 4'd0) ? {2'b10, mb_type_inc}
+                                  : (step > 4'd7) ? 4'd7 : step;
+            end
+
+            G_PRED4: begin
+                context_kind      = C_PRED;
+                context_increment = {3'd0, step != 4'd0};
+                bin_value         = (step == 4'd0) ? mode_hit : mode_remainder[0];
+            end
+
+            G_CHROMA: begin
+                context_kind      = C_CHROMA;
+                context_increment = (step == 4'd0) ? {2'b00, chroma_inc} : 4'd3;
+                bin_value         = {2'b00, mb_chroma_mode} > step;
+            end
+
+            G_REF: begin
+                context_kind      = C_REF;
+                context_increment = (step == 4'd0) ? {2'b00, ref_inc} : (step == 4'd1) ? 4'd4 : 4'd5;
+                bin_value         = {2'b00, part_ref} > step;
+            end
+
+            G_MVD: begin
+                context_kind      = C_MVD;
+                context_group     = {2'b00, component};
+                context_increment = (count == 6'd0) ? {2'b00, mvd_inc} : (count >= 6'd4) ? 4'd6 : count[3:0] + 4'd2;
+                bin_value         = {9'd0, count} < mvd_abs;
+            end
+
+            G_SUFFIX: begin
+                bin_op    = OP_BYPASS;
+                bin_value = suffix_in_bits ? suffix_value[suffix_bits[3:0] - 4'd1] : suffix_ones != 5'd0;
+            end
+
+            G_SIGN: begin
+                bin_op    = OP_BYPASS;
+                bin_value = level_sign ? level_word[15] : mvd_neg;
+            end
+
+            G_CBP: begin
+                context_kind = C_CBP;
+                if (step < 4'd4) begin
+                    context_increment = {2'b00, cbp_cond_above, cbp_cond_left};
+                    bin_value         = mb_cbp_luma[cbp_b8];
+                end else if (step == 4'd4) begin
+                    context_increment = {2'b01, cbp_chroma_inc0};
+                    bin_value         = mb_cbp_chroma != 2'd0;
+                end else begin
+                    context_increment = {2'b10, cbp_chroma_inc1};
+                    bin_value         = mb_cbp_chroma == 2'd2;
+                end
+            end
+
+            G_QPD: begin
+                context_kind      = C_QPD;
+                context_increment = (count == 6'd0) ? {3'd0, prev_delta_nonzero} : (count == 6'd1) ? 4'd2 : 4'd3;
+                bin_value         = count < qp_mapped;
+            end
+
+            G_CBF: begin
+                context_kind      = C_CBF;
+                context_group     = block_category;
+                context_increment = {2'b00, cbf_increment};
+                bin_value         = block_coded;
+            end
+
+            G_SIG: begin
+                context_kind      = sig_last_pending ? C_LAST : C_SIG;
+                context_group     = block_category;
+                context_increment = sig_inc;
+                bin_value         = sig_last_pending ? sig_is_last : sig_bit;
+            end
+
+            G_LEVEL: begin
+                context_kind      = C_LEVEL;
+                context_group     = block_category;
+                context_increment = (count == 6'd0) ? {1'b0, first_inc} : rest_inc;
+                bin_value         = {9'd0, count} < level_minus1;
+            end
+
+            G_EOS: begin
+                bin_op    = OP_TERMINATE;
+                bin_value = mb_x + 8'd1 == width;
+            end
+
+            default: ;
+        endcase
+    end
+
+    // issue stage context index
+    always @(posedge clk)
+        if (advance)
+            issue_context <= context_table[{context_group, context_kind, context_increment}];
 
     // Generator state machine
     always @(posedge clk) begin
         if (rst) begin
             gen_state      <= G_IDLE;
+            issue_valid    <= 1'b0;
             cmd_valid      <= 1'b0;
             row_active     <= 1'b0;
             top_request    <= 1'b0;
@@ -922,10 +1130,8 @@ module lane_encode #(
             entry_valid <= 1'b0;
             free_slot   <= 1'b0;
 
-            if (top_valid) begin
-                top_next       <= top_entry;
+            if (top_valid)
                 top_next_valid <= 1'b1;
-            end
 
             // first_mb_in_slice + 1 = y * width + 1, one addition a cycle. At
             // most 255 cycles, so it ends while the engine still initializes
@@ -935,8 +1141,18 @@ module lane_encode #(
                 multiply_count <= multiply_count - 8'd1;
             end
 
+            // the command register takes the issue stage and its context
             if (advance) begin
-                cmd_valid <= 1'b0;
+                cmd_valid <= issue_valid;
+                cmd_data  <= {issue_op, issue_payload[20:10],
+                              (issue_op <= OP_TERMINATE) ? issue_context : issue_payload[9:1],
+                              issue_payload[0]};
+            end
+
+            if (advance) begin
+                issue_valid   <= 1'b0;
+                issue_op      <= bin_op;
+                issue_payload <= {20'd0, bin_value};
                 case (gen_state)
                     G_IDLE: if (row_valid) begin
                         slice_p            <= !row_intra;
@@ -955,33 +1171,35 @@ module lane_encode #(
                         top_request        <= 1'b1;
                         top_x              <= 8'd0;
                         top_next_valid     <= 1'b0;
-                        cmd_valid          <= 1'b1;
-                        cmd_data           <= {OP_INIT, 13'd0, row_intra ? 2'd0 : 2'd1, row_qp};
+                        issue_valid        <= 1'b1;
+                        issue_op           <= OP_INIT;
+                        issue_payload      <= {13'd0, row_intra ? 2'd0 : 2'd1, row_qp};
                         step               <= 4'd0;
                         gen_state          <= G_HEAD;
                     end
 
                     G_HEAD: if (multiply_count == 8'd0) begin
-                        cmd_valid <= 1'b1;
-                        step      <= step + 4'd1;
+                        issue_valid <= 1'b1;
+                        step        <= step + 4'd1;
                         case (step)
-                            4'd0: cmd_data <= raw(5'd8, {8'd0, 3'b011, slice_idr ? 5'd5 : 5'd1});
-                            4'd1: cmd_data <= raw(first_length - 5'd1, 16'd0);
-                            4'd2: cmd_data <= raw(first_length, first_code);
+                            4'd0: {issue_op, issue_payload} <= raw(5'd8, {8'd0, 3'b011, slice_idr ? 5'd5 : 5'd1});
+                            4'd1: {issue_op, issue_payload} <= raw(first_length - 5'd1, 16'd0);
+                            4'd2: {issue_op, issue_payload} <= raw(first_length, first_code);
                             // slice_type and pic_parameter_set_id 0
-                            4'd3: cmd_data <= slice_p ? raw(5'd2, 16'b11) : raw(5'd4, 16'b0111);
-                            4'd4: cmd_data <= raw(5'd16, picture);
-                            4'd5: cmd_data <= raw(slice_p ? 5'd1 : 5'd0, 16'd0);
-                            4'd6: cmd_data <= raw({qp_delta_length[3:0], 1'b0} - 5'd1, {9'd0, qp_delta_code});
+                            4'd3: {issue_op, issue_payload} <= slice_p ? raw(5'd2, 16'b11) : raw(5'd4, 16'b0111);
+                            4'd4: {issue_op, issue_payload} <= raw(5'd16, picture);
+                            4'd5: {issue_op, issue_payload} <= raw(slice_p ? 5'd1 : 5'd0, 16'd0);
+                            4'd6: {issue_op, issue_payload} <= raw({1'b0, issue_context[8:6], 1'b0} - 5'd1, {10'd0, issue_context[5:0]});
                             default: begin
-                                cmd_data  <= {OP_START, 21'd0};
+                                issue_op      <= OP_START;
+                                issue_payload <= 21'd0;
                                 gen_state <= G_WAIT;
                             end
                         endcase
                     end
 
                     G_WAIT: if (mb_loaded && top_next_valid) begin
-                        top            <= top_next;
+                        top            <= top_entry;
                         top_next_valid <= 1'b0;
                         top_avail      <= !first_row;
                         corner_avail   <= mb_x != 8'd0 && !first_row;
@@ -1011,15 +1229,13 @@ module lane_encode #(
                     end
 
                     G_SKIP: begin
-                        cmd_valid <= 1'b1;
-                        cmd_data  <= regular(9'd11 + {7'd0, skip_inc}, mb_kind == K_SKIP);
-                        gen_state <= (mb_kind == K_SKIP) ? G_EOS : G_TYPE;
+                        issue_valid <= 1'b1;
+                        gen_state   <= (mb_kind == K_SKIP) ? G_EOS : G_TYPE;
                     end
 
                     G_TYPE: begin
-                        cmd_valid <= 1'b1;
-                        cmd_data  <= type_bin[11] ? {OP_TERMINATE, 20'd0, 1'b0} : regular(type_bin[10:2], type_bin[1]);
-                        step      <= step + 4'd1;
+                        issue_valid <= 1'b1;
+                        step        <= step + 4'd1;
                         if (type_bin[0]) begin
                             step      <= 4'd0;
                             gen_state <= (mb_kind == K_I4X4) ? G_PRED0 : (mb_kind == K_I16X16) ? G_CHROMA : G_REF;
@@ -1034,12 +1250,8 @@ module lane_encode #(
                     // prev_intra4x4_pred_mode_flag, then the remainder from
                     // its least significant bit up
                     G_PRED4: begin
-                        cmd_valid <= 1'b1;
-                        if (step == 4'd0)
-                            cmd_data <= regular(9'd68, mode_hit);
-                        else
-                            cmd_data <= regular(9'd69, mode_remainder[0]);
-                        step <= step + 4'd1;
+                        issue_valid <= 1'b1;
+                        step        <= step + 4'd1;
                         if (step == 4'd3 || (step == 4'd0 && mode_hit)) begin
                             step        <= 4'd0;
                             block_ahead <= block_ahead + 4'd1;
@@ -1049,10 +1261,8 @@ module lane_encode #(
                     end
 
                     G_CHROMA: begin
-                        cmd_valid <= 1'b1;
-                        step      <= step + 4'd1;
-                        cmd_data  <= regular((step == 4'd0) ? 9'd64 + {7'd0, chroma_inc} : 9'd67,
-                                             {2'b00, mb_chroma_mode} > step);
+                        issue_valid <= 1'b1;
+                        step        <= step + 4'd1;
                         if ({2'b00, mb_chroma_mode} == step || step == 4'd2) begin
                             step      <= 4'd0;
                             count     <= 6'd0;
@@ -1062,10 +1272,8 @@ module lane_encode #(
 
                     // ref_idx in unary, all partitions before any mvd
                     G_REF: if (extra_loaded) begin
-                        cmd_valid <= 1'b1;
-                        step      <= step + 4'd1;
-                        cmd_data  <= regular((step == 4'd0) ? 9'd54 + {7'd0, ref_inc} : (step == 4'd1) ? 9'd58 : 9'd59,
-                                             {2'b00, part_ref} > step);
+                        issue_valid <= 1'b1;
+                        step        <= step + 4'd1;
                         if ({2'b00, part_ref} == step) begin
                             step <= 4'd0;
                             part <= part + 2'd1;
@@ -1128,11 +1336,8 @@ module lane_encode #(
 
                     // UEG3 prefix: TU of min(abs, 9) with contexts by bin
                     G_MVD: begin
-                        cmd_valid <= 1'b1;
-                        cmd_data <= regular(mvd_base + ((count == 6'd0) ? {7'd0, mvd_inc}
-                                                      : (count >= 6'd4) ? 9'd6 : {3'd0, count} + 9'd2),
-                                            {9'd0, count} < mvd_abs);
-                        count <= count + 6'd1;
+                        issue_valid <= 1'b1;
+                        count       <= count + 6'd1;
                         if ({9'd0, count} == mvd_abs) begin
                             gen_state <= G_SIGN;
                         end else if (count == 6'd8) begin
@@ -1146,9 +1351,8 @@ module lane_encode #(
                     end
 
                     G_SUFFIX: begin
-                        cmd_valid <= 1'b1;
+                        issue_valid <= 1'b1;
                         if (!suffix_in_bits) begin
-                            cmd_data <= bypass(suffix_ones != 5'd0);
                             if (suffix_ones != 5'd0)
                                 suffix_ones <= suffix_ones - 5'd1;
                             else begin
@@ -1157,7 +1361,6 @@ module lane_encode #(
                                     gen_state <= G_SIGN;
                             end
                         end else begin
-                            cmd_data    <= bypass(suffix_value[suffix_bits[3:0] - 4'd1]);
                             suffix_bits <= suffix_bits - 5'd1;
                             if (suffix_bits == 5'd1)
                                 gen_state <= G_SIGN;
@@ -1167,10 +1370,8 @@ module lane_encode #(
                     // sign of an mvd or a level; the mvd sign is skipped for zero
                     G_SIGN: begin
                         if (!level_sign) begin
-                            if (mvd_abs != 15'd0) begin
-                                cmd_valid <= 1'b1;
-                                cmd_data  <= bypass(mvd_neg);
-                            end
+                            if (mvd_abs != 15'd0)
+                                issue_valid <= 1'b1;
                             count <= 6'd0;
                             if (!component) begin
                                 component <= 1'b1;
@@ -1186,9 +1387,8 @@ module lane_encode #(
                                 end
                             end
                         end else begin
-                            cmd_valid <= 1'b1;
-                            cmd_data  <= bypass(level_word[15]);
-                            count     <= 6'd0;
+                            issue_valid <= 1'b1;
+                            count       <= 6'd0;
                             if (level_minus1 == 15'd0)
                                 equal_one <= (equal_one == 3'd7) ? 3'd7 : equal_one + 3'd1;
                             else
@@ -1207,27 +1407,18 @@ module lane_encode #(
                     end
 
                     G_CBP: begin
-                        cmd_valid <= 1'b1;
-                        step      <= step + 4'd1;
-                        if (step < 4'd4) begin
-                            cmd_data <= regular(9'd73 + {7'd0, cbp_cond_above, cbp_cond_left}, mb_cbp_luma[cbp_b8]);
+                        issue_valid <= 1'b1;
+                        step        <= step + 4'd1;
+                        if (step < 4'd4)
                             cbp_bits[cbp_b8] <= mb_cbp_luma[cbp_b8];
-                        end else if (step == 4'd4) begin
-                            cmd_data <= regular(9'd77 + {7'd0, cbp_chroma_inc0}, mb_cbp_chroma != 2'd0);
-                            if (mb_cbp_chroma == 2'd0)
-                                gen_state <= G_QPD;
-                        end else begin
-                            cmd_data  <= regular(9'd81 + {7'd0, cbp_chroma_inc1}, mb_cbp_chroma == 2'd2);
+                        else if (step == 4'd5 || mb_cbp_chroma == 2'd0)
                             gen_state <= G_QPD;
-                        end
                         count <= 6'd0;
                     end
 
                     G_QPD: begin
-                        cmd_valid <= 1'b1;
-                        cmd_data  <= regular((count == 6'd0) ? {8'd30, prev_delta_nonzero} : (count == 6'd1) ? 9'd62 : 9'd63,
-                                             count < qp_mapped);
-                        count <= count + 6'd1;
+                        issue_valid <= 1'b1;
+                        count       <= count + 6'd1;
                         if (count == qp_mapped) begin
                             gen_state <= G_BLOCK;
                         end
@@ -1243,14 +1434,13 @@ module lane_encode #(
                             block_last     <= slot_last[4*gen_slot +: 4];
                             block_mask     <= slot_mask[16*gen_slot +: 16];
                             block_coded    <= slot_coded[gen_slot];
-                            cbf_ctx        <= cbf_ctx_next;
+                            cbf_increment  <= {cbf_above, cbf_left};
                             gen_state      <= G_CBF;
                         end
                     end
 
                     G_CBF: begin
-                        cmd_valid <= 1'b1;
-                        cmd_data  <= regular(cbf_ctx, block_coded);
+                        issue_valid <= 1'b1;
                         case (block_category)
                             3'd0: cur_dc <= block_coded;
                             3'd3: cur_chroma_dc[block_number[0]] <= block_coded;
@@ -1279,10 +1469,8 @@ module lane_encode #(
                     // followed by its last_significant_coeff_flag; the final
                     // position of a full block is implied
                     G_SIG: begin
-                        cmd_data <= regular((sig_last_pending ? last_base : sig_base) + {5'd0, sig_inc},
-                                            sig_last_pending ? sig_is_last : sig_bit);
                         if (sig_last_pending) begin
-                            cmd_valid        <= 1'b1;
+                            issue_valid      <= 1'b1;
                             sig_last_pending <= 1'b0;
                             sig_position     <= sig_position + 4'd1;
                             if (sig_is_last)
@@ -1290,7 +1478,7 @@ module lane_encode #(
                         end else if (sig_position == max_position) begin
                             gen_state <= G_LEVEL;
                         end else begin
-                            cmd_valid <= 1'b1;
+                            issue_valid <= 1'b1;
                             if (sig_bit)
                                 sig_last_pending <= 1'b1;
                             else
@@ -1300,10 +1488,8 @@ module lane_encode #(
 
                     // coeff_abs_level_minus1 prefix, then EG0 suffix and sign
                     G_LEVEL: begin
-                        cmd_valid <= 1'b1;
-                        cmd_data <= regular(abs_base + ((count == 6'd0) ? {6'd0, first_inc} : {5'd0, rest_inc}),
-                                            {9'd0, count} < level_minus1);
-                        count        <= count + 6'd1;
+                        issue_valid <= 1'b1;
+                        count       <= count + 6'd1;
                         if ({9'd0, count} == level_minus1) begin
                             gen_state <= G_SIGN;
                         end else if (count == 6'd13) begin
@@ -1316,9 +1502,8 @@ module lane_encode #(
                     end
 
                     G_EOS: begin
-                        cmd_valid <= 1'b1;
-                        cmd_data  <= {OP_TERMINATE, 20'd0, mb_x + 8'd1 == width};
-                        gen_state <= G_DONE;
+                        issue_valid <= 1'b1;
+                        gen_state   <= G_DONE;
                     end
 
                     G_DONE: begin

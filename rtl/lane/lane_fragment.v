@@ -40,7 +40,6 @@ module lane_fragment (
     reg  [1:0]  half_full;
     reg  [10:0] payload;
     reg  [16:0] offset;
-    reg  [23:0] pending;
     reg  [2:0]  header_step;
     reg         closing_last;
     reg         write_enable;
@@ -79,19 +78,20 @@ module lane_fragment (
                 slice_picture  <= row_picture;
             end
 
+            // Each byte goes straight into its lane of the word register, and
+            // the first byte of a word clears the others, so a short last
+            // word is written zero padded.
             if (take) begin
                 payload <= payload + 11'd1;
-                pending <= {pending[15:0], byte_data};
-                // every fourth byte, or the last one zero padded
+                case (payload[1:0])
+                    2'd0: write_data <= {byte_data, 24'd0};
+                    2'd1: write_data[23:16] <= byte_data;
+                    2'd2: write_data[15:8] <= byte_data;
+                    default: write_data[7:0] <= byte_data;
+                endcase
                 if (payload[1:0] == 2'd3 || close) begin
                     write_enable  <= 1'b1;
                     write_address <= {write_half, 9'd4 + payload[10:2]};
-                    case (payload[1:0])
-                        2'd0: write_data <= {byte_data, 24'd0};
-                        2'd1: write_data <= {pending[7:0], byte_data, 16'd0};
-                        2'd2: write_data <= {pending[15:0], byte_data, 8'd0};
-                        default: write_data <= {pending, byte_data};
-                    endcase
                 end
                 if (close) begin
                     closing_last <= byte_last;

@@ -86,6 +86,7 @@ module lane_decode (
     reg         tile_top;
     reg  [7:0]  width;
     reg         have_top;
+    reg         top_failed;
     reg  [2:0]  header_words;
     reg         header_ok;
     integer     segment_end;
@@ -113,9 +114,11 @@ module lane_decode (
                 if (header_words != 3'd4)
                     header_words <= header_words + 3'd1;
             end
+            // the entry is only valid in the cycle of top_valid
             if (top_req && top_valid) begin
-                top_req  <= 1'b0;
-                have_top <= 1'b1;
+                top_req    <= 1'b0;
+                have_top   <= 1'b1;
+                top_failed <= top_entry[143];
             end
 
             case (phase)
@@ -153,7 +156,7 @@ module lane_decode (
 
                 // a macroblock starts once its top entry is in, and a failed
                 // top entry ends the segment as the decode half does
-                TOP: if (!tile_top && have_top && top_entry[143]) begin
+                TOP: if (!tile_top && have_top && top_failed) begin
                     phase <= FINISH;
                 end else if (tile_top || have_top) begin
                     have_top <= 1'b0;

@@ -192,7 +192,7 @@ module tb_lane_encode;
     end
 
     // Bin trace in the format of encode_vectors.py --trace; the two can be
-    // compared line by line (mvd lines may sit one bin apart).
+    // compared line by line (mvd lines may sit two bins apart).
 `ifdef TRACE
     always @(posedge clk)
         if (dut.cmd_valid && dut.cmd_ready)

@@ -110,13 +110,14 @@ is being read. Each command first waits for its write barrier and is then
 cut into jobs that end at a chunk boundary or at the end of the command. One
 shared datapath prepares the jobs, one lane at a time in round-robin order.
 
-A job reserves room for its words in the landing block RAM, 64 words per
-lane, before the sequencer issues it, because read data arrive at a fixed
-time and cannot wait. Words of a burst outside the command are dropped. The
-landed words drain into a ``cdc_async_fifo`` of 64 words per lane, also in
-block RAM, which crosses into clk_lane and drives the ``rd_data`` port. A
-lane that stops taking data therefore stops only its own prefetch, after
-128 words.
+Read data land in a dual-clock block RAM FIFO of 128 words per lane, which
+is written in clk_sys and read in clk_lane, where it drives the ``rd_data``
+port. Its gray-coded pointers cross each way through two-flop synchronizers.
+A job reserves room for its words in its lane's FIFO before the sequencer
+issues it, because read data arrive at a fixed time and cannot wait, and a
+lane takes a new job only while at most 112 of its words are reserved.
+Words of a burst outside the command are dropped. A lane that stops taking
+data therefore stops only its own prefetch, after 128 words.
 
 A command with ``rd_cmd_len`` 0 is taken and returns no data.
 
@@ -309,7 +310,7 @@ Crossing (below ``core.read_ports.lane_port*``)   From       To         Kind
 ================================================  =========  =========  ======
 ``command_crossing`` (``cdc_handshake``, 40 b)    clk_lane   clk_sys    hold
 ``sync_ack`` (command taken, toggle)              clk_sys    clk_lane   level
-``data_fifo`` (``cdc_async_fifo``, 32 x 64)       clk_sys    clk_lane   gray
+``data_fifo`` (dual-clock RAM, 32 x 128)         clk_sys    clk_lane   gray
 ================================================  =========  =========  ======
 
 ``core.read_ports.lane_reset_sync`` carries ``rst_lane`` into clk_sys, and
@@ -323,7 +324,7 @@ Resets
 Reset      Effect
 =========  ===================================================================
 rst_sys    Everything in clk_sys restarts empty: write slots, lane engines,
-           landing buffer and sequencer. CKE goes low, so the memory loses
+           the write sides of the landing FIFOs and the sequencer. CKE goes low, so the memory loses
            its contents, and the power-up sequence runs again. The lane
            sides of the crossings reset with it, commands in flight are
            dropped and no data arrive for them. ``ring_wr_ready`` is low
@@ -349,19 +350,18 @@ constrained to 160 MHz and clk_lane to 120 MHz.
 =========================================  ==========================
 Figure                                     Value
 =========================================  ==========================
-LUT4 in logic, carry and distributed RAM   3,230 (2,446 + 484 + 300)
-Slice LUTs reported (TRELLIS_COMB)         3,452
-Flip-flops                                 2,586
+Slice LUTs reported (TRELLIS_COMB)         2,679
+Flip-flops                                 2,363
 Block RAM (DP16KD)                         8
-clk_sys Fmax, seeds 1, 2, 3                160.7, 164.3, 157.2 MHz
-clk_lane Fmax, seeds 1, 2, 3               205.2, 220.7, 224.0 MHz
+clk_sys Fmax, seeds 1, 2, 3                167.1, 165.3, 164.7 MHz
+clk_lane Fmax, seeds 1, 2, 3               204 to 239 MHz
 =========================================  ==========================
 
-The block RAMs are the write slots, the landing buffer and the six lane
-FIFOs. The pad cells add 39 IOLOGIC sites and nothing in the fabric. Seed 3
-misses the 160 MHz target by 0.5 ns, on the path that encodes the picked
-write slot and reads its tag. Every seed leaves more than 25% of margin at
-the 125 MHz that clk_sys runs at.
+The block RAMs are the write slots with their tag copy and the six landing
+FIFOs. The pad cells add 39 IOLOGIC sites and nothing in the fabric. Every
+seed meets 160 MHz, which leaves more than 25 % of margin at the 125 MHz
+that clk_sys runs at. The short adders of the core stay in carry chains in
+the whole-design flow; the figures above are for that mapping.
 
 Verification
 ------------

@@ -176,9 +176,11 @@ module eth_rx #(
     wire [FRAMES_LOG2:0]   length_count;
 
     wire [BUFFER_LOG2:0] write_at     = mark_start ? commit_pointer : write_pointer;
-    wire                 buffer_full  = (write_at - read_pointer) == BUFFER_SIZE;
+    wire                 buffer_full  = write_at[BUFFER_LOG2] != read_pointer[BUFFER_LOG2] &&
+                                        write_at[BUFFER_LOG2-1:0] == read_pointer[BUFFER_LOG2-1:0];
     wire                 write_byte   = cross_rvalid && !cross_rdata[8] && (in_frame || mark_start) &&
                                         !(overflow && !mark_start) && !buffer_full;
+    wire [BUFFER_LOG2:0] write_next   = write_at + 1'b1;
     wire [BUFFER_LOG2:0] frame_end    = write_pointer - 4;
     wire [10:0]          frame_bytes  = frame_end[10:0] - commit_pointer[10:0];
     wire                 lengths_full = length_count == FRAMES;
@@ -203,7 +205,7 @@ module eth_rx #(
             if (mark_start) begin
                 in_frame      <= 1'b1;
                 overflow      <= buffer_full;
-                write_pointer <= buffer_full ? commit_pointer : commit_pointer + 1'b1;
+                write_pointer <= buffer_full ? commit_pointer : write_next;
                 ev_dropped    <= in_frame;
             end else if (mark_end) begin
                 in_frame <= 1'b0;
@@ -219,7 +221,7 @@ module eth_rx #(
                 if (buffer_full)
                     overflow <= 1'b1;
                 if (write_byte)
-                    write_pointer <= write_pointer + 1'b1;
+                    write_pointer <= write_next;
             end
         end
     end
@@ -231,7 +233,7 @@ module eth_rx #(
     reg  [10:0] issue_length;
     wire        take_length = length_valid && issue_left == 11'd0;
 
-    eth_small_fifo #(.WIDTH(11), .DEPTH_LOG2(FRAMES_LOG2)) frame_lengths (
+    eth_small_fifo #(.WIDTH(11), .DEPTH_LOG2(FRAMES_LOG2), .BLOCK_RAM(1)) frame_lengths (
         .clk(clk_sys), .rst(sys_rst),
         .wvalid(frame_good), .wdata(frame_bytes),
         .rvalid(length_valid), .rready(take_length), .rdata(length_next),

@@ -140,10 +140,10 @@ module eth_tx (
                         tx_state <= T_FCS;
                 end
 
+                // the FCS goes out low byte first, picked by the byte count
                 default: begin
-                    out_byte   <= ~crc[7:0];
+                    out_byte   <= ~crc[counter[1:0]*8 +: 8];
                     out_enable <= 1'b1;
-                    crc        <= {8'h00, crc[31:8]};
                     counter    <= counter + 1'b1;
                     if (counter == 4'd3) begin
                         counter  <= GAP_BYTES;

@@ -86,8 +86,8 @@ module mosaic_assembler #(
     reg  [31:0]          dest_ip;
     reg  [15:0]          dest_udp;
     reg  [7:0]           stream;
-    reg  [19:0]          checksum_sum;
-    reg  [16:0]          checksum_fold;
+    reg  [15:0]          checksum_sum;
+    reg                  checksum_carry;
 
     wire [31:0] in_word = frag_data[grant*32 +: 32];
     wire        in_valid = frag_valid[grant];
@@ -105,31 +105,38 @@ module mosaic_assembler #(
     always @(posedge clk_lane)
         frame_room <= used_words <= USED_LIMIT;
 
-    // round robin, starting after the last grant
+    // Round robin, starting after the last grant: the lowest request above
+    // the grant, or failing that the lowest of all.
     reg [2:0] next_grant;
     reg       any_request;
-    integer   step;
-    reg [3:0] candidate;
+    reg [6:0] later_request;
+    integer   request_bit;
 
     always @(*) begin
+        for (request_bit = 0; request_bit < 7; request_bit = request_bit + 1)
+            later_request[request_bit] = frag_valid[request_bit] && request_bit > grant;
+        any_request = |frag_valid;
         next_grant  = grant;
-        any_request = 1'b0;
-        for (step = 7; step >= 1; step = step - 1) begin
-            candidate = {1'b0, grant} + step[3:0];
-            if (candidate >= 4'd7)
-                candidate = candidate - 4'd7;
-            if (frag_valid[candidate[2:0]]) begin
-                next_grant  = candidate[2:0];
-                any_request = 1'b1;
-            end
-        end
+        for (request_bit = 6; request_bit >= 0; request_bit = request_bit - 1)
+            if (|later_request ? later_request[request_bit] : frag_valid[request_bit])
+                next_grant = request_bit[2:0];
     end
 
     // header words
-    wire [15:0] frame_length = 16'd62 + {5'd0, frag_payload};
-    wire [15:0] ip_length    = 16'd48 + {5'd0, frag_payload};
-    wire [15:0] udp_length   = 16'd28 + {5'd0, frag_payload};
-    wire [15:0] checksum     = ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
+    // One adder gives the frame, IPv4 and UDP lengths, each for the word
+    // that carries it.
+    reg  [11:0] length_base;
+
+    always @(*) begin
+        case (build_index)
+            4'd0:    length_base = 12'd62;
+            4'd10:   length_base = 12'd28;
+            default: length_base = 12'd48;
+        endcase
+    end
+
+    wire [15:0] length_field = {4'd0, length_base + {1'b0, frag_payload}};
+    wire [15:0] checksum     = ~checksum_sum;
     wire [7:0]  frag_flags   = {4'd1, frag_is_last, frag_is_last, 2'b00};
     wire [9:0]  words_total  = frag_payload[10:2] + {8'd0, frag_payload[1:0] != 2'd0};
 
@@ -138,17 +145,17 @@ module mosaic_assembler #(
 
     always @(*) begin
         case (build_index)
-            4'd0:    header_word = {frame_length, dest_mac[47:32]};
+            4'd0:    header_word = {length_field, dest_mac[47:32]};
             4'd1:    header_word = dest_mac[31:0];
             4'd2:    header_word = src_mac[47:16];
             4'd3:    header_word = {src_mac[15:0], 16'h0800};
-            4'd4:    header_word = {16'h4500, ip_length};
+            4'd4:    header_word = {16'h4500, length_field};
             4'd5:    header_word = 32'h0000_4000;
             4'd6:    header_word = {16'h4011, checksum};
             4'd7:    header_word = src_ip;
             4'd8:    header_word = dest_ip;
             4'd9:    header_word = {src_udp, dest_udp};
-            4'd10:   header_word = {udp_length, 16'h0000};
+            4'd10:   header_word = {length_field, 16'h0000};
             4'd11:   header_word = {frag_flags, stream, frame_sequence};
             4'd12:   header_word = {frag_picture, 3'd0, frag_type, 8'h00};
             4'd13:   header_word = {frag_row, 5'd0, frag_payload};
@@ -157,15 +164,17 @@ module mosaic_assembler #(
         endcase
     end
 
-    // The checksum of the IPv4 header is summed one term per header word
-    // written, so it is ready when word 6 goes out.
+    // The checksum of the IPv4 header is summed in ones' complement, one
+    // term per header word written, with each carry added in the next
+    // step. Word 5 adds the last carry, so the sum is final when word 6
+    // goes out. The IPv4 length is added with word 4, which carries it.
     always @(*) begin
         case (build_index)
-            4'd0:    checksum_term = ip_length;
+            4'd0:    checksum_term = dest_ip[15:0];
             4'd1:    checksum_term = src_ip[31:16];
             4'd2:    checksum_term = src_ip[15:0];
             4'd3:    checksum_term = dest_ip[31:16];
-            4'd4:    checksum_term = dest_ip[15:0];
+            4'd4:    checksum_term = length_field;
             default: checksum_term = 16'd0;
         endcase
     end
@@ -198,6 +207,7 @@ module mosaic_assembler #(
     // The published pointer steps one word a cycle towards the last
     // committed frame, so its Gray code changes one bit at a time.
     wire [FIFO_LOG2:0] publish_next = publish_binary + 1'b1;
+    wire [FIFO_LOG2:0] write_next   = write_binary + 1'b1;
     wire               frame_done = (write_state == W_PAYLOAD && in_take && words_left == 10'd1) ||
                                     (write_state == W_PAD && words_left == 10'd1) ||
                                     (write_state == W_BUILD && build_index == 4'd15 &&
@@ -213,9 +223,9 @@ module mosaic_assembler #(
             if (lane_rst)
                 write_binary <= commit_binary;
             else if (ram_write)
-                write_binary <= write_binary + 1'b1;
+                write_binary <= write_next;
             if (frame_done && !lane_rst)
-                commit_binary <= write_binary + {{FIFO_LOG2{1'b0}}, ram_write};
+                commit_binary <= ram_write ? write_next : write_binary;
             if (publish_binary != commit_binary) begin
                 publish_binary <= publish_next;
                 write_gray     <= publish_next ^ (publish_next >> 1);
@@ -296,17 +306,17 @@ module mosaic_assembler #(
                             write_state <= W_IDLE;
                         else if (head_index == 2'd3) begin
                             // the fixed header words 0x4500, 0x4000 and 0x4011
-                            build_index  <= 4'd0;
-                            checksum_sum <= 20'h0C511;
-                            write_state  <= W_BUILD;
+                            build_index    <= 4'd0;
+                            checksum_sum   <= 16'hC511;
+                            checksum_carry <= 1'b0;
+                            write_state    <= W_BUILD;
                         end
                     end
 
                 W_BUILD: begin
                     build_index  <= build_index + 1'b1;
-                    checksum_sum <= checksum_sum + {4'd0, checksum_term};
-                    if (build_index == 4'd5)
-                        checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+                    {checksum_carry, checksum_sum} <= {1'b0, checksum_sum} + {1'b0, checksum_term} +
+                                                      {16'd0, checksum_carry};
                     if (build_index == 4'd15) begin
                         words_left  <= words_total;
                         write_state <= frag_payload == 11'd0 ? W_DRAIN : W_PAYLOAD;
@@ -356,13 +366,15 @@ module mosaic_assembler #(
     reg  [11:0]          out_length;
 
     wire [FIFO_LOG2:0] available  = write_binary_at_read - read_binary;
-    wire [2:0]         queue_count;
-    wire               queue_valid;
-    wire [31:0]        queue_word;
+    reg                queue_valid;
+    reg  [31:0]        queue_word;
+    reg                spare_valid;
+    reg  [31:0]        spare_word;
     wire [11:0]        frame_words = (out_length + 12'd5) >> 2;
 
     wire issue = (read_state == R_IDLE && available != 0) ||
-                 (read_state == R_STREAM && words_to_issue != 0 && queue_count + {2'b00, ram_valid} < 3'd4);
+                 (read_state == R_STREAM && words_to_issue != 0 && !(queue_valid && spare_valid) &&
+                  !(ram_valid && (queue_valid || spare_valid)));
 
     always @(posedge clk_sys) begin
         if (issue)
@@ -434,11 +446,30 @@ module mosaic_assembler #(
         end
     end
 
-    eth_small_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) out_queue (
-        .clk(clk_sys), .rst(read_reset),
-        .wvalid(ram_valid), .wdata(ram_q),
-        .rvalid(queue_valid), .rready(take && word_end), .rdata(queue_word),
-        .count(queue_count)
-    );
+    // Two words are enough to keep the MAC fed, because every word but a
+    // frame's last lasts at least two cycles and the block RAM answers in
+    // one. With at most two words held or in flight, a word never arrives
+    // while both are held.
+    wire queue_pop = take && word_end;
+
+    always @(posedge clk_sys) begin
+        if (read_reset) begin
+            queue_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (queue_pop) begin
+            queue_valid <= spare_valid || ram_valid;
+            spare_valid <= 1'b0;
+        end else if (ram_valid) begin
+            queue_valid <= 1'b1;
+            spare_valid <= queue_valid;
+        end
+
+        if (queue_pop)
+            queue_word <= spare_valid ? spare_word : ram_q;
+        else if (!queue_valid)
+            queue_word <= ram_q;
+        if (ram_valid && queue_valid && !queue_pop)
+            spare_word <= ram_q;
+    end
 
 endmodule

@@ -115,7 +115,8 @@ module stream_parser (
     reg         unicast_match;
     reg         broadcast_match;
     reg         fields_match;
-    reg  [19:0] checksum_sum;
+    reg  [15:0] checksum_sum;
+    reg         checksum_carry;
     reg  [10:0] frame_length;
     reg  [15:0] ip_length;
     reg  [15:0] udp_length;
@@ -144,7 +145,8 @@ module stream_parser (
                 unicast_match   <= rx_data == cfg_mac[47:40];
                 broadcast_match <= rx_data == 8'hFF;
                 fields_match    <= 1'b1;
-                checksum_sum    <= 20'd0;
+                checksum_sum    <= 16'd0;
+                checksum_carry  <= 1'b0;
                 frame_length    <= rx_length;
                 mac_sampled     <= cfg_mac;
                 ip_sampled      <= cfg_ip;
@@ -158,8 +160,11 @@ module stream_parser (
                     fields_match <= 1'b0;
             end
 
+
+            // ones' complement sum, each carry added in the next step
             if (byte_count >= 6'd14 && byte_count <= 6'd33 && byte_count[0])
-                checksum_sum <= checksum_sum + {4'd0, previous_byte, rx_data};
+                {checksum_carry, checksum_sum} <= {1'b0, checksum_sum} + {1'b0, previous_byte, rx_data} +
+                                                  {16'd0, checksum_carry};
 
             case (byte_count)
                 6'd16, 6'd17: ip_length      <= {ip_length[7:0], rx_data};
@@ -198,14 +203,25 @@ module stream_parser (
     localparam STATE_BITS = 202;
 
     reg                   lookup_encode;
+    reg                   lookup_read;
+    reg                   lookup_hold;
     reg                   lookup_load;
     reg  [3:0]            source;
     reg                   source_found;
 
-    reg  [STATE_BITS-1:0] state_ram [0:15];
-    reg  [15:0]           state_written;
+    // The per-source state sits in block RAM. It is read two cycles before
+    // it is loaded and held once in plain registers, because the block RAM
+    // output is too slow to feed the working registers' multiplexers
+    // directly. Header bytes keep arriving meanwhile, and the checks start
+    // well after the load. The read happens in S_HEAD and the write in
+    // S_WRITE, so the two ports never meet on one address.
+    (* ram_style = "block", no_rw_check *) reg [STATE_BITS-1:0] state_ram [0:15];
     reg  [20:0]           release_ram [0:15];
+    reg  [15:0]           state_written;
     reg  [15:0]           release_written;
+    reg  [STATE_BITS-1:0] state_read;
+    reg  [STATE_BITS-1:0] state_held;
+    reg                   state_fresh;
 
     reg         cur_sync;
     reg  [15:0] cur_expected_seq;
@@ -228,7 +244,20 @@ module stream_parser (
     reg  [16:0] cur_pic_bytes;
 
     reg  [20:0] cur_release;
-    reg  [19:0] cur_row_limit;
+    reg  [16:0] cur_row_limit;
+
+    // A NAL unit of n bytes is over a limit of L bits when 8n > L, which
+    // holds exactly when n > L / 8 rounded down, so the low three bits of
+    // each limit are left out. An array index maps to a plain multiplexer,
+    // where a part select at source * 20 becomes a much larger shifter.
+    wire [16:0] row_limit_list [0:15];
+
+    genvar limit_index;
+    generate
+        for (limit_index = 0; limit_index < 16; limit_index = limit_index + 1) begin : row_limit
+            assign row_limit_list[limit_index] = cfg_row_bit_limit[limit_index*20+3 +: 17];
+        end
+    endgenerate
 
     wire [STATE_BITS-1:0] state_packed = {
         cur_sync, cur_expected_seq, cur_nal_open, cur_nal_type, cur_nal_row,
@@ -260,11 +289,24 @@ module stream_parser (
     always @(posedge clk) begin
         if (rst) begin
             lookup_encode <= 1'b0;
+            lookup_read   <= 1'b0;
+            lookup_hold   <= 1'b0;
             lookup_load   <= 1'b0;
         end else begin
             lookup_encode <= header_byte && byte_count == 6'd43;
-            lookup_load   <= lookup_encode;
+            lookup_read   <= lookup_encode;
+            lookup_hold   <= lookup_read;
+            lookup_load   <= lookup_hold;
         end
+    end
+
+    always @(posedge clk) begin
+        if (lookup_read) begin
+            state_read    <= state_ram[source];
+            state_fresh   <= !state_written[source];
+        end
+        if (lookup_hold)
+            state_held <= state_read;
     end
 
     always @(posedge clk) begin
@@ -278,13 +320,11 @@ module stream_parser (
     end
 
     // fragment checks, computed over four cycles
-    reg  [16:0] checksum_fold;
     reg  [15:0] udp_expected;
     reg  [15:0] ip_expected;
     reg  [15:0] frame_needed;
     reg  [17:0] fragment_end;
     reg  [17:0] ring_need;
-    reg  [17:0] picture_left;
     reg  [17:0] picture_sum;
     reg  [20:0] ring_used;
     reg         same_picture;
@@ -310,17 +350,23 @@ module stream_parser (
     wire        frag_is_slice   = frag_type == 5'd1 || frag_type == 5'd5;
     wire        cur_is_slice    = cur_nal_type == 5'd1 || cur_nal_type == 5'd5;
 
+    // The picture compare runs every cycle. Its inputs settle by header
+    // byte 48, long before S_CHECK0, which keeps it off the adder's path.
+    reg picture_match;
+
+    always @(posedge clk)
+        picture_match <= cur_pic_valid && frag_picture == cur_picture;
+
     always @(posedge clk) begin
         if (state == S_CHECK0) begin
-            checksum_fold   <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
             udp_expected    <= frag_payload + 16'd28;
             ip_expected     <= frag_payload + 16'd48;
             frame_needed    <= ip_length + 16'd14;
             fragment_end    <= {1'b0, frag_offset} + {2'b00, frag_payload};
             ring_need       <= ({1'b0, frag_nal_length} + 18'd3) & 18'h3FFFC;
-            picture_left    <= PICTURE_BYTES - {1'b0, cur_pic_bytes};
+            picture_sum     <= (picture_match ? {1'b0, cur_pic_bytes} : 18'd0) + {1'b0, frag_nal_length};
             ring_used       <= cur_alloc - cur_release;
-            same_picture    <= cur_pic_valid && frag_picture == cur_picture;
+            same_picture    <= picture_match;
             picture_not_after <= cur_picture - frag_picture < 16'h8000;
             nal_length_high <= frag_nal_length_full[31:17] != 15'd0;
             offset_high     <= frag_offset_full[31:17] != 15'd0;
@@ -329,7 +375,8 @@ module stream_parser (
             address_ok     <= (unicast_match || broadcast_match) && fields_match && source_found;
             lengths_ok     <= udp_length == udp_expected && ip_length == ip_expected &&
                               frag_payload != 16'd0 && frame_needed <= {5'd0, frame_length};
-            checksum_ok    <= checksum_fold[15:0] + {15'd0, checksum_fold[16]} == 16'hFFFF;
+            // the sum is negative zero, with or without a carry still to add
+            checksum_ok    <= checksum_carry ? checksum_sum == 16'hFFFE : checksum_sum == 16'hFFFF;
             sequence_equal <= frag_sequence == cur_expected_seq;
             offset_zero    <= frag_offset == 17'd0 && !offset_high;
             continues_nal  <= frag_offset == cur_next_offset && !offset_high &&
@@ -340,10 +387,8 @@ module stream_parser (
                               frag_version_bad || frag_type_bad;
             ends_nal       <= fragment_end == {1'b0, frag_nal_length};
             ring_fits      <= {1'b0, ring_used} + {4'd0, ring_need} < 22'h200000;
-            row_over       <= {frag_nal_length, 3'b000} > cur_row_limit;
-            picture_over   <= same_picture ? (picture_left[17] || {1'b0, frag_nal_length} > picture_left)
-                                           : {1'b0, frag_nal_length} > PICTURE_BYTES;
-            picture_sum    <= (same_picture ? {1'b0, cur_pic_bytes} : 18'd0) + {1'b0, frag_nal_length};
+            row_over       <= frag_nal_length > cur_row_limit;
+            picture_over   <= picture_sum > PICTURE_BYTES;
             stale_picture  <= cur_pic_valid && !same_picture && picture_not_after;
         end
     end
@@ -463,7 +508,7 @@ module stream_parser (
     reg  [74:0] desc_word;
     wire [DESC_DEPTH_LOG2:0] desc_count;
 
-    eth_small_fifo #(.WIDTH(75), .DEPTH_LOG2(DESC_DEPTH_LOG2)) desc_queue (
+    eth_small_fifo #(.WIDTH(75), .DEPTH_LOG2(DESC_DEPTH_LOG2), .BLOCK_RAM(1)) desc_queue (
         .clk(clk), .rst(rst),
         .wvalid(desc_push), .wdata(desc_word),
         .rvalid(desc_valid), .rready(desc_ready), .rdata(desc_data),
@@ -474,7 +519,7 @@ module stream_parser (
     reg  [56:0] ring_word;
     wire [2:0]  ring_count;
 
-    eth_small_fifo #(.WIDTH(57), .DEPTH_LOG2(2)) ring_queue (
+    eth_small_fifo #(.WIDTH(57), .DEPTH_LOG2(2), .BLOCK_RAM(1)) ring_queue (
         .clk(clk), .rst(rst),
         .wvalid(ring_push), .wdata(ring_word),
         .rvalid(ring_wr_valid), .rready(ring_wr_ready), .rdata({ring_wr_addr, ring_wr_data}),
@@ -548,22 +593,23 @@ module stream_parser (
             frame_ended <= 1'b0;
         end else begin
             if (lookup_load) begin
-                // An entry not yet written reads as a source with no sequence,
-                // no open NAL unit, no picture and an empty ring. Its other
-                // fields are not used until those are set.
                 {cur_sync, cur_expected_seq, cur_nal_open, cur_nal_type, cur_nal_row,
                  cur_nal_length, cur_next_offset, cur_nal_addr, cur_nal_corrupt,
                  cur_nal_dropped, cur_crc, cur_partial, cur_alloc, cur_pic_valid,
                  cur_picture, cur_pic_corrupt, cur_pic_dropped, cur_pic_slices,
-                 cur_pic_bytes} <= state_ram[source];
-                if (!state_written[source]) begin
+                 cur_pic_bytes} <= state_held;
+                cur_release   <= release_written[source] ? release_ram[source] : 21'd0;
+                cur_row_limit <= row_limit_list[source];
+
+                // An entry not yet written reads as a source with no
+                // sequence, no open NAL unit, no picture and an empty ring.
+                // Its other fields are not used until those are set.
+                if (state_fresh) begin
                     cur_sync      <= 1'b0;
                     cur_nal_open  <= 1'b0;
                     cur_alloc     <= 21'd0;
                     cur_pic_valid <= 1'b0;
                 end
-                cur_release   <= release_written[source] ? release_ram[source] : 21'd0;
-                cur_row_limit <= cfg_row_bit_limit[source*20 +: 20];
             end
 
             case (state)

@@ -1,9 +1,9 @@
 // Six lane read ports. A command crosses into clk_sys, waits for its write
 // barrier and is then cut into jobs of up to one 64-byte chunk, which one
 // shared datapath prepares for the sequencer, a lane at a time. Read data
-// lands in a block RAM with 64 words per lane, where every job reserves its
-// words before it is issued, and drains into a FIFO per lane that crosses
-// back into clk_lane.
+// land straight in a block RAM FIFO of 128 words per lane, written in clk_sys
+// and read in clk_lane, where every job reserves its words before it is
+// issued.
 module sdram_read_ports (
     input  wire            clk_sys,
     input  wire            rst_sys,
@@ -34,6 +34,15 @@ module sdram_read_ports (
     input  wire [5:0]      barrier_busy
 );
 
+    function [7:0] gray_to_binary;
+        input [7:0] gray;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                gray_to_binary[bit_index] = ^(gray >> bit_index);
+        end
+    endfunction
+
     // The lane side resets all six channels at once. We hold the clk_sys
     // side for a further 32 cycles so that read bursts already issued for
     // the old commands have landed and been dropped before new ones start.
@@ -57,18 +66,22 @@ module sdram_read_ports (
     wire [6*40-1:0] command;
     reg  [5:0]      command_take;
     reg  [5:0]      consumed;
-    wire [5:0]      fifo_ready;
-    reg  [5:0]      push;
-    reg  [31:0]     landing_word;
-    reg  [31:0]     push_word;
     wire            sys_reset_seen;
+    wire            lane_side_reset = rst_lane || sys_reset_seen;
+
+    // landing FIFO pointers on the clk_sys side, one lane written at a time
+    wire [6*8-1:0]  land_write;
+    wire [6*8-1:0]  land_read;
+    wire [7:0]      land_at   = land_write[land_lane*8 +: 8];
+    wire [7:0]      land_next = land_at + 1'b1;
+
+    wire land_store = land_valid && !channel_reset;
 
     cdc_sync_bit sys_reset_sync (.clk(clk_lane), .d(channel_reset), .q(sys_reset_seen));
 
     genvar port;
     generate
         for (port = 0; port < 6; port = port + 1) begin : lane_port
-            wire data_valid;
             wire send_ready;
             wire arrived;
             wire consumed_seen;
@@ -111,17 +124,87 @@ module sdram_read_ports (
                 end
             end
 
-            cdc_async_fifo #(.WIDTH(32), .DEPTH_LOG2(6)) data_fifo (
-                .wclk(clk_sys), .wrst(channel_reset),
-                .wvalid(push[port]), .wready(fifo_ready[port]), .wdata(push_word),
-                .rclk(clk_lane), .rrst(rst_lane),
-                .rvalid(data_valid), .rready(rd_data_ready[port] && !rst_lane),
-                .rdata(rd_data[port*32 +: 32])
-            );
+            // Landing FIFO. Words are written at a fixed time after their
+            // burst, and a job issues only when its words have room, so the
+            // write side never looks at the fill level. The block keeps the
+            // name of the FIFO it replaced, which the crossing list uses.
+            if (1) begin : data_fifo
+                reg  [31:0] landing [0:127];
+                reg  [7:0]  write_binary;
+                reg  [7:0]  write_gray;
+                (* keep *) reg [7:0] write_gray_cdc_meta;
+                reg  [7:0]  write_gray_at_read;
+                reg  [7:0]  read_binary;
+                reg  [7:0]  read_gray;
+                (* keep *) reg [7:0] read_gray_cdc_meta;
+                reg  [7:0]  read_gray_at_write;
+                reg  [7:0]  read_binary_at_write;
+                reg  [31:0] read_word;
+                reg         read_valid;
+                wire        write_here = land_store && land_lane == port;
 
-            // the FIFO still shows a word in the first cycle of an
-            // asynchronously asserted rst_lane
-            assign rd_data_valid[port] = data_valid && !rst_lane;
+                always @(posedge clk_sys) begin
+                    if (write_here)
+                        landing[land_at[6:0]] <= land_data;
+                end
+
+                always @(posedge clk_sys) begin
+                    if (channel_reset) begin
+                        write_binary         <= 8'd0;
+                        write_gray           <= 8'd0;
+                        read_gray_cdc_meta   <= 8'd0;
+                        read_gray_at_write   <= 8'd0;
+                        read_binary_at_write <= 8'd0;
+                    end else begin
+                        if (write_here) begin
+                            write_binary <= land_next;
+                            write_gray   <= land_next ^ (land_next >> 1);
+                        end
+                        read_gray_cdc_meta   <= read_gray;
+                        read_gray_at_write   <= read_gray_cdc_meta;
+                        read_binary_at_write <= gray_to_binary(read_gray_at_write);
+                    end
+                end
+
+                assign land_write[port*8 +: 8] = write_binary;
+                assign land_read[port*8 +: 8]  = read_binary_at_write;
+
+                wire empty = read_gray == write_gray_at_read;
+                wire load  = !empty && (!read_valid || rd_data_ready[port]);
+                wire [7:0] read_next = read_binary + 1'b1;
+
+                always @(posedge clk_lane) begin
+                    if (load)
+                        read_word <= landing[read_binary[6:0]];
+                end
+
+                always @(posedge clk_lane) begin
+                    if (lane_side_reset) begin
+                        write_gray_cdc_meta <= 8'd0;
+                        write_gray_at_read  <= 8'd0;
+                        read_binary         <= 8'd0;
+                        read_gray           <= 8'd0;
+                        read_valid          <= 1'b0;
+                    end else begin
+                        write_gray_cdc_meta <= write_gray;
+                        write_gray_at_read  <= write_gray_cdc_meta;
+                        if (load) begin
+                            read_binary <= read_next;
+                            read_gray   <= read_next ^ (read_next >> 1);
+                        end
+                        if (load)
+                            read_valid <= 1'b1;
+                        else if (rd_data_ready[port])
+                            read_valid <= 1'b0;
+                    end
+                end
+
+                assign rd_data[port*32 +: 32] = read_word;
+
+                // the FIFO still shows a word in the first cycle of an
+                // asynchronously asserted rst_lane
+                assign rd_data_valid[port] = read_valid && !rst_lane;
+            end
 
             wire unused_byte_address = |rd_cmd_addr[port*25 +: 2];
         end
@@ -130,9 +213,7 @@ module sdram_read_ports (
     // per-lane state: source, ring word offset and words still to read
     reg  [38:0] lane_state [0:7];
     reg  [5:0]  active;
-    reg  [6:0]  reserve [0:5];
-    reg  [6:0]  land_write [0:5];
-    reg  [6:0]  land_read [0:5];
+    reg  [7:0]  reserve [0:5];
 
     reg         written_back;
     reg  [2:0]  written_lane;
@@ -153,8 +234,6 @@ module sdram_read_ports (
     integer     lane;
     integer     ready_lane;
     integer     state_lane;
-    integer     want_lane;
-    integer     pointer_lane;
 
     always @(*) begin
         intake_any   = 1'b0;
@@ -218,14 +297,16 @@ module sdram_read_ports (
 
     // Readiness is registered, so it may be a cycle old. It cannot turn
     // on early: a lane's command sets its barrier in the same cycle, and
-    // no lane is picked in the cycle after a job was taken.
+    // no lane is picked in the cycle after a job was taken. A lane is ready
+    // only while its landing FIFO has room for a whole chunk beyond the
+    // words already reserved (128 - 16 = 112).
     reg took;
 
     always @(posedge clk_sys) begin
         took <= job_take;
         for (ready_lane = 0; ready_lane < 6; ready_lane = ready_lane + 1)
             ready[ready_lane] <= active[ready_lane] && !barrier_busy[ready_lane] &&
-                                 reserve[ready_lane] - land_read[ready_lane] <= 7'd48;
+                                 reserve[ready_lane] - land_read[ready_lane*8 +: 8] <= 8'd112;
     end
 
     sdram_round_robin job_arbiter (.request(ready), .last(pick_last), .pick(pick));
@@ -299,98 +380,18 @@ module sdram_read_ports (
             lane_state[intake_lane] <= {intake_word[22:0], intake_count};
     end
 
+    wire [7:0] reserve_next = reserve[job_lane] + {3'd0, job_count};
+
     always @(posedge clk_sys) begin
         for (state_lane = 0; state_lane < 6; state_lane = state_lane + 1) begin
             if (channel_reset) begin
                 active[state_lane]  <= 1'b0;
-                reserve[state_lane] <= 7'd0;
+                reserve[state_lane] <= 8'd0;
             end else if (job_take && job_lane == state_lane[2:0]) begin
                 active[state_lane]  <= !job_last;
-                reserve[state_lane] <= reserve[state_lane] + {2'd0, job_count};
+                reserve[state_lane] <= reserve_next;
             end else if (intake_write && intake_lane == state_lane[2:0]) begin
                 active[state_lane]  <= intake_count != 16'd0;
-            end
-        end
-    end
-
-    // landing buffer
-    reg  [31:0] landing [0:511];
-
-    always @(posedge clk_sys) begin
-        if (land_valid && !channel_reset)
-            landing[{land_lane, land_write[land_lane][5:0]}] <= land_data;
-    end
-
-    // Drain: lanes with words and FIFO room are noted, one of them is
-    // picked, its word is read, registered once more behind the block RAM
-    // output and pushed. A lane has one word in flight at most, and it
-    // stays blocked for one cycle after its push until its noted FIFO room
-    // has caught up, so a push never meets a full FIFO.
-    reg  [5:0]  drain_want;
-    reg  [5:0]  in_flight;
-    reg  [2:0]  drain_last;
-    wire [2:0]  drain_pick;
-    wire [5:0]  drain_ok = drain_want & ~in_flight;
-    reg         drain_picked;
-    reg  [2:0]  drain_lane;
-    reg  [8:0]  drain_address;
-    reg         drain_read;
-    reg  [2:0]  read_lane;
-    reg         word_read;
-    reg  [2:0]  word_lane;
-    reg  [2:0]  push_lane;
-    reg         pushed;
-    reg  [2:0]  pushed_lane;
-
-    sdram_round_robin drain_arbiter (.request(drain_ok), .last(drain_last), .pick(drain_pick));
-
-    always @(posedge clk_sys) begin
-        for (want_lane = 0; want_lane < 6; want_lane = want_lane + 1)
-            drain_want[want_lane] <= land_write[want_lane] != land_read[want_lane] &&
-                                     fifo_ready[want_lane];
-
-        drain_address <= {drain_lane, land_read[drain_lane][5:0]};
-        landing_word  <= landing[drain_address];
-        push_word     <= landing_word;
-
-        if (channel_reset) begin
-            in_flight    <= 6'd0;
-            drain_last   <= 3'd0;
-            drain_picked <= 1'b0;
-            drain_read   <= 1'b0;
-            word_read    <= 1'b0;
-            push         <= 6'd0;
-            pushed       <= 1'b0;
-        end else begin
-            drain_picked <= |drain_ok;
-            drain_read   <= drain_picked;
-            read_lane    <= drain_lane;
-            word_read    <= drain_read;
-            word_lane    <= read_lane;
-            push_lane    <= word_lane;
-            push         <= word_read ? (6'd1 << word_lane) : 6'd0;
-            pushed       <= |push;
-            pushed_lane  <= push_lane;
-            if (|drain_ok) begin
-                drain_last            <= drain_pick;
-                drain_lane            <= drain_pick;
-                in_flight[drain_pick] <= 1'b1;
-            end
-            if (pushed)
-                in_flight[pushed_lane] <= 1'b0;
-        end
-    end
-
-    always @(posedge clk_sys) begin
-        for (pointer_lane = 0; pointer_lane < 6; pointer_lane = pointer_lane + 1) begin
-            if (channel_reset) begin
-                land_write[pointer_lane] <= 7'd0;
-                land_read[pointer_lane]  <= 7'd0;
-            end else begin
-                if (land_valid && land_lane == pointer_lane[2:0])
-                    land_write[pointer_lane] <= land_write[pointer_lane] + 1'b1;
-                if (drain_picked && drain_lane == pointer_lane[2:0])
-                    land_read[pointer_lane] <= land_read[pointer_lane] + 1'b1;
             end
         end
     end

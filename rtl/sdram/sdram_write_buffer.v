@@ -70,6 +70,9 @@ module sdram_write_buffer (
     reg  [31:0] queued;
     reg  [31:0] flushing;
     reg  [29:0] slot_meta [0:31];
+    // The copy for the flush jobs is read only for a queued slot, which
+    // takes no words, so its two ports never meet.
+    (* ram_style = "block", no_rw_check *) reg [29:0] job_meta_ram [0:31];
     reg  [31:0] slot_data [0:511];
 
     // decision stage, with the state of its slot kept up to date
@@ -163,61 +166,69 @@ module sdram_write_buffer (
         if (take_word) begin
             slot_data[{word_slot, word_index}] <= word_data;
             slot_meta[word_slot] <= {word_tag, new_mask};
+            job_meta_ram[word_slot] <= {word_tag, new_mask};
         end
     end
 
     always @(posedge clk)
         data_word <= slot_data[data_addr];
 
-    // Flush jobs, in three steps: note the queued slots that are not being
-    // written, starting after the last one picked; pick the lowest; read
-    // its tag and mask. The noted set may be a cycle old, which is safe
-    // because a noted slot only leaves it by being picked.
-    reg  [31:0] rotate_mask;
-    wire [31:0] candidates = queued & ~flushing;
-    wire [31:0] rotated    = candidates & rotate_mask;
-    reg  [31:0] pool;
+    // Flush jobs. The slots are visited a group of eight at a time, and the
+    // lowest queued slot of a group that is not being written is picked as
+    // soon as no job is waiting. The walk moves on after every pick, so
+    // each group gets one job per turn, as in a round robin, and a queued
+    // slot waits at most four cycles for its group to come up. The picked
+    // slot's tag and mask are read from block RAM and held once in plain
+    // registers, because the sequencer looks up its bank with them.
+    reg  [1:0]  scan_group;
+    reg  [2:0]  scan_index;
     reg         pick_valid;
-    reg  [31:0] pick_onehot;
+    reg         meta_valid;
     reg  [4:0]  pick_slot;
+    reg  [29:0] meta_read;
     reg  [29:0] job_meta;
-    integer     slot_bit;
+    integer     scan_bit;
 
-    wire [31:0] lowest     = pool & (~pool + 32'd1);
-    wire        start_pick = !pick_valid && !job_valid && |pool;
+    wire [7:0] scan_ready = queued[scan_group*8 +: 8] & ~flushing[scan_group*8 +: 8];
+    wire       scan_hit   = |scan_ready;
+    wire       start_pick = !pick_valid && !meta_valid && !job_valid && scan_hit;
 
     always @(*) begin
-        pick_slot = 5'd0;
-        for (slot_bit = 0; slot_bit < 32; slot_bit = slot_bit + 1)
-            if (pick_onehot[slot_bit])
-                pick_slot = pick_slot | slot_bit[4:0];
+        scan_index = 3'd0;
+        for (scan_bit = 7; scan_bit >= 0; scan_bit = scan_bit - 1)
+            if (scan_ready[scan_bit])
+                scan_index = scan_bit[2:0];
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            flushing    <= 32'd0;
-            pool        <= 32'd0;
-            pick_valid  <= 1'b0;
-            job_valid   <= 1'b0;
-            rotate_mask <= 32'd0;
+            flushing   <= 32'd0;
+            scan_group <= 2'd0;
+            pick_valid <= 1'b0;
+            meta_valid <= 1'b0;
+            job_valid  <= 1'b0;
         end else begin
-            pool <= start_pick ? 32'd0 : (|rotated ? rotated : candidates);
+            if (!scan_hit || start_pick)
+                scan_group <= scan_group + 1'b1;
             if (job_take)
                 job_valid <= 1'b0;
-            if (pick_valid) begin
-                pick_valid  <= 1'b0;
-                job_valid   <= 1'b1;
-                rotate_mask <= ~((pick_onehot << 1) - 32'd1);
-            end else if (start_pick) begin
+            if (meta_valid)
+                job_valid <= 1'b1;
+            meta_valid <= pick_valid;
+            if (pick_valid)
+                pick_valid <= 1'b0;
+            else if (start_pick)
                 pick_valid <= 1'b1;
-            end
-            flushing <= (flushing | (start_pick ? lowest : 32'd0)) & ~free_onehot;
+            flushing <= (flushing | (start_pick ? 32'd1 << {scan_group, scan_index} : 32'd0)) &
+                        ~free_onehot;
         end
         if (start_pick)
-            pick_onehot <= lowest;
-        if (pick_valid) begin
+            pick_slot <= {scan_group, scan_index};
+        if (pick_valid)
+            meta_read <= job_meta_ram[pick_slot];
+        if (meta_valid) begin
             job_slot <= pick_slot;
-            job_meta <= slot_meta[pick_slot];
+            job_meta <= meta_read;
         end
     end
 

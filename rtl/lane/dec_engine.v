@@ -7,7 +7,7 @@
 // the write register.
 
 module dec_engine #(
-    parameter STATE_WIDTH = 108
+    parameter STATE_WIDTH = 81
 ) (
     input  wire                clk,
     input  wire                rst,
@@ -349,6 +349,55 @@ module dec_engine #(
     wire [50:0] candidate0 = use_ram0 ? from_ram0 : other0;
     wire [50:0] candidate1 = use_ram1 ? from_ram1 : other1;
 
+    // coded_block_flag context of the next block named in each candidate
+    // state, formed here once per candidate rather than in the steps. The
+    // terms come registered from the value datapath, three cycles behind the
+    // bins. That is just in time for a block that follows a coded block after
+    // the shortest four bins, with no cycle to spare, so the terms must not
+    // be delayed further.
+    localparam F_CAT = 26, F_POS = 35, F_EQ1 = 44, F_GT1 = 46, F_NCAT = 71, F_NBLK = 74;
+
+    // 85 + 4 * category + increment as a lookup, so no carry chain follows
+    // the selection of the terms
+    wire [8:0] cbf_table [0:31];
+    genvar t;
+    generate
+        for (t = 0; t < 32; t = t + 1) begin : cbf_entries
+            localparam integer INDEX = t;
+            assign cbf_table[t] = 9'd85 + {4'd0, INDEX[4:0]};
+        end
+    endgenerate
+
+    function [1:0] cbf_pair;
+        input [2:0]  c;
+        input [3:0]  b;
+        input [53:0] terms;
+        case (c)
+            3'd0:    cbf_pair = terms[1:0];
+            3'd3:    cbf_pair = b[0] ? terms[37:36] : terms[35:34];
+            3'd4:    cbf_pair = terms[38 + 2*b[2:0] +: 2];
+            default: cbf_pair = terms[2 + 2*b +: 2];
+        endcase
+    endfunction
+
+    wire [2:0] block_cat0 = next0[F_NCAT +: 3];
+    wire [2:0] block_cat1 = next1[F_NCAT +: 3];
+    wire [8:0] block_ctx0 = cbf_table[{block_cat0, cbf_pair(block_cat0, next0[F_NBLK +: 4], cbf_inc)}];
+    wire [8:0] block_ctx1 = cbf_table[{block_cat1, cbf_pair(block_cat1, next1[F_NBLK +: 4], cbf_inc)}];
+
+    // residual contexts of each candidate state
+    wire [53:0] residual_ctx0;
+    wire [53:0] residual_ctx1;
+
+    dec_residual_ctx residual0 (
+        .cat(next0[F_CAT +: 3]), .pos(next0[F_POS +: 4]), .eq1(next0[F_EQ1 +: 2]), .gt1(next0[F_GT1 +: 3]),
+        .contexts(residual_ctx0)
+    );
+    dec_residual_ctx residual1 (
+        .cat(next1[F_CAT +: 3]), .pos(next1[F_POS +: 4]), .eq1(next1[F_EQ1 +: 2]), .gt1(next1[F_GT1 +: 3]),
+        .contexts(residual_ctx1)
+    );
+
     // syntax states two bins ahead
     // The outputs of the four copies pass a kept boundary, so that synthesis
     // leaves the late bin a plain selection among finished results and cannot
@@ -381,7 +430,8 @@ module dec_engine #(
                 .ref_neighbor(ref_neighbor),
                 .mvd_left(mvd_left),
                 .mvd_top(mvd_top),
-                .cbf_inc(cbf_inc),
+                .residual_ctx(i < 2 ? residual_ctx0 : residual_ctx1),
+                .block_ctx(i < 2 ? block_ctx0 : block_ctx1),
                 .next_state(step_state[i]),
                 .next_kind(step_kind[i]),
                 .next_ctx(step_ctx[i])
@@ -461,23 +511,25 @@ module dec_engine #(
         end
     end
 
-    // context RAM ports
-    always @* begin
-        ram_read = 1'b0;
-        ram_address0 = 11'd0;
-        ram_address1 = 11'd0;
-        if (init_issue) begin
-            ram_read = 1'b1;
-            ram_address0 = {p_slice ? 2'd2 : 2'd1, init_count};
-            ram_address1 = {p_slice ? 2'd2 : 2'd1, init_count};
-        end else if (restart) begin
-            ram_read = 1'b1;
-            ram_address0 = {2'd0, restart_ctx};
-        end else if (advance) begin
-            ram_read = 1'b1;
-            ram_address0 = {2'd0, branch_address ? ahead_ctx[2] : ahead_ctx[0]};
-            ram_address1 = {2'd0, branch_address ? ahead_ctx[3] : ahead_ctx[1]};
+    // context RAM ports. Initialization and restart addresses replace the
+    // step results ahead of a kept boundary, so the late bin passes a single
+    // multiplexer on its way to the address.
+    wire        address_override = init_issue || restart;
+    wire [10:0] override_address = init_issue ? {p_slice ? 2'd2 : 2'd1, init_count} : {2'd0, restart_ctx};
+    wire [10:0] ahead_address [0:3];
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : addresses
+            dec_boundary #(.WIDTH(11)) boundary (
+                .d(address_override ? override_address : {2'd0, ahead_ctx[i]}),
+                .q(ahead_address[i])
+            );
         end
+    endgenerate
+
+    always @* begin
+        ram_read = init_issue || restart || advance;
+        ram_address0 = branch_address ? ahead_address[2] : ahead_address[0];
+        ram_address1 = branch_address ? ahead_address[3] : ahead_address[1];
 
         ram_write = 1'b0;
         ram_write_address = {2'd0, sel_ctx};

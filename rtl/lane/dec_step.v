@@ -1,13 +1,13 @@
 // One step of the decode lane's syntax state machine, with the context of the next bin.
 // The engine runs four copies two bins ahead, so the context that leaves this
-// module must be a shallow choice among registered values. The state therefore
-// carries the contexts it will need next: the next sig and last contexts in a
-// significance map, the first and later bin contexts of a level, and the block
-// that follows the current one. Contexts that depend on neighbors come in
-// precomputed from macroblock start or from the value datapath.
+// module must be a shallow choice among values that are ready early. The state
+// carries the block that follows the current one, and the engine looks up the
+// residual contexts and that block's coded_block_flag context once for each
+// candidate state, so the two copies on a state share them. Contexts that
+// depend on neighbors come in precomputed from macroblock start.
 
 module dec_step #(
-    parameter STATE_WIDTH = 108
+    parameter STATE_WIDTH = 81
 ) (
     input  wire [STATE_WIDTH-1:0] state,
     input  wire                   bin,
@@ -30,8 +30,10 @@ module dec_step #(
     input  wire [23:0]            mvd_left,
     input  wire [23:0]            mvd_top,
 
-    // current macroblock, from the value datapath
-    input  wire [53:0]            cbf_inc,
+    // residual contexts and the coded_block_flag context of the next block,
+    // formed from this state by the engine
+    input  wire [53:0]            residual_ctx,
+    input  wire [8:0]             block_ctx,
 
     output reg  [STATE_WIDTH-1:0] next_state,
     output reg  [1:0]             next_kind,
@@ -42,8 +44,7 @@ module dec_step #(
     localparam F_ELEM = 0, F_K = 5, F_SK = 11, F_SPH = 15, F_MBK = 16, F_PART = 19, F_COMP = 21,
                F_BLK = 22, F_CAT = 26, F_CBPL = 29, F_CBPC = 33, F_POS = 35, F_NSIG = 39,
                F_EQ1 = 44, F_GT1 = 46, F_REFGT0 = 49, F_AMX = 53, F_AMY = 59, F_AMC = 65,
-               F_CTXA = 71, F_CTXB = 80, F_NCAT = 89, F_NBLK = 92, F_NVALID = 96, F_MVC = 97,
-               F_BCTX = 99;
+               F_NCAT = 71, F_NBLK = 74, F_NVALID = 78, F_MVC = 79;
 
     localparam [4:0] E_STOP_MB = 5'd0, E_SKIP = 5'd1, E_MBT_I = 5'd2, E_MBT_P0 = 5'd3,
                      E_MBT_P1 = 5'd4, E_MBT_P2 = 5'd5, E_MBT_PSUF = 5'd6, E_I16_TERM = 5'd7,
@@ -57,44 +58,17 @@ module dec_step #(
     localparam [2:0] MB_SKIP = 3'd0, MB_P16X16 = 3'd1, MB_P16X8 = 3'd2, MB_P8X16 = 3'd3,
                      MB_P8X8 = 3'd4, MB_I4X4 = 3'd5, MB_I16X16 = 3'd6;
 
-    // residual context offsets by category
-    function [8:0] sig_base;
-        input [2:0] c;
-        case (c)
-            3'd0: sig_base = 9'd105;
-            3'd1: sig_base = 9'd120;
-            3'd2: sig_base = 9'd134;
-            3'd3: sig_base = 9'd149;
-            default: sig_base = 9'd152;
+    // a context base plus a small increment, written as a choice of constants
+    // so that no carry chain sits in the context path
+    function [8:0] offset_ctx;
+        input [8:0] base;
+        input [1:0] increment;
+        case (increment)
+            2'd0:    offset_ctx = base;
+            2'd1:    offset_ctx = base + 9'd1;
+            2'd2:    offset_ctx = base + 9'd2;
+            default: offset_ctx = base + 9'd3;
         endcase
-    endfunction
-
-    function [8:0] abs_base;
-        input [2:0] c;
-        case (c)
-            3'd0: abs_base = 9'd227;
-            3'd1: abs_base = 9'd237;
-            3'd2: abs_base = 9'd247;
-            3'd3: abs_base = 9'd257;
-            default: abs_base = 9'd266;
-        endcase
-    endfunction
-
-    // coded_block_flag context of a block from the shared term table
-    function [8:0] cbf_ctx;
-        input [2:0]  c;
-        input [3:0]  b;
-        input [53:0] terms;
-        reg   [1:0]  pair;
-        begin
-            case (c)
-                3'd0:    pair = terms[1:0];
-                3'd3:    pair = b[0] ? terms[37:36] : terms[35:34];
-                3'd4:    pair = terms[38 + 2*b[2:0] +: 2];
-                default: pair = terms[2 + 2*b +: 2];
-            endcase
-            cbf_ctx = 9'd85 + {4'd0, c, 2'b00} + {7'd0, pair};
-        end
     endfunction
 
     function [1:0] mvd_class;
@@ -144,21 +118,20 @@ module dec_step #(
     wire [5:0] p1x    = state[F_AMX +: 6];
     wire [5:0] p1y    = state[F_AMY +: 6];
     wire [1:0] mvc    = state[F_MVC +: 2];
-    wire [8:0] bctx   = state[F_BCTX +: 9];
     wire [5:0] amc    = state[F_AMC +: 6];
-    wire [8:0] ctx_a  = state[F_CTXA +: 9];
-    wire [8:0] ctx_b  = state[F_CTXB +: 9];
     wire [2:0] ncat   = state[F_NCAT +: 3];
     wire [3:0] nblk   = state[F_NBLK +: 4];
     wire       nvalid = state[F_NVALID];
 
     wire [1:0] last_part = (mbk == MB_P16X16) ? 2'd0 : (mbk == MB_P8X8) ? 2'd3 : 2'd1;
-    wire [3:0] last_pos  = (cat == 3'd3) ? 4'd3 : (cat == 3'd1 || cat == 3'd4) ? 4'd14 : 4'd15;
-    wire       map_end   = pos + 4'd1 == last_pos;
+    wire       map_end   = pos == ((cat == 3'd3) ? 4'd2 : (cat == 3'd1 || cat == 3'd4) ? 4'd13 : 4'd14);
 
-    // coded_block_flag context of the next block, formed in the transition
-    // that named the block and formed again as each level is decoded
-    wire [8:0] block_ctx = bctx;
+    wire [8:0] sig_next_ctx    = residual_ctx[8:0];
+    wire [8:0] last_ctx        = residual_ctx[17:9];
+    wire [8:0] level_first_ctx = residual_ctx[26:18];
+    wire [8:0] level_later_ctx = residual_ctx[35:27];
+    wire [8:0] level_start_ctx = residual_ctx[44:36];
+    wire [8:0] sig_first_ctx   = residual_ctx[53:45];
 
     // mvd context of the next mvd element. Its class was formed when the
     // current element began, except for partition 2 of a P8x8, whose class
@@ -168,7 +141,7 @@ module dec_step #(
     wire       mvd_last = comp && part == last_part;
     wire [1:0] mvd_next_class = (mvd_part == 2'd2) ? (mvd_comp ? mvd_class2[3:2] : mvd_class2[1:0]) : mvc;
     wire [8:0] mvd_next_ctx = mvd_last ? ctx_cbp0
-                            : mvd_comp ? 9'd47 + {7'd0, mvd_next_class} : 9'd40 + {7'd0, mvd_next_class};
+                            : mvd_comp ? offset_ctx(9'd47, mvd_next_class) : offset_ctx(9'd40, mvd_next_class);
 
     // class of the element after the one that a finished value starts
     function [1:0] class_after;
@@ -216,7 +189,7 @@ module dec_step #(
             default: ;
         endcase
     end
-    wire [8:0] ref_next_ctx = (part == last_part) ? ctx_mvd0 : 9'd54 + {7'd0, ref_b, ref_a};
+    wire [8:0] ref_next_ctx = (part == last_part) ? ctx_mvd0 : offset_ctx(9'd54, {ref_b, ref_a});
 
     // coded_block_pattern luma context of 8x8 block k+1, with bit k just decoded
     wire [3:0] cbpl_now = bin ? (cbpl | (4'd1 << k[1:0])) : (cbpl & ~(4'd1 << k[1:0]));
@@ -319,10 +292,7 @@ module dec_step #(
     reg [5:0] n_p1x;
     reg [5:0] n_p1y;
     reg [1:0] n_mvc;
-    reg [8:0] n_bctx;
     reg [5:0] n_amc;
-    reg [8:0] n_ctx_a;
-    reg [8:0] n_ctx_b;
     reg [7:0] n_next;
 
     reg [1:0] eq1_after;
@@ -335,7 +305,6 @@ module dec_step #(
                 n_cat = ncat;
                 n_blk = nblk;
                 n_next = follow(ncat, nblk, cbpl, cbpc);
-                n_bctx = cbf_ctx(n_next[2:0], n_next[6:3], cbf_inc);
             end else
                 n_elem = E_EOS;
         end
@@ -349,7 +318,6 @@ module dec_step #(
             n_nsig = count;
             n_eq1 = 2'd0;
             n_gt1 = 3'd0;
-            n_ctx_b = abs_base(cat) + 9'd5;
         end
     endtask
 
@@ -362,10 +330,6 @@ module dec_step #(
             n_eq1 = eq1_after;
             n_gt1 = gt1_after;
             n_elem = E_LVL_SIGN;
-            n_bctx = cbf_ctx(ncat, nblk, cbf_inc);
-            n_ctx_a = abs_base(cat) + ((gt1_after != 3'd0) ? 9'd0 : {7'd0, eq1_after} + 9'd1);
-            n_ctx_b = abs_base(cat) + 9'd5
-                    + ((cat == 3'd3 && gt1_after >= 3'd3) ? 9'd3 : {6'd0, gt1_after});
         end
     endtask
 
@@ -413,10 +377,7 @@ module dec_step #(
         n_p1x = p1x;
         n_p1y = p1y;
         n_mvc = mvc;
-        n_bctx = bctx;
         n_amc = amc;
-        n_ctx_a = ctx_a;
-        n_ctx_b = ctx_b;
         n_next = {nvalid, nblk, ncat};
         eq1_after = eq1;
         gt1_after = gt1;
@@ -511,7 +472,6 @@ module dec_step #(
                     if (mbk == MB_I16X16) begin
                         n_elem = E_QPD;
                         n_next = first(mbk, cbpl, cbpc);
-                        n_bctx = cbf_ctx(3'd0, 4'd0, cbf_inc);
                     end else
                         n_elem = E_CBP_L;
                 end
@@ -586,8 +546,7 @@ module dec_step #(
                     n_elem = E_QPD;
                     n_k = 6'd0;
                     n_next = first(mbk, cbpl, n_cbpc);
-                    n_bctx = cbf_ctx(n_next[2:0], n_next[6:3], cbf_inc);
-                end
+                    end
             end
 
             E_QPD: begin
@@ -604,8 +563,6 @@ module dec_step #(
                     n_elem = E_SIG;
                     n_pos = 4'd0;
                     n_nsig = 5'd0;
-                    n_ctx_a = sig_base(cat) + 9'd1;
-                    n_ctx_b = sig_base(cat) + 9'd61;
                 end else
                     enter_block;
             end
@@ -621,8 +578,6 @@ module dec_step #(
                 else begin
                     n_elem = E_SIG;
                     n_pos = pos + 4'd1;
-                    n_ctx_a = ctx_a + 9'd1;
-                    n_ctx_b = ctx_b + 9'd1;
                 end
             end
 
@@ -668,7 +623,7 @@ module dec_step #(
             default: ;
         endcase
 
-        next_state = {n_bctx, n_mvc, n_next[7], n_next[6:3], n_next[2:0], n_ctx_b, n_ctx_a, n_amc, n_p1y, n_p1x,
+        next_state = {n_mvc, n_next[7], n_next[6:3], n_next[2:0], n_amc, n_p1y, n_p1x,
                       n_refgt0, n_gt1, n_eq1, n_nsig, n_pos, n_cbpc, n_cbpl, n_cat, n_blk, n_comp,
                       n_part, n_mbk, n_sph, n_sk, n_k, n_elem};
     end
@@ -711,14 +666,15 @@ module dec_step #(
                     if (k == 6'd8)
                         next_kind = K_BYPASS;
                     else
-                        next_ctx = (comp ? 9'd47 : 9'd40) + ((k >= 6'd3) ? 9'd6 : {3'd0, k} + 9'd3);
+                        next_ctx = comp ? offset_ctx(9'd50, (k >= 6'd3) ? 2'd3 : k[1:0])
+                                        : offset_ctx(9'd43, (k >= 6'd3) ? 2'd3 : k[1:0]);
                 end else if (k == 6'd0)
                     next_ctx = mvd_next_ctx;
                 else
                     next_kind = K_BYPASS;
             E_MVD_SUF:     next_kind = K_BYPASS;
             E_MVD_SIGN:    next_ctx = mvd_next_ctx;
-            E_CBP_L:       next_ctx = (k[1:0] == 2'd3) ? ctx_cbp_chroma0 : 9'd73 + {7'd0, cond_b, cond_a};
+            E_CBP_L:       next_ctx = (k[1:0] == 2'd3) ? ctx_cbp_chroma0 : offset_ctx(9'd73, {cond_b, cond_a});
             E_CBP_C:       next_ctx = (k == 6'd0 && bin) ? ctx_cbp_chroma1 : ctx_qp_delta0;
             E_QPD:
                 if (bin)
@@ -729,22 +685,22 @@ module dec_step #(
                     next_kind = K_TERMINATE;
             E_CBF:
                 if (bin)
-                    next_ctx = sig_base(cat);
+                    next_ctx = sig_first_ctx;
                 else if (nvalid)
                     next_ctx = block_ctx;
                 else
                     next_kind = K_TERMINATE;
-            E_SIG:         next_ctx = bin ? ctx_b : map_end ? abs_base(cat) + 9'd1 : ctx_a;
-            E_LAST:        next_ctx = (bin || map_end) ? abs_base(cat) + 9'd1 : ctx_a;
+            E_SIG:         next_ctx = bin ? last_ctx : map_end ? level_start_ctx : sig_next_ctx;
+            E_LAST:        next_ctx = (bin || map_end) ? level_start_ctx : sig_next_ctx;
             E_LVL:
                 if (bin && k != 6'd13)
-                    next_ctx = ctx_b;
+                    next_ctx = level_later_ctx;
                 else
                     next_kind = K_BYPASS;
             E_LVL_SUF:     next_kind = K_BYPASS;
             E_LVL_SIGN:
                 if (nsig != 5'd1)
-                    next_ctx = ctx_a;
+                    next_ctx = level_first_ctx;
                 else if (nvalid)
                     next_ctx = block_ctx;
                 else
@@ -754,5 +710,67 @@ module dec_step #(
         if (next_kind == K_TERMINATE)
             next_ctx = 9'd276;
     end
+
+endmodule
+
+// Residual contexts of one syntax state: the next sig and last contexts of a
+// significance map and the level contexts, looked up from category, position
+// and level counts. The engine has one for each candidate state, and the
+// module is kept apart so that each output maps as one shallow lookup.
+(* keep_hierarchy *)
+module dec_residual_ctx (
+    input  wire [2:0]  cat,
+    input  wire [3:0]  pos,
+    input  wire [1:0]  eq1,
+    input  wire [2:0]  gt1,
+    output wire [53:0] contexts
+);
+
+    // residual context offsets by category
+    function [8:0] sig_base;
+        input [2:0] c;
+        case (c)
+            3'd0: sig_base = 9'd105;
+            3'd1: sig_base = 9'd120;
+            3'd2: sig_base = 9'd134;
+            3'd3: sig_base = 9'd149;
+            default: sig_base = 9'd152;
+        endcase
+    endfunction
+
+    function [8:0] abs_base;
+        input [2:0] c;
+        case (c)
+            3'd0: abs_base = 9'd227;
+            3'd1: abs_base = 9'd237;
+            3'd2: abs_base = 9'd247;
+            3'd3: abs_base = 9'd257;
+            default: abs_base = 9'd266;
+        endcase
+    endfunction
+
+    wire [8:0] sig_table [0:127];
+    wire [8:0] last_table [0:127];
+    wire [8:0] first_level_table [0:63];
+    wire [8:0] later_level_table [0:63];
+    genvar t;
+    generate
+        for (t = 0; t < 128; t = t + 1) begin : map_entries
+            localparam integer INDEX = t;
+            assign sig_table[t] = sig_base(INDEX[6:4]) + {5'd0, INDEX[3:0]} + 9'd1;
+            assign last_table[t] = sig_base(INDEX[6:4]) + {5'd0, INDEX[3:0]} + 9'd61;
+        end
+        for (t = 0; t < 64; t = t + 1) begin : level_entries
+            localparam integer INDEX = t;
+            localparam integer FIRST = (t % 8 >= 4) ? 0 : t % 4 + 1;
+            localparam integer LATER = (t / 8 == 3 && t % 8 >= 3) ? 8 : t % 8 + 5;
+            assign first_level_table[t] = abs_base(INDEX[5:3]) + {6'd0, FIRST[2:0]};
+            assign later_level_table[t] = abs_base(INDEX[5:3]) + {5'd0, LATER[3:0]};
+        end
+    endgenerate
+
+    assign contexts = {sig_base(cat), first_level_table[{cat, 3'd0}],
+                       later_level_table[{cat, gt1}], first_level_table[{cat, gt1 != 3'd0, eq1}],
+                       last_table[{cat, pos}], sig_table[{cat, pos}]};
 
 endmodule

@@ -5,6 +5,7 @@
 # make release    full-size flow outside CI (place and route on four seeds,
 #                 bitstream, checks), from committed files only
 # make coverage   line coverage of the RTL over the top-level runs
+# make netlist-smoke  top-level smoke test on the synthesized netlist
 
 SHELL     := /bin/bash
 PYTHON    ?= python3
@@ -19,7 +20,7 @@ SIM_ECP5  := $(sort $(wildcard tb/ecp5/*.v))
 TB        := scripts/run_tb.sh
 
 .PHONY: test lint flow-check tables-check cases-check model-test sim-units sim-top \
-        synth pack release pnr ooc coverage cases-full model mutants clean
+        synth pack release pnr ooc coverage cases-full model mutants netlist-smoke clean
 
 test: lint flow-check tables-check model-test cases-check sim-units sim-top synth pack mutants
 	@echo "make test: all checks passed"
@@ -82,6 +83,12 @@ coverage:
 	$(TOP_MK) -j4 COV=1 resets
 	verilator_coverage --write-info $(COV_DIR)/coverage.info $(COV_DIR)/*/coverage.dat
 	$(PYTHON) scripts/coverage_report.py $(COV_DIR)/coverage.info --list 12
+
+# The cell models are checked against the RTL on a small probe design first,
+# so that a smoke failure points at the design and not at a model.
+netlist-smoke: synth
+	tb/netlist/run_cells.sh
+	tb/netlist/run_smoke.sh
 
 cases-full:
 	$(PYTHON) scripts/make_cases.py --full $(BUILD)/cases-full

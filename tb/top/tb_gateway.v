@@ -446,7 +446,21 @@ module tb_gateway #(
     reg      reset_test_done = 1'b0;
     realtime access_time;
 
+    // The synthesized netlist keeps no reset or lane names that a reference
+    // could rely on, so NETLIST builds run no soft reset and no lane report.
+`ifdef NETLIST
+    wire [3:0] domain_reset = 4'd0;
+
+    initial begin
+        #1;
+        if (reset_domain >= 0)
+            $fatal(1, "tb_gateway: +reset_domain is not available in a NETLIST build");
+        if ($test$plusargs("lane_report="))
+            $fatal(1, "tb_gateway: +lane_report is not available in a NETLIST build");
+    end
+`else
     wire [3:0] domain_reset = {dut.rst_rx_b, dut.rst_rx_a, dut.rst_lane, dut.rst_sys};
+`endif
     wire       watched_reset = reset_domain >= 0 ? domain_reset[reset_domain[1:0]] : 1'b0;
 
     integer  frames_at_start;
@@ -553,14 +567,17 @@ module tb_gateway #(
 
     initial begin
         lane_report = 0;
+`ifndef NETLIST
         if ($value$plusargs("lane_report=%s", lane_report_name)) begin
             lane_report = $fopen(lane_report_name, "w");
             if (lane_report == 0)
                 $fatal(1, "tb_gateway: cannot write %0s", lane_report_name);
             $fwrite(lane_report, "classes bin wavefront buffer fetch slice walk tail finish other\n");
         end
+`endif
     end
 
+`ifndef NETLIST
     always @(posedge dut.clk_lane)
         lane_cycle <= lane_cycle + 1;
 
@@ -667,6 +684,7 @@ module tb_gateway #(
                         counts[4], counts[5], counts[6], counts[7], counts[8]);
         end
     endgenerate
+`endif
 
     // Totals go last, and only a run that finishes writes the end line, so a
     // time-out or a crash leaves a report without one.

@@ -66,7 +66,7 @@ synth:
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/gateway.lpf \
 	    --json $(BUILD)/synth/$(TOP).json --pack-only --log $(BUILD)/synth/pack.log
-	$(PYTHON) scripts/check_pack.py --known-over TRELLIS_COMB $(BUILD)/synth/pack.log
+	$(PYTHON) scripts/check_pack.py $(BUILD)/synth/pack.log
 
 # outside CI
 release: pnr

@@ -1,13 +1,14 @@
 // Arithmetic decoding loop of the decode lane, one bin per cycle.
-// While bin n is decided, the context states of both candidates for bin n+1
-// come out of the two RAM copies and are looked up, and the syntax state
-// machine runs two steps ahead in four copies, so that bin n only selects
-// registers and the two RAM addresses for bin n+2. A context used again at
-// once is forwarded from its update, and one written at the read edge from
-// the write register.
+// We keep one syntax state, the state of bin n. While bin n is decided, the
+// context states of both candidates for bin n+1 come out of the two RAM copies,
+// the state is stepped for both values of bin n, and the contexts of bin n+2
+// are chosen for all four values of bins n and n+1 from the registered state
+// alone. Bin n then selects one step result and the two RAM addresses. A
+// context used again at once is forwarded from its update, and one written at
+// the read edge from the write register.
 
 module dec_engine #(
-    parameter STATE_WIDTH = 81
+    parameter STATE_WIDTH = 108
 ) (
     input  wire                clk,
     input  wire                rst,
@@ -22,7 +23,6 @@ module dec_engine #(
 
     // macroblock start and flow
     input  wire                restart,
-    input  wire [STATE_WIDTH-1:0] restart_state,
     input  wire [8:0]          restart_ctx,
     input  wire                hold,
     output wire                stopped,
@@ -59,6 +59,9 @@ module dec_engine #(
     output wire                bin_strobe
 );
 
+    // prepared fields above the ones that the value datapath reads
+    localparam STEP_WIDTH = STATE_WIDTH + 54;
+
     localparam [1:0] K_REGULAR = 2'd0, K_BYPASS = 2'd1, K_TERMINATE = 2'd2, K_STOP = 2'd3;
 
     localparam [6:0] TERMINATE_VALUE = 7'b1111110;
@@ -75,17 +78,14 @@ module dec_engine #(
     reg  [11:0] sel_shift;
     reg         virtual_bin;
 
-    // syntax states after the bin being decided, for bin 0 and bin 1
-    reg  [STATE_WIDTH-1:0] next0;
-    reg  [STATE_WIDTH-1:0] next1;
+    // syntax state of the bin being decided, and the contexts that can follow
+    // it. A macroblock restarts from the all-zero state, whose step enters the
+    // first element, with the virtual bin taken as 0.
+    reg  [STEP_WIDTH-1:0]  current;
     reg  [1:0]  next0_kind;
     reg  [1:0]  next1_kind;
     reg  [8:0]  next0_ctx;
     reg  [8:0]  next1_ctx;
-    reg  [STATE_WIDTH-1:0] current0;
-    reg  [STATE_WIDTH-1:0] current1;
-    reg                    current_branch;
-    wire [STATE_WIDTH-1:0] current = current_branch ? current1 : current0;
 
     // forwarding
     reg  [6:0]  written_value;
@@ -175,8 +175,7 @@ module dec_engine #(
     wire        lps_update;
     wire        bin;
     wire        branch_sel;
-    wire        branch_state0;
-    wire        branch_state1;
+    wire        branch_state;
     wire        branch_address;
 
     dec_bin_select select_arith (
@@ -188,12 +187,9 @@ module dec_engine #(
     dec_bin_select select_sel (
         .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
         .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_sel));
-    dec_bin_select select_state0 (
+    dec_bin_select select_state (
         .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
-        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state0));
-    dec_bin_select select_state1 (
-        .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
-        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state1));
+        .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_state));
     dec_bin_select select_address (
         .lps_quarter(lps_quarter), .bin_quarter(bin_quarter), .quarter(quarter), .bypass(bypass),
         .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_address));
@@ -209,18 +205,14 @@ module dec_engine #(
         endcase
     end
 
-    // MPS renormalization for each quarter, chosen by quarter
-    function [2:0] leading_zeros;
+    // MPS renormalization for each quarter, chosen by quarter. An MPS shifts
+    // by two at most, because range is at least 256 + 64 times its quarter and
+    // the rangeLPS table never exceeds 144, 176, 208 and 240 in the quarters,
+    // so rMPS stays at 112 or above. The narrow shift keeps the bit window's
+    // MPS path short.
+    function [1:0] mps_shift_of;
         input [8:0] value;
-        casez (value)
-            9'b1????????: leading_zeros = 3'd0;
-            9'b01???????: leading_zeros = 3'd1;
-            9'b001??????: leading_zeros = 3'd2;
-            9'b0001?????: leading_zeros = 3'd3;
-            9'b00001????: leading_zeros = 3'd4;
-            9'b000001???: leading_zeros = 3'd5;
-            default:      leading_zeros = 3'd6;
-        endcase
+        mps_shift_of = value[8] ? 2'd0 : value[7] ? 2'd1 : 2'd2;
     endfunction
 
     wire [2:0]  mps_shift_quarter [0:3];
@@ -229,7 +221,7 @@ module dec_engine #(
     generate
         for (q = 0; q < 4; q = q + 1) begin : mps_quarters
             wire [8:0]  rmps_q = rmps_quarter[9*q +: 9];
-            wire [2:0]  shift_q = leading_zeros(rmps_q);
+            wire [2:0]  shift_q = {1'b0, mps_shift_of(rmps_q)};
             wire [14:0] window_q = {offset, bits[11:6]} << shift_q;
             assign mps_shift_quarter[q] = shift_q;
             assign range_mps_quarter[q] = rmps_q << shift_q;
@@ -349,98 +341,85 @@ module dec_engine #(
     wire [50:0] candidate0 = use_ram0 ? from_ram0 : other0;
     wire [50:0] candidate1 = use_ram1 ? from_ram1 : other1;
 
-    // coded_block_flag context of the next block named in each candidate
-    // state, formed here once per candidate rather than in the steps. The
-    // terms come registered from the value datapath, three cycles behind the
-    // bins. That is just in time for a block that follows a coded block after
-    // the shortest four bins, with no cycle to spare, so the terms must not
-    // be delayed further.
-    localparam F_CAT = 26, F_POS = 35, F_EQ1 = 44, F_GT1 = 46, F_NCAT = 71, F_NBLK = 74;
-
-    // 85 + 4 * category + increment as a lookup, so no carry chain follows
-    // the selection of the terms
-    wire [8:0] cbf_table [0:31];
-    genvar t;
-    generate
-        for (t = 0; t < 32; t = t + 1) begin : cbf_entries
-            localparam integer INDEX = t;
-            assign cbf_table[t] = 9'd85 + {4'd0, INDEX[4:0]};
-        end
-    endgenerate
-
-    function [1:0] cbf_pair;
-        input [2:0]  c;
-        input [3:0]  b;
-        input [53:0] terms;
-        case (c)
-            3'd0:    cbf_pair = terms[1:0];
-            3'd3:    cbf_pair = b[0] ? terms[37:36] : terms[35:34];
-            3'd4:    cbf_pair = terms[38 + 2*b[2:0] +: 2];
-            default: cbf_pair = terms[2 + 2*b +: 2];
-        endcase
-    endfunction
-
-    wire [2:0] block_cat0 = next0[F_NCAT +: 3];
-    wire [2:0] block_cat1 = next1[F_NCAT +: 3];
-    wire [8:0] block_ctx0 = cbf_table[{block_cat0, cbf_pair(block_cat0, next0[F_NBLK +: 4], cbf_inc)}];
-    wire [8:0] block_ctx1 = cbf_table[{block_cat1, cbf_pair(block_cat1, next1[F_NBLK +: 4], cbf_inc)}];
-
-    // residual contexts of each candidate state
-    wire [53:0] residual_ctx0;
-    wire [53:0] residual_ctx1;
-
-    dec_residual_ctx residual0 (
-        .cat(next0[F_CAT +: 3]), .pos(next0[F_POS +: 4]), .eq1(next0[F_EQ1 +: 2]), .gt1(next0[F_GT1 +: 3]),
-        .contexts(residual_ctx0)
-    );
-    dec_residual_ctx residual1 (
-        .cat(next1[F_CAT +: 3]), .pos(next1[F_POS +: 4]), .eq1(next1[F_EQ1 +: 2]), .gt1(next1[F_GT1 +: 3]),
-        .contexts(residual_ctx1)
-    );
-
-    // syntax states two bins ahead
-    // The outputs of the four copies pass a kept boundary, so that synthesis
-    // leaves the late bin a plain selection among finished results and cannot
-    // turn parts of the state machine into register enables behind it.
-    wire [STATE_WIDTH-1:0] step_state [0:3];
-    wire [1:0]             step_kind [0:3];
-    wire [8:0]             step_ctx [0:3];
-    wire [STATE_WIDTH-1:0] ahead_state [0:3];
+    // both steps of the current state, and the contexts of the bin after next
+    wire [STEP_WIDTH-1:0]  step_state [0:1];
+    wire [STEP_WIDTH-1:0]  after_state [0:1];
+    wire [7:0]             choice_kind;
+    wire [35:0]            choice_ctx;
     wire [1:0]             ahead_kind [0:3];
     wire [8:0]             ahead_ctx [0:3];
 
+    wire [8:0]             next_flag_ctx;
+    wire [8:0]             after_flag_ctx;
+    wire [8:0]             after2_flag_ctx;
+    wire [8:0]             dc_flag_ctx;
+    wire [8:0]             ac_flag_ctx;
+    wire [35:0]            luma_flag_ctx;
+    wire [8:0]             chroma_flag_ctx;
+
+    dec_flag_contexts #(.STATE_WIDTH(STEP_WIDTH)) flag_contexts (
+        .state(current),
+        .cbf_inc(cbf_inc),
+        .next_flag_ctx(next_flag_ctx),
+        .after_flag_ctx(after_flag_ctx),
+        .after2_flag_ctx(after2_flag_ctx),
+        .dc_flag_ctx(dc_flag_ctx),
+        .ac_flag_ctx(ac_flag_ctx),
+        .luma_flag_ctx(luma_flag_ctx),
+        .chroma_flag_ctx(chroma_flag_ctx)
+    );
+
     genvar i;
     generate
-        for (i = 0; i < 4; i = i + 1) begin : ahead
-            dec_step #(.STATE_WIDTH(STATE_WIDTH)) step (
-                .state(i < 2 ? next0 : next1),
+        for (i = 0; i < 2; i = i + 1) begin : steps
+            dec_step #(.STATE_WIDTH(STEP_WIDTH)) step (
+                .state(current),
                 .bin(i[0]),
                 .p_slice(p_slice),
                 .multi_ref(multi_ref),
-                .ctx_chroma0(ctx_chroma0),
-                .ctx_cbp0(ctx_cbp0),
-                .ctx_cbp_chroma0(ctx_cbp_chroma0),
-                .ctx_cbp_chroma1(ctx_cbp_chroma1),
-                .ctx_qp_delta0(ctx_qp_delta0),
-                .ctx_ref0(ctx_ref0),
-                .ctx_mvd0(ctx_mvd0),
                 .mvd_class0(mvd_class0),
-                .mvd_class2(mvd_class2),
-                .cbp_cond(cbp_cond),
-                .ref_neighbor(ref_neighbor),
                 .mvd_left(mvd_left),
                 .mvd_top(mvd_top),
-                .residual_ctx(i < 2 ? residual_ctx0 : residual_ctx1),
-                .block_ctx(i < 2 ? block_ctx0 : block_ctx1),
-                .next_state(step_state[i]),
-                .next_kind(step_kind[i]),
-                .next_ctx(step_ctx[i])
+                .next_flag_ctx(next_flag_ctx),
+                .after_flag_ctx(after_flag_ctx),
+                .after2_flag_ctx(after2_flag_ctx),
+                .dc_flag_ctx(dc_flag_ctx),
+                .ac_flag_ctx(ac_flag_ctx),
+                .luma_flag_ctx(luma_flag_ctx),
+                .chroma_flag_ctx(chroma_flag_ctx),
+                .next_state(step_state[i])
             );
 
-            dec_boundary #(.WIDTH(STATE_WIDTH + 11)) boundary (
-                .d({step_state[i], step_kind[i], step_ctx[i]}),
-                .q({ahead_state[i], ahead_kind[i], ahead_ctx[i]})
+            dec_boundary #(.WIDTH(STEP_WIDTH)) boundary (
+                .d(step_state[i]),
+                .q(after_state[i])
             );
+        end
+    endgenerate
+
+    dec_contexts #(.STATE_WIDTH(STEP_WIDTH)) choices (
+        .state(current),
+        .p_slice(p_slice),
+        .multi_ref(multi_ref),
+        .ctx_chroma0(ctx_chroma0),
+        .ctx_cbp0(ctx_cbp0),
+        .ctx_cbp_chroma0(ctx_cbp_chroma0),
+        .ctx_cbp_chroma1(ctx_cbp_chroma1),
+        .ctx_qp_delta0(ctx_qp_delta0),
+        .ctx_ref0(ctx_ref0),
+        .ctx_mvd0(ctx_mvd0),
+        .mvd_class0(mvd_class0),
+        .mvd_class2(mvd_class2),
+        .cbp_cond(cbp_cond),
+        .ref_neighbor(ref_neighbor),
+        .next_kind(choice_kind),
+        .next_ctx(choice_ctx)
+    );
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : ahead
+            assign ahead_kind[i] = choice_kind[2*i +: 2];
+            assign ahead_ctx[i] = choice_ctx[9*i +: 9];
         end
     endgenerate
 
@@ -461,7 +440,7 @@ module dec_engine #(
             sel_bypass <= 1'b0;
             virtual_bin <= 1'b1;
             dp_valid <= 1'b0;
-            next0 <= restart_state;
+            current <= {STEP_WIDTH{1'b0}};
             next0_kind <= K_REGULAR;
             next0_ctx <= restart_ctx;
             next1_kind <= K_STOP;
@@ -470,23 +449,19 @@ module dec_engine #(
             dp_valid <= real_bin;
             if (advance) begin
                 virtual_bin <= 1'b0;
-                dp_state <= current;
+                dp_state <= current[STATE_WIDTH-1:0];
                 dp_bin <= bin;
-                current0 <= next0;
-                current1 <= next1;
-                current_branch <= branch_sel;
 
                 sel_kind <= branch_sel ? next1_kind : next0_kind;
                 sel_bypass <= branch_sel ? next1_kind == K_BYPASS : next0_kind == K_BYPASS;
                 sel_ctx <= branch_sel ? next1_ctx : next0_ctx;
                 {sel_shift, sel_rlps, sel_value} <= branch_sel ? candidate1 : candidate0;
 
-                next0 <= branch_state0 ? ahead_state[2] : ahead_state[0];
-                next1 <= branch_state1 ? ahead_state[3] : ahead_state[1];
+                current <= branch_state ? after_state[1] : after_state[0];
                 next0_kind <= branch_address ? ahead_kind[2] : ahead_kind[0];
                 next1_kind <= branch_address ? ahead_kind[3] : ahead_kind[1];
-                next0_ctx <= branch_address ? ahead_ctx[2] : ahead_ctx[0];
-                next1_ctx <= branch_address ? ahead_ctx[3] : ahead_ctx[1];
+                next0_ctx <= ram_address0[8:0];
+                next1_ctx <= ram_address1[8:0];
 
                 written_valid <= sel_regular;
                 written_ctx <= sel_ctx;
@@ -511,25 +486,31 @@ module dec_engine #(
         end
     end
 
-    // context RAM ports. Initialization and restart addresses replace the
-    // step results ahead of a kept boundary, so the late bin passes a single
-    // multiplexer on its way to the address.
-    wire        address_override = init_issue || restart;
-    wire [10:0] override_address = init_issue ? {p_slice ? 2'd2 : 2'd1, init_count} : {2'd0, restart_ctx};
-    wire [10:0] ahead_address [0:3];
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : addresses
-            dec_boundary #(.WIDTH(11)) boundary (
-                .d(address_override ? override_address : {2'd0, ahead_ctx[i]}),
-                .q(ahead_address[i])
-            );
-        end
-    endgenerate
+    // context RAM ports
+    // The read enable holds the RAM outputs through a stall, so the address
+    // follows the bin whenever no other read is due. Initialization and
+    // restart addresses are merged into both candidates, so the bin selects
+    // last.
+    wire [10:0] init_address = {p_slice ? 2'd2 : 2'd1, init_count};
+    wire [10:0] fixed_address = init_issue ? init_address : {2'd0, restart_ctx};
+    wire        address_fixed = init_issue || restart;
+    wire [10:0] address0_low = address_fixed ? fixed_address : {2'd0, ahead_ctx[0]};
+    wire [10:0] address0_high = address_fixed ? fixed_address : {2'd0, ahead_ctx[2]};
+    wire [10:0] address1_low = init_issue ? init_address : {2'd0, ahead_ctx[1]};
+    wire [10:0] address1_high = init_issue ? init_address : {2'd0, ahead_ctx[3]};
+
+    wire [21:0] address_pair;
+
+    dec_late_select #(.WIDTH(22)) address_select (
+        .select(branch_address),
+        .low({address1_low, address0_low}),
+        .high({address1_high, address0_high}),
+        .q(address_pair)
+    );
 
     always @* begin
         ram_read = init_issue || restart || advance;
-        ram_address0 = branch_address ? ahead_address[2] : ahead_address[0];
-        ram_address1 = branch_address ? ahead_address[3] : ahead_address[1];
+        {ram_address1, ram_address0} = address_pair;
 
         ram_write = 1'b0;
         ram_write_address = {2'd0, sel_ctx};
@@ -583,6 +564,21 @@ module dec_boundary #(
 );
 
     assign q = d;
+
+endmodule
+
+// Selection by the decided bin that synthesis keeps last
+(* keep_hierarchy *)
+module dec_late_select #(
+    parameter WIDTH = 1
+) (
+    input  wire             select,
+    input  wire [WIDTH-1:0] low,
+    input  wire [WIDTH-1:0] high,
+    output wire [WIDTH-1:0] q
+);
+
+    assign q = select ? high : low;
 
 endmodule
 

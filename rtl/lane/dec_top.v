@@ -45,8 +45,8 @@ module lane_decode (
     output wire         bin_strobe
 );
 
-    localparam STATE_WIDTH = 81;
-    localparam [4:0] E_SKIP = 5'd1, E_MBT_I = 5'd2, E_STOP_ERR = 5'd31;
+    localparam STATE_WIDTH = 108;
+    localparam [4:0] E_STOP_ERR = 5'd31;
 
     localparam [3:0] IDLE = 4'd0, HEADER = 4'd1, INIT = 4'd2, ARITH = 4'd3, ARITH_CHECK = 4'd4,
                      MB_WAIT = 4'd5, MB_START = 4'd6, RUN = 4'd7, TRAIL = 4'd8, DRAIN = 4'd9,
@@ -181,11 +181,7 @@ module lane_decode (
     wire arith_start = phase == ARITH && bits_ready;
     wire restart = phase == MB_START;
 
-    wire [STATE_WIDTH-1:0] restart_state = {76'd0, p_slice ? E_SKIP : E_MBT_I};
-    wire [1:0]          restart_inc = p_slice ? inc_skip : inc_mb_type;
-    wire [8:0]          restart_ctx = (restart_inc == 2'd0) ? (p_slice ? 9'd11 : 9'd3)
-                                    : (restart_inc == 2'd1) ? (p_slice ? 9'd12 : 9'd4)
-                                    : (p_slice ? 9'd13 : 9'd5);
+    wire [8:0]          restart_ctx = p_slice ? 9'd11 + {7'd0, inc_skip} : 9'd3 + {7'd0, inc_mb_type};
 
     wire hold = phase != RUN || space_low || values_error || overrun;
 
@@ -199,7 +195,6 @@ module lane_decode (
         .init_busy(init_busy),
         .arith_start(arith_start),
         .restart(restart),
-        .restart_state(restart_state),
         .restart_ctx(restart_ctx),
         .hold(hold),
         .stopped(stopped),

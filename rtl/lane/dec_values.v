@@ -8,7 +8,7 @@
 // macroblock has ended and every slot is filled.
 
 module dec_values #(
-    parameter STATE_WIDTH = 81
+    parameter STATE_WIDTH = 108
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -48,7 +48,7 @@ module dec_values #(
     output reg  [3:0]             ref_neighbor,
     output reg  [23:0]            mvd_left,
     output reg  [23:0]            mvd_top,
-    output reg  [53:0]            cbf_inc,
+    output wire [53:0]            cbf_inc,
 
     // decoded bins
     input  wire                   dp_valid,
@@ -231,11 +231,9 @@ module dec_values #(
 
     // coded_block_flag terms of every block of the macroblock: luma DC, luma
     // 0..15, chroma DC Cb and Cr, chroma AC 0..7, condTermA in the low bit. An
-    // unavailable neighbor counts as 1 in an intra macroblock. The terms are
-    // registered once more, so they lag the bins by three cycles. That is
-    // still in time, because a coded block is followed by at least four bins
-    // before the next coded_block_flag, and the engine reads the terms while
-    // the third of those bins is decided.
+    // unavailable neighbor counts as 1 in an intra macroblock. They lag the
+    // bins by two cycles, which is safe because a coded block is followed by at
+    // least four bins before the next coded_block_flag.
     wire        missing = kind == MB_I4X4 || kind == MB_I16X16;
     wire [53:0] cbf_terms;
 
@@ -258,8 +256,7 @@ module dec_values #(
         end
     endgenerate
 
-    always @(posedge clk)
-        cbf_inc <= cbf_terms;
+    assign cbf_inc = cbf_terms;
 
     // intra 4x4 modes
     wire [3:0] predicted_mode;

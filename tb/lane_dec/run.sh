@@ -7,6 +7,7 @@ shift || true
 out="$root/build/rtl-decode"
 mkdir -p "$out"
 
+python3 "$root/tb/lane_dec/check_range_table.py" "$root/rtl/gen/range_lps.mem"
 PYTHONPATH="$root/model" python3 "$root/tb/lane_dec/gen_vectors.py" "$out/vectors.txt" "$@"
 
 extra=()

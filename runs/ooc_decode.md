@@ -117,3 +117,37 @@ arithmetic path near 90 MHz limits the loop whatever the syntax side does.
 
 The loops' figures come from two seeds each, on the older tree. The combined
 tree was measured again by `make ooc` (runs/ooc-units.md).
+
+## Trimmed copies and a faster one-state loop
+
+Two more loops were built side by side on the tree of 8e82e4c and measured
+alone with short adders in LUTs, as the flow now maps them (5a97905).
+
+| Loop | Commit | Cells | Fmax, seeds 1 / 2 / 3 |
+|---|---|---|---|
+| four copies (before) | 8e82e4c | 8,091 | 94.29 / 92.59 MHz / not run |
+| four copies, flag and residual contexts looked up outside the copies | 3b2b0bb | 7,291 | 96.98 / 92.89 MHz / not run |
+| f7f9348 applied to the same tree | not committed | 7,015 | 81.87 / 79.59 MHz / not run |
+| one committed state with prepared contexts | fc08549 | 6,934 | 95.96 / 95.53 / 93.14 MHz |
+
+The one-state loop of f7f9348 was slow because the committed state fed a
+full step and then the context choice in one cycle. In fc08549 the state
+carries 54 prepared bits (the sig and last contexts one position on, the
+mvd class after a zero value and after a sign, the block after next, and
+the flag contexts of the next two blocks), and four context copies pick the
+contexts of bin n+2 from these registers without running a step first. The
+bin makes the last selection of the RAM address. The MPS renormalization
+shift is limited to 0 to 2, since rMPS never falls below 112 with the
+committed rangeLPS table, which tb/lane_dec/check_range_table.py checks.
+
+Seed 1 of fc08549 is limited by the arithmetic path (range, the LPS and MPS
+choice, the bit window in dec_fetch), seed 2 by the coded-block-flag terms
+from the value datapath through the shared flag-context multiplexers and
+the step. Keeping each context copy apart in synthesis gave 94.29 / 96.73
+MHz but 9,767 cells, so the copies stay flattened.
+
+The trimmed four-copy loop stored the rangeTabLPS rows in a 512 x 32 block
+RAM beside each context copy in several variants: 6,907 to 7,227 cells, but
+88 to 97 MHz over two seeds, mostly 88 to 94, because the late address then
+reaches four block RAMs. It was not kept. Neither loop reaches 120 MHz;
+the arithmetic path near 95 MHz limits both.

@@ -77,9 +77,14 @@ fragment double buffer             6      2 each  2 x 1400 bytes
 header unit tables                 1      8       picture records, row lengths
                                                   (5), R(h), row jobs
 mosaic assembler FIFOs             2      4 each  frames across to clk_sys
-SDRAM write combining, prefetch    1      8       16 x 2 slots of 64 bytes,
-                                                  6 lane FIFOs of 64 words
-receive frame buffer               1      2       4 KB in clk_sys
+SDRAM write combining, prefetch    1      8       16 x 2 slots of 64 bytes
+                                                  with a tag copy, 6 dual-clock
+                                                  landing FIFOs of 128 words
+receive frame buffer and lengths   1      3       4 KB in clk_sys, frame
+                                                  lengths (port A)
+stream parser                      1      11      per-source state (16 x 202
+                                                  bits), descriptor and ring
+                                                  FIFOs
 host counters and snapshots        1      5       counts and snapshot halves
                                                   of two banks, readback image
 =================================  =====  ======  =============================

@@ -63,6 +63,10 @@ picture (scripts/lane_efficiency.py, runs/rate-runs.md).
 (doc/protocols.rst). ``make ooc`` times each unit alone. ``make release``
 places and routes the whole design on four seeds and checks timing, hold and
 every crossing's routed skew, and draws a placement picture.
+``make netlist-smoke`` runs the synthesized netlist in place of the RTL in
+the top-level testbench on the qp_seam case and checks port B bit for bit
+(tb/netlist/README.rst). Our own models of the ECP5 logic cells are first
+compared with the RTL on a small probe design.
 
 Not yet run
 -----------
@@ -70,5 +74,4 @@ Not yet run
 * Rate runs at the contract's full load and for 60 pictures. The source
   encoder stops near 455 kbit and 1.13 bins per bit, about 70 % of the
   bins that the contract allows.
-* The smoke test on the synthesized netlist.
 * Any routed result of the whole design (runs/fit-2.md).

@@ -15,7 +15,7 @@ module cells_probe (
     input  wire [3:0]   byte_enable,
     inout  wire         pad_buffer,
     inout  wire         pad_tristate,
-    output wire [255:0] result
+    output wire [319:0] result
 );
 
     // pads
@@ -104,6 +104,14 @@ module cells_probe (
         picked <= {pattern[b[5:0]], pattern[a[13:8]]};
     end
 
+    // six-input functions, each a LUT4 tree through PFUMX and L6MUX21
+    wire [63:0] table6_a = 64'h9E37_79B9_7F4A_7C15;
+    wire [63:0] table6_b = 64'hC2B2_AE3D_27D4_EB4F;
+    reg  [1:0]  looked_up;
+
+    always @(posedge clk)
+        looked_up <= {table6_a[a[5:0]], table6_b[b[11:6]]};
+
     // distributed RAM, asynchronous read
     reg [3:0] nibbles [0:15];
     reg [7:0] octets [0:31];
@@ -133,6 +141,8 @@ module cells_probe (
     reg [17:0] ram18 [0:1023];
     reg [35:0] ram36 [0:511];
     reg [35:0] plain36 [0:511];
+    reg [26:0] part36 [0:511];
+    reg [38:0] wide39 [0:511];
     reg [8:0]  rom9 [0:2047];
     reg [17:0] rom18 [0:1023];
     reg [35:0] rom36 [0:511];
@@ -150,6 +160,10 @@ module cells_probe (
             ram36[i] = {i[8:0], 9'h155 ^ i[8:0], 9'h0AA + i[8:0], 9'h1FF - i[8:0]};
         for (i = 0; i < 512; i = i + 1)
             plain36[i] = {i[8:0] * 9'd3, i[8:0] ^ 9'h0F0, 18'h2AAAA - i[17:0]};
+        for (i = 0; i < 512; i = i + 1)
+            part36[i] = {i[8:0] ^ 9'h0C3, i[8:0] + 9'd19, 9'h17F - i[8:0]};
+        for (i = 0; i < 512; i = i + 1)
+            wide39[i] = {i[2:0], i[8:0] * 9'd7, i[8:0] ^ 9'h1A5, 18'h15555 + i[17:0]};
         for (i = 0; i < 2048; i = i + 1)
             rom9[i] = i * 91 + 17;
         for (i = 0; i < 1024; i = i + 1)
@@ -164,6 +178,8 @@ module cells_probe (
     reg [17:0] out18;
     reg [35:0] out36;
     reg [35:0] plain_out;
+    reg [26:0] part_out;
+    reg [38:0] wide_out;
     reg [8:0]  rom9_out;
     reg [17:0] rom18_out;
     reg [35:0] rom36_out;
@@ -205,14 +221,29 @@ module cells_probe (
             plain36[write_address[8:0]] <= data;
         plain_out <= plain36[read_address[8:0]];
 
+        // three byte lanes written, the fourth left constant
+        if (write && byte_enable[0])
+            part36[write_address[8:0]][8:0] <= data[8:0];
+        if (write && byte_enable[1])
+            part36[write_address[8:0]][17:9] <= data[17:9];
+        if (write && byte_enable[2])
+            part36[write_address[8:0]][26:18] <= data[26:18];
+        part_out <= part36[read_address[8:0]];
+
+        // one lane of the second block used, three left constant
+        if (write)
+            wide39[write_address[8:0]] <= {data[2:0], data};
+        wide_out <= wide39[read_address[8:0]];
+
         rom9_out  <= rom9[a[10:0]];
         rom18_out <= rom18[b[9:0]];
         rom36_out <= rom36[a[15:7]];
     end
 
-    assign result = {sum, difference, less, count, async_clear, async_set, sync_clear, sync_set,
-                     held, held_low, held_low_clear, powered_up, picked, nibble_out, octet_out,
-                     out1, out4, out9, out18, out36, plain_out, rom9_out, rom18_out, rom36_out,
+    assign result = {27'd0, sum, difference, less, count, async_clear, async_set, sync_clear, sync_set,
+                     held, held_low, held_low_clear, powered_up, picked ^ looked_up ^ wide_out[38:37],
+                     wide_out[36], nibble_out, octet_out,
+                     out1, out4, out9, out18, out36, plain_out ^ {9'd0, part_out} ^ wide_out[35:0], rom9_out, rom18_out, rom36_out,
                      pad_in, 1'd0};
 
 endmodule

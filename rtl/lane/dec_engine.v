@@ -59,11 +59,16 @@ module dec_engine #(
     output wire                bin_strobe
 );
 
-    // prepared fields above the ones that the value datapath reads
-    localparam STEP_WIDTH = STATE_WIDTH + 54;
+    // the loop state, with prepared fields above the ones that the value
+    // datapath reads
+    localparam STEP_WIDTH = 107;
 
     localparam [1:0] K_REGULAR = 2'd0, K_BYPASS = 2'd1, K_TERMINATE = 2'd2, K_STOP = 2'd3;
 
+    // A terminate bin reads context 0, which no syntax element of the format
+    // uses, and every restart writes it with state 63 and MPS 0, whose
+    // rangeLPS row is 2 in every quarter.
+    localparam [8:0] TERMINATE_CTX = 9'd0;
     localparam [6:0] TERMINATE_VALUE = 7'b1111110;
 
     // arithmetic state
@@ -75,7 +80,6 @@ module dec_engine #(
     reg  [8:0]  sel_ctx;
     reg  [6:0]  sel_value;
     reg  [31:0] sel_rlps;
-    reg  [11:0] sel_shift;
     reg         virtual_bin;
 
     // syntax state of the bin being decided, and the contexts that can follow
@@ -89,8 +93,6 @@ module dec_engine #(
 
     // forwarding
     reg  [6:0]  written_value;
-    reg  [31:0] written_rlps;
-    reg  [11:0] written_shift;
 
     // context RAM
     wire [8:0]  ram_data0;
@@ -132,8 +134,10 @@ module dec_engine #(
     wire signed [13:0] m_value = {{5{ram_data0[8]}}, ram_data0};
     wire signed [13:0] init_product = $signed(init_part0) + $signed(init_part1) + $signed(init_part2);
     wire signed [13:0] init_pre_full = (init_product >>> 4) + $signed({{5{init_n[8]}}, init_n});
-    wire        [6:0]  init_pre = (init_pre_full < 14'sd1) ? 7'd1
-                                : (init_pre_full > 14'sd126) ? 7'd126 : init_pre_full[6:0];
+    // clip to 1..126 from the bits, so that no comparator chain is built
+    wire               init_low = init_pre_full[13] || init_pre_full == 14'sd0;
+    wire               init_high = !init_pre_full[13] && (init_pre_full[12:7] != 6'd0 || &init_pre_full[6:0]);
+    wire        [6:0]  init_pre = init_low ? 7'd1 : init_high ? 7'd126 : init_pre_full[6:0];
     wire        [6:0]  init_value = (init_pre <= 7'd63) ? {6'd63 - init_pre[5:0], 1'b0}
                                                         : {init_pre[5:0], 1'b1};
 
@@ -147,8 +151,7 @@ module dec_engine #(
     wire [9:0]  bypass_value = {offset, bits[11]};
     wire [3:0]  lps_quarter;
     wire [3:0]  bin_quarter;
-    wire [35:0] rmps_quarter;
-    wire [35:0] lps_offset_quarter;
+    wire [35:0] difference_quarter;
 
     genvar q;
     generate
@@ -160,10 +163,8 @@ module dec_engine #(
             wire [10:0] save_carry = {(term_offset[9:0] & term_lps[9:0]) | (term_offset[9:0] & term_range[9:0])
                                       | (term_lps[9:0] & term_range[9:0]), 1'b1};
             wire [10:0] difference_q = save_sum + save_carry;
-            assign rmps_quarter[9*q +: 9] = range - {1'b0, sel_rlps[8*q +: 8]};
+            assign difference_quarter[9*q +: 9] = difference_q[8:0];
             assign lps_quarter[q] = !difference_q[10];
-            wire [14:0] lps_window_q = {difference_q[8:0], bits[11:6]} << sel_shift[3*q +: 3];
-            assign lps_offset_quarter[9*q +: 9] = lps_window_q[14:6];
             assign bin_quarter[q] = !difference_q[10] ^ sel_value[0];
         end
     endgenerate
@@ -195,53 +196,53 @@ module dec_engine #(
         .bypass_lps(!bypass_difference[10]), .virtual_bin(virtual_bin), .lps(), .bin(), .branch(branch_address));
     wire [7:0]  rlps = sel_rlps[{quarter, 3'b000} +: 8];
 
-    reg  [2:0]  lps_shift;
+    // Only the decision needs all four quarters. The rest of the update is
+    // done once on the chosen quarter, because the quarter is known from the
+    // start of the cycle and selecting before the shifts is no deeper than
+    // selecting after them. The LPS shift is found from rangeLPS rather than
+    // carried beside it, and a terminate bin leaves its offset unshifted.
+    function [2:0] shift_of;
+        input [7:0] value;
+        casez (value)
+            8'b1???????: shift_of = 3'd1;
+            8'b01??????: shift_of = 3'd2;
+            8'b001?????: shift_of = 3'd3;
+            8'b0001????: shift_of = 3'd4;
+            8'b00001???: shift_of = 3'd5;
+            8'b000001??: shift_of = 3'd6;
+            default:     shift_of = 3'd7;
+        endcase
+    endfunction
+
+    wire [2:0]  lps_shift = (sel_kind == K_TERMINATE) ? 3'd0 : shift_of(rlps);
+    wire [8:0]  range_lps = {1'b0, rlps} << lps_shift;
+    reg  [8:0]  difference;
     always @* begin
         case (quarter)
-            2'd0: lps_shift = sel_shift[2:0];
-            2'd1: lps_shift = sel_shift[5:3];
-            2'd2: lps_shift = sel_shift[8:6];
-            default: lps_shift = sel_shift[11:9];
+            2'd0: difference = difference_quarter[8:0];
+            2'd1: difference = difference_quarter[17:9];
+            2'd2: difference = difference_quarter[26:18];
+            default: difference = difference_quarter[35:27];
         endcase
     end
+    wire [14:0] lps_window = {difference, bits[11:6]} << lps_shift;
+    wire [8:0]  lps_offset = lps_window[14:6];
 
-    // MPS renormalization for each quarter, chosen by quarter. An MPS shifts
-    // by two at most, because range is at least 256 + 64 times its quarter and
-    // the rangeLPS table never exceeds 144, 176, 208 and 240 in the quarters,
-    // so rMPS stays at 112 or above. The narrow shift keeps the bit window's
-    // MPS path short.
+    // An MPS shifts by two at most, because range is at least 256 + 64 times
+    // its quarter and the rangeLPS table never exceeds 144, 176, 208 and 240
+    // in the quarters, so rMPS stays at 112 or above. The narrow shift keeps
+    // the bit window's MPS path short.
     function [1:0] mps_shift_of;
         input [8:0] value;
         mps_shift_of = value[8] ? 2'd0 : value[7] ? 2'd1 : 2'd2;
     endfunction
 
-    wire [2:0]  mps_shift_quarter [0:3];
-    wire [8:0]  range_mps_quarter [0:3];
-    wire [8:0]  mps_offset_quarter [0:3];
-    generate
-        for (q = 0; q < 4; q = q + 1) begin : mps_quarters
-            wire [8:0]  rmps_q = rmps_quarter[9*q +: 9];
-            wire [2:0]  shift_q = {1'b0, mps_shift_of(rmps_q)};
-            wire [14:0] window_q = {offset, bits[11:6]} << shift_q;
-            assign mps_shift_quarter[q] = shift_q;
-            assign range_mps_quarter[q] = rmps_q << shift_q;
-            assign mps_offset_quarter[q] = window_q[14:6];
-        end
-    endgenerate
+    wire [8:0]  rmps = range - {1'b0, rlps};
+    wire [2:0]  mps_shift = {1'b0, mps_shift_of(rmps)};
+    wire [8:0]  range_mps = rmps << mps_shift;
+    wire [14:0] mps_window = {offset, bits[11:6]} << mps_shift;
+    wire [8:0]  mps_offset = mps_window[14:6];
 
-    wire [2:0]  mps_shift = mps_shift_quarter[quarter];
-    wire [8:0]  range_mps = range_mps_quarter[quarter];
-    wire [8:0]  mps_offset = mps_offset_quarter[quarter];
-    wire [8:0]  range_lps = {1'b0, rlps} << lps_shift;
-    reg  [8:0]  lps_offset;
-    always @* begin
-        case (quarter)
-            2'd0: lps_offset = lps_offset_quarter[8:0];
-            2'd1: lps_offset = lps_offset_quarter[17:9];
-            2'd2: lps_offset = lps_offset_quarter[26:18];
-            default: lps_offset = lps_offset_quarter[35:27];
-        endcase
-    end
     // The candidates pass a kept boundary, so the LPS decision selects last.
     wire [8:0]  range_next_lps = bypass ? range : range_lps;
     wire [8:0]  range_next_mps = bypass ? range : range_mps;
@@ -275,40 +276,18 @@ module dec_engine #(
     wire [6:0]  after_mps;
     wire [6:0]  after_lps;
     wire [31:0] mps_rlps;
-    wire [11:0] mps_shifts;
     wire [31:0] lps_rlps;
-    wire [11:0] lps_shifts;
 
     dec_update_table update_table (
         .value(sel_value),
         .after_mps(after_mps),
         .after_lps(after_lps),
         .mps_rlps(mps_rlps),
-        .mps_shift(mps_shifts),
-        .lps_rlps(lps_rlps),
-        .lps_shift(lps_shifts)
+        .lps_rlps(lps_rlps)
     );
 
     wire [6:0]  update_value = lps_update ? after_lps : after_mps;
     wire [31:0] update_rlps = lps_update ? lps_rlps : mps_rlps;
-    wire [11:0] update_shift = lps_update ? lps_shifts : mps_shifts;
-
-    // candidates for the next bin
-    wire [31:0] ram_rlps0;
-    wire [11:0] ram_shift0;
-    wire [31:0] ram_rlps1;
-    wire [11:0] ram_shift1;
-
-    dec_lps_table table_ram0 (
-        .state(ram_data0[6:1]),
-        .range_lps(ram_rlps0),
-        .lps_shift(ram_shift0)
-    );
-    dec_lps_table table_ram1 (
-        .state(ram_data1[6:1]),
-        .range_lps(ram_rlps1),
-        .lps_shift(ram_shift1)
-    );
 
     // Forwarding is decided in the cycle of use, from registered contexts: the
     // candidate against the bin now decided, and against the context written
@@ -322,24 +301,29 @@ module dec_engine #(
     wire       forward_write0 = written_valid && next0_ctx == written_ctx;
     wire       forward_write1 = written_valid && next1_ctx == written_ctx;
 
-    // A candidate from the RAM passes one table lookup and then a single late
-    // multiplexer, because the RAM output arrives 4 ns into the cycle. What can
-    // replace it (terminate constants, the update of the current context or
-    // the state written at the read edge) is chosen before.
-    wire [50:0] from_ram0 = {ram_shift0, ram_rlps0, ram_data0[6:0]};
-    wire [50:0] from_ram1 = {ram_shift1, ram_rlps1, ram_data1[6:0]};
-    wire [50:0] update_set = {update_shift, update_rlps, update_value};
-    wire [50:0] written_set = {written_shift, written_rlps, written_value};
-    wire [50:0] terminate_set = {12'd0, {4{8'd2}}, TERMINATE_VALUE};
+    // The value written at the read edge replaces the RAM output ahead of the
+    // table, because that choice is known from registers early in the cycle.
+    // The update of the current context is known late, so it brings its own
+    // rows and takes the single late multiplexer after the table.
+    wire [6:0]  ram_value0 = forward_write0 ? written_value : ram_data0[6:0];
+    wire [6:0]  ram_value1 = forward_write1 ? written_value : ram_data1[6:0];
+    wire [31:0] ram_rlps0;
+    wire [31:0] ram_rlps1;
 
-    wire [50:0] other0 = (next0_kind == K_TERMINATE) ? terminate_set
-                       : forward_update0 ? update_set : written_set;
-    wire [50:0] other1 = (next1_kind == K_TERMINATE) ? terminate_set
-                       : forward_update1 ? update_set : written_set;
-    wire        use_ram0 = next0_kind != K_TERMINATE && !forward_update0 && !forward_write0;
-    wire        use_ram1 = next1_kind != K_TERMINATE && !forward_update1 && !forward_write1;
-    wire [50:0] candidate0 = use_ram0 ? from_ram0 : other0;
-    wire [50:0] candidate1 = use_ram1 ? from_ram1 : other1;
+    dec_lps_table table_ram0 (
+        .state(ram_value0[6:1]),
+        .range_lps(ram_rlps0)
+    );
+    dec_lps_table table_ram1 (
+        .state(ram_value1[6:1]),
+        .range_lps(ram_rlps1)
+    );
+
+    wire [38:0] from_ram0 = {ram_rlps0, ram_value0};
+    wire [38:0] from_ram1 = {ram_rlps1, ram_value1};
+    wire [38:0] update_set = {update_rlps, update_value};
+    wire [38:0] candidate0 = forward_update0 ? update_set : from_ram0;
+    wire [38:0] candidate1 = forward_update1 ? update_set : from_ram1;
 
     // both steps of the current state, and the contexts of the bin after next
     wire [STEP_WIDTH-1:0]  step_state [0:1];
@@ -349,24 +333,24 @@ module dec_engine #(
     wire [1:0]             ahead_kind [0:3];
     wire [8:0]             ahead_ctx [0:3];
 
-    wire [8:0]             next_flag_ctx;
-    wire [8:0]             after_flag_ctx;
-    wire [8:0]             after2_flag_ctx;
-    wire [8:0]             dc_flag_ctx;
-    wire [8:0]             ac_flag_ctx;
-    wire [35:0]            luma_flag_ctx;
-    wire [8:0]             chroma_flag_ctx;
+    wire [1:0]             next_flag_inc;
+    wire [1:0]             after_flag_inc;
+    wire [1:0]             after2_flag_inc;
+    wire [1:0]             dc_flag_inc;
+    wire [1:0]             ac_flag_inc;
+    wire [7:0]             luma_flag_inc;
+    wire [1:0]             chroma_flag_inc;
 
-    dec_flag_contexts #(.STATE_WIDTH(STEP_WIDTH)) flag_contexts (
+    dec_flag_terms #(.STATE_WIDTH(STEP_WIDTH)) flag_terms (
         .state(current),
         .cbf_inc(cbf_inc),
-        .next_flag_ctx(next_flag_ctx),
-        .after_flag_ctx(after_flag_ctx),
-        .after2_flag_ctx(after2_flag_ctx),
-        .dc_flag_ctx(dc_flag_ctx),
-        .ac_flag_ctx(ac_flag_ctx),
-        .luma_flag_ctx(luma_flag_ctx),
-        .chroma_flag_ctx(chroma_flag_ctx)
+        .next_flag_inc(next_flag_inc),
+        .after_flag_inc(after_flag_inc),
+        .after2_flag_inc(after2_flag_inc),
+        .dc_flag_inc(dc_flag_inc),
+        .ac_flag_inc(ac_flag_inc),
+        .luma_flag_inc(luma_flag_inc),
+        .chroma_flag_inc(chroma_flag_inc)
     );
 
     genvar i;
@@ -380,13 +364,13 @@ module dec_engine #(
                 .mvd_class0(mvd_class0),
                 .mvd_left(mvd_left),
                 .mvd_top(mvd_top),
-                .next_flag_ctx(next_flag_ctx),
-                .after_flag_ctx(after_flag_ctx),
-                .after2_flag_ctx(after2_flag_ctx),
-                .dc_flag_ctx(dc_flag_ctx),
-                .ac_flag_ctx(ac_flag_ctx),
-                .luma_flag_ctx(luma_flag_ctx),
-                .chroma_flag_ctx(chroma_flag_ctx),
+                .next_flag_inc(next_flag_inc),
+                .after_flag_inc(after_flag_inc),
+                .after2_flag_inc(after2_flag_inc),
+                .dc_flag_inc(dc_flag_inc),
+                .ac_flag_inc(ac_flag_inc),
+                .luma_flag_inc(luma_flag_inc),
+                .chroma_flag_inc(chroma_flag_inc),
                 .next_state(step_state[i])
             );
 
@@ -449,13 +433,14 @@ module dec_engine #(
             dp_valid <= real_bin;
             if (advance) begin
                 virtual_bin <= 1'b0;
-                dp_state <= current[STATE_WIDTH-1:0];
+                // the value datapath reads the fields below the prepared ones
+                dp_state <= {{(STATE_WIDTH - 71){1'b0}}, current[70:0]};
                 dp_bin <= bin;
 
                 sel_kind <= branch_sel ? next1_kind : next0_kind;
                 sel_bypass <= branch_sel ? next1_kind == K_BYPASS : next0_kind == K_BYPASS;
                 sel_ctx <= branch_sel ? next1_ctx : next0_ctx;
-                {sel_shift, sel_rlps, sel_value} <= branch_sel ? candidate1 : candidate0;
+                {sel_rlps, sel_value} <= branch_sel ? candidate1 : candidate0;
 
                 current <= branch_state ? after_state[1] : after_state[0];
                 next0_kind <= branch_address ? ahead_kind[2] : ahead_kind[0];
@@ -468,8 +453,6 @@ module dec_engine #(
 
                 if (sel_regular) begin
                     written_value <= update_value;
-                    written_rlps <= update_rlps;
-                    written_shift <= update_shift;
                 end
             end
         end
@@ -519,6 +502,10 @@ module dec_engine #(
             ram_write = 1'b1;
             ram_write_address = {2'd0, init_sum_ctx};
             ram_write_data = {2'b00, init_value};
+        end else if (restart) begin
+            ram_write = 1'b1;
+            ram_write_address = {2'd0, TERMINATE_CTX};
+            ram_write_data = {2'b00, TERMINATE_VALUE};
         end else if (advance && sel_regular)
             ram_write = 1'b1;
     end

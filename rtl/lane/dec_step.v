@@ -1,12 +1,13 @@
 // Syntax state machine of the decode lane. dec_step forms the state after one
 // bin, and dec_context the context of the bin after next straight from the
 // registered state. The state carries, above the fields that the value
-// datapath reads, values prepared a bin early (contexts one position on, the
-// mvd classes that a finished value leads to, and the flag contexts of the
-// next two blocks), so that the context choice only selects.
+// datapath reads, values prepared a bin early (the mvd classes that a finished
+// value leads to, the blocks after next, and the coded_block_flag increments
+// of the next two blocks). The context choice then only selects, among them
+// and the residual and flag contexts that dec_state_ctx looks up once.
 
 module dec_step #(
-    parameter STATE_WIDTH = 162
+    parameter STATE_WIDTH = 107
 ) (
     input  wire [STATE_WIDTH-1:0] state,
     input  wire                   bin,
@@ -19,15 +20,15 @@ module dec_step #(
     input  wire [23:0]            mvd_left,
     input  wire [23:0]            mvd_top,
 
-    // coded_block_flag contexts of the named blocks and of the first blocks,
-    // with the terms of this cycle
-    input  wire [8:0]             next_flag_ctx,
-    input  wire [8:0]             after_flag_ctx,
-    input  wire [8:0]             after2_flag_ctx,
-    input  wire [8:0]             dc_flag_ctx,
-    input  wire [8:0]             ac_flag_ctx,
-    input  wire [35:0]            luma_flag_ctx,
-    input  wire [8:0]             chroma_flag_ctx,
+    // coded_block_flag increments of the named blocks and of the first
+    // blocks, with the terms of this cycle
+    input  wire [1:0]             next_flag_inc,
+    input  wire [1:0]             after_flag_inc,
+    input  wire [1:0]             after2_flag_inc,
+    input  wire [1:0]             dc_flag_inc,
+    input  wire [1:0]             ac_flag_inc,
+    input  wire [7:0]             luma_flag_inc,
+    input  wire [1:0]             chroma_flag_inc,
 
     output reg  [STATE_WIDTH-1:0] next_state
 );
@@ -36,9 +37,8 @@ module dec_step #(
     localparam F_ELEM = 0, F_K = 5, F_SK = 11, F_SPH = 15, F_MBK = 16, F_PART = 19, F_COMP = 21,
                F_BLK = 22, F_CAT = 26, F_CBPL = 29, F_CBPC = 33, F_POS = 35, F_NSIG = 39,
                F_EQ1 = 44, F_GT1 = 46, F_REFGT0 = 49, F_AMX = 53, F_AMY = 59, F_AMC = 65,
-               F_CTXA = 71, F_CTXB = 80, F_NCAT = 89, F_NBLK = 92, F_NVALID = 96, F_MVC = 97,
-               F_BCTX = 99, F_AFTER = 108, F_SIGNC = 116, F_ZEROC = 118, F_NEXTC = 120,
-               F_AFTERC = 129, F_CTXA2 = 138, F_CTXB2 = 146, F_AFTER2 = 154;
+               F_NCAT = 71, F_NBLK = 74, F_NVALID = 78, F_MVC = 79, F_BCTX = 81, F_AFTER = 83,
+               F_SIGNC = 91, F_ZEROC = 93, F_NEXTC = 95, F_AFTERC = 97, F_AFTER2 = 99;
 
     localparam [4:0] E_STOP_MB = 5'd0, E_SKIP = 5'd1, E_MBT_I = 5'd2, E_MBT_P0 = 5'd3,
                      E_MBT_P1 = 5'd4, E_MBT_P2 = 5'd5, E_MBT_PSUF = 5'd6, E_I16_TERM = 5'd7,
@@ -50,29 +50,6 @@ module dec_step #(
                      E_LVL_SIGN = 5'd28, E_EOS = 5'd29, E_STOP_SLICE = 5'd30, E_STOP_ERR = 5'd31;
     localparam [2:0] MB_SKIP = 3'd0, MB_P16X16 = 3'd1, MB_P16X8 = 3'd2, MB_P8X16 = 3'd3,
                      MB_P8X8 = 3'd4, MB_I4X4 = 3'd5, MB_I16X16 = 3'd6;
-
-    // residual context offsets by category
-    function [8:0] sig_base;
-        input [2:0] c;
-        case (c)
-            3'd0: sig_base = 9'd105;
-            3'd1: sig_base = 9'd120;
-            3'd2: sig_base = 9'd134;
-            3'd3: sig_base = 9'd149;
-            default: sig_base = 9'd152;
-        endcase
-    endfunction
-
-    function [8:0] abs_base;
-        input [2:0] c;
-        case (c)
-            3'd0: abs_base = 9'd227;
-            3'd1: abs_base = 9'd237;
-            3'd2: abs_base = 9'd247;
-            3'd3: abs_base = 9'd257;
-            default: abs_base = 9'd266;
-        endcase
-    endfunction
 
     function [1:0] mvd_class;
         input [5:0] a;
@@ -139,20 +116,16 @@ module dec_step #(
     wire [5:0] p1x    = state[F_AMX +: 6];
     wire [5:0] p1y    = state[F_AMY +: 6];
     wire [1:0] mvc    = state[F_MVC +: 2];
-    wire [8:0] bctx   = state[F_BCTX +: 9];
+    wire [1:0] bctx   = state[F_BCTX +: 2];
     wire [5:0] amc    = state[F_AMC +: 6];
-    wire [8:0] ctx_a  = state[F_CTXA +: 9];
-    wire [8:0] ctx_b  = state[F_CTXB +: 9];
     wire [2:0] ncat   = state[F_NCAT +: 3];
     wire [3:0] nblk   = state[F_NBLK +: 4];
     wire       nvalid = state[F_NVALID];
     wire [7:0] after  = state[F_AFTER +: 8];
     wire [1:0] sign_class = state[F_SIGNC +: 2];
     wire [1:0] zclass = state[F_ZEROC +: 2];
-    wire [8:0] next_block_ctx = state[F_NEXTC +: 9];
-    wire [8:0] after_block_ctx = state[F_AFTERC +: 9];
-    wire [8:0] ctx_a2 = {1'b0, state[F_CTXA2 +: 8]};
-    wire [8:0] ctx_b2 = {1'b0, state[F_CTXB2 +: 8]};
+    wire [1:0] next_block_inc = state[F_NEXTC +: 2];
+    wire [1:0] after_block_inc = state[F_AFTERC +: 2];
     wire [7:0] after2 = state[F_AFTER2 +: 8];
 
     wire [1:0] last_part = (mbk == MB_P16X16) ? 2'd0 : (mbk == MB_P8X8) ? 2'd3 : 2'd1;
@@ -261,19 +234,15 @@ module dec_step #(
     reg [5:0] n_p1x;
     reg [5:0] n_p1y;
     reg [1:0] n_mvc;
-    reg [8:0] n_bctx;
+    reg [1:0] n_bctx;
     reg [5:0] n_amc;
-    reg [8:0] n_ctx_a;
-    reg [8:0] n_ctx_b;
     reg [7:0] n_next;
     reg [7:0] n_after;
     reg [1:0] n_sign_class;
-    reg [8:0] n_ctx_a2;
-    reg [8:0] n_ctx_b2;
 
     reg [7:0] n_after2;
-    reg [8:0] n_next_flag;
-    reg [8:0] n_after_flag;
+    reg [1:0] n_next_flag;
+    reg [1:0] n_after_flag;
 
     reg [1:0] eq1_after;
     reg [2:0] gt1_after;
@@ -288,7 +257,6 @@ module dec_step #(
             n_nsig = count;
             n_eq1 = 2'd0;
             n_gt1 = 3'd0;
-            n_ctx_b = abs_base(cat) + 9'd5;
         end
     endtask
 
@@ -301,10 +269,7 @@ module dec_step #(
             n_eq1 = eq1_after;
             n_gt1 = gt1_after;
             n_elem = E_LVL_SIGN;
-            n_bctx = next_block_ctx;
-            n_ctx_a = abs_base(cat) + ((gt1_after != 3'd0) ? 9'd0 : {7'd0, eq1_after} + 9'd1);
-            n_ctx_b = abs_base(cat) + 9'd5
-                    + ((cat == 3'd3 && gt1_after >= 3'd3) ? 9'd3 : {6'd0, gt1_after});
+            n_bctx = next_block_inc;
         end
     endtask
 
@@ -355,16 +320,12 @@ module dec_step #(
         n_mvc = mvc;
         n_bctx = bctx;
         n_amc = amc;
-        n_ctx_a = ctx_a;
-        n_ctx_b = ctx_b;
         n_next = {nvalid, nblk, ncat};
         n_after = after;
         n_after2 = after2;
-        n_next_flag = next_flag_ctx;
-        n_after_flag = after_flag_ctx;
+        n_next_flag = next_flag_inc;
+        n_after_flag = after_flag_inc;
         n_sign_class = sign_class;
-        n_ctx_a2 = ctx_a2;
-        n_ctx_b2 = ctx_b2;
         eq1_after = eq1;
         gt1_after = gt1;
         chroma_follow = 8'd0;
@@ -462,8 +423,8 @@ module dec_step #(
                         n_next = first(mbk, cbpl, cbpc);
                         n_after = follow(3'd0, 4'd0, cbpl, cbpc);
                         n_after2 = {1'b1, 4'd1, (cbpl != 4'd0) ? 3'd1 : 3'd3};
-                        n_after_flag = (cbpl != 4'd0) ? ac_flag_ctx : chroma_flag_ctx;
-                        n_bctx = next_block_ctx;
+                        n_after_flag = (cbpl != 4'd0) ? ac_flag_inc : chroma_flag_inc;
+                        n_bctx = next_block_inc;
                     end else
                         n_elem = E_CBP_L;
                 end
@@ -536,17 +497,17 @@ module dec_step #(
                     n_next = first(mbk, cbpl_now, 2'd1);
                     n_after = follow(n_next[2:0], n_next[6:3], cbpl_now, 2'd1);
                     if (mbk == MB_I16X16)
-                        n_next_flag = dc_flag_ctx;
+                        n_next_flag = dc_flag_inc;
                     else if (cbpl_now[0])
-                        n_next_flag = luma_flag_ctx[8:0];
+                        n_next_flag = luma_flag_inc[1:0];
                     else if (cbpl_now[1])
-                        n_next_flag = luma_flag_ctx[17:9];
+                        n_next_flag = luma_flag_inc[3:2];
                     else if (cbpl_now[2])
-                        n_next_flag = luma_flag_ctx[26:18];
+                        n_next_flag = luma_flag_inc[5:4];
                     else if (cbpl_now[3])
-                        n_next_flag = luma_flag_ctx[35:27];
+                        n_next_flag = luma_flag_inc[7:6];
                     else
-                        n_next_flag = chroma_flag_ctx;
+                        n_next_flag = chroma_flag_inc;
                 end else
                     n_k = k + 6'd1;
             end
@@ -562,7 +523,7 @@ module dec_step #(
                     n_next[7] = mbk == MB_I16X16 || cbpl != 4'd0 || k != 6'd0;
                     n_after = {chroma_follow[7], after[6:0]};
                     n_after2 = follow(after[2:0], after[6:3], cbpl, n_cbpc);
-                    n_bctx = next_block_ctx;
+                    n_bctx = next_block_inc;
                 end
             end
 
@@ -580,10 +541,6 @@ module dec_step #(
                     n_elem = E_SIG;
                     n_pos = 4'd0;
                     n_nsig = 5'd0;
-                    n_ctx_a = sig_base(cat) + 9'd1;
-                    n_ctx_b = sig_base(cat) + 9'd61;
-                    n_ctx_a2 = sig_base(cat) + 9'd2;
-                    n_ctx_b2 = sig_base(cat) + 9'd62;
                 end else
                     entering = 1'b1;
             end
@@ -599,10 +556,6 @@ module dec_step #(
                 else begin
                     n_elem = E_SIG;
                     n_pos = pos + 4'd1;
-                    n_ctx_a = ctx_a2;
-                    n_ctx_b = ctx_b2;
-                    n_ctx_a2 = {1'b0, ctx_a2[7:0] + 8'd1};
-                    n_ctx_b2 = {1'b0, ctx_b2[7:0] + 8'd1};
                 end
             end
 
@@ -661,21 +614,21 @@ module dec_step #(
                 n_next = after;
                 n_after = after2;
                 n_after2 = follow(after2[2:0], after2[6:3], cbpl, cbpc);
-                n_next_flag = after_flag_ctx;
-                n_after_flag = after2_flag_ctx;
-                n_bctx = after_block_ctx;
+                n_next_flag = after_flag_inc;
+                n_after_flag = after2_flag_inc;
+                n_bctx = after_block_inc;
             end else
                 n_elem = E_EOS;
         end
 
-        // The flag contexts of the next two blocks are formed with the terms
-        // of this cycle, which the step of the next bin would have seen. The
-        // one of the block after the next is left stale when the last luma bit
-        // names the blocks, because the chroma bins come before any use.
-        next_state = {n_after2, n_ctx_b2[7:0], n_ctx_a2[7:0], n_after_flag, n_next_flag,
+        // The flag increments of the next two blocks are formed with the
+        // terms of this cycle, which the step of the next bin would have seen.
+        // The one of the block after the next is left stale when the last luma
+        // bit names the blocks, because the chroma bins come before any use.
+        next_state = {n_after2, n_after_flag, n_next_flag,
                       zero_class(class_other(n_comp, n_part + 2'd1, n_mbk, n_p1x, n_p1y, mvd_left, mvd_top)),
                       n_sign_class, n_after, n_bctx, n_mvc, n_next[7], n_next[6:3], n_next[2:0],
-                      n_ctx_b, n_ctx_a, n_amc, n_p1y, n_p1x,
+                      n_amc, n_p1y, n_p1x,
                       n_refgt0, n_gt1, n_eq1, n_nsig, n_pos, n_cbpc, n_cbpl, n_cat, n_blk, n_comp,
                       n_part, n_mbk, n_sph, n_sk, n_k, n_elem};
     end
@@ -686,7 +639,7 @@ endmodule
 // (FIRST_BIN) and one of the bin after it (SECOND_BIN). It reads the
 // registered state, its prepared fields and the macroblock terms only.
 module dec_context #(
-    parameter STATE_WIDTH = 162,
+    parameter STATE_WIDTH = 107,
     parameter FIRST_BIN = 0,
     parameter SECOND_BIN = 0
 ) (
@@ -708,6 +661,15 @@ module dec_context #(
     input  wire [3:0]             cbp_cond,
     input  wire [3:0]             ref_neighbor,
 
+    // flag and residual contexts of the registered state
+    input  wire [8:0]             block_ctx,
+    input  wire [8:0]             next_block_ctx,
+    input  wire [8:0]             after_block_ctx,
+    input  wire [8:0]             sig_next_ctx,
+    input  wire [8:0]             sig_after_ctx,
+    input  wire [8:0]             last_next_ctx,
+    input  wire [8:0]             greater_ctx,
+
     output reg  [1:0]             next_kind,
     output reg  [8:0]             next_ctx
 );
@@ -716,9 +678,8 @@ module dec_context #(
     localparam F_ELEM = 0, F_K = 5, F_SK = 11, F_SPH = 15, F_MBK = 16, F_PART = 19, F_COMP = 21,
                F_BLK = 22, F_CAT = 26, F_CBPL = 29, F_CBPC = 33, F_POS = 35, F_NSIG = 39,
                F_EQ1 = 44, F_GT1 = 46, F_REFGT0 = 49, F_AMX = 53, F_AMY = 59, F_AMC = 65,
-               F_CTXA = 71, F_CTXB = 80, F_NCAT = 89, F_NBLK = 92, F_NVALID = 96, F_MVC = 97,
-               F_BCTX = 99, F_AFTER = 108, F_SIGNC = 116, F_ZEROC = 118, F_NEXTC = 120,
-               F_AFTERC = 129, F_CTXA2 = 138, F_CTXB2 = 146, F_AFTER2 = 154;
+               F_NCAT = 71, F_NBLK = 74, F_NVALID = 78, F_MVC = 79, F_BCTX = 81, F_AFTER = 83,
+               F_SIGNC = 91, F_ZEROC = 93, F_NEXTC = 95, F_AFTERC = 97, F_AFTER2 = 99;
 
     localparam [4:0] E_STOP_MB = 5'd0, E_SKIP = 5'd1, E_MBT_I = 5'd2, E_MBT_P0 = 5'd3,
                      E_MBT_P1 = 5'd4, E_MBT_P2 = 5'd5, E_MBT_PSUF = 5'd6, E_I16_TERM = 5'd7,
@@ -729,6 +690,7 @@ module dec_context #(
                      E_SIG = 5'd24, E_LAST = 5'd25, E_LVL = 5'd26, E_LVL_SUF = 5'd27,
                      E_LVL_SIGN = 5'd28, E_EOS = 5'd29, E_STOP_SLICE = 5'd30, E_STOP_ERR = 5'd31;
     localparam [1:0] K_REGULAR = 2'd0, K_BYPASS = 2'd1, K_TERMINATE = 2'd2, K_STOP = 2'd3;
+    localparam [8:0] TERMINATE_CTX = 9'd0;
     localparam [2:0] MB_SKIP = 3'd0, MB_P16X16 = 3'd1, MB_P16X8 = 3'd2, MB_P8X16 = 3'd3,
                      MB_P8X8 = 3'd4, MB_I4X4 = 3'd5, MB_I16X16 = 3'd6;
 
@@ -873,18 +835,11 @@ module dec_context #(
     wire [2:0] gt1    = state[F_GT1 +: 3];
     wire [3:0] refgt0 = state[F_REFGT0 +: 4];
     wire [1:0] mvc    = state[F_MVC +: 2];
-    wire [8:0] bctx   = state[F_BCTX +: 9];
-    wire [8:0] ctx_a  = state[F_CTXA +: 9];
-    wire [8:0] ctx_b  = state[F_CTXB +: 9];
     wire [2:0] ncat   = state[F_NCAT +: 3];
     wire       nvalid = state[F_NVALID];
     wire [7:0] after  = state[F_AFTER +: 8];
     wire [1:0] sign_class = state[F_SIGNC +: 2];
     wire [1:0] zclass = state[F_ZEROC +: 2];
-    wire [8:0] next_block_ctx = state[F_NEXTC +: 9];
-    wire [8:0] after_block_ctx = state[F_AFTERC +: 9];
-    wire [8:0] ctx_a2 = {1'b0, state[F_CTXA2 +: 8]};
-    wire [8:0] ctx_b2 = {1'b0, state[F_CTXB2 +: 8]};
 
     localparam x = FIRST_BIN != 0;
     localparam y = SECOND_BIN != 0;
@@ -949,7 +904,7 @@ module dec_context #(
         stop = 1'b0;
         terminate = 1'b0;
         bypass = 1'b0;
-        ctx = 9'd0;
+        ctx = TERMINATE_CTX;
         value_class = (elem == E_MVD_SIGN) ? sign_class : zclass;
 
         case (elem)
@@ -1099,14 +1054,14 @@ module dec_context #(
                     else if (y)
                         ctx = 9'd63;
                     else if (nvalid)
-                        ctx = bctx;
+                        ctx = block_ctx;
                     else
                         terminate = 1'b1;
                 end else if (elem == E_CBF && x)
                     ctx = y ? last_first(cat) : sig_first(cat);
                 else if (elem == E_LVL_SIGN && nsig != 5'd1) begin
                     if (y)
-                        ctx = ctx_b;
+                        ctx = greater_ctx;
                     else
                         bypass = 1'b1;
                 end else if (!nvalid)
@@ -1120,16 +1075,16 @@ module dec_context #(
 
             E_SIG, E_LAST:
                 if (elem == E_SIG && x)
-                    ctx = (y || map_end) ? abs_first(cat) : ctx_a;
+                    ctx = (y || map_end) ? abs_first(cat) : sig_next_ctx;
                 else if (x || map_end) begin
                     if (y)
                         ctx = abs_greater(cat);
                     else
                         bypass = 1'b1;
                 end else if (y)
-                    ctx = ctx_b2;
+                    ctx = last_next_ctx;
                 else
-                    ctx = map_end_next ? abs_first(cat) : ctx_a2;
+                    ctx = map_end_next ? abs_first(cat) : sig_after_ctx;
 
             E_LVL, E_LVL_SUF:
                 if (elem == E_LVL ? !x : sph ? sk == 4'd1 : !x && sk == 4'd0) begin
@@ -1142,102 +1097,69 @@ module dec_context #(
                 end else if (elem == E_LVL_SUF || k == 6'd13 || !y || k == 6'd12)
                     bypass = 1'b1;
                 else
-                    ctx = ctx_b;
+                    ctx = greater_ctx;
 
             default:
                 stop = 1'b1;
         endcase
 
-        // The context of a bin that is not regular is never used, so it is
-        // left as the choice made it.
+        // A terminate bin reads its own context, which the engine keeps at
+        // state 63. The context of a bypass or stop is never used.
         next_kind = stop ? K_STOP : terminate ? K_TERMINATE : bypass ? K_BYPASS : K_REGULAR;
         next_ctx = ctx;
     end
 
 endmodule
 
-// coded_block_flag contexts that the steps choose from, formed once from the
-// registered state and the term table of the value datapath
-module dec_flag_contexts #(
-    parameter STATE_WIDTH = 162
+// coded_block_flag increments that the steps choose from, formed once from
+// the registered state and the term table of the value datapath
+module dec_flag_terms #(
+    parameter STATE_WIDTH = 107
 ) (
     input  wire [STATE_WIDTH-1:0] state,
     input  wire [53:0]            cbf_inc,
 
-    output wire [8:0]             next_flag_ctx,
-    output wire [8:0]             after_flag_ctx,
-    output wire [8:0]             after2_flag_ctx,
-    output wire [8:0]             dc_flag_ctx,
-    output wire [8:0]             ac_flag_ctx,
-    output wire [35:0]            luma_flag_ctx,
-    output wire [8:0]             chroma_flag_ctx
+    output wire [1:0]             next_flag_inc,
+    output wire [1:0]             after_flag_inc,
+    output wire [1:0]             after2_flag_inc,
+    output wire [1:0]             dc_flag_inc,
+    output wire [1:0]             ac_flag_inc,
+    output wire [7:0]             luma_flag_inc,
+    output wire [1:0]             chroma_flag_inc
 );
 
-    localparam F_NCAT = 89, F_NBLK = 92, F_AFTER = 108, F_AFTER2 = 154;
+    localparam F_NCAT = 71, F_NBLK = 74, F_AFTER = 83, F_AFTER2 = 99;
 
-    // 85 + 4 * category + pair, as a table so that no carry chain follows
-    function [8:0] flag_ctx;
-        input [2:0] c;
-        input [1:0] pair;
-        case ({c, pair})
-            {3'd0, 2'd0}: flag_ctx = 9'd85;
-            {3'd0, 2'd1}: flag_ctx = 9'd86;
-            {3'd0, 2'd2}: flag_ctx = 9'd87;
-            {3'd0, 2'd3}: flag_ctx = 9'd88;
-            {3'd1, 2'd0}: flag_ctx = 9'd89;
-            {3'd1, 2'd1}: flag_ctx = 9'd90;
-            {3'd1, 2'd2}: flag_ctx = 9'd91;
-            {3'd1, 2'd3}: flag_ctx = 9'd92;
-            {3'd2, 2'd0}: flag_ctx = 9'd93;
-            {3'd2, 2'd1}: flag_ctx = 9'd94;
-            {3'd2, 2'd2}: flag_ctx = 9'd95;
-            {3'd2, 2'd3}: flag_ctx = 9'd96;
-            {3'd3, 2'd0}: flag_ctx = 9'd97;
-            {3'd3, 2'd1}: flag_ctx = 9'd98;
-            {3'd3, 2'd2}: flag_ctx = 9'd99;
-            {3'd3, 2'd3}: flag_ctx = 9'd100;
-            {3'd4, 2'd0}: flag_ctx = 9'd101;
-            {3'd4, 2'd1}: flag_ctx = 9'd102;
-            {3'd4, 2'd2}: flag_ctx = 9'd103;
-            default: flag_ctx = 9'd104;
-        endcase
-    endfunction
-
-    function [8:0] cbf_ctx;
+    function [1:0] cbf_pair;
         input [2:0]  c;
         input [3:0]  b;
         input [53:0] terms;
-        reg   [1:0]  pair;
-        begin
-            case (c)
-                3'd0:    pair = terms[1:0];
-                3'd3:    pair = b[0] ? terms[37:36] : terms[35:34];
-                3'd4:    pair = terms[38 + 2*b[2:0] +: 2];
-                default: pair = terms[2 + 2*b +: 2];
-            endcase
-            cbf_ctx = flag_ctx(c, pair);
-        end
+        case (c)
+            3'd0:    cbf_pair = terms[1:0];
+            3'd3:    cbf_pair = b[0] ? terms[37:36] : terms[35:34];
+            3'd4:    cbf_pair = terms[38 + 2*b[2:0] +: 2];
+            default: cbf_pair = terms[2 + 2*b +: 2];
+        endcase
     endfunction
 
     wire [7:0] after  = state[F_AFTER +: 8];
     wire [7:0] after2 = state[F_AFTER2 +: 8];
 
-    assign next_flag_ctx = cbf_ctx(state[F_NCAT +: 3], state[F_NBLK +: 4], cbf_inc);
-    assign after_flag_ctx = cbf_ctx(after[2:0], after[6:3], cbf_inc);
-    assign after2_flag_ctx = cbf_ctx(after2[2:0], after2[6:3], cbf_inc);
+    assign next_flag_inc = cbf_pair(state[F_NCAT +: 3], state[F_NBLK +: 4], cbf_inc);
+    assign after_flag_inc = cbf_pair(after[2:0], after[6:3], cbf_inc);
+    assign after2_flag_inc = cbf_pair(after2[2:0], after2[6:3], cbf_inc);
 
     // first blocks of a macroblock
-    assign dc_flag_ctx = flag_ctx(3'd0, cbf_inc[1:0]);
-    assign ac_flag_ctx = flag_ctx(3'd1, cbf_inc[3:2]);
-    assign luma_flag_ctx = {flag_ctx(3'd2, cbf_inc[27:26]), flag_ctx(3'd2, cbf_inc[19:18]),
-                            flag_ctx(3'd2, cbf_inc[11:10]), flag_ctx(3'd2, cbf_inc[3:2])};
-    assign chroma_flag_ctx = flag_ctx(3'd3, cbf_inc[35:34]);
+    assign dc_flag_inc = cbf_inc[1:0];
+    assign ac_flag_inc = cbf_inc[3:2];
+    assign luma_flag_inc = {cbf_inc[27:26], cbf_inc[19:18], cbf_inc[11:10], cbf_inc[3:2]};
+    assign chroma_flag_inc = cbf_inc[35:34];
 
 endmodule
 
 // The four context choices
 module dec_contexts #(
-    parameter STATE_WIDTH = 162
+    parameter STATE_WIDTH = 107
 ) (
     input  wire [STATE_WIDTH-1:0] state,
 
@@ -1259,6 +1181,36 @@ module dec_contexts #(
     output wire [35:0]            next_ctx
 );
 
+    localparam F_CAT = 26, F_POS = 35, F_GT1 = 46, F_NCAT = 71, F_BCTX = 81, F_AFTER = 83,
+               F_NEXTC = 95, F_AFTERC = 97;
+
+    wire [8:0] block_ctx;
+    wire [8:0] next_block_ctx;
+    wire [8:0] after_block_ctx;
+    wire [8:0] sig_next_ctx;
+    wire [8:0] sig_after_ctx;
+    wire [8:0] last_next_ctx;
+    wire [8:0] greater_ctx;
+
+    // The state keeps the flag increments alone, because each block's
+    // category is already in it.
+    dec_state_ctx lookup (
+        .cat(state[F_CAT +: 3]),
+        .pos(state[F_POS +: 4]),
+        .gt1(state[F_GT1 +: 3]),
+        .next_cat(state[F_NCAT +: 3]),
+        .after_cat(state[F_AFTER +: 3]),
+        .block_inc(state[F_BCTX +: 2]),
+        .next_block_inc(state[F_NEXTC +: 2]),
+        .after_block_inc(state[F_AFTERC +: 2]),
+        .block_ctx(block_ctx),
+        .next_block_ctx(next_block_ctx),
+        .after_block_ctx(after_block_ctx),
+        .sig_next_ctx(sig_next_ctx),
+        .sig_after_ctx(sig_after_ctx),
+        .last_next_ctx(last_next_ctx),
+        .greater_ctx(greater_ctx)
+    );
 
     genvar i;
     generate
@@ -1278,10 +1230,102 @@ module dec_contexts #(
                 .mvd_class2(mvd_class2),
                 .cbp_cond(cbp_cond),
                 .ref_neighbor(ref_neighbor),
+                .block_ctx(block_ctx),
+                .next_block_ctx(next_block_ctx),
+                .after_block_ctx(after_block_ctx),
+                .sig_next_ctx(sig_next_ctx),
+                .sig_after_ctx(sig_after_ctx),
+                .last_next_ctx(last_next_ctx),
+                .greater_ctx(greater_ctx),
                 .next_kind(next_kind[2*i +: 2]),
                 .next_ctx(next_ctx[9*i +: 9])
             );
         end
     endgenerate
+
+endmodule
+
+// Contexts looked up once from the registered state for the four choices:
+// the coded_block_flag contexts of the named blocks, significance one and two
+// positions on, last one position on, and the context of a level bin after
+// the first. The module is kept apart, so each output maps as one shallow
+// lookup. Left in the engine, a case lookup of register bits becomes a ROM
+// whose address registers synthesis pulls in front of it, and the lookup then
+// sits behind the step.
+(* keep_hierarchy *)
+module dec_state_ctx (
+    input  wire [2:0] cat,
+    input  wire [3:0] pos,
+    input  wire [2:0] gt1,
+    input  wire [2:0] next_cat,
+    input  wire [2:0] after_cat,
+    input  wire [1:0] block_inc,
+    input  wire [1:0] next_block_inc,
+    input  wire [1:0] after_block_inc,
+    output wire [8:0] block_ctx,
+    output wire [8:0] next_block_ctx,
+    output wire [8:0] after_block_ctx,
+    output wire [8:0] sig_next_ctx,
+    output wire [8:0] sig_after_ctx,
+    output wire [8:0] last_next_ctx,
+    output wire [8:0] greater_ctx
+);
+
+    function [8:0] sig_base;
+        input [2:0] c;
+        case (c)
+            3'd0: sig_base = 9'd105;
+            3'd1: sig_base = 9'd120;
+            3'd2: sig_base = 9'd134;
+            3'd3: sig_base = 9'd149;
+            default: sig_base = 9'd152;
+        endcase
+    endfunction
+
+    function [8:0] abs_base;
+        input [2:0] c;
+        case (c)
+            3'd0: abs_base = 9'd227;
+            3'd1: abs_base = 9'd237;
+            3'd2: abs_base = 9'd247;
+            3'd3: abs_base = 9'd257;
+            default: abs_base = 9'd266;
+        endcase
+    endfunction
+
+    wire [8:0] flag_table [0:31];
+    wire [8:0] sig_next_table [0:127];
+    wire [8:0] sig_after_table [0:127];
+    wire [8:0] last_next_table [0:127];
+    wire [8:0] greater_table [0:63];
+
+    genvar t;
+    generate
+        for (t = 0; t < 32; t = t + 1) begin : flag_entries
+            assign flag_table[t] = 9'd85 + t;
+        end
+
+        for (t = 0; t < 128; t = t + 1) begin : map_entries
+            localparam integer INDEX = t;
+            assign sig_next_table[t] = sig_base(INDEX[6:4]) + {5'd0, INDEX[3:0]} + 9'd1;
+            assign sig_after_table[t] = sig_base(INDEX[6:4]) + {5'd0, INDEX[3:0]} + 9'd2;
+            assign last_next_table[t] = sig_base(INDEX[6:4]) + {5'd0, INDEX[3:0]} + 9'd62;
+        end
+
+        // chroma DC stops one short, at 5 + 3
+        for (t = 0; t < 64; t = t + 1) begin : level_entries
+            localparam integer INDEX = t;
+            localparam integer GREATER = (t / 8 == 3 && t % 8 >= 3) ? 8 : (t % 8 >= 4) ? 9 : t % 8 + 5;
+            assign greater_table[t] = abs_base(INDEX[5:3]) + GREATER[8:0];
+        end
+    endgenerate
+
+    assign block_ctx = flag_table[{next_cat, block_inc}];
+    assign next_block_ctx = flag_table[{next_cat, next_block_inc}];
+    assign after_block_ctx = flag_table[{after_cat, after_block_inc}];
+    assign sig_next_ctx = sig_next_table[{cat, pos}];
+    assign sig_after_ctx = sig_after_table[{cat, pos}];
+    assign last_next_ctx = last_next_table[{cat, pos}];
+    assign greater_ctx = greater_table[{cat, gt1}];
 
 endmodule

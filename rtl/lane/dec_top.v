@@ -314,6 +314,11 @@ module lane_decode (
         end
     end
 
+    // The constant comparisons are bit tests, so that no carry chain is built
+    // for them.
+    wire nal_too_short = seg_nal_length[16:3] == 14'd0 && seg_nal_length[2:0] < 3'd6;
+    wire offset_high = &bits[11:4];
+
     // segment sequence
     always @(posedge clk) begin
         if (rst) begin
@@ -337,7 +342,7 @@ module lane_decode (
                     limit <= bin_limit;
                     mb_index <= 8'd0;
                     header_started <= 1'b0;
-                    phase <= (seg_nal_length < 17'd6 || seg_width == 8'd0) ? FAIL : HEADER;
+                    phase <= (nal_too_short || seg_width == 8'd0) ? FAIL : HEADER;
                 end
 
                 HEADER: begin
@@ -359,7 +364,7 @@ module lane_decode (
                 end
 
                 ARITH: if (bits_ready) begin
-                    offset_bad <= bits[11:3] >= 9'd510;
+                    offset_bad <= offset_high;
                     phase <= ARITH_CHECK;
                 end
 

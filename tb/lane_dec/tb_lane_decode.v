@@ -150,6 +150,7 @@ module tb_lane_decode;
     integer    forward_updates = 0;
     integer    forward_writes = 0;
     integer    regular_bins = 0;
+    integer    terminate_bins = 0;
     integer    bin_count = 0;
     integer    ctx_i;
     initial for (ctx_i = 0; ctx_i < 512; ctx_i = ctx_i + 1) shadow[ctx_i] = 7'd0;
@@ -164,6 +165,23 @@ module tb_lane_decode;
                 context_errors = context_errors + 1;
             end
         end
+
+        // Terminate bins share context 0 with no regular bin, and must see
+        // state 63 with MPS 0 and a rangeLPS of 2 in every quarter.
+        if (dut.engine.real_bin && dut.engine.sel_kind == 2'd0 && dut.engine.sel_ctx == 9'd0) begin
+            $display("ASSERTION regular bin on the terminate context");
+            context_errors = context_errors + 1;
+        end
+        if (dut.engine.real_bin && dut.engine.sel_kind == 2'd2) begin
+            terminate_bins = terminate_bins + 1;
+            if (dut.engine.sel_value !== 7'h7e || dut.engine.sel_rlps !== {4{8'd2}}) begin
+                if (context_errors < 4)
+                    $display("ASSERTION terminate bin used %02x with rangeLPS %08x", dut.engine.sel_value,
+                             dut.engine.sel_rlps);
+                context_errors = context_errors + 1;
+            end
+        end
+
         if (dut.engine.advance && !dut.engine.virtual_bin) begin
             if (dut.engine.branch_sel ? dut.engine.forward_update1 : dut.engine.forward_update0)
                 forward_updates = forward_updates + 1;
@@ -363,9 +381,9 @@ module tb_lane_decode;
         end
 
         // forwarding paths and the context assertion
-        $display("regular bins %0d, update forwards %0d, write forwards %0d, context errors %0d",
-                 regular_bins, forward_updates, forward_writes, context_errors);
-        if (context_errors == 0 && forward_updates > 0 && forward_writes > 0)
+        $display("regular bins %0d, terminate bins %0d, update forwards %0d, write forwards %0d, context errors %0d",
+                 regular_bins, terminate_bins, forward_updates, forward_writes, context_errors);
+        if (context_errors == 0 && terminate_bins > 0 && forward_updates > 0 && forward_writes > 0)
             passed = passed + 1;
         else
             failed = failed + 1;

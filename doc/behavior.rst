@@ -50,7 +50,7 @@ g-1 has passed column x. A row passes each of its own columns when it has
 written that column's store entry. Under the finish rule, it counts as
 finished, and so past every x, only when it has written its last entry and
 row g-1 has finished too. Until then it shows only its own columns as passed,
-and its lane starts coding no new row. Rows therefore finish in order.
+and its lane takes no new row. Rows therefore finish in order.
 
 The finish rule matters where two rows belong to mosaics of different widths.
 Take a 2-column mosaic of one row below a wider mosaic whose last row is slow.
@@ -59,13 +59,6 @@ below it would stop waiting for the slow row. The next row on the lane that
 holds the slow row's top entries could then overwrite entries that the slow
 row has not read yet. Both rules hold across picture and mosaic boundaries,
 where row g has no top neighbor but still waits.
-
-A lane can decode one row ahead of the one it codes. Once it has decoded the
-last segment of row g, it can decode the first segments of row g+6 while it
-still codes row g. The start rule applies to both with their own row number,
-so the decode of row g+6 waits at column x until row g+5 has passed it. Only
-coding writes store entries, so decoding ahead never overwrites an entry
-that another row still has to read.
 
 Row jobs and segments
 ---------------------

@@ -132,15 +132,6 @@ A lane reports a failed segment (``seg_error_valid``) no later than the
 after every row with that source's slices is done, and it relies on the
 report having arrived by then.
 
-A lane works on at most two rows. It loads the next job into the second
-bank of its segment table as soon as its encode half has taken the current
-row, so the decode half can go on to the next row once it has decoded the
-last segment of the current one. The encode half takes the next row only
-after its current row has finished under the finish rule. A row is open from
-its first job word to its ``row_done``, and a lane does not take the first
-word of a job while three of its rows are open, because the top level counts
-at most three.
-
 Syntax buffer record
 --------------------
 

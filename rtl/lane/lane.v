@@ -1,10 +1,9 @@
 // One rewrite lane. It takes a row job, walks its segments (source slices are
 // fetched from SDRAM and decoded, gaps and failed parts become filler records),
 // and passes the records through the syntax buffer to the encode half, which
-// codes the mosaic row's slice. Jobs load into two banks, so the walker can
-// start the next row while the encode half still codes the current one. Top
-// entries come from the previous lane's store under the wavefront rule, and
-// each coded macroblock's entry goes to this lane's own store for the next lane.
+// codes the mosaic row's slice. Top entries come from the previous lane's
+// store under the wavefront rule, and each coded macroblock's entry goes to
+// this lane's own store for the next lane.
 `ifndef DEC_TABLE_DIR
 `define DEC_TABLE_DIR "rtl/gen/"
 `endif
@@ -69,16 +68,13 @@ module lane #(
     wire         frag_slice_sent;
     wire [143:0] top_word0;
 
-    // Job words. J_RUN holds a loaded job until the encode half takes it, and
-    // the next job then loads into the other bank.
+    // Job words
     localparam J_IDLE    = 2'd0;
     localparam J_HEADER  = 2'd1;
     localparam J_SEGMENT = 2'd2;
     localparam J_RUN     = 2'd3;
 
     reg  [1:0]  job_state;
-    reg         job_bank;
-    reg  [1:0]  rows_open;
     reg  [31:0] row_g;
     reg  [7:0]  row_y;
     reg         row_mosaic;
@@ -92,27 +88,22 @@ module lane #(
     reg  [7:0]  row_width;
     reg         row_finished;
 
-    // Segment table in block RAM, two banks of four words a segment (segment
-    // word low and high, parameter words 0 and 1). The entry side keeps its
-    // own small copies of source, tile top and end column, and the failing
-    // column.
+    // Segment table in block RAM, four words a segment (segment word low and
+    // high, parameter words 0 and 1). The entry side keeps its own small
+    // copies of source, tile top and end column, and the failing column.
     (* no_rw_check *)
-    reg  [31:0] segment_table  [0:127];
-    reg  [12:0] segment_side   [0:31];
-    reg  [7:0]  segment_failed [0:31];
+    reg  [31:0] segment_table  [0:63];
+    reg  [12:0] segment_side   [0:15];
+    reg  [7:0]  segment_failed [0:15];
 
-    // A job is refused while three rows are open, so that the top level's
-    // two-bit count of open jobs never wraps. A row stays open until its
-    // last fragment has gone, which can be after the encode half took the
-    // next row.
-    assign job_ready = !rst && job_state != J_RUN && !(job_state == J_IDLE && rows_open == 2'd3);
+    assign job_ready = !rst && (job_state != J_RUN);
     wire   job_take = job_valid && job_ready;
 
     always @(posedge clk) begin
         if (job_take && job_state == J_SEGMENT) begin
-            segment_table[{job_bank, load_segment, load_word}] <= job_data;
+            segment_table[{load_segment, load_word}] <= job_data;
             if (load_word == 2'd0)
-                segment_side[{job_bank, load_segment}] <= {job_data[21:18], job_data[22], job_data[7:0] + job_data[15:8]};
+                segment_side[load_segment] <= {job_data[21:18], job_data[22], job_data[7:0] + job_data[15:8]};
         end
     end
 
@@ -126,11 +117,6 @@ module lane #(
     localparam W_LOAD   = 3'd6;
 
     reg  [2:0]  walk_state;
-    reg  [31:0] walk_g;
-    reg         walk_bank;
-    reg         walk_intra;
-    reg  [3:0]  walk_total;
-    reg         pending_walked;
     reg  [3:0]  walk_segment;
     reg  [7:0]  fill_x;
     reg  [7:0]  fill_end;
@@ -153,13 +139,14 @@ module lane #(
     wire [16:0] walk_length = walk_word[63:47];
 
     always @(posedge clk)
-        table_word <= segment_table[{walk_bank, walk_segment, table_step[1:0]}];
+        table_word <= segment_table[{walk_segment, table_step[1:0]}];
 
-    // The walker writes "no failure" as it starts a segment and the failing
-    // column when it ends early, so the job intake never shares this port.
+    // One write port: the job sets "no failure", the walker a failing column.
     always @(posedge clk) begin
-        if (failed_write)
-            segment_failed[{walk_bank, walk_segment}] <= failed_x;
+        if (job_take && job_state == J_SEGMENT && load_word == 2'd0)
+            segment_failed[load_segment] <= 8'hFF;
+        else if (failed_write)
+            segment_failed[walk_segment] <= failed_x;
     end
 
     // Decode half
@@ -250,7 +237,6 @@ module lane #(
             qp_known        <= 1'b0;
             first_segment   <= 1'b0;
             segment_ended   <= 1'b0;
-            pending_walked  <= 1'b0;
         end else begin
             failed_write    <= 1'b0;
             seg_error_valid <= 1'b0;
@@ -267,9 +253,15 @@ module lane #(
                 end
             end
             if (job_take && job_last)
-                pending_walked <= 1'b0;
+                qp_known <= 1'b0;
 
             case (walk_state)
+                W_IDLE: if (job_state == J_RUN && !row_finished) begin
+                    walk_segment <= 4'd0;
+                    table_step   <= 3'd0;
+                    walk_state   <= W_LOAD;
+                end
+
                 // the table answers a cycle after the address
                 W_LOAD: begin
                     table_step <= table_step + 3'd1;
@@ -286,11 +278,9 @@ module lane #(
                 end
 
                 W_START: begin
-                    failed_write <= 1'b1;
-                    failed_x     <= 8'hFF;
-                    fill_x       <= walk_x0;
-                    fill_end     <= walk_x0 + walk_width;
-                    fill_intra   <= walk_kind == 2'd2 || walk_no_reference || walk_intra;
+                    fill_x     <= walk_x0;
+                    fill_end   <= walk_x0 + walk_width;
+                    fill_intra <= walk_kind == 2'd2 || walk_no_reference || row_intra;
                     if (walk_kind == 2'd0) begin
                         seg_valid     <= 1'b1;
                         command_valid <= 1'b1;
@@ -337,7 +327,7 @@ module lane #(
                         if (ended_count != walk_width) begin
                             failed_write <= 1'b1;
                             failed_x     <= walk_x0 + ended_count;
-                            fill_intra   <= walk_no_reference || walk_intra;
+                            fill_intra   <= walk_no_reference || row_intra;
                         end
                         if (ended_error) begin
                             seg_error_valid  <= 1'b1;
@@ -356,21 +346,10 @@ module lane #(
                 W_NEXT: begin
                     walk_segment <= walk_segment + 4'd1;
                     table_step   <= 3'd0;
-                    walk_state   <= (walk_segment == walk_total) ? W_WAIT : W_LOAD;
+                    walk_state   <= (walk_segment == segment_total) ? W_WAIT : W_LOAD;
                 end
 
-                // W_IDLE and W_WAIT: the next row once it has loaded
-                default: if (job_state == J_RUN && !pending_walked) begin
-                    pending_walked <= 1'b1;
-                    walk_g         <= row_g;
-                    walk_bank      <= job_bank;
-                    walk_intra     <= row_intra;
-                    walk_total     <= segment_total;
-                    qp_known       <= 1'b0;
-                    walk_segment   <= 4'd0;
-                    table_step     <= 3'd0;
-                    walk_state     <= W_LOAD;
-                end
+                default: if (row_finished) walk_state <= W_IDLE;
             endcase
         end
     end
@@ -411,46 +390,17 @@ module lane #(
 
     // Job intake and row sequence
     reg          encode_started;
-
-    // The encode half takes the loaded row once the walker has started it
-    // and knows its slice QP, once the encode half's own row has finished
-    // under the finish rule, and once that row's last fragment has closed.
-    wire         fragment_closing;
-    wire         encode_free  = !encode_started || (row_finished && progress_x[8] && !fragment_closing);
-    wire         encode_start = job_state == J_RUN && pending_walked && qp_known && encode_free && !enc_row_valid;
-    wire         encode_take  = enc_row_valid && enc_row_ready;
-
-    // The walker is past the encode half's row once it waits or walks the
-    // row after it.
-    wire         walker_past  = walk_state == W_WAIT || (job_state == J_RUN && pending_walked);
-
-    always @(posedge clk) begin
-        if (rst)
-            rows_open <= 2'd0;
-        else
-            rows_open <= rows_open + {1'b0, job_take && job_state == J_IDLE} - {1'b0, row_done};
-    end
+    reg          fragment_start;
 
     always @(posedge clk) begin
         if (rst) begin
             job_state      <= J_IDLE;
-            job_bank       <= 1'b0;
             enc_row_valid  <= 1'b0;
             encode_started <= 1'b0;
             row_finished   <= 1'b0;
+            fragment_start <= 1'b0;
         end else begin
-            if (encode_start) begin
-                enc_row_valid  <= 1'b1;
-                encode_started <= 1'b1;
-                row_finished   <= 1'b0;
-            end
-            if (encode_take)
-                enc_row_valid <= 1'b0;
-            // the row is done when every macroblock is coded and every
-            // byte has left the encode half
-            if (encode_started && !enc_row_valid && enc_idle && walker_past && !row_finished)
-                row_finished <= 1'b1;
-
+            fragment_start <= 1'b0;
             case (job_state)
                 J_IDLE: if (job_take) begin
                     row_g      <= job_data;
@@ -477,13 +427,27 @@ module lane #(
                         row_width <= job_data[7:0] + job_data[15:8];
                     if (load_word == 2'd3)
                         load_segment <= load_segment + 4'd1;
-                    if (job_last)
-                        job_state <= J_RUN;
+                    if (job_last) begin
+                        encode_started <= 1'b0;
+                        row_finished   <= 1'b0;
+                        fragment_start <= 1'b1;
+                        job_state      <= J_RUN;
+                    end
                 end
 
-                default: if (encode_take) begin
-                    job_bank  <= !job_bank;
-                    job_state <= J_IDLE;
+                default: begin
+                    if (!encode_started && qp_known && enc_row_ready) begin
+                        enc_row_valid  <= 1'b1;
+                        encode_started <= 1'b1;
+                    end
+                    if (enc_row_valid && enc_row_ready)
+                        enc_row_valid <= 1'b0;
+                    // the row is done when every macroblock is coded and every
+                    // byte has left the encode half
+                    if (encode_started && !enc_row_valid && enc_idle && walk_state == W_WAIT && !row_finished)
+                        row_finished <= 1'b1;
+                    if (row_finished && walk_state == W_IDLE && progress_x[8])
+                        job_state <= J_IDLE;
                 end
             endcase
         end
@@ -491,31 +455,25 @@ module lane #(
 
     // Top entries from the previous lane's store, under the wavefront rule:
     // row g may read column x once row g-1 has finished it, and a finished
-    // row (or any later row) counts as past every column. The walker can be
-    // a row ahead of the encode half, so each half is gated on its own row
-    // (walk_g and progress_row).
+    // row (or any later row) counts as past every column.
     reg  [31:0]  gate_row;
     reg  [8:0]   gate_x;
-    // gate_row - g is -1 while the previous lane is on row g-1, and from 0
+    // gate_row - row_g is -1 while the previous lane is on row g-1, and from 0
     // up once it has moved past it.
-    wire [31:0]  decode_lead = gate_row - walk_g;
-    wire [31:0]  encode_lead = gate_row - progress_row;
-
-    function gate_later;
-        input [31:0] lead;
-        gate_later = !lead[31] && !(&lead[30:0]);
-    endfunction
+    wire [31:0]  row_lead = gate_row - row_g;
+    wire         lead_ones = &row_lead[30:0];
+    wire         gate_same = row_lead[31] && lead_ones;
+    wire         gate_later = !row_lead[31] && !lead_ones;
 
     function gate_open;
-        input [31:0] lead;
-        input [7:0]  x;
-        gate_open = gate_later(lead) || (&lead && gate_x > {1'b0, x});
+        input [7:0] x;
+        gate_open = gate_later || (gate_same && gate_x > {1'b0, x});
     endfunction
 
     // A row counts as finished only when its own columns are written and
     // row g-1 has finished too. Otherwise a narrow row would let a later
     // lane overwrite entries that a wider row above still has to read.
-    wire         previous_finished = gate_later(encode_lead) || (&encode_lead && gate_x[8]);
+    wire         previous_finished = gate_later || (gate_same && gate_x[8]);
 
     localparam T_IDLE    = 3'd0;
     localparam T_DECODE  = 3'd1;
@@ -555,11 +513,11 @@ module lane #(
 
             case (top_state)
                 T_IDLE: begin
-                    if (dec_top_req && !dec_top_valid && gate_open(decode_lead, dec_top_x)) begin
+                    if (dec_top_req && !dec_top_valid && job_state == J_RUN && gate_open(dec_top_x)) begin
                         store_rd_addr  <= {dec_top_x, 1'b0};
                         dec_top_column <= dec_top_x;
                         top_state      <= T_DECODE;
-                    end else if (enc_top_pending && gate_open(encode_lead, enc_top_column)) begin
+                    end else if (enc_top_pending && job_state == J_RUN && gate_open(enc_top_column)) begin
                         store_rd_addr <= {enc_top_column, 1'b0};
                         top_state     <= T_ENCODE0;
                     end
@@ -589,8 +547,6 @@ module lane #(
     end
 
     // Entries into this lane's store, with the fields the lane knows
-    reg          entry_bank;
-    reg  [7:0]   entry_width;
     reg  [3:0]   entry_segment;
     reg          entry_second;
     reg  [143:0] entry_word1;
@@ -603,8 +559,8 @@ module lane #(
 
     // Entries come in column order, so the segment moves on after its last
     // column and one read port serves each copy.
-    wire [12:0]  entry_side = segment_side[{entry_bank, entry_segment}];
-    wire [7:0]   entry_failed_x = segment_failed[{entry_bank, entry_segment}];
+    wire [12:0]  entry_side = segment_side[entry_segment];
+    wire [7:0]   entry_failed_x = segment_failed[entry_segment];
 
     row_store store (
         .clk(clk),
@@ -624,11 +580,9 @@ module lane #(
         end else begin
             store_write <= 1'b0;
             row_done    <= 1'b0;
-            if (encode_start) begin
+            if (fragment_start) begin
                 progress_row  <= row_g;
                 progress_x    <= 9'd0;
-                entry_bank    <= job_bank;
-                entry_width   <= row_width;
                 entry_segment <= 4'd0;
                 columns_done  <= 1'b0;
             end
@@ -657,7 +611,7 @@ module lane #(
             if (progress_pending) begin
                 progress_pending <= 1'b0;
                 progress_x       <= {1'b0, entry_column} + 9'd1;
-                if (entry_column + 8'd1 == entry_width)
+                if (entry_column + 8'd1 == row_width)
                     columns_done <= 1'b1;
             end
             if (columns_done && !progress_x[8] && previous_finished)
@@ -670,13 +624,13 @@ module lane #(
     // Fragments
     lane_fragment fragment (
         .clk(clk), .rst(rst),
-        .row_start(encode_take), .row_mosaic(row_mosaic), .row_nal_type(row_idr ? 5'd5 : 5'd1),
+        .row_start(fragment_start), .row_mosaic(row_mosaic), .row_nal_type(row_idr ? 5'd5 : 5'd1),
         .row_y(row_y), .row_picture(row_picture),
         .byte_valid(enc_byte_valid), .byte_ready(enc_byte_ready), .byte_data(enc_byte_data),
         .byte_last(enc_byte_last),
         .frag0_valid(frag0_valid), .frag0_ready(frag0_ready), .frag0_data(frag0_data), .frag0_last(frag0_last),
         .frag1_valid(frag1_valid), .frag1_ready(frag1_ready), .frag1_data(frag1_data), .frag1_last(frag1_last),
-        .slice_sent(frag_slice_sent), .closing(fragment_closing)
+        .slice_sent(frag_slice_sent)
     );
 
 endmodule

@@ -27,8 +27,7 @@ module lane_fragment (
     output wire [31:0] frag1_data,
     output wire        frag1_last,
 
-    output reg         slice_sent,
-    output wire        closing
+    output reg         slice_sent
 );
 
     localparam PAYLOAD_BYTES = 11'd1400;
@@ -54,9 +53,6 @@ module lane_fragment (
     reg  [1:0]  half_last;
     reg  [8:0]  half_words [0:1];
 
-    // The header words read the slice fields until the last step, so a new
-    // row must not start while a fragment closes.
-    assign closing    = header_step != 3'd0;
     assign byte_ready = !rst && header_step == 3'd0 && !half_full[write_half];
     wire   take = byte_valid && byte_ready;
     wire   close = take && (byte_last || payload + 11'd1 == PAYLOAD_BYTES);

@@ -99,11 +99,6 @@ module tb_lane;
                 .ev_bin(ev_bin[k])
             );
 
-            // first cycle of a walk that starts while the encode half still
-            // codes the lane's previous row
-            wire walk_ahead = unit.walk_state == 3'd6 && unit.table_step == 3'd0 && unit.walk_segment == 4'd0 &&
-                              unit.encode_started && !unit.row_finished && unit.walk_g != progress_row[k*32 +: 32];
-
             // Job feeder
             reg  [32:0] jobs [0:65536];
             integer     job_count, job_sent;
@@ -319,23 +314,17 @@ module tb_lane;
         if (!rst) begin
             // reads: the cycle in which the owner's RAM takes the address
             if (lanes[0].unit.top_state == 3'd1 || lanes[0].unit.top_state == 3'd2 || lanes[0].unit.top_state == 3'd3)
-                check_read(0, lanes[0].unit.top_state, lanes[0].unit.store_rd_addr,
-                           lanes[0].unit.top_state == 3'd1 ? lanes[0].unit.walk_g : progress_row[0*32 +: 32]);
+                check_read(0, lanes[0].unit.top_state, lanes[0].unit.store_rd_addr, lanes[0].unit.row_g);
             if (lanes[1].unit.top_state == 3'd1 || lanes[1].unit.top_state == 3'd2 || lanes[1].unit.top_state == 3'd3)
-                check_read(1, lanes[1].unit.top_state, lanes[1].unit.store_rd_addr,
-                           lanes[1].unit.top_state == 3'd1 ? lanes[1].unit.walk_g : progress_row[1*32 +: 32]);
+                check_read(1, lanes[1].unit.top_state, lanes[1].unit.store_rd_addr, lanes[1].unit.row_g);
             if (lanes[2].unit.top_state == 3'd1 || lanes[2].unit.top_state == 3'd2 || lanes[2].unit.top_state == 3'd3)
-                check_read(2, lanes[2].unit.top_state, lanes[2].unit.store_rd_addr,
-                           lanes[2].unit.top_state == 3'd1 ? lanes[2].unit.walk_g : progress_row[2*32 +: 32]);
+                check_read(2, lanes[2].unit.top_state, lanes[2].unit.store_rd_addr, lanes[2].unit.row_g);
             if (lanes[3].unit.top_state == 3'd1 || lanes[3].unit.top_state == 3'd2 || lanes[3].unit.top_state == 3'd3)
-                check_read(3, lanes[3].unit.top_state, lanes[3].unit.store_rd_addr,
-                           lanes[3].unit.top_state == 3'd1 ? lanes[3].unit.walk_g : progress_row[3*32 +: 32]);
+                check_read(3, lanes[3].unit.top_state, lanes[3].unit.store_rd_addr, lanes[3].unit.row_g);
             if (lanes[4].unit.top_state == 3'd1 || lanes[4].unit.top_state == 3'd2 || lanes[4].unit.top_state == 3'd3)
-                check_read(4, lanes[4].unit.top_state, lanes[4].unit.store_rd_addr,
-                           lanes[4].unit.top_state == 3'd1 ? lanes[4].unit.walk_g : progress_row[4*32 +: 32]);
+                check_read(4, lanes[4].unit.top_state, lanes[4].unit.store_rd_addr, lanes[4].unit.row_g);
             if (lanes[5].unit.top_state == 3'd1 || lanes[5].unit.top_state == 3'd2 || lanes[5].unit.top_state == 3'd3)
-                check_read(5, lanes[5].unit.top_state, lanes[5].unit.store_rd_addr,
-                           lanes[5].unit.top_state == 3'd1 ? lanes[5].unit.walk_g : progress_row[5*32 +: 32]);
+                check_read(5, lanes[5].unit.top_state, lanes[5].unit.store_rd_addr, lanes[5].unit.row_g);
 
             check_write(0, lanes[0].unit.store_write, lanes[0].unit.store_address, progress_row[0*32 +: 32]);
             check_write(1, lanes[1].unit.store_write, lanes[1].unit.store_address, progress_row[1*32 +: 32]);
@@ -370,14 +359,6 @@ module tb_lane;
             end
         end
     endtask
-
-    // rows whose walk started early
-    integer overlaps;
-    initial overlaps = 0;
-    always @(posedge clk)
-        if (!rst)
-            overlaps = overlaps + lanes[0].walk_ahead + lanes[1].walk_ahead + lanes[2].walk_ahead
-                     + lanes[3].walk_ahead + lanes[4].walk_ahead + lanes[5].walk_ahead;
 
     // cycles in which an encode-half top request waits for the row above
     integer gate_waits;
@@ -491,10 +472,6 @@ module tb_lane;
             $display("FAIL: no store accesses checked");
             failed = failed + 1;
         end
-        if (overlaps == 0) begin
-            $display("FAIL: no lane started a row while its encode half coded the row before");
-            failed = failed + 1;
-        end
         if (finish_waits < FINISH_WAIT) begin
             $display("FAIL: %0d lane cycles holding written columns, expected at least %0d",
                      finish_waits, FINISH_WAIT);
@@ -503,7 +480,6 @@ module tb_lane;
         $display("lanes: %0d slices in %0d cycles, %0d store accesses checked, %0d lane cycles waiting at the gate",
                  slices_seen, cycles, order_checks, gate_waits);
         $display("lanes: %0d lane cycles holding written columns for the row above", finish_waits);
-        $display("lanes: %0d rows started while the encode half coded the row before", overlaps);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1);

@@ -212,3 +212,34 @@ Writing both cases with the model takes about 3 minutes more when
 * The report reads lane internals (decode phase, walker and job state), so
   a rework of the lanes that renames them will stop the testbench from
   building until the names in tb/top/tb_gateway.v follow.
+
+## Row overlap, measured and reverted (42a9cc4)
+
+The lane's tail was the largest loss, so a lane was built that takes its
+next row job while the encode half finishes the current row: two job banks,
+the walker decoding the next row as soon as the last segment of the current
+one is decoded, and the encode half taking that row once its own has
+finished. The same command on the tree of `936ef6c` with and without it:
+
+| Picture | Efficiency before | Efficiency with overlap | Tail | Buffer | Wavefront |
+|---|---|---|---|---|---|
+| mixed 0 (IDR) | 0.884 | 0.896 | 0.055 -> 0 | 0.000 -> 0.027 | 0.016 -> 0.028 |
+| mixed 1 (P) | 0.831 | 0.846 | 0.059 -> 0 | 0.012 -> 0.041 | 0.054 -> 0.064 |
+| mixed 2 (P) | 0.836 | 0.851 | 0.060 -> 0 | 0.012 -> 0.044 | 0.048 -> 0.057 |
+| mixed 3 (P) | 0.842 | 0.853 | 0.061 -> 0 | 0.012 -> 0.046 | 0.040 -> 0.052 |
+| intra 0, 1, 2 | 0.866, 0.878, 0.873 | 0.876, 0.887, 0.882 | about 0.055 -> 0 | up to 0.020-0.033 | up 0.012-0.016 |
+
+rate_mixed as a run went from 0.848 to 0.861 and rate_intra from 0.872 to
+0.881, and port B matched the model in both. Most of the tail became
+syntax-buffer and wavefront waits, so at this load the encode half is the
+slower half once the decode half no longer idles. The first P picture still
+misses 0.85.
+
+The lane grew by 99 cells (short adders in LUTs), and alone at 120 MHz it
+fell from 97.2, 95.6, 93.7, 94.9, 95.5 MHz to 92.9, 93.9, 88.6, 90.8, 91.7
+MHz on seeds 1 to 5, with the critical path inside the unchanged decode
+half in every run. The change was reverted (02f0cfe), because the wavefront
+model in formal/ and the review's R1 argument cover a decode half that stays
+within its own row, not one that reads the store for the lane's next row,
+and neither was redone. The rate runs were not repeated on the newer decode
+loops.

@@ -1,7 +1,7 @@
 // Value datapath of the decode lane, one cycle behind the bins.
 // It turns each decoded bin into syntax values, keeps the left and top
 // neighbor data of the source view and writes the macroblock's syntax buffer
-// record into a small output queue. The header word's slot is reserved at
+// record into a block RAM queue. The header word's slot is reserved at
 // macroblock start and filled once the QP is known. Motion vectors are
 // predicted one partition after another into slots reserved when the
 // macroblock type is known, and a record's last word leaves only once the
@@ -56,7 +56,7 @@ module dec_values #(
     input  wire                   dp_bin,
 
     // status
-    output reg                    error,
+    output wire                   error,
     output reg                    mb_done,
     output reg                    slice_end,
     input  wire                   commit_final,
@@ -107,6 +107,12 @@ module dec_values #(
     // least one cycle after its last bin and words leave one behind the newest.
     wire       bin_ok = dp_valid && !error;
 
+    // A vector out of range sets a flag of its own, which keeps the sum off
+    // the longer enable path of the other errors.
+    reg        syntax_error;
+    reg        vector_error;
+    assign     error = syntax_error || vector_error;
+
     function [3:0] raster;
         input [3:0] block;
         raster = {block[3], block[1], block[2], block[0]};
@@ -133,8 +139,6 @@ module dec_values #(
     reg          qp_delta_nonzero;
     reg  [1:0]   chroma_mode;
     reg  [1:0]   i16_mode;
-    reg  [15:0]  row_modes;
-    reg  [15:0]  column_modes;
     reg  [31:0]  mode_words;
     reg  [2:0]   rem;
     reg  [7:0]   part_ref;
@@ -144,7 +148,7 @@ module dec_values #(
     reg  [16:0]  magnitude;
     reg  [5:0]   amvd_x;
     reg  [17:0]  mvd_x;
-    reg  [35:0]  part_mvd [0:3];
+    (* ram_style = "block" *) reg  [35:0]  part_mvd [0:3];
     reg  [2:0]   mvd_count;
     reg  [15:0]  cbf_raster;
     reg          cbf_dc;
@@ -157,6 +161,7 @@ module dec_values #(
     reg  [7:0]   x;
     reg          last_mb;
     reg  [23:0]  bin_total;
+    reg          over_limit;
 
     // left neighbor, from the previous macroblock of the segment
     reg  [2:0]   left_kind;
@@ -261,34 +266,44 @@ module dec_values #(
     // intra 4x4 modes
     wire [3:0] predicted_mode;
 
+    wire [3:0] mode_now;
+    wire       mode_write;
+
     intra_mode_predict mode_predictor (
+        .clk(clk),
+        .start(mb_start),
+        .left_i4x4(left_kind == MB_I4X4),
+        .top_modes(top_entry[25:10]),
+        .write(mode_write),
+        .mode(mode_now),
         .block(blk),
         .left_avail(have_left),
         .top_avail(have_top),
-        .row_modes(row_modes),
-        .column_modes(column_modes),
         .predicted(predicted_mode)
     );
 
     wire [3:0] rem_full = {1'b0, b, rem[1:0]};
-    wire [3:0] mode_now = (elem == E_PREV) ? predicted_mode
+    assign     mode_now = (elem == E_PREV) ? predicted_mode
                         : (rem_full < predicted_mode) ? rem_full : rem_full + 4'd1;
     wire       mode_final = (elem == E_PREV && b) || (elem == E_REM && k == 6'd2);
+    assign     mode_write = !rst && !seg_start && bin_ok && mode_final;
 
     // Magnitude of an mvd or a level. The two never overlap, so they share
     // one register and one adder. A prefix bin counts up from k, and a suffix
-    // bin adds b << sk, or b << (sk - 1) past the first suffix part.
+    // bin adds b << sk, or b << (sk - 1) past the first suffix part. The sign
+    // bin of either uses the same adder to negate the magnitude.
     wire        mvd_prefix = elem == E_MVD;
     wire        level_prefix = elem == E_LVL;
-    wire [16:0] magnitude_base = (mvd_prefix || level_prefix) ? {11'd0, k} : magnitude;
+    wire        sign_bin = elem == E_LVL_SIGN || elem == E_MVD_SIGN;
+    wire [16:0] magnitude_base = (mvd_prefix || level_prefix) ? {11'd0, k}
+                               : magnitude ^ {17{sign_bin && b}};
     wire        step_bit = level_prefix || b;
     wire [3:0]  step_shift = level_prefix ? {3'd0, b && k == 6'd13}
-                           : mvd_prefix ? 4'd0 : sph ? sk - 4'd1 : sk;
+                           : (mvd_prefix || sign_bin) ? 4'd0 : sph ? sk - 4'd1 : sk;
     wire [16:0] magnitude_step = magnitude_base + ({16'd0, step_bit} << step_shift);
     wire        mvd_final = (elem == E_MVD && k == 6'd0 && !b) || elem == E_MVD_SIGN;
-    wire [16:0] magnitude_final = (elem == E_MVD) ? 17'd0 : magnitude;
-    // sign and magnitude, negated only where the vector is summed
-    wire [17:0] mvd_value = {elem == E_MVD_SIGN && b, magnitude_final};
+    // a sign bin comes only after a nonzero magnitude
+    wire [17:0] mvd_value = (elem == E_MVD) ? 18'd0 : {elem == E_MVD_SIGN && b, magnitude_step};
     wire [5:0]  amvd_held = (magnitude[16:6] != 11'd0) ? 6'd63 : magnitude[5:0];
     wire [5:0]  amvd_now = (elem == E_MVD) ? 6'd0 : amvd_held;
     wire [1:0]  class2_x = mvd_class(mvd_left[17:12], amvd_now);
@@ -325,14 +340,14 @@ module dec_values #(
                 E_MVD_SUF: bin_error = magnitude_step[16] || (magnitude_step[15] && magnitude_step[14:0] != 15'd0);
                 E_QPD: bin_error = b && k == 6'd52;
                 E_LVL_SUF: bin_error = magnitude_step[15];
-                E_EOS: bin_error = (b != last_mb) || bin_total > bin_limit;
+                E_EOS: bin_error = (b != last_mb) || over_limit;
                 default: ;
             endcase
         end
     end
 
     // output queue
-    reg  [31:0] queue [0:31];
+    (* ram_style = "block", no_rw_check *) reg  [31:0] queue [0:31];
     reg         queue_last [0:31];
     reg  [5:0]  write_pointer;
     reg  [5:0]  read_pointer;
@@ -344,7 +359,7 @@ module dec_values #(
     reg         mode_pending;
 
     assign rec_valid = read_pointer != commit_pointer;
-    assign rec_data = queue[read_pointer[4:0]];
+
     assign rec_last = queue_last[read_pointer[4:0]];
     // registered, so the threshold leaves room for the words of the cycle after
     wire [5:0] queue_used = write_pointer - read_pointer;
@@ -403,12 +418,26 @@ module dec_values #(
                 end
                 E_LVL_SIGN: begin
                     word_write = 1'b1;
-                    word_data = {(magnitude[15:0] ^ {16{b}}) + {15'd0, b}, 12'd0, top_position};
+                    word_data = {magnitude_step[15:0], 12'd0, top_position};
                 end
                 default: ;
             endcase
         end
     end
+
+    // The block RAM is read at the address the read pointer moves to. A
+    // header word becomes visible at the edge that writes it, so when that
+    // edge also reads its slot the word is taken from a register instead.
+    wire [4:0] read_next = read_pointer[4:0] + {4'd0, rec_valid && rec_ready};
+    reg [31:0] queue_word;
+    reg [31:0] header_copy;
+    reg        header_bypass;
+    always @(posedge clk) begin
+        queue_word <= queue[read_next];
+        header_copy <= word_data;
+        header_bypass <= word_write && word_in_slot && header_slot[4:0] == read_next;
+    end
+    assign rec_data = header_bypass ? header_copy : queue_word;
 
     // motion vectors, one partition after another
     localparam [2:0] MV_IDLE = 3'd0, MV_WAIT = 3'd1, MV_PREDICT = 3'd2, MV_STORE = 3'd3,
@@ -421,77 +450,21 @@ module dec_values #(
     wire [13:0] mvp_x;
     wire [11:0] mvp_y;
 
-    // Neighbors of the partitions. The top macroblock's bottom blocks and the
-    // top-left block are taken at macroblock start, and the vectors stored so
-    // far are kept newest first. The left macroblock's right column stays in
-    // the left_* registers until this macroblock ends.
+    // Neighbors A, B and C of the partition in flight sit in three registers
+    // that move on as each vector is stored. B and C may trade places, because
+    // the median and the single-match rule treat them alike and the direction
+    // rules of 16x8 and 8x16 look only at A and B.
     localparam [29:0] NONE = {1'b0, 3'b111, 26'd0};
 
-    reg  [29:0] top_left_block;
+    reg  [29:0] neighbor_a;
+    reg  [29:0] neighbor_b;
+    reg  [29:0] neighbor_c;
     reg  [29:0] top_right_block;
-    reg  [29:0] corner_block;
-    reg  [28:0] stored_0;
-    reg  [28:0] stored_1;
-    reg  [28:0] stored_2;
-
-    function [29:0] entry_block;
-        input         avail;
-        input [143:0] entry;
-        input         right;
-        begin
-            if (!avail)
-                entry_block = NONE;
-            else if (entry[4])
-                entry_block = {1'b1, 3'b111, 26'd0};
-            else if (right)
-                entry_block = {1'b1, 1'b0, entry[48:47], entry[100:75]};
-            else
-                entry_block = {1'b1, 1'b0, entry[46:45], entry[74:49]};
-        end
-    endfunction
 
     // absMvdComp of the bottom row and the right column, from the newest
     // partitions, {y, x} per 8x8 block
     wire [23:0] amvd_bottom = {amvd_0, (kind == MB_P16X16 || kind == MB_P16X8) ? amvd_0 : amvd_1};
     wire [23:0] amvd_right = {amvd_0, (kind == MB_P16X8) ? amvd_1 : (kind == MB_P8X8) ? amvd_2 : amvd_0};
-
-    wire [29:0] left_top_block = have_left ? {1'b1, left_top_ref, left_top_mv} : NONE;
-    wire [29:0] left_bottom_block = have_left ? {1'b1, left_bottom_ref, left_bottom_mv} : NONE;
-
-    // A, B and C of the partition in flight. B and C trade places where
-    // the predictor treats them alike, which keeps these multiplexers small.
-    reg  [29:0] neighbor_a;
-    reg  [29:0] neighbor_b;
-    reg  [29:0] neighbor_c;
-    always @* begin
-        neighbor_a = left_top_block;
-        neighbor_b = top_left_block;
-        neighbor_c = corner_block;
-        case ({kind, mv_part})
-            {MB_P16X8, 2'd1}: begin
-                neighbor_a = left_bottom_block;
-                neighbor_b = left_top_block;
-                neighbor_c = {1'b1, stored_0};
-            end
-            {MB_P8X16, 2'd0}, {MB_P8X8, 2'd0}:
-                neighbor_c = top_right_block;
-            {MB_P8X16, 2'd1}, {MB_P8X8, 2'd1}: begin
-                neighbor_a = {1'b1, stored_0};
-                neighbor_c = top_right_block;
-            end
-            {MB_P8X8, 2'd2}: begin
-                neighbor_a = left_bottom_block;
-                neighbor_b = {1'b1, stored_1};
-                neighbor_c = {1'b1, stored_0};
-            end
-            {MB_P8X8, 2'd3}: begin
-                neighbor_a = {1'b1, stored_0};
-                neighbor_b = {1'b1, stored_1};
-                neighbor_c = {1'b1, stored_2};
-            end
-            default: ;
-        endcase
-    end
 
     mv_predict mv_predictor (
         .clk(clk),
@@ -505,17 +478,18 @@ module dec_values #(
         .mvp_y(mvp_y)
     );
 
-    // mvd of each partition until its vector is summed
+    // mvd of each partition until its vector is summed, read from block RAM
+    // at the edge before the vector is stored
     wire        mvd_store = !rst && !seg_start && bin_ok && mvd_final && comp;
-    always @(posedge clk)
+    reg  [35:0] mvd_pair;
+    always @(posedge clk) begin
         if (mvd_store)
             part_mvd[part] <= {mvd_value, mvd_x};
-    wire [35:0] mvd_pair = part_mvd[mv_part];
+        mvd_pair <= part_mvd[mv_part];
+    end
 
-    wire [17:0] mv_x_sum = {{4{mvp_x[13]}}, mvp_x} + ({18{mvd_pair[17]}} ^ {1'b0, mvd_pair[16:0]})
-                         + {17'd0, mvd_pair[17]};
-    wire [17:0] mv_y_sum = {{6{mvp_y[11]}}, mvp_y} + ({18{mvd_pair[35]}} ^ {1'b0, mvd_pair[34:18]})
-                         + {17'd0, mvd_pair[35]};
+    wire [17:0] mv_x_sum = {{4{mvp_x[13]}}, mvp_x} + mvd_pair[17:0];
+    wire [17:0] mv_y_sum = {{6{mvp_y[11]}}, mvp_y} + mvd_pair[35:18];
     // in range when the bits above the field are copies of its sign
     wire        mv_bad = (mv_x_sum[17:13] != 5'd0 && mv_x_sum[17:13] != 5'h1f)
                       || (mv_y_sum[17:11] != 7'd0 && mv_y_sum[17:11] != 7'h7f);
@@ -524,11 +498,86 @@ module dec_values #(
     wire        slot_free = !word_write;
     wire        mv_write = (mv_phase == MV_STORE || mv_phase == MV_AMVD) && slot_free;
 
+    wire       record_end = end_pending && !mv_busy && !error && !force_error;
+    wire       final_end = final_pending && commit_final && !mv_busy && !error;
+
+    // Neighbor loads are written with the clearing cases first, so that they
+    // map onto the flip-flops' own synchronous set and reset.
+    wire        vector_store = mv_phase == MV_STORE && mv_write;
+    wire        split_store = vector_store && ((kind == MB_P16X8 && mv_part == 2'd0)
+                                               || (kind == MB_P8X8 && mv_part == 2'd1));
+    wire        right_load = bin_ok && elem == E_MBT_P2 && (k[0] ? !b : b);
+    wire        top_usable = top_avail && !top_entry[4];
+
+    // The right column goes to the left registers as its vectors are stored,
+    // after this macroblock's last read of the left ones.
+    wire        no_vectors = kind == MB_SKIP || missing;
+    wire        top_store = vector_store && mv_part == {1'b0, kind == MB_P8X16 || kind == MB_P8X8};
+    wire        bottom_store = vector_store && mv_part == mv_last;
+
+    always @(posedge clk) begin
+        if (record_end && no_vectors)
+            left_amvd <= 24'd0;
+        else if (record_end)
+            left_amvd <= amvd_right;
+
+        if (record_end && no_vectors) begin
+            left_top_ref <= {3{missing}};
+            left_top_mv <= 26'd0;
+        end else if (top_store) begin
+            left_top_ref <= mv_ref;
+            left_top_mv <= mv_now;
+        end
+
+        if (record_end && no_vectors) begin
+            left_bottom_ref <= {3{missing}};
+            left_bottom_mv <= 26'd0;
+        end else if (bottom_store) begin
+            left_bottom_ref <= mv_ref;
+            left_bottom_mv <= mv_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        if ((mb_start && !left_avail) || (split_store && !have_left))
+            neighbor_a <= NONE;
+        else if (mb_start)
+            neighbor_a <= {1'b1, left_top_ref, left_top_mv};
+        else if (split_store)
+            neighbor_a <= {1'b1, left_bottom_ref, left_bottom_mv};
+        else if (vector_store)
+            neighbor_a <= {1'b1, mv_ref, mv_now};
+
+        if (mb_start)
+            neighbor_b[29] <= top_avail;
+        else if (split_store)
+            neighbor_b[29] <= neighbor_a[29];
+        if (mb_start && !top_usable)
+            neighbor_b[28:0] <= NONE[28:0];
+        else if (mb_start)
+            neighbor_b[28:0] <= {1'b0, top_entry[46:45], top_entry[74:49]};
+        else if (split_store)
+            neighbor_b[28:0] <= neighbor_a[28:0];
+
+        // the corner is the previous macroblock's top right block
+        if (mb_start && !corner_avail)
+            neighbor_c <= NONE;
+        else if (mb_start || right_load)
+            neighbor_c <= top_right_block;
+        else if (split_store)
+            neighbor_c <= {1'b1, mv_ref, mv_now};
+
+        if (mb_start)
+            top_right_block[29] <= top_avail;
+        if (mb_start && !top_usable)
+            top_right_block[28:0] <= NONE[28:0];
+        else if (mb_start)
+            top_right_block[28:0] <= {1'b0, top_entry[48:47], top_entry[100:75]};
+    end
+
     // The last flags sit in a RAM of their own with one write port. A record
     // end never meets a word write, because the engine is stopped from the
     // end_of_slice_flag bin until the next macroblock starts.
-    wire       record_end = end_pending && !mv_busy && !error && !force_error;
-    wire       final_end = final_pending && commit_final && !mv_busy && !error;
     wire       last_write = !rst && !seg_start && (record_end || final_end || word_write || mv_write);
     wire [4:0] last_address = (record_end || final_end) ? write_pointer[4:0] - 5'd1
                             : word_write ? word_address[4:0] : vector_slot[4:0];
@@ -540,7 +589,8 @@ module dec_values #(
     // state
     always @(posedge clk) begin
         if (rst || seg_start) begin
-            error <= 1'b0;
+            syntax_error <= 1'b0;
+            vector_error <= 1'b0;
             mb_done <= 1'b0;
             slice_end <= 1'b0;
             write_pointer <= 6'd0;
@@ -554,6 +604,7 @@ module dec_values #(
             mb_count <= 8'd0;
             qp_delta_nonzero <= 1'b0;
             bin_total <= 24'd0;
+            over_limit <= 1'b0;
             left_kind <= MB_SKIP;
         end else begin
             mb_done <= 1'b0;
@@ -580,11 +631,18 @@ module dec_values #(
                     && !final_pending && !error && !force_error)
                 commit_pointer <= (word_write && !word_in_slot) ? write_pointer : write_pointer - 6'd1;
 
-            if (dp_valid)
+            // The limit holds for the whole segment, so passing it is seen
+            // as the count reaching it.
+            if (dp_valid) begin
                 bin_total <= bin_total + 24'd1;
+                if (bin_total == bin_limit)
+                    over_limit <= 1'b1;
+            end
 
-            if (bin_error || force_error || (mv_phase == MV_STORE && mv_write && mv_bad))
-                error <= 1'b1;
+            if (bin_error || force_error)
+                syntax_error <= 1'b1;
+            if (mv_phase == MV_STORE && mv_write && mv_bad)
+                vector_error <= 1'b1;
 
             // macroblock start
             if (mb_start) begin
@@ -597,16 +655,9 @@ module dec_values #(
                 last_mb <= mb_last;
                 have_left <= left_avail;
                 have_top <= top_avail;
-                top_left_block <= entry_block(top_avail, top_entry, 1'b0);
-                top_right_block <= entry_block(top_avail, top_entry, 1'b1);
-                corner_block <= entry_block(corner_avail, corner_entry, 1'b1);
                 kind <= MB_SKIP;
                 chroma_mode <= 2'd0;
                 i16_mode <= 2'd0;
-                // Blocks of macroblocks that are not I4x4 count as mode 2.
-                if (left_kind != MB_I4X4)
-                    row_modes <= {4{4'd2}};
-                column_modes <= top_entry[25:10];
                 part_ref <= 8'd0;
                 mvd_class2 <= 4'd0;
                 mvd_count <= 3'd0;
@@ -624,7 +675,6 @@ module dec_values #(
                 MV_PREDICT:
                     mv_phase <= MV_STORE;
                 MV_STORE: if (mv_write) begin
-                    {stored_2, stored_1, stored_0} <= {stored_1, stored_0, mv_ref, mv_now};
                     mv_part <= mv_part + 2'd1;
                     mv_phase <= (mv_part == mv_last) ? MV_AMVD : MV_WAIT;
                 end
@@ -648,22 +698,6 @@ module dec_values #(
                 left_cbf_dc <= cbf_dc;
                 left_cbf_cdc <= cbf_cdc;
                 left_cbf_cac <= {cbf_cac[7], cbf_cac[5], cbf_cac[3], cbf_cac[1]};
-                // The right column takes the newest vector at the bottom and
-                // the vector of the upper or right partition at the top.
-                if (kind == MB_SKIP || missing) begin
-                    left_top_ref <= missing ? 3'b111 : 3'b000;
-                    left_bottom_ref <= missing ? 3'b111 : 3'b000;
-                    left_top_mv <= 26'd0;
-                    left_bottom_mv <= 26'd0;
-                end else begin
-                    {left_bottom_ref, left_bottom_mv} <= stored_0;
-                    case (kind)
-                        MB_P16X8: {left_top_ref, left_top_mv} <= stored_1;
-                        MB_P8X8:  {left_top_ref, left_top_mv} <= stored_2;
-                        default:  {left_top_ref, left_top_mv} <= stored_0;
-                    endcase
-                end
-                left_amvd <= (kind == MB_SKIP || missing) ? 24'd0 : amvd_right;
             end
 
             if (final_end) begin
@@ -697,8 +731,6 @@ module dec_values #(
                         if (elem == E_REM)
                             rem[k[1:0]] <= b;
                         if (mode_final) begin
-                            row_modes[4*{blk[3], blk[1]} +: 4] <= mode_now;
-                            column_modes[4*{blk[2], blk[0]} +: 4] <= mode_now;
                             mode_words <= {mode_now, mode_words[31:4]};
                             mode_pending <= blk[2:0] == 3'd7;
                         end

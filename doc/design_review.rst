@@ -181,13 +181,15 @@ R8        the model test of every case's PPS tile map passes.
 R9        ``qp_seam`` passes in the model and at the top level (in CI).
 R10       out-of-context runs exist (runs/ooc_decode.md, runs/ooc_encode.md):
           the context RAMs hold the tables in 2 block RAMs per half, but the
-          decode half is far over its LUT estimate.
+          decode half is over its LUT estimate (5,712 cells against 2,400)
+          and misses 120 MHz alone.
 S1        schedule and parser row-limit tests pass, and the header unit's
           R(h) table matches the model for every height from 1 to 255
           (tb/header, row_limit). The lane does not yet enforce the
           per-slice bin limit, because the row job carries none.
-S2        scripts/check_crossings.py exists and was shown to fail on bad
-          input, but no routed whole design exists to run it on.
+S2        scripts/check_crossings.py was shown to fail on bad input and
+          passes on the routed whole design of full run 3 (116 crossings
+          against 31 plan rows, runs/full-run3.md).
 S3        the model case and the top-level case ``intra_row_fail`` pass (in
           CI). The top-level case first failed because the lane kept a failed
           segment's partial record; the syntax buffer now drops it.

@@ -151,3 +151,18 @@ RAM beside each context copy in several variants: 6,907 to 7,227 cells, but
 88 to 97 MHz over two seeds, mostly 88 to 94, because the late address then
 reaches four block RAMs. It was not kept. Neither loop reaches 120 MHz;
 the arithmetic path near 95 MHz limits both.
+
+## The loop and value datapath at 1ea9ce5
+
+Two more passes followed. `8cfd0f9` looks the residual and flag contexts up
+from a 107-bit state instead of carrying them, computes the LPS shift from
+rangeLPS inside the loop and sends terminate bins through context 0
+(lane_decode 6,934 -> 6,165 cells, 97.14 / 100.31 / 89.10 MHz on seeds 1
+to 3). `1ea9ce5` moves the value datapath's output queue and mvd store into
+block RAM (value datapath 1,876 -> 1,403 cells). With both, on the commands
+of flow/ooc.sh and seed 1 only:
+
+| Unit | Cells | Fmax at 120 MHz |
+|---|---|---|
+| lane_decode | 5,712 | 95.20 MHz |
+| lane | 9,955 | 98.03 MHz |

@@ -36,8 +36,20 @@ lane 2 over rows 19 to 59.
 | Crossings (scripts/check_crossings.py) | pass, 116 crossings against 31 plan rows |
 | check_pnr.py | fails on clk_lane and clk_sys |
 
-Logic and block RAM per unit against the estimates are in the README and
-runs/fit-3.md (`scripts/unit_utilization.py` on this netlist).
+Logic and block RAM per unit against the estimates, from
+`scripts/unit_utilization.py` on this netlist (LUT equivalents are LUT4 +
+2 x CCU2C + 4 x DPR16X4):
+
+| Unit | Count | LUT eq. each | Estimate each | EBR each | Estimate each |
+|---|---|---|---|---|---|
+| RGMII MACs, stream parser, FIFOs | 2 | 1,456 | 2,500 | 7.0 | 4.0 |
+| Slice header and parameter-set unit | 1 | 5,883 | 3,000 | 8 | 8 |
+| Arithmetic decode (lane_decode) | 6 | 5,522 | 2,400 | 4 | 4 |
+| Seam rewrite, encode, store, lane top | 6 | 4,077 | 3,200 | 13 | 10 |
+| SDRAM controller, source queues | 1 | 2,479 | 4,000 | 8 | 16 |
+| Mosaic assemblers and packetizers | 2 | 975 | 1,800 | 4 | 6 |
+| Host port, counters, register crossings | 1 | 1,366 | 1,500 | 5 | 2 |
+| Total | | 72,304 | 50,700 | 145 | 130 |
 
 ## Critical paths
 

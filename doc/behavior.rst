@@ -155,13 +155,24 @@ corrupt   4      turned corrupt while live; waits for intra
 mismatch  5      its SPS size differs from its tile
 ========  =====  ============================================================
 
-A source's picture N is shown when its picture header arrived before the
-picture turned late or corrupt, and either it is an intra picture
-(picture_kind 1 or 2), or the source is live and neither the mosaic picture is
-an IDR nor the source's tile changed. A waiting, late or corrupt source
-therefore rejoins at its next intra picture, and a live source whose reference
-is gone (IDR or tile change) goes to waiting until its next intra picture.
-Every source that is not shown gets the picture's filler over its whole tile.
+A source's picture N is shown when its picture header arrived in time, and
+either it is an intra picture (picture_kind 1 or 2), or the source is live
+and neither the mosaic picture is an IDR nor the source's tile changed. For
+a live source the header is in time when it arrives before the picture turns
+late or corrupt. A source that is not live must send it sooner, by start(N)
++ J, because the rows of the mosaic wait for its tile while nothing tells a
+source that has stopped from one that is slow. Once start(N) + J has passed
+without the header, the header unit stops waiting, and a source that has
+stopped costs the other tiles at most J of latency. A waiting, late or
+corrupt source therefore rejoins at its next intra picture whose picture
+header arrives by start(N) + J, and a live source whose reference is gone
+(IDR or tile change) goes to waiting until its next intra picture.
+
+The tile's size is checked against the SPS in force when the picture header
+arrived, since the parameter sets come before it. An intra picture whose new
+SPS matches the tile therefore rejoins a source that read mismatch. Without
+a picture header in time, the source's last SPS decides, and the source
+reads mismatch when that SPS differs from the tile. Every source that is not shown gets the picture's filler over its whole tile.
 
 A live source whose picture N is late or corrupt before any of its rows is
 shown (a stall, for example) becomes late or corrupt in the same way. A shown
@@ -266,8 +277,8 @@ IDR pictures
 ------------
 
 A mosaic picture is an IDR when it is the mosaic's first picture, when a
-lane-domain reset came before its start, and when its layout changed the
-mosaic's size or enable. At every IDR, every source whose picture N is not an
+reset of the lane domain or of clk_sys came before its start, and when its
+layout changed the mosaic's size or enable. At every IDR, every source whose picture N is not an
 intra picture goes to waiting and gets intra filler over its tile, whether
 its tile moved or not, because the IDR empties the wall's references. It
 shows skip filler in the following pictures until its next intra picture.

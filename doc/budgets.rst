@@ -39,7 +39,10 @@ Latency
 The gateway may add one picture period, 33.3 ms, counted from the slowest
 source's last packet. With idle lanes the worst case is the slowest source at
 the top of a mosaic, where every row waits for it and all of L remains: 27.8
-ms at most under the row limit. The assembler adds at most one fragment time
+ms at most under the row limit. A source that is not live and sends
+nothing holds the rows of its tile until start(N) + J, and the sources that
+do send finish after start(N), so the mosaic leaves within J + L of their
+last packet, which the contract's bound on J keeps within P. The assembler adds at most one fragment time
 per lane, and port B sends a 1,466-byte frame in 11.9 us, so the output side
 adds well under a millisecond.
 

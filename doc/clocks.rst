@@ -120,7 +120,13 @@ clk_sys    The parser, rings, SDRAM controller, transmit MAC and the
            segment, because the SDRAM has lost the data. Each source segment
            cut this way fails as a decode fault does, so its source is
            corrupt until its next intra picture. The clk_sys counters restart
-           from zero and the host sends the clk_sys registers again.
+           from zero and the host sends the clk_sys registers again. Each
+           assembler's input side sees the reset through its own
+           synchronizer, drops every fragment from then on until the first
+           fragment of an SPS, and asks the header unit for an IDR, which it
+           makes the next picture of that mosaic that it starts. An SPS
+           comes only at an IDR and before all of its NAL units, so port B
+           restarts at an IDR whose every NAL unit came after the reset.
 clk_lane   The header unit, lanes and assemblers' input sides restart, and
            the descriptor, header and release FIFOs and the lanes' SDRAM read
            ports are emptied from both sides. The host sends the clk_lane

@@ -20,11 +20,15 @@ Slice size              R(h) = min(floor(533,333 / h), floor(95,000 /
                         ceil(h / 6))) bits, h the source height in
                         macroblocks
 Slice bins              floor(1.4 * R(h)) regular, bypass and terminate bins,
-                        the end_of_slice_flags included
+                        the end_of_slice_flags included (a slice over the
+                        limit by its final end_of_slice_flag alone is still
+                        used, see decode errors in the behavior chapter)
 Picture bins            746,666 (1.4 per bit of the picture limit), which the
                         slice limits already imply
 Delivery                the last datagram of picture N by its due time
                         start(N) + P; the gateway admits J more
+Rejoin                  the picture header of the intra picture at which a
+                        source that is not live rejoins by start(N) + J
 References              ref_idx k of picture N refers to picture N-1-k, never
                         before the source's last intra picture
 Picture numbers         the shared picture clock's count, so every source
@@ -176,7 +180,9 @@ last intra picture. A source is late for picture N when the picture is not
 complete by start(N) + P + J.
 
 A late or corrupt source shows filler for the rest of that picture, and after
-it until its next intra picture, where it rejoins. A source that is not live
+it until its next intra picture whose picture header arrives by start(N) +
+J, where it rejoins. The header unit waits no longer for a source that is
+not live, so a source that has stopped delays the other tiles by J at most. A source that is not live
 keeps its state if its intra picture turns late or corrupt before the picture
 header has arrived. Once the header is in, the source counts as live from its
 tile's top row, so a later fault shows the rows before it and leaves the

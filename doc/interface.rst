@@ -290,7 +290,10 @@ clk_sys    parser, rings, SDRAM controller, packetizers and transmit MAC
            on their fetches and finish rows as filler from the source
            segment they were reading, and each source segment cut this way
            counts in DECODE_ERRORS and leaves its source corrupt until its
-           next intra picture
+           next intra picture; port B then sends nothing until the next IDR
+           of each mosaic, which is the first picture the header unit starts
+           after the reset or one already on its way, so no picture that the
+           reset cut reaches port B in part or is referred to
 clk_lane   pictures in flight are aborted; the next mosaic picture of each
            mosaic is an IDR with intra filler for every source until its
            next intra picture

@@ -61,6 +61,8 @@ sim-top:
 	$(TOP_MK) -j4 case-silent_sources case-silent_commit case-late_rejoin case-stall_live \
 	    case-many_segments case-pictures_count case-two_lane_errors case-lane_reset_inflight \
 	    case-sys_reset_fetch
+	$(TOP_MK) -j4 case-late_rejoin_wide case-mismatch_rejoin case-mismatch_rejoin_order \
+	    case-join_latency case-join_latency_lane_reset case-stopped_latency case-late_pictures_count
 
 # synthesis and packing
 synth:

@@ -358,5 +358,6 @@ described in ``tests/cases/README.rst``.
 
 Because the model times an event at the end of a frame on port A, and the
 RTL a little later, test cases keep every timing decision (a picture start,
-a deadline, a layout commit) at least 5 percent of a period away from the
-input that could tip it.
+a deadline, a layout commit, start(N) + J for the picture header of a source
+that is not live) at least 5 percent of a period away from the input that
+could tip it.

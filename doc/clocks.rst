@@ -125,8 +125,10 @@ clk_sys    The parser, rings, SDRAM controller, transmit MAC and the
            synchronizer, drops every fragment from then on until the first
            fragment of an SPS, and asks the header unit for an IDR, which it
            makes the next picture of that mosaic that it starts. An SPS
-           comes only at an IDR and before all of its NAL units, so port B
-           restarts at an IDR whose every NAL unit came after the reset.
+           comes only at an IDR and before all of its NAL units, and the
+           assembler drops the rows of earlier pictures that the lanes still
+           hand over after it, so port B restarts at an IDR whose every NAL
+           unit came after the reset.
 clk_lane   The header unit, lanes and assemblers' input sides restart, and
            the descriptor, header and release FIFOs and the lanes' SDRAM read
            ports are emptied from both sides. The host sends the clk_lane

@@ -378,6 +378,20 @@ The lane writes a fragment into its double buffer and hands it over whole, so
 the assembler never sees a partial fragment. The header unit passes the
 mosaic's SPS, PPS and picture headers to the assembler in the same format.
 
+After a clk_sys reset each assembler raises ``idr_request`` (clk_lane) in the
+first cycle in which its synchronizer shows the reset. It keeps taking
+fragments and drops each one whole until it has taken the header words of a
+fragment with nal_type 7 and offset 0, and only then lowers the request. A
+clk_lane reset of the assembler lowers it too. The lanes can still hand over
+rows of pictures before that IDR, since they run behind the header unit, so
+the assembler also drops every fragment of a picture before the IDR's number.
+It stops comparing once a fragment 1,024 pictures past the IDR has come, well
+before the 16-bit picture number wraps. The header unit makes every
+picture of mosaic m that it starts an IDR while bit m of its ``idr_request``
+is high. A rise of the bit also sets the mosaic's pending IDR, which a
+picture start clears, so a request that rises while a start is being decided
+still makes the next picture an IDR.
+
 Layout shadow vector
 --------------------
 

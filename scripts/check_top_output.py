@@ -2,6 +2,7 @@
 """Check port B frames captured by the top-level testbench against a model case.
 
 usage: check_top_output.py CASE_DIR CAPTURE [--last-picture N] [--resets LOG]
+                           [--times FILE] [--latency]
        check_top_output.py --plusargs CASE_DIR [--last-picture N] [--reset]
        check_top_output.py --self-test
 """
@@ -281,6 +282,7 @@ class Reassembly:
         self.restarts = {0: restarts, 1: restarts}
         self.complete = set()
         self.headers_seen = {}
+        self.fragments = []
 
     def add(self, index, mosaic, h, payload):
         tally = self.tally
@@ -295,6 +297,7 @@ class Reassembly:
         self.sequence[mosaic] = (h["sequence"] + 1) & 0xFFFF
 
         key = (mosaic, h["picture"], h["nal_type"], h["row"])
+        self.fragments.append((index, key, h["offset"], h["last"]))
         where = f"port B frame {index}: mosaic {mosaic} picture {h['picture']} " \
                 f"{TYPE_NAMES.get(h['nal_type'], h['nal_type'])} row {h['row']}"
         entry = self.open.get(key)
@@ -343,16 +346,19 @@ def reassemble(frames, case, tally, restarts=0, resets=()):
     net = endpoints(case)
     streams = output_streams(case)
     assembly = Reassembly(tally, restarts)
-    # The transmit MAC restarts with clk_sys, so a frame on the wire may be cut.
-    cut = {i for r in resets if r["domain"] == 0
-           for i in range(r["frames_start"], r["frames_end"] + 2)}
+    # The transmit MAC restarts with clk_sys, so the frame on the wire may be cut.
+    cut = {wire_frame(r) for r in resets if r["domain"] == 0} - {None}
     bad = 0
     for index, (_, data) in enumerate(frames):
         try:
             mosaic, header, payload = parse_port_b(data, net, streams)
         except ValueError as error:
             if index in cut:
-                tally.note(f"note: port B frame {index} cut by the clk_sys reset: {error}")
+                carried = ""
+                if len(data) > 51:
+                    carried = (f" (picture {struct.unpack('>H', data[46:48])[0]} "
+                               f"{TYPE_NAMES.get(data[48], data[48])})")
+                tally.note(f"note: port B frame {index} cut by the clk_sys reset{carried}: {error}")
             else:
                 bad += 1
                 tally.check(False, f"port B frame {index}: {error}")
@@ -538,6 +544,85 @@ def tile_check(case_dir, case, nals, first, last, tally, skip=()):
             tally.tiles += 1
 
 
+# Latency against the slowest source
+
+def read_times(path):
+    times = []
+    for number, parts in read_table(path, 1):
+        try:
+            times.append(float(parts[0]))
+        except ValueError:
+            raise Fatal(f"{path}:{number}: not a time in ns")
+    return times
+
+
+def check_latency(case_dir, case, frames, times, first, last, tally):
+    """Every mosaic picture's last port B frame within one period of the last port A
+    frame of that picture from a source of the mosaic.
+
+    A source that sent picture N-1 and sends nothing of picture N is still awaited
+    until the deadline start(N) + P + J, so such a picture may take P + J + L, L
+    being the case's largest lane time (source contract, timing)."""
+    period = case["picture_period_cycles"] / 0.09
+    late_j = case["late_j_cycles"] / 0.09
+    lane_time = case["largest_lane_time_us"] * 1000
+    if not tally.check(len(times) == len(frames), f"latency: {len(times)} port B times for "
+                                                  f"{len(frames)} frames"):
+        return
+
+    # last port A frame of each picture, per mosaic
+    port_a = read_frames(os.path.join(case_dir, "frames.txt"))
+    arrived = {}
+    sent = set()
+    for (_, data), end in zip(port_a, frame_end_times(port_a)):
+        picture = port_a_picture(data)
+        if picture is not None:
+            sent.add((data[43], picture))
+        if picture is None or not in_range(picture, first, last):
+            continue
+        layout = mosaicdec.layout_for(case, picture)
+        for source in layout.sources:
+            if source.enable and source.stream == data[43]:
+                key = (source.mosaic, picture)
+                arrived[key] = max(arrived.get(key, 0), end)
+
+    net = endpoints(case)
+    streams = output_streams(case)
+    left = {}
+    for (_, data), time in zip(frames, times):
+        try:
+            mosaic, header, _ = parse_port_b(data, net, streams)
+        except ValueError:
+            continue
+        if in_range(header["picture"], first, last):
+            key = (mosaic, header["picture"])
+            left[key] = max(left.get(key, 0), time)
+
+    worst = None
+    for key in sorted(set(arrived) | set(left)):
+        m, picture = key
+        if key not in arrived or key not in left:
+            tally.note(f"note: latency of mosaic {m} picture {picture} not checked, "
+                       f"no {'port A' if key not in arrived else 'port B'} frame")
+            continue
+        delay = left[key] - arrived[key]
+        stopped = [s.stream for s in mosaicdec.layout_for(case, picture).sources
+                   if s.enable and s.mosaic == m and (s.stream, picture - 1) in sent
+                   and (s.stream, picture) not in sent]
+        bound = period + late_j + lane_time if stopped else period
+        if stopped:
+            tally.note(f"note: mosaic {m} picture {picture}: stream {stopped[0]:#x} stops after "
+                       f"picture {picture - 1}, so P + J + L is allowed")
+        worst = delay if worst is None else max(worst, delay)
+        tally.check(delay <= bound, f"mosaic {m} picture {picture}: last port B frame "
+                                    f"{delay / 1000:.1f} us after the last port A frame, "
+                                    f"more than {bound / 1000:.1f} us")
+    tally.check(worst is not None, "latency: no picture with port A and port B frames")
+    if worst is not None:
+        tally.note(f"note: latency at most {worst / 1000:.1f} us against a period of "
+                   f"{period / 1000:.1f} us")
+
+
 # Pictures around a soft reset
 
 def read_resets(path):
@@ -586,6 +671,16 @@ def disturbed_pictures(case_dir, reset, assembly, first, last, tally):
     touched = {p for _, p, _, _, _, i in assembly.nals
                if i >= reset["frames_start"] and in_range(p, first, last)}
     touched |= {p for _, p, _, _ in assembly.open if in_range(p, first, last)}
+    if domain == 0:
+        # a picture begun before the reset whose other NAL units the reset dropped
+        wanted, got = {}, {}
+        for m, p, _, _, _ in read_expected(case_dir):
+            wanted[(m, p)] = wanted.get((m, p), 0) + 1
+        for m, p, _, _, _, i in assembly.nals:
+            if i < reset["frames_start"]:
+                got[(m, p)] = got.get((m, p), 0) + 1
+        touched |= {p for (m, p), n in got.items()
+                    if n < wanted.get((m, p), 0) and in_range(p, first, last)}
     if domain == 1:
         # the picture in flight is aborted and may send nothing after the reset
         before = [p for _, p, _, _, _, i in assembly.nals
@@ -610,7 +705,7 @@ def disturbed_pictures(case_dir, reset, assembly, first, last, tally):
     return loose, after
 
 
-def loose_check(case_dir, case, assembly, loose, after, reset, tally):
+def loose_check(case_dir, case, assembly, loose, after, reset, tally, restart=None):
     """Every macroblock of a disturbed picture is its source's or filler."""
     sources = mosaicdec.SourceStreams(read_frames(os.path.join(case_dir, "frames.txt")), case)
     by_picture = {}
@@ -640,7 +735,18 @@ def loose_check(case_dir, case, assembly, loose, after, reset, tally):
         started_before = any(i < reset["frames_end"] for _, _, _, i in units) or any(
             key[:2] == (m, picture) for key in assembly.open)
         aborted = domain == 1 and m in after and picture < after[m]
-        if not complete and ((domain in (0, 1) and started_before) or aborted):
+        if not complete and domain == 0:
+            # Only what went out before the reset may be missing its rest, and a
+            # picture before the restart may be dropped whole.
+            sent = [i for i, key, _, _ in assembly.fragments if key[:2] == (m, picture)]
+            if sent and not any(after_reset(i, reset) for i in sent):
+                tally.note(f"note: {where} is cut by the clk_sys reset ({len(headers)} picture "
+                           f"headers, {len(slices)} slices), nothing of it after the reset")
+                continue
+            if not sent and m in (restart or {}) and (picture - restart[m]) & 0x8000:
+                tally.note(f"note: {where} is dropped by the clk_sys reset")
+                continue
+        elif not complete and (domain == 1 and started_before or aborted):
             tally.note(f"note: {where} is cut by the reset ({len(headers)} picture headers, "
                        f"{len(slices)} slices)")
             continue
@@ -711,15 +817,177 @@ def decoded_rows(sources, s, picture, tile):
     return rows
 
 
+# Port B after a clk_sys reset
+
+def wire_frame(reset):
+    """Index of the port B frame on the wire when a clk_sys reset began, or None."""
+    return reset["frames_start"] if reset["frames_start"] < reset["frames_end"] else None
+
+
+def after_reset(index, reset):
+    cut = wire_frame(reset)
+    return index > cut if cut is not None else index >= reset["frames_start"]
+
+
+def sys_reset_check(case, assembly, reset, first, last, tally):
+    """Every NAL unit whole on one side of the reset, and each mosaic restarting at an IDR.
+
+    Returns the number of the IDR picture at which each mosaic restarts.
+    """
+    units = {}
+    for index, key, offset, _ in assembly.fragments:
+        if in_range(key[1], first, last):
+            units.setdefault(key, []).append((index, offset))
+
+    # NAL units cut in two or left open
+    for key, parts in sorted(units.items()):
+        m, picture, kind, row = key
+        where = f"mosaic {m} picture {picture} {TYPE_NAMES.get(kind, kind)} row {row}"
+        sides = {after_reset(index, reset) for index, _ in parts}
+        tally.check(sides != {False, True}, f"{where}: fragments on both sides of the clk_sys "
+                                            f"reset (port B frames {parts[0][0]} to "
+                                            f"{parts[-1][0]})")
+        if key in assembly.open and sides == {False}:
+            tally.note(f"note: {where} is cut by the clk_sys reset, nothing of it after the reset")
+        elif key in assembly.open:
+            tally.check(False, f"{where}: unfinished after the clk_sys reset")
+
+    # Order of what each mosaic sends after the reset
+    done = set()
+    headers = {}
+    first_after = {}
+    slice_faults = set()
+    for index, key, offset, final in assembly.fragments:
+        if not after_reset(index, reset) or not in_range(key[1], first, last):
+            continue
+        m, picture, kind, row = key
+        first_after.setdefault(m, (key, offset))
+        if kind in SLICE_TYPES and (m, picture) not in headers and key not in slice_faults:
+            slice_faults.add(key)
+            tally.check(False, f"mosaic {m} picture {picture} {TYPE_NAMES[kind]} row {row}: sent "
+                               f"after the clk_sys reset (port B frame {index}) without its "
+                               f"picture header after the reset")
+        if final:
+            done.add(key)
+            if kind == NAL_PICTURE_HEADER:
+                headers[(m, picture)] = (index, {k for k in done if k[:2] == (m, picture)})
+
+    # Restart at an IDR whose every NAL unit follows the reset
+    restart = {}
+    for m in sorted(set(output_streams(case).values())):
+        if m not in first_after:
+            tally.check(False, f"mosaic {m}: nothing on port B after the clk_sys reset")
+            continue
+        (_, picture, kind, _), offset = first_after[m]
+        restart[m] = picture
+        where = f"mosaic {m} picture {picture}"
+        tally.check(kind == NAL_SPS and offset == 0,
+                    f"mosaic {m}: the first fragment after the clk_sys reset is {where} "
+                    f"{TYPE_NAMES.get(kind, kind)} at offset {offset}, not the start of an SPS")
+        if not tally.check((m, picture) in headers, f"{where}: first picture after the clk_sys "
+                                                    f"reset, no picture header after the reset"):
+            continue
+        header = next(d for n, p, k, _, d, i in assembly.nals
+                      if (n, p, k, i) == (m, picture, NAL_PICTURE_HEADER, headers[(m, picture)][0]))
+        try:
+            idr = PictureHeader.from_nal(header).picture_kind == PICTURE_IDR
+        except (DecodeError, ValueError):
+            idr = False
+        tally.check(idr, f"{where}: first picture after the clk_sys reset is no IDR")
+        before = headers[(m, picture)][1]
+        missing = [TYPE_NAMES[k] for k in (NAL_SPS, NAL_PPS) if (m, picture, k, 0) not in before]
+        tally.check(not missing, f"{where}: picture header after the clk_sys reset before its "
+                                 f"{' and '.join(missing)}")
+    tally.note("note: after the clk_sys reset port B restarts at "
+               + (", ".join(f"mosaic {m} picture {p}" for m, p in sorted(restart.items()))
+                  or "no picture"))
+    reference_check(case, assembly, reset, restart, done, first, last, tally)
+    return restart
+
+
+def reference_check(case, assembly, reset, restart, done, first, last, tally):
+    """No picture after the restart refers to one that port B did not send whole after it."""
+    parameters = {}
+    pictures = {}
+    for m, picture, kind, row, data, index in assembly.nals:
+        if kind == NAL_SPS:
+            parameters[(m, "sps")] = data
+        elif kind == NAL_PPS:
+            parameters[(m, "pps")] = data
+        elif (kind == NAL_PICTURE_HEADER and after_reset(index, reset)
+              and in_range(picture, first, last)):
+            pictures[(m, picture)] = (parameters.get((m, "sps")), parameters.get((m, "pps")))
+
+    whole = set()
+    for (m, picture) in pictures:
+        height = mosaicdec.layout_for(case, picture).mosaics[m].height
+        if all(any((m, picture, k, row) in done for k in SLICE_TYPES) for row in range(height)):
+            whole.add((m, picture))
+
+    for (m, picture), (sps, pps) in sorted(pictures.items(), key=lambda item: item[0]):
+        if m not in restart or picture == restart[m]:
+            continue
+        where = f"mosaic {m} picture {picture}"
+        if not tally.check(not (picture - restart[m]) & 0x8000,
+                           f"{where}: sent after the clk_sys reset, before its restart at "
+                           f"picture {restart[m]}"):
+            continue
+        if sps is None or pps is None:
+            tally.check(False, f"{where}: no SPS and PPS before it")
+            continue
+        try:
+            references = picture_references(assembly, m, picture, SPS.from_nal(sps),
+                                            PPS.from_nal(pps))
+        except (DecodeError, ValueError, KeyError) as error:
+            tally.check(False, f"{where}: slices do not decode for the reference check: {error}")
+            continue
+        bad = [(k, position) for k, position in references
+               if (m, (picture - 1 - k) & 0xFFFF) not in whole
+               or (picture - 1 - k - restart[m]) & 0x8000]
+        if bad:
+            k, (x, y) = bad[0]
+            tally.check(False, f"{where}: ref_idx {k} at ({x}, {y}) refers to picture "
+                               f"{(picture - 1 - k) & 0xFFFF}, which port B did not send whole "
+                               f"from the restart at picture {restart[m]} on")
+        else:
+            tally.check(True, f"{where}: references")
+
+
+def picture_references(assembly, m, picture, sps, pps):
+    """(ref_idx, (x, y)) of every inter or skip macroblock of a picture's slices."""
+    slices = {row: data for n, p, k, row, data, _ in assembly.nals
+              if (n, p) == (m, picture) and k in SLICE_TYPES}
+    grid = Grid(sps.width_in_mbs, sps.height_in_mbs, pps.tiles)
+    references = []
+    for row in range(sps.height_in_mbs):
+        if row not in slices:
+            break
+        header, _ = decode_slice(slices[row], grid, sps, pps)
+        if header.slice_type == SLICE_TYPE_I:
+            continue
+        for x in range(sps.width_in_mbs):
+            mb = grid.macroblock(x, row)
+            if mb.kind == "skip":
+                references.append((0, (x, row)))
+            elif not mb.intra:
+                references.extend((ref, (x, row)) for ref, _, _ in mb.partitions)
+    return references
+
+
 # The check
 
-def check(case_dir, capture, last_picture=None, resets_path=None, quiet=False):
+def check(case_dir, capture, last_picture=None, resets_path=None, quiet=False, times_path=None,
+          latency=False):
     tally = Tally(quiet)
     case = load_case(case_dir)
     first, last = picture_range(case, last_picture)
     expected = read_expected(case_dir)
     frames = read_frames(capture)
     resets = read_resets(resets_path) if resets_path else []
+    latency = latency or case.get("latency_check", False)
+    if latency and not times_path:
+        raise Fatal(f"{case_dir}: the latency check needs the port B frame times (--times)")
+    times = read_times(times_path) if latency else None
     if case.get("resets") and not resets:
         raise Fatal(f"{case_dir} resets a domain, and no reset log was given (--resets)")
     restarts = sum(1 for r in resets if r["domain"] == 0)
@@ -728,16 +996,21 @@ def check(case_dir, capture, last_picture=None, resets_path=None, quiet=False):
     check_order(assembly.nals, expected, first, last, tally)
 
     loose = set()
+    restart = {}
+    if resets and resets[0]["domain"] == 0:
+        restart = sys_reset_check(case, assembly, resets[0], first, last, tally)
     if resets:
         loose, after = disturbed_pictures(case_dir, resets[0], assembly, first, last, tally)
         if loose:
-            loose_check(case_dir, case, assembly, loose, after, resets[0], tally)
+            loose_check(case_dir, case, assembly, loose, after, resets[0], tally, restart)
     for (m, picture, kind, row) in sorted(assembly.open):
         if in_range(picture, first, last) and (m, picture) not in loose:
             tally.check(False, f"mosaic {m} picture {picture} {TYPE_NAMES.get(kind, kind)} "
                                f"row {row}: unfinished")
     compare(assembly.nals, expected, first, last, tally, loose)
     tile_check(case_dir, case, assembly.nals, first, last, tally, loose)
+    if latency:
+        check_latency(case_dir, case, frames, times, first, last, tally)
     if not quiet:
         print(f"port B: {len(frames)} frames, {len(assembly.nals)} NAL units; {tally.equal} of "
               f"{tally.compared} model NAL units of pictures {first}..{last} equal; "
@@ -777,6 +1050,20 @@ def refresh_fcs(data):
     return data[:-4] + struct.pack("<I", zlib.crc32(data[:-4]) & 0xFFFFFFFF)
 
 
+def sys_reset_variants(good):
+    """Captures around a clk_sys reset, with the port B frame counts at its start and end."""
+    cut = good[0][:40]
+    header = next(i for i, d in enumerate(good) if struct.unpack(">H", d[46:48])[0] == 1)
+    return [
+        ("clk_sys reset before port B starts", good, (0, 0), True),
+        ("clk_sys reset cuts the first SPS, which is sent again", [cut] + good, (0, 1), True),
+        ("a cut frame that was not on the wire at the clk_sys reset",
+         good[:1] + [good[1][:40]] + good[1:], (0, 0), False),
+        ("slices after the clk_sys reset without their picture header", good,
+         (header + 1, header + 1), False),
+    ]
+
+
 def self_test():
     case_dir = os.path.join(root, "tests", "cases", "qp_seam")
     good = model_capture(case_dir)
@@ -809,6 +1096,44 @@ def self_test():
                   f"{'as it should' if ok else 'WRONG'}")
             passed += ok
             failed += not ok
+
+        # The latency check, with each frame timed after the last port A frame of its
+        # picture, then one picture a period and a microsecond later.
+        case = load_case(case_dir)
+        port_a = read_frames(os.path.join(case_dir, "frames.txt"))
+        arrived = {}
+        for (_, data), end in zip(port_a, frame_end_times(port_a)):
+            arrived[port_a_picture(data)] = end
+        period = case["picture_period_cycles"] / 0.09
+        capture = os.path.join(folder, "capture.txt")
+        write_capture(capture, good)
+        for name, extra, should_pass in (("latency within a period", 0, True),
+                                         ("latency over a period", period + 1000, False)):
+            timed = os.path.join(folder, "times.txt")
+            with open(timed, "w") as out:
+                for data in good:
+                    picture = struct.unpack(">H", data[46:48])[0]
+                    late = extra if picture == 1 else 0
+                    out.write(f"{arrived[picture] + 20000 + late:.1f}\n")
+            tally = check(case_dir, capture, quiet=True, times_path=timed, latency=True)
+            ok = (tally.failed == 0 and tally.passed > 0) == should_pass
+            print(f"self-test {name}: {tally.passed} passed, {tally.failed} failed, "
+                  f"{'as it should' if ok else 'WRONG'}")
+            passed += ok
+            failed += not ok
+        for name, frames, (start, end), should_pass in sys_reset_variants(good):
+            path = os.path.join(folder, "capture.txt")
+            write_capture(path, frames)
+            log = os.path.join(folder, "resets.txt")
+            with open(log, "w") as out:
+                out.write(f"reset 0 1000.0 3000.0 {start} {end}\n")
+            tally = check(case_dir, path, resets_path=log, quiet=True)
+            ok = (tally.failed == 0 and tally.passed > 0) == should_pass
+            print(f"self-test {name}: {tally.passed} passed, {tally.failed} failed, "
+                  f"{'as it should' if ok else 'WRONG'}")
+            passed += ok
+            failed += not ok
+
         missing = os.path.join(folder, "missing.txt")
         try:
             check(case_dir, missing, quiet=True)
@@ -830,6 +1155,9 @@ def main():
     parser.add_argument("--plusargs", action="store_true")
     parser.add_argument("--reset-picture", type=int, metavar="N",
                         help="with --plusargs: a soft reset in the middle of picture N")
+    parser.add_argument("--times", metavar="FILE", help="port B frame end times in ns")
+    parser.add_argument("--latency", action="store_true",
+                        help="check the latency also when the case does not ask for it")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     try:
@@ -843,7 +1171,8 @@ def main():
         else:
             if not args.case_dir or not args.capture:
                 parser.error("CASE_DIR and CAPTURE are needed")
-            tally = check(args.case_dir, args.capture, args.last_picture, args.resets)
+            tally = check(args.case_dir, args.capture, args.last_picture, args.resets,
+                          times_path=args.times, latency=args.latency)
             passed, failed = tally.passed, tally.failed
     except Fatal as error:
         print(f"FAIL: {error}")

@@ -15,8 +15,9 @@ import time
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(root, "model"))
 
-from mosaic.cases import Case, SoftReset, SourceSpec, grid_layout, write  # noqa: E402
-from mosaic.gateway import Layout, SourceConfig  # noqa: E402
+from mosaic.cases import (Case, SoftReset, SourceSpec, TimedWrites, grid_layout,  # noqa: E402
+                          write)
+from mosaic.gateway import LATE_J, PICTURE_PERIOD, Layout, SourceConfig  # noqa: E402
 
 SMALL_PERIOD = 180_000
 SMALL_LATE = 27_000
@@ -38,8 +39,9 @@ def small_cases():
     cases.append(Case(
         "grid4x4", "16 sources of 960x544 in one 3840x2176 mosaic, an intra then two P pictures",
         pictures=3,
-        sources={s: SourceSpec(60, 34, 101 + s, rate_bits=2000, initial_qp=49, phase=0.05 + 0.01 * s,
-                               spread=0.3, regions=1) for s in range(16)},
+        sources={s: SourceSpec(60, 34, 101 + s, rate_bits=2000, initial_qp=49,
+                               phase=0.05 + 0.005 * s, spread=0.3, regions=1)
+                 for s in range(16)},
         layouts=[(0, grid_layout(4, 4, 60, 34, crop=16))],
         period_cycles=900_000, late_cycles=135_000))
     cases.append(Case(
@@ -179,8 +181,9 @@ def small_cases():
                 ("SOURCE_STATUS", 1), ("SOURCE_STATUS", 2)],
         timed_layouts=True, run_on=True, period_cycles=13_500, late_cycles=2_700))
     cases.append(Case(
-        "late_rejoin", "a corrupt source's intra picture starts well after J past the picture "
-                       "start and is still shown",
+        "late_rejoin", "a corrupt source's intra picture whose header arrives 0.2 periods "
+                       "after the picture start, past J, is not shown, and the source stays "
+                       "corrupt",
         pictures=4,
         sources={0: small(4, 1, 1801, phase=0.01, spread=0.1),
                  1: small(4, 1, 1802, phase=0.01, spread=0.1, intra_period=2)},
@@ -188,6 +191,16 @@ def small_cases():
         faults=[("corrupt", 1, 1, 0), ("delay", 1, 2, 0.2)],
         expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1)],
         period_cycles=27_000, late_cycles=2_700))
+    cases.append(Case(
+        "late_rejoin_wide", "the same intra picture at 0.2 periods is shown when J is 0.3 "
+                            "periods",
+        pictures=4,
+        sources={0: small(4, 1, 1801, phase=0.01, spread=0.1),
+                 1: small(4, 1, 1802, phase=0.01, spread=0.1, intra_period=2)},
+        layouts=[(0, grid_layout(2, 1, 4, 1))],
+        faults=[("corrupt", 1, 1, 0), ("delay", 1, 2, 0.2)],
+        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1)],
+        period_cycles=27_000, late_cycles=8_100))
     cases.append(Case(
         "stall_live", "live sources that stall or lose a picture header turn late or corrupt, "
                       "and a corrupt source that stalls stays corrupt",
@@ -252,7 +265,113 @@ def small_cases():
         resets=[SoftReset("sys", 2, 100e-6, 2e-6)],
         expect=[("SOURCE_STATUS", s) for s in range(4)] + [("MOSAIC_PICTURES", 0)],
         period_cycles=27_000, late_cycles=5_400))
+
+    # Rejoin rules and the wait for sources that are not live. Source 0 sends
+    # 12 us after source 1, which starts each picture, and changes its size at
+    # intra pictures 2 (to 2x2) and 4 (back to 3x2).
+    resized = dict(phase=0.05 + 12e-6 / 200e-6, spread=0.02, intra_pictures=(0, 1, 2, 4),
+                   sizes=((2, 2, 2), (4, 3, 2)))
+    cases.append(Case(
+        "mismatch_rejoin", "a mismatched source rejoins at the intra picture whose SPS brings "
+                           "its tile's size back, while the other source starts the picture",
+        pictures=7,
+        sources={0: small(3, 2, 2201, **resized),
+                 1: small(3, 2, 2202, phase=0.05, spread=0.02, intra_pictures=(0, 1))},
+        layouts=[(0, grid_layout(2, 1, 3, 2))],
+        expect=[("SOURCE_STATUS", 0), ("LAST_COMPLETE", 0), ("SOURCE_STATUS", 1)],
+        latency=True, period_cycles=18_000, late_cycles=3_600))
+    early, later = 0.05, 0.05 + 12e-6 / 200e-6
+    cases.append(Case(
+        "mismatch_rejoin_order", "the same with the two sources' order on port A changing from "
+                                 "period to period",
+        pictures=7,
+        sources={0: small(3, 2, 2201, **{**resized, "phases": tuple(
+                     (n, early) for n in (0, 2, 3, 5))}),
+                 1: small(3, 2, 2202, phase=0.05, spread=0.02, intra_pictures=(0, 1),
+                          phases=tuple((n, later) for n in (0, 2, 3, 5)))},
+        layouts=[(0, grid_layout(2, 1, 3, 2))],
+        expect=[("SOURCE_STATUS", 0), ("LAST_COMPLETE", 0), ("SOURCE_STATUS", 1)],
+        latency=True, period_cycles=18_000, late_cycles=3_600))
+
+    # Source 1 sends 8 us after source 0, so that its intra picture header
+    # stays 5 % of a period clear of start(N) + J.
+    pair = grid_layout(2, 1, 4, 1)
+    entries = list(pair.sources)
+    entries[1] = SourceConfig(False, 0, 0x11, 4, 0, 4, 1)
+    second = 0.05 + 8e-6 / 300e-6
+    cases.append(Case(
+        "join_latency", "a source enabled half a period into picture 2, after its parameter "
+                        "sets, waits without an SPS and delays no picture beyond one period",
+        pictures=8,
+        sources={0: small(4, 1, 2301, phase=0.05, spread=0.02, intra_pictures=(0, 1)),
+                 1: small(4, 1, 2302, phase=second, spread=0.02, intra_pictures=(0, 1, 6))},
+        layouts=[(0, Layout(pair.mosaics, tuple(entries))), (3, pair)],
+        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1)],
+        timed_layouts=True, latency=True, period_cycles=27_000, late_cycles=2_700))
+    cases.append(Case(
+        "stopped_latency", "a source that stops after picture 1 is late and costs the other "
+                           "tile no latency",
+        pictures=8,
+        sources={0: small(4, 1, 2401, phase=0.05, spread=0.02, intra_pictures=(0, 1)),
+                 1: small(4, 1, 2402, phase=second, spread=0.02, intra_pictures=(0, 1))},
+        layouts=[(0, pair)],
+        faults=[("stall", 1, 2, 6)],
+        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1), ("LATE_PICTURES", 1)],
+        latency=True, period_cycles=27_000, late_cycles=2_700))
+    cases.append(Case(
+        "join_latency_lane_reset", "a clk_lane reset 80 us into picture 2 empties every "
+                                   "source's SPS, and sources 2 and 3 wait for intra picture "
+                                   "7 without delaying the mosaic",
+        pictures=10,
+        sources={s: small(3, 2, 2501 + s, phase=0.05 + 0.01 * s, spread=0.02,
+                          intra_pictures=(0, 1, 3, 9) if s < 2 else (0, 1, 7, 9))
+                 for s in range(4)},
+        layouts=[(0, grid_layout(4, 1, 3, 2))],
+        resets=[SoftReset("lane", 2, 80e-6, 5e-6)],
+        expect=[("SOURCE_STATUS", s) for s in range(4)],
+        latency=True, period_cycles=18_000, late_cycles=3_600))
+
+    # PICTURE_PERIOD and LATE_J drop 50 us into picture 3, so that source 1's
+    # picture 3, sent 205 us after the start, is late when it arrives. Source 0
+    # sends picture 4 15 us late, so that the header unit is still waiting for
+    # it while source 1's picture 3 comes in. The fallback start of picture 4
+    # comes 50 us before the sources' own, and both send picture 5 a fifth of a
+    # period early to keep clear of the next fallback moment.
+    cases.append(Case(
+        "late_pictures_count", "a picture that arrives whole after its deadline is late and "
+                               "does not count in PICTURES",
+        pictures=6,
+        sources={s: small(3, 2, 2601 + s, phase=0.05, spread=0.02, intra_pictures=(0, 1, 4))
+                 for s in range(2)},
+        layouts=[(0, grid_layout(2, 1, 3, 2))],
+        faults=[("delay", 1, 3, 205e-6 / 200e-6), ("delay", 0, 4, 15e-6 / 200e-6),
+                ("delay", 0, 5, -0.2), ("delay", 1, 5, -0.2)],
+        writes=[TimedWrites(3, 50e-6, ((PICTURE_PERIOD, 13_500), (LATE_J, 2_700))),
+                TimedWrites(3, 260e-6, ((PICTURE_PERIOD, 18_000), (LATE_J, 3_600)))],
+        expect=[("PICTURES", 0), ("PICTURES", 1), ("LATE_PICTURES", 1), ("SOURCE_STATUS", 0),
+                ("SOURCE_STATUS", 1), ("LAST_COMPLETE", 1)],
+        period_cycles=18_000, late_cycles=3_600))
+    cases.append(sys_reset_header())
     return cases
+
+
+def sys_reset_header():
+    # Four dense sources keep the lanes about five pictures behind the
+    # picture headers. The delay was read off a port B capture, so that the
+    # reset falls in the middle of the 0.66 us frame of picture 6's header. The
+    # sources then skip the pictures that overlap the reset and the SDRAM's
+    # power-up, and go on with an intra picture.
+    return Case(
+        "sys_reset_header", "a clk_sys reset cuts a mosaic picture header on port B while the "
+                            "lanes run behind: port B restarts at an IDR",
+        pictures=18,
+        sources={s: SourceSpec(3, 4, 2201 + s, rate_bits=8000, intra_period=15, initial_qp=20,
+                               phase=0.05 + 0.004 * s, spread=0.15) for s in range(4)},
+        layouts=[(0, grid_layout(4, 1, 3, 4))],
+        faults=[("stall", s, 11, 4) for s in range(4)],
+        resets=[SoftReset("sys", 10, 65.38e-6, 2e-6, last=True)],
+        expect=[("SOURCE_STATUS", s) for s in range(4)],
+        period_cycles=6_000, late_cycles=1_500)
 
 
 def full_cases():

@@ -56,6 +56,9 @@ class SourceSpec:
     spread: float = 0.4
     fragment_bytes: int = MAX_PAYLOAD
     regions: int = 2
+    intra_pictures: tuple = None
+    sizes: tuple = ()
+    phases: tuple = ()
 
 
 @dataclass
@@ -78,6 +81,14 @@ SDRAM_POWER_UP = 210e-6
 
 
 @dataclass
+class TimedWrites:
+    """Register writes from the program, timed from the first port A frame of a picture."""
+    picture: int
+    delay: float
+    words: tuple
+
+
+@dataclass
 class Case:
     name: str
     summary: str
@@ -91,6 +102,8 @@ class Case:
     expect: list = field(default_factory=list)
     timed_layouts: bool = False
     run_on: bool = False
+    writes: list = field(default_factory=list)
+    latency: bool = False
 
     @property
     def period(self):
@@ -133,10 +146,26 @@ def encode_source(spec, count, keep):
     encoder = SourceEncoder(spec.width, spec.height, seed=spec.seed, rate_bits=spec.rate_bits,
                             intra_period=spec.intra_period, initial_qp=spec.initial_qp,
                             regions=spec.regions)
+    sizes = {picture: (width, height) for picture, width, height in spec.sizes}
     pictures = []
     grids = {}
     for number in range(count):
-        pictures.append([bytes(nal) for nal in encoder.next_picture()])
+        intra = None
+        if spec.intra_pictures is not None:
+            intra = number in spec.intra_pictures
+
+        # A new size starts a new sequence, with its SPS in an intra picture.
+        if number in sizes:
+            width, height = sizes[number]
+            previous = encoder
+            encoder = SourceEncoder(width, height, seed=spec.seed + number,
+                                    rate_bits=spec.rate_bits, intra_period=spec.intra_period,
+                                    initial_qp=spec.initial_qp, regions=spec.regions,
+                                    first_picture_number=number,
+                                    capture_time=previous.capture_time)
+            encoder.index = previous.index
+            intra = True
+        pictures.append([bytes(nal) for nal in encoder.next_picture(intra)])
         if number in keep:
             grids[number] = encoder.grid
     return pictures, grids
@@ -195,9 +224,13 @@ def source_datagrams(case, s, pictures):
                 row = sum(1 for p in pieces if p[0] in (1, 5) and p[2] == 0)
             for offset in range(0, len(nal), spec.fragment_bytes):
                 pieces.append((kind, row, offset, nal))
-        start = number * case.period + spec.phase * case.period
+        phase = dict(spec.phases).get(number, spec.phase)
+        start = number * case.period + phase * case.period
         for k, (kind, row, offset, nal) in enumerate(pieces):
-            time = start + spec.spread * case.period * k / max(1, len(pieces))
+            # Parameter sets and the picture header go out at the picture's start,
+            # so that a source rejoining at an intra picture keeps well inside J.
+            step = k if kind in (1, 5) else 0
+            time = start + spec.spread * case.period * step / max(1, len(pieces))
             datagrams.append(errors.Datagram(s, number, kind, row, len(nal), offset,
                                              nal[offset:offset + spec.fragment_bytes], time))
     return datagrams
@@ -288,8 +321,18 @@ def register_program(case, wire):
     for reset in case.resets:
         moment = round((ends[reset_anchor(reset, wire)] + reset.delay) * 1e9) * 1e-9
         steps.append((moment, 1, reset.picture, reset))
+    for timed in case.writes:
+        moment = round((ends[reset_anchor(timed, wire)] + timed.delay) * 1e9) * 1e-9
+        steps.append((moment, 2, timed.picture, timed))
 
     for moment, kind, picture, item in sorted(steps, key=lambda step: step[:2]):
+        if kind == 2:
+            lines.append(f"wait_ns {round(moment * 1e9)}")
+            lines.append(f"# register writes in picture {picture}")
+            for address, value in item.words:
+                write(address, value, moment)
+                moment += QSPI_WORD
+            continue
         if kind == 1:
             release = moment + round(item.hold * 1e9) * 1e-9
             lines.append(f"wait_ns {round(moment * 1e9)}")
@@ -339,13 +382,14 @@ def frame_source(data):
 
 
 def reset_anchor(reset, wire):
-    """Index of the frame after which a soft reset is timed."""
+    """Index of the frame after which a soft reset or a timed write is made."""
+    source, last = getattr(reset, "source", None), getattr(reset, "last", False)
     frames = [i for i, (_, data, _) in enumerate(wire)
               if frame_source(data)[1] == reset.picture
-              and reset.source in (None, frame_source(data)[0])]
+              and source in (None, frame_source(data)[0])]
     if not frames:
         raise ValueError(f"no port A frame of picture {reset.picture} to time a reset from")
-    return frames[-1] if reset.last else frames[0]
+    return frames[-1] if last else frames[0]
 
 
 def check_resets(case, wire, resets, gateway):
@@ -442,6 +486,12 @@ def register_checks(case, gateway, time, resets=()):
             state = source_state(gateway, index, time)
             checks.append((SOURCE_STATUS + index, 0x7, state,
                            f"SOURCE_STATUS[{index}] {STATE_NAMES[state]}"))
+        elif name == "LAST_COMPLETE":
+            number = gateway.parsers[index].last_complete
+            if number is None:
+                raise ValueError(f"case {case.name}: source {index} completes no picture")
+            checks.append((SOURCE_STATUS + index, 0xFFFF0000, (number & 0xFFFF) << 16,
+                           f"SOURCE_STATUS[{index}] last complete picture {number}"))
         elif name == "RX_A_FILTERED":
             count = sum(n for reason, n in gateway.frame_drops.items()
                         if reason.startswith("filter:"))
@@ -567,16 +617,26 @@ def summary(case, gateway, wire, notes):
            if getattr(gateway, "read_time", None) else {}),
         "network": {"port_a": endpoint_json(PORT_A), "port_b": endpoint_json(PORT_B),
                     "wall": endpoint_json(WALL), "wall_port_1": WALL_PORT_1},
-        "sources": {str(s): {**vars(spec), **endpoint_json(source_endpoint(s)),
+        "sources": {str(s): {**source_json(spec), **endpoint_json(source_endpoint(s)),
                              "stream": 0x10 + s} for s, spec in case.sources.items()},
         "layouts": layouts,
         "faults": [list(f) for f in case.faults],
         **({"resets": [vars(r) for r in case.resets]} if case.resets else {}),
+        **({"register_writes": [{"picture": w.picture, "delay_ns": round(w.delay * 1e9),
+                                 "words": [[a, v] for a, v in w.words]} for w in case.writes]}
+           if case.writes else {}),
+        **({"latency_check": True} if case.latency else {}),
         "notes": notes,
         "frame_drops": gateway.frame_drops,
         "counters": counters,
         "mosaic_pictures": pictures,
     }
+
+
+def source_json(spec):
+    """The source's settings, without the per-picture options that it leaves unset."""
+    return {key: value for key, value in vars(spec).items()
+            if key not in ("intra_pictures", "sizes", "phases") or value}
 
 
 def endpoint_json(endpoint):

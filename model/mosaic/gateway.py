@@ -260,6 +260,19 @@ class SourceParser:
         self.pictures = {}
         self.counters = Counters()
         self.passed = set()
+        self.sps_history = []
+        self.last_complete = None
+
+    def sps_at(self, time):
+        """The SPS in force at `time`; the last one parsed when `time` is None."""
+        if time is None:
+            return self.sps
+        found = None
+        for moment, sps in self.sps_history:
+            if moment > time:
+                break
+            found = sps
+        return found
 
     def picture(self, number):
         pic = self.pictures.get(number)
@@ -385,12 +398,14 @@ class SourceParser:
             if pic.next_row == pic.sps.height_in_mbs:
                 pic.complete_time = time
                 self.counters.pictures += 1
+                self.last_complete = number
             return
         try:
             if nal_type(data) != kind:
                 raise DecodeError("NAL type differs from the fragment header")
             if kind == NAL_SPS:
                 self.sps = SPS.from_nal(data)
+                self.sps_history.append((time, self.sps))
             elif kind == NAL_PPS:
                 self.pps = PPS.from_nal(data)
             elif kind == NAL_PICTURE_HEADER:
@@ -497,6 +512,8 @@ class Gateway:
         self.pictures = []
         self.next_row = 0
         self.late_for = set()
+        self.late_writes = []
+        self.join_checks = []
 
     # Pass 1: parser, timer and layout
 
@@ -538,6 +555,8 @@ class Gateway:
                 swept[kind].add(item)
             if kind == "write":
                 self.registers.write(item.address, item.value)
+                if item.address == LATE_J:
+                    self.late_writes.append((time, item.value))
                 # A new period or lateness applies at once, also to pictures already started.
                 if item.address in (PICTURE_PERIOD, LATE_J):
                     for number in sorted(set(self.starts) - swept["deadline"]):
@@ -599,6 +618,22 @@ class Gateway:
         period = self.registers.seconds(PICTURE_PERIOD)
         late = self.registers.seconds(LATE_J)
         return self.starts[number] + period + late
+
+    def join_time(self, number):
+        """start(N) + J, with J as LATE_J stands at that moment, also after a new value."""
+        start = self.starts[number]
+        late = DEFAULTS[LATE_J]
+        for moment, value in self.late_writes:
+            if moment <= start:
+                late = value
+        decided = start + late / LANE_HZ
+        for moment, value in self.late_writes:
+            if moment <= start:
+                continue
+            if moment >= decided:
+                break
+            decided = max(moment, start + value / LANE_HZ)
+        return decided
 
     def eligible(self, source, number):
         """A source takes part in the timer unless it was late for the previous picture."""
@@ -800,17 +835,29 @@ class Gateway:
         filler = INTRA_FILLER if idr or moved else SKIP_FILLER
         outcome = TileOutcome(s, "waiting", filler, 0, state=state)
 
-        sps = pic.sps if pic is not None and pic.header is not None else parser.sps
+        # A live source's header counts until the picture fails. One that is not
+        # live must send it by start(N) + J, when the header unit stops waiting.
+        joined = self.join_time(number)
+        in_time = (pic is not None and pic.header is not None
+                   and (pic.fail_time is None or pic.header_time < pic.fail_time)
+                   and (state == LIVE or pic.header_time <= joined))
+        if state != LIVE and pic is not None and pic.header is not None and pic.intra:
+            self.join_checks.append((pic.header_time, joined))
+
+        # Without a header in time, the SPS that stood when the decision fell is used.
+        if in_time:
+            sps = pic.sps
+        elif state != LIVE:
+            sps = parser.sps_at(joined)
+        else:
+            sps = parser.sps_at(pic.fail_time if pic is not None else None)
         if sps is None or (sps.width_in_mbs, sps.height_in_mbs) != (source.width, source.height):
             if sps is not None or state == MISMATCH:
                 outcome.use = "mismatch"
                 next_states[s] = outcome.state = MISMATCH
             return outcome, None
 
-        # A header that arrives after the picture turned late or corrupt is not used.
-        headed = (pic is not None and pic.header is not None
-                  and (pic.fail_time is None or pic.header_time < pic.fail_time))
-        usable = headed and (pic.intra or (state == LIVE and not idr and not moved))
+        usable = in_time and (pic.intra or (state == LIVE and not idr and not moved))
         if not usable:
             if state == LIVE and pic is not None and pic.fail_reason:
                 next_states[s] = LATE if pic.fail_reason == "late" else CORRUPT
@@ -883,6 +930,8 @@ class Gateway:
                     margin = min([margin] + [abs(t - deadline) for t in pic.arrivals])
             if number - 1 in self.starts:
                 margin = min(margin, abs(start - (self.starts[number - 1] + period + late)))
+        for header_time, joined in self.join_checks:
+            margin = min(margin, abs(header_time - joined))
         for write in writes:
             if write.address == LAYOUT_COMMIT and write.time >= 0:
                 margin = min([margin] + [abs(write.time - s) for s in self.starts.values()])

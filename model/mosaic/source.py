@@ -144,9 +144,10 @@ class SourceEncoder:
 
     # Picture level
 
-    def next_picture(self):
+    def next_picture(self, intra=None):
         rng = self.rng
-        intra = self.index % self.intra_period == 0
+        if intra is None:
+            intra = self.index % self.intra_period == 0
         if intra:
             kind = PICTURE_IDR if self.index == 0 else PICTURE_INTRA
             self.last_intra = self.index

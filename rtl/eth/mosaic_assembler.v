@@ -3,7 +3,9 @@
 // Ethernet, IPv4, UDP and fragment headers into a block RAM frame FIFO, and
 // copies the payload words behind them. Only whole frames are published to
 // clk_sys, and that side starts a frame only when all of its words have
-// arrived, so the transmit MAC never runs dry in the middle of a frame.
+// arrived, so the transmit MAC never runs dry in the middle of a frame. From a
+// clk_sys reset on, the input side drops every fragment until the first fragment
+// of an SPS and asks the header unit for an IDR, so port B restarts at an IDR.
 module mosaic_assembler #(
     parameter FIFO_LOG2 = 11
 ) (
@@ -13,6 +15,7 @@ module mosaic_assembler #(
     output wire [6:0]      frag_ready,
     input  wire [7*32-1:0] frag_data,
     input  wire [6:0]      frag_last,
+    output reg             idr_request,
 
     input  wire [47:0]     cfg_src_mac,
     input  wire [31:0]     cfg_src_ip,
@@ -40,6 +43,7 @@ module mosaic_assembler #(
     // pointer, so frames already handed over still go out whole. A clk_sys
     // reset empties the FIFO. The write side then restarts its pointers and
     // drains the fragment it is taking, because the lane is not reset with it.
+    // It goes on taking and dropping whole fragments while idr_request is set.
     wire sys_rst_at_lane;
 
     cdc_sync_bit sync_sys_rst (.clk(clk_lane), .d(sys_rst), .q(sys_rst_at_lane));
@@ -93,6 +97,9 @@ module mosaic_assembler #(
     wire        in_valid = frag_valid[grant];
     wire        in_last  = frag_last[grant];
 
+    // the first fragment of an SPS NAL unit ends the drop after a clk_sys reset
+    wire        sps_start      = frag_type == 5'd7 && frag_offset == 32'd0;
+
     wire        taking_head    = write_state == W_HEAD;
     wire        taking_payload = write_state == W_PAYLOAD || write_state == W_DRAIN;
 
@@ -104,6 +111,37 @@ module mosaic_assembler #(
 
     always @(posedge clk_lane)
         frame_room <= used_words <= USED_LIMIT;
+
+    reg idr_wanted;
+
+    // The lanes can still hand over rows of earlier pictures after the IDR's
+    // parameter sets, so those are dropped too until pictures well past the
+    // restart flow, long before the picture number wraps.
+    reg        restart_ok;
+    reg [15:0] restart_picture;
+    wire [15:0] restart_distance = frag_picture - restart_picture;
+    wire        before_restart   = restart_ok && restart_distance[15];
+
+    always @(posedge clk_lane) begin
+        if (lane_rst) begin
+            idr_wanted <= 1'b0;
+            restart_ok <= 1'b0;
+        end else if (sys_rst_at_lane) begin
+            idr_wanted <= 1'b1;
+            restart_ok <= 1'b0;
+        end else if (taking_head && in_take && head_index == 2'd3) begin
+            if (idr_wanted && sps_start) begin
+                idr_wanted      <= 1'b0;
+                restart_ok      <= 1'b1;
+                restart_picture <= frag_picture;
+            end else if (!restart_distance[15] && restart_distance[14:10] != 5'd0) begin
+                restart_ok <= 1'b0;
+            end
+        end
+    end
+
+    always @(*)
+        idr_request = !lane_rst && (sys_rst_at_lane || idr_wanted);
 
     // Round robin, starting after the last grant: the lowest request above
     // the grant, or failing that the lowest of all.
@@ -268,10 +306,14 @@ module mosaic_assembler #(
                 write_state <= W_IDLE;
             else if (write_state != W_IDLE)
                 write_state <= W_DRAIN;
+            else if (any_request) begin
+                grant       <= next_grant;
+                write_state <= W_DRAIN;
+            end
         end else begin
             case (write_state)
                 W_IDLE:
-                    if (any_request && frame_room) begin
+                    if (any_request && (frame_room || idr_request)) begin
                         grant       <= next_grant;
                         head_index  <= 2'd0;
                         write_state <= W_HEAD;
@@ -304,6 +346,8 @@ module mosaic_assembler #(
                         end
                         if (in_last)
                             write_state <= W_IDLE;
+                        else if (head_index == 2'd3 && ((idr_request && !sps_start) || before_restart))
+                            write_state <= W_DRAIN;
                         else if (head_index == 2'd3) begin
                             // the fixed header words 0x4500, 0x4000 and 0x4011
                             build_index    <= 4'd0;

@@ -4,7 +4,8 @@
 // of the newest picture passes, the next picture is started at the old start plus
 // one period, so the timer runs on while every source is silent. The last started
 // number survives a reset of its own domain, and after such a reset only a later
-// picture can start the timer again.
+// picture can start the timer again. A second subtractor visits the four start
+// slots in turn and flags each picture whose start plus LATE_J has passed.
 module header_timer (
     input  wire        clk,
     input  wire        rst,
@@ -22,7 +23,9 @@ module header_timer (
     output reg         picture_started,
 
     output reg         deadline_valid,
-    input  wire        deadline_done
+    input  wire        deadline_done,
+
+    output reg  [3:0]  join_passed
 );
 
     reg  [31:0] now;
@@ -39,6 +42,14 @@ module header_timer (
     reg  [15:0] next_picture;
     // registered for timing, which the deadline hold after every change of current covers
     reg         backlog_full;
+
+    // join flags, one slot a cycle
+    reg  [1:0]  join_slot;
+    reg  [1:0]  join_age_slot;
+    reg  [31:0] join_age;
+    reg  [31:0] join_limit;
+    reg         start_write;
+    reg  [1:0]  start_slot;
 
     // current stays valid through rst once a picture has started
     reg         kept;
@@ -65,6 +76,15 @@ module header_timer (
             kept <= 1'b1;
     end
 
+    task restart;
+        input [1:0] slot;
+        begin
+            join_passed[slot] <= 1'b0;
+            start_write       <= 1'b1;
+            start_slot        <= slot;
+        end
+    endtask
+
     always @(posedge clk) begin
         now          <= now + 32'd1;
         period_late  <= period + late_j;
@@ -74,12 +94,25 @@ module header_timer (
         picture_started <= 1'b0;
         next_picture    <= current + 16'd1;
 
+        join_slot     <= join_slot + 2'd1;
+        join_age      <= now - start_time[join_slot];
+        join_age_slot <= join_slot;
+        join_limit    <= late_j;
+        start_write   <= 1'b0;
+
         if (rst) begin
             now            <= 32'd0;
             running        <= 1'b0;
             deadline_valid <= 1'b0;
             deadline_hold  <= 2'd0;
+            join_passed    <= 4'd0;
+            join_slot      <= 2'd0;
         end else begin
+            // The age read in a slot's restart cycle belongs to its old picture, so it is
+            // dropped in the next cycle. A start clears the slot's flag.
+            if (running && !(start_write && start_slot == join_age_slot))
+                join_passed[join_age_slot] <= join_age >= join_limit;
+
             // the deadline of the oldest picture in flight, or a forced one when four are open
             if (!deadline_valid && deadline_hold == 2'd0 && running && (oldest_due || backlog_full))
                 deadline_valid <= 1'b1;
@@ -96,6 +129,7 @@ module header_timer (
                     current                       <= next_picture;
                     start_time[next_picture[1:0]] <= oldest_start + period;
                     picture_started               <= 1'b1;
+                    restart(next_picture[1:0]);
                 end
             end else if (s_start && s_eligible) begin
                 if (!running) begin
@@ -106,12 +140,14 @@ module header_timer (
                         start_time[s_picture[1:0]] <= now;
                         picture_started            <= 1'b1;
                         deadline_hold              <= 2'd3;
+                        restart(s_picture[1:0]);
                     end
                 end else if (s_next) begin
                     current                    <= s_picture;
                     start_time[s_picture[1:0]] <= now;
                     picture_started            <= 1'b1;
                     deadline_hold              <= 2'd3;
+                    restart(s_picture[1:0]);
                 end
             end
         end

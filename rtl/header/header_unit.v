@@ -25,6 +25,8 @@ module header_unit (
 
     output reg  [16*20-1:0]  cfg_row_bit_limit,
 
+    input  wire [1:0]        idr_request,
+
     input  wire              layout_commit_req,
     output reg               layout_commit_ack,
     input  wire [1151:0]     layout_shadow,
@@ -119,6 +121,7 @@ module header_unit (
     wire        deadline_valid;
     reg         deadline_done;
     reg  [15:0] issue_picture;
+    wire [3:0]  timer_join;
 
     header_timer timer (
         .clk(clk), .rst(rst), .rst_keep(rst_keep),
@@ -126,7 +129,8 @@ module header_unit (
         .start(timer_start), .start_picture(timer_picture), .start_eligible(timer_eligible),
         .running(timer_running), .current(timer_current), .oldest(timer_oldest),
         .picture_started(timer_started),
-        .deadline_valid(deadline_valid), .deadline_done(deadline_done)
+        .deadline_valid(deadline_valid), .deadline_done(deadline_done),
+        .join_passed(timer_join)
     );
 
     reg         layout_take;
@@ -263,15 +267,17 @@ module header_unit (
     reg  [1:0]  w_references;
     reg  [4:0]  w_pps_id;
     reg  [1:0]  w_max_refs;
+    // per record slot, the picture header came after start(N) + J
+    reg  [3:0]  w_slow_header;
 
-    localparam WORD_BITS = 247;
+    localparam WORD_BITS = 251;
     wire [WORD_BITS-1:0] word_out = {
         w_seen, w_picture, w_open, w_addr, w_addr_ok, w_write_row, w_late_ok, w_late_picture,
         w_head, w_tail, w_free_row,
         w_use, w_fill, w_issued, w_issue_addr, w_record, w_entry_ok, w_entry_picture,
         w_barrier_ok, w_barrier,
         w_a_ok, w_a_row, w_a_start, w_b_ok, w_b_row, w_b_start, w_sent_ok, w_sent,
-        w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs};
+        w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs, w_slow_header};
 
     reg  [WORD_BITS-1:0] source_table [0:15];
     reg  [3:0]           cs;
@@ -290,7 +296,7 @@ module header_unit (
     // Picture records, four per source, and the row lengths they point at
 
     reg  [5:0]  record_read_address;
-    reg  [55:0] record_d;
+    reg  [71:0] record_d;
     reg         record_write;
     reg  [5:0]  record_write_address;
 
@@ -309,29 +315,32 @@ module header_unit (
     reg         r_at_oldest;
     reg  [7:0]  r_next_free;
     reg         r_row_here;
-    wire [55:0] record_out = {r_picture, r_header, r_intra, r_base, r_start, r_good,
-                              r_failed, r_late, r_complete};
+    // size of the SPS in force when the picture header came, zero without an SPS
+    reg  [7:0]  r_width;
+    reg  [7:0]  r_height;
+    wire [71:0] record_out = {r_width, r_height, r_picture, r_header, r_intra, r_base, r_start,
+                              r_good, r_failed, r_late, r_complete};
 
-    // Each record is two 28-bit words of one block RAM, written and read on consecutive
+    // Each record is two 36-bit words of one block RAM, written and read on consecutive
     // cycles. A record split across two block RAMs of the same address gives the static
     // placer two cells with the same connections, which it fails to pull apart. The
     // engine never writes records in consecutive cycles, so the second word has its slot.
-    reg  [27:0] record_words [0:127];
+    reg  [35:0] record_words [0:127];
     reg         record_second;
     reg  [5:0]  record_write_slot;
-    reg  [27:0] record_high;
+    reg  [35:0] record_high;
     reg         record_read_go;
-    reg  [27:0] record_word;
-    reg  [27:0] record_low;
+    reg  [35:0] record_word;
+    reg  [35:0] record_low;
 
     always @(posedge clk) begin
         record_second <= record_write;
         if (record_write) begin
             record_write_slot <= record_write_address;
-            record_high       <= record_out[55:28];
+            record_high       <= record_out[71:36];
         end
         if (record_write)
-            record_words[{record_write_address, 1'b0}] <= record_out[27:0];
+            record_words[{record_write_address, 1'b0}] <= record_out[35:0];
         else if (record_second)
             record_words[{record_write_slot, 1'b1}] <= record_high;
 
@@ -586,6 +595,10 @@ module header_unit (
     reg         d_behind;
     reg         d_accept;
     reg         d_fail;
+    reg         d_swept;
+    reg         d_started;
+    reg         d_join_flag;
+    reg         d_join;
 
     // issuer
     reg  [5:0]  issue_resume;
@@ -597,6 +610,8 @@ module header_unit (
     reg  [9:0]  job_next;
     reg  [9:0]  row_base;
     reg  [1:0]  idr_pending;
+    reg  [1:0]  idr_asked;
+    reg  [1:0]  idr_asked_before;
     reg         changed_now;
     reg  [1:0]  nal_step;
     reg  [1:0]  seg_kind;
@@ -604,6 +619,9 @@ module header_unit (
     reg         src_entered;
     reg         src_settled;
     reg         src_size_ok;
+    reg         src_header_size_ok;
+    reg         src_header_sps;
+    reg         src_slow_header;
     reg  [1:0]  src_reference;
     reg  [15:0] length_words;
     reg         row_final;
@@ -672,6 +690,7 @@ module header_unit (
     end
 
     wire [2:0]  w_count       = w_tail - w_head;
+    wire [1:0]  newest_slot   = w_tail[1:0] - 2'd1;
     wire [2:0]  states [0:15];
     generate
         for (n = 0; n < 16; n = n + 1) begin : states_of
@@ -690,13 +709,29 @@ module header_unit (
     wire [7:0]  issue_height  = issue_mosaic ? mosaic_height[15:8] : mosaic_height[7:0];
     wire        picture_idr   = idr_now[issue_mosaic];
     wire        moved_now     = changed_now && moved[cs];
-    // picture comparisons a cycle behind their inputs
+    // picture comparisons a cycle or two behind their inputs
     reg         swept_issue;
     reg         timer_reached;
+    reg         issue_join_flag;
+    reg         join_issue;
     always @(posedge clk) begin
-        swept_issue   <= $signed(issue_picture - timer_oldest) < 0;
-        timer_reached <= timer_running && issue_init && $signed(timer_current - issue_picture) >= 0;
+        swept_issue     <= $signed(issue_picture - timer_oldest) < 0;
+        timer_reached   <= timer_running && issue_init && $signed(timer_current - issue_picture) >= 0;
+        issue_join_flag <= timer_join[issue_picture[1:0]];
+        join_issue      <= swept_issue || (timer_reached && issue_join_flag);
+
+        d_swept     <= timer_running && $signed(d_picture - timer_oldest) < 0;
+        d_started   <= $signed(timer_current - d_picture) >= 0;
+        d_join_flag <= timer_join[d_picture[1:0]];
+        d_join      <= timer_running && (d_swept || (d_started && d_join_flag));
+
+        idr_asked        <= idr_request;
+        idr_asked_before <= idr_asked;
     end
+
+    // A live source is awaited until its picture turns late, any other only until
+    // start(N) + J, so a source that has stopped holds the rows for J at most.
+    wire        give_up       = (state_of_cs == LIVE) ? swept_issue : join_issue;
     wire        issue_work    = (issue_resume != E_PIC_START) || timer_reached;
     // room for a whole row job, a cycle late; the margin covers the word written meanwhile
     reg         job_room;
@@ -800,7 +835,8 @@ module header_unit (
              w_use, w_fill, w_issued, w_issue_addr, w_record, w_entry_ok, w_entry_picture,
              w_barrier_ok, w_barrier,
              w_a_ok, w_a_row, w_a_start, w_b_ok, w_b_row, w_b_start, w_sent_ok, w_sent,
-             w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs} <= word_in;
+             w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs,
+             w_slow_header} <= word_in;
         end
     endtask
 
@@ -809,8 +845,8 @@ module header_unit (
 
     task load_record;
         begin
-            {r_picture, r_header, r_intra, r_base, r_start, r_good, r_failed, r_late,
-             r_complete} <= record_d;
+            {r_width, r_height, r_picture, r_header, r_intra, r_base, r_start, r_good, r_failed,
+             r_late, r_complete} <= record_d;
             r_before_issue  <= $signed(record_picture - issue_picture) < 0;
             r_at_issue      <= record_picture == issue_picture;
             r_before_oldest <= $signed(record_picture - timer_oldest) < 0;
@@ -885,6 +921,20 @@ module header_unit (
                 set_state(live_to);
             else if (state_of_cs == MISMATCH)
                 set_state(WAITING);
+        end
+    endtask
+
+    // without a picture header in time the source's last SPS decides
+    task no_header;
+        input [2:0] live_to;
+        begin
+            if (!src_size_ok) begin
+                if (w_sps_ok || state_of_cs == MISMATCH)
+                    set_state(MISMATCH);
+                entry(1'b0);
+            end else begin
+                not_usable(live_to);
+            end
         end
     endtask
 
@@ -969,7 +1019,8 @@ module header_unit (
              w_use, w_fill, w_issued, w_issue_addr, w_record, w_entry_ok, w_entry_picture,
              w_barrier_ok, w_barrier,
              w_a_ok, w_a_row, w_a_start, w_b_ok, w_b_row, w_b_start, w_sent_ok, w_sent,
-             w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs} <= {WORD_BITS{1'b0}};
+             w_sps_ok, w_width, w_height, w_qp, w_references, w_pps_id, w_max_refs,
+             w_slow_header} <= {WORD_BITS{1'b0}};
         end else begin
             case (state)
                 // clear the source table
@@ -1042,6 +1093,8 @@ module header_unit (
                         if (w_count == 3'd4) begin
                             w_open <= 1'b0;
                         end else begin
+                            // A picture whose deadline has passed was swept without this
+                            // record and counted late then, so the record opens late.
                             w_open     <= 1'b1;
                             w_tail     <= w_tail + 3'd1;
                             r_picture  <= d_picture;
@@ -1050,9 +1103,14 @@ module header_unit (
                             r_base     <= w_write_row;
                             r_start    <= 19'd0;
                             r_good     <= 8'd0;
-                            r_failed   <= 1'b0;
-                            r_late     <= 1'b0;
+                            r_failed   <= d_swept;
+                            r_late     <= d_swept;
                             r_complete <= 1'b0;
+                            r_width    <= 8'd0;
+                            r_height   <= 8'd0;
+                            for (k = 0; k < 4; k = k + 1)
+                                if ({30'd0, w_tail[1:0]} == k)
+                                    w_slow_header[k] <= 1'b0;
                         end
                     end else if (w_open && d_same) begin
                         read_record(w_tail[1:0] - 2'd1, E_DESC_KIND);
@@ -1166,9 +1224,14 @@ module header_unit (
                                 if (r_header || r_good != 8'd0 || parse_number != d_picture) begin
                                     if (!r_complete)
                                         r_failed <= 1'b1;
-                                end else begin
+                                end else if (!r_failed) begin
                                     r_header <= 1'b1;
                                     r_intra  <= parse_kind != 2'd0;
+                                    r_width  <= w_sps_ok ? w_width : 8'd0;
+                                    r_height <= w_sps_ok ? w_height : 8'd0;
+                                    for (k = 0; k < 4; k = k + 1)
+                                        if ({30'd0, newest_slot} == k)
+                                            w_slow_header[k] <= d_join;
                                 end
                             end
                             // capture time of the first header of each picture
@@ -1350,7 +1413,8 @@ module header_unit (
                                 idr_pending[k] <= 1'b1;
                                 idr_now[k]     <= 1'b0;
                             end else begin
-                                idr_now[k]     <= idr_pending[k] || (changed_now && size_changed[k]);
+                                idr_now[k]     <= idr_pending[k] || idr_asked[k] ||
+                                                  (changed_now && size_changed[k]);
                                 idr_pending[k] <= 1'b0;
                             end
                         end
@@ -1429,6 +1493,10 @@ module header_unit (
                                 nal_which <= 2'd2;
                             end
                         end
+                    end else begin
+                        // descriptors go on while a NAL unit is written, so that a picture
+                        // header's time of arrival is not held up by the mosaic's own
+                        issue_yield(E_PIC_NAL);
                     end
 
                 // ---------------------------------------------------------
@@ -1489,21 +1557,14 @@ module header_unit (
                     end else if (!src_settled || report_waiting) begin
                         // lane errors in the tile's previous picture must be in first
                         issue_yield(E_SEG);
-                    end else if (!w_sps_ok && !swept_issue) begin
-                        // the first SPS may still come with this picture
-                        issue_yield(E_SEG);
-                    end else if (!src_size_ok) begin
-                        if (w_sps_ok || state_of_cs == MISMATCH)
-                            set_state(MISMATCH);
-                        entry(1'b0);
                     end else begin
                         scan(E_SRC_TEST, E_SRC_NONE);
                     end
 
-                // no record of this picture yet, so wait for one until the deadline
+                // no record of this picture yet
                 E_SRC_NONE:
-                    if (swept_issue) begin
-                        not_usable(LATE);
+                    if (give_up) begin
+                        no_header(LATE);
                     end else begin
                         store <= 1'b1;
                         issue_yield(E_SEG);
@@ -1517,17 +1578,27 @@ module header_unit (
                             find_slot <= find_slot + 3'd1;
                         state <= E_SCAN;
                     end else if (r_at_issue) begin
-                        state <= E_SRC_DECIDE;
+                        src_header_size_ok <= r_width == seg_tile_width && r_height == seg_tile_height;
+                        src_header_sps     <= r_width != 8'd0;
+                        src_slow_header    <= w_slow_header[w_head[1:0] + find_slot[1:0]];
+                        state              <= E_SRC_DECIDE;
                     end else begin
                         find_slot <= w_tail - w_head;
                         state     <= E_SCAN;
                     end
 
                 E_SRC_DECIDE:
-                    if (!r_header && !r_failed && !swept_issue) begin
+                    if (!r_header && !r_failed && !give_up) begin
                         store <= 1'b1;
                         issue_yield(E_SEG);
-                    end else if (r_header && (r_intra || (state_of_cs == LIVE && !picture_idr && !moved_now))) begin
+                    end else if (!r_header || (state_of_cs != LIVE && src_slow_header)) begin
+                        no_header(!r_failed ? WAITING : r_late ? LATE : CORRUPT);
+                    end else if (!src_header_size_ok) begin
+                        // the SPS in force at the picture header decides the size
+                        if (src_header_sps || state_of_cs == MISMATCH)
+                            set_state(MISMATCH);
+                        entry(1'b0);
+                    end else if (r_intra || (state_of_cs == LIVE && !picture_idr && !moved_now)) begin
                         entry(1'b1);
                         w_record <= w_head[1:0] + find_slot[1:0];
                         set_state(LIVE);
@@ -1651,6 +1722,11 @@ module header_unit (
 
                 default: state <= E_IDLE;
             endcase
+
+            // an assembler's request for an IDR wins over the clear at a picture start
+            for (k = 0; k < 2; k = k + 1)
+                if (idr_asked[k] && !idr_asked_before[k])
+                    idr_pending[k] <= 1'b1;
         end
     end
 

@@ -429,12 +429,14 @@ module gateway_top (
     wire [15:0]     ev_late;
     wire [15:0]     ev_decode_error;
     wire [15:0]     ev_picture;
+    wire [1:0]      idr_request;
 
     header_unit header (
         .clk(clk_lane), .rst(rst_lane_copy[1]), .rst_keep(rst_lane_keep),
         .desc_valid(lane_desc_valid), .desc_ready(lane_desc_ready), .desc_data(lane_desc_data),
         .hdr_valid(lane_hdr_valid), .hdr_ready(lane_hdr_ready), .hdr_data(lane_hdr_data),
         .hdr_last(lane_hdr_last), .parser_flush(desc_flush || hdr_flush),
+        .idr_request(idr_request),
         .release_valid(lane_release_valid), .release_ready(lane_release_ready),
         .release_source(lane_release_source), .release_addr(lane_release_addr),
         .cfg_row_bit_limit(lane_row_bit_limit),
@@ -528,7 +530,7 @@ module gateway_top (
         .frag_valid({header_frag_valid[0], frag0_valid}),
         .frag_ready({header_frag_ready[0], frag0_ready}),
         .frag_data({header_frag_data[0 +: 32], frag0_data}),
-        .frag_last({header_frag_last[0], frag0_last}),
+        .frag_last({header_frag_last[0], frag0_last}), .idr_request(idr_request[0]),
         .cfg_src_mac(cfg_b_mac), .cfg_src_ip(cfg_b_ip), .cfg_src_udp(cfg_b_udp),
         .cfg_dest_mac(cfg_b_dest_mac), .cfg_dest_ip(cfg_b_dest_ip),
         .cfg_dest_udp(cfg_b_dest_udp[15:0]), .cfg_stream(cfg_mosaic_stream[7:0]),
@@ -541,7 +543,7 @@ module gateway_top (
         .frag_valid({header_frag_valid[1], frag1_valid}),
         .frag_ready({header_frag_ready[1], frag1_ready}),
         .frag_data({header_frag_data[32 +: 32], frag1_data}),
-        .frag_last({header_frag_last[1], frag1_last}),
+        .frag_last({header_frag_last[1], frag1_last}), .idr_request(idr_request[1]),
         .cfg_src_mac(cfg_b_mac), .cfg_src_ip(cfg_b_ip), .cfg_src_udp(cfg_b_udp),
         .cfg_dest_mac(cfg_b_dest_mac), .cfg_dest_ip(cfg_b_dest_ip),
         .cfg_dest_udp(cfg_b_dest_udp[31:16]), .cfg_stream(cfg_mosaic_stream[15:8]),

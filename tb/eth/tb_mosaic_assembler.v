@@ -77,6 +77,23 @@ module tb_mosaic_assembler;
         end
     endfunction
 
+    // The header unit's input sends one SPS of three fragments from
+    // sps_index on, and picture headers otherwise.
+    integer sps_index = -1;
+
+    function [4:0] fragment_type;
+        input integer source;
+        input integer index;
+        begin
+            if (source != 6)
+                fragment_type = 5'd1;
+            else if (sps_index >= 0 && index >= sps_index && index < sps_index + 3)
+                fragment_type = 5'd7;
+            else
+                fragment_type = 5'd9;
+        end
+    endfunction
+
     function [31:0] fragment_word;
         input integer source;
         input integer index;
@@ -86,7 +103,7 @@ module tb_mosaic_assembler;
         begin
             length = payload_length(source, index);
             case (word)
-                0: fragment_word = {is_last(index), 1'b0, source == 6 ? 5'd9 : 5'd1, 9'd0,
+                0: fragment_word = {is_last(index), 1'b0, fragment_type(source, index), 9'd0,
                                     source[3:0] * 16'd1000 + index[15:0]};
                 1: fragment_word = {16'd50 + index[15:0] / 16'd3, 5'd0, length[10:0]};
                 2: fragment_word = nal_offset(source, index);
@@ -156,6 +173,8 @@ module tb_mosaic_assembler;
     wire       tx_valid;
     reg        tx_ready = 1'b1;
     reg        ready_random = 1'b0;
+    reg        hold_output = 1'b0;
+    wire       idr_request;
     wire [7:0] tx_data;
     wire       tx_last;
 
@@ -165,11 +184,12 @@ module tb_mosaic_assembler;
         .cfg_src_mac(SRC_MAC), .cfg_src_ip(SRC_IP), .cfg_src_udp(SRC_UDP),
         .cfg_dest_mac(DEST_MAC), .cfg_dest_ip(DEST_IP), .cfg_dest_udp(DEST_UDP), .cfg_stream(STREAM),
         .clk_sys(clk_sys), .sys_rst(sys_rst),
-        .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last)
+        .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last),
+        .idr_request(idr_request)
     );
 
     always @(posedge clk_sys)
-        tx_ready <= !ready_random || ($unsigned($random(seed)) % 100) < 60;
+        tx_ready <= !hold_output && (!ready_random || ($unsigned($random(seed)) % 100) < 60);
 
     reg [7:0] frame [0:2047];
     integer   frame_length = 0;
@@ -181,6 +201,7 @@ module tb_mosaic_assembler;
     integer   last_source = -1;
     integer   alternations = 0;
     reg       count_alternations = 1'b0;
+    reg       awaiting_sps = 1'b0;
 
     function [15:0] get16;
         input integer position;
@@ -232,7 +253,7 @@ module tb_mosaic_assembler;
                 good = frame[42] == {4'd1, is_last(index), is_last(index), 2'b00};
                 good = good && frame[43] == STREAM && get16(44) == expect_sequence[15:0];
                 good = good && get16(46) == 16'd50 + index / 3;
-                good = good && frame[48] == (source == 6 ? 8'd9 : 8'd1) && frame[49] == 8'd0;
+                good = good && frame[48] == fragment_type(source, index) && frame[49] == 8'd0;
                 good = good && length == payload_length(source, index) && frame_length == 62 + length;
                 good = good && get32(54) == (is_last(index) ? nal_offset(source, index) + length : 0);
                 good = good && get32(58) == nal_offset(source, index);
@@ -247,6 +268,9 @@ module tb_mosaic_assembler;
                     alternations = alternations + 1;
                 last_source = source;
             end
+            if (awaiting_sps)
+                check(source == 6 && index == sps_index, "first frame after a clk_sys reset is the SPS");
+            awaiting_sps = 1'b0;
             expect_sequence = expect_sequence + 1;
             frames = frames + 1;
         end
@@ -273,6 +297,68 @@ module tb_mosaic_assembler;
         end
     end
 
+    // After a clk_sys reset every fragment is dropped until the first
+    // fragment of an SPS. idr_request is watched against that, with four
+    // clk_lane cycles for the synchronizer and two after the SPS fragment.
+    // While dropping, no input may wait longer than a normal take leaves it
+    // waiting, which is the grant cycle and the 16 header words built
+    // between a fragment's header and its payload.
+    localparam SYNC_CYCLES = 4;
+    localparam TAKE_GAP    = 18;
+
+    reg     watch_drop  = 1'b0;
+    reg     reset_seen  = 1'b0;
+    reg     sps_started = 1'b0;
+    reg     sps_taken   = 1'b0;
+    integer cycles_after_reset = 0;
+    integer cycles_after_sps   = 0;
+    integer idr_wrong     = 0;
+    integer stall_run     = 0;
+    integer longest_stall = 0;
+    integer first_passed [0:6];
+    integer watched;
+
+    always @(posedge clk_lane)
+        if (watch_drop) begin
+            if (reset_seen)
+                cycles_after_reset = cycles_after_reset + 1;
+            if (sps_taken)
+                cycles_after_sps = cycles_after_sps + 1;
+
+            if (!reset_seen || (sps_taken && cycles_after_sps > 2))
+                idr_wrong = idr_wrong + (idr_request !== 1'b0);
+            else if (!sps_started && cycles_after_reset > SYNC_CYCLES)
+                idr_wrong = idr_wrong + (idr_request !== 1'b1);
+
+            if (reset_seen && !sps_started) begin
+                stall_run = |frag_valid && !(|(frag_valid & frag_ready)) ? stall_run + 1 : 0;
+                if (stall_run > longest_stall)
+                    longest_stall = stall_run;
+            end
+
+            // the SPS fragment of the header unit's input
+            if (frag_valid[6] && frag_ready[6] && sent[6] == sps_index) begin
+                if (word[6] == 0) begin
+                    sps_started <= 1'b1;
+                    for (watched = 0; watched < 6; watched = watched + 1)
+                        first_passed[watched] = sent[watched];
+                end
+                if (frag_last[6])
+                    sps_taken <= 1'b1;
+            end
+        end
+
+    function all_taken;
+        input dummy;
+        integer input_index;
+        begin
+            all_taken = 1'b1;
+            for (input_index = 0; input_index < 7; input_index = input_index + 1)
+                if (sent[input_index] < limit[input_index])
+                    all_taken = 1'b0;
+        end
+    endfunction
+
     task run_until;
         input integer frame_count;
         integer timeout;
@@ -287,6 +373,8 @@ module tb_mosaic_assembler;
     endtask
 
     integer total;
+    integer waited;
+    integer expected_frames;
 
     initial begin
         for (k = 0; k < 7; k = k + 1) begin
@@ -296,11 +384,14 @@ module tb_mosaic_assembler;
             bubble[k] = 1'b0;
             next_index[k] = 0;
         end
+        // clk_lane leaves reset after the synchronizer has seen clk_sys leave it
         repeat (30) @(posedge clk_sys);
         sys_rst = 1'b0;
-        @(posedge clk_lane) lane_rst <= 1'b0;
+        repeat (SYNC_CYCLES) @(posedge clk_lane);
+        lane_rst <= 1'b0;
         @(posedge clk_lane);
-        check(^{frag_ready, tx_valid} !== 1'bx, "no unknown control output after reset");
+        check(^{frag_ready, tx_valid, idr_request} !== 1'bx, "no unknown control output after reset");
+        check(idr_request === 1'b0, "idr_request low after the clk_lane reset");
 
         // one lane, and no pause inside a frame
         limit[0] = 5;
@@ -338,18 +429,76 @@ module tb_mosaic_assembler;
         check(frames > 48 && frames <= 57, "frames after a clk_lane reset");
         total = frames;
 
-        // clk_sys reset while a frame goes out; the FIFO restarts empty
+        check(idr_request === 1'b0, "idr_request stays low through a clk_lane reset");
+
+        // clk_sys reset while a frame goes out. The FIFO restarts empty, and
+        // with the output held the inputs offer more than it holds, all of
+        // it dropped.
+        watch_drop = 1'b1;
         limit[5] = limit[5] + 6;
         wait (frames == total + 2 && in_frame);
         @(posedge clk_sys);
+        reset_seen = 1'b1;
+        awaiting_sps = 1'b1;
+        hold_output = 1'b1;
+        sys_rst = 1'b1;
+        sps_index = (limit[6] + 5) / 3 * 3;
+        limit[2] = limit[2] + 6;
+        limit[3] = limit[3] + 6;
+        limit[5] = limit[5] + 6;
+        limit[6] = sps_index;
+        repeat (20) @(posedge clk_sys);
+        sys_rst = 1'b0;
+        expect_sequence = 0;
+        waited = 0;
+        while (!all_taken(1'b0) && waited < 40000) begin
+            @(posedge clk_lane);
+            waited = waited + 1;
+        end
+        check(all_taken(1'b0), "every fragment taken while dropping, with the output held");
+        check(longest_stall <= TAKE_GAP, "no input stalled beyond a normal take while dropping");
+        $display("longest wait of an input while dropping: %0d clk_lane cycles", longest_stall);
+
+        // The SPS is offered together with slices of four inputs. Whatever
+        // is taken before it is dropped, everything after it goes out whole.
+        total = frames;
+        allow_skip = 1'b0;
+        limit[6] = sps_index + 3;
+        for (k = 0; k < 4; k = k + 1)
+            limit[k] = limit[k] + 3;
+        hold_output = 1'b0;
+        waited = 0;
+        while (!sps_started && waited < 40000) begin
+            @(posedge clk_lane);
+            waited = waited + 1;
+        end
+        check(sps_started, "SPS fragment taken");
+        for (k = 0; k < 6; k = k + 1)
+            next_index[k] = first_passed[k];
+        next_index[6] = sps_index;
+        expected_frames = total + 3;
+        for (k = 0; k < 6; k = k + 1)
+            expected_frames = expected_frames + limit[k] - first_passed[k];
+        run_until(expected_frames);
+        repeat (20) @(posedge clk_lane);
+        check(idr_wrong == 0, "idr_request high from the clk_sys reset until the SPS fragment");
+        watch_drop = 1'b0;
+
+        // a clk_lane reset clears idr_request, and fragments pass again
         sys_rst = 1'b1;
         repeat (20) @(posedge clk_sys);
         sys_rst = 1'b0;
         expect_sequence = 0;
-        repeat (20000) @(posedge clk_sys);
+        repeat (2 * SYNC_CYCLES) @(posedge clk_lane);
+        check(idr_request === 1'b1, "idr_request high after a clk_sys reset");
+        @(posedge clk_lane) lane_rst <= 1'b1;
+        repeat (3) @(posedge clk_lane);
+        lane_rst <= 1'b0;
+        repeat (2) @(posedge clk_lane);
+        check(idr_request === 1'b0, "idr_request low after a clk_lane reset");
         total = frames;
-        allow_skip = 1'b0;
-        limit[6] = limit[6] + 3;
+        next_index[4] = sent[4];
+        limit[4] = limit[4] + 3;
         run_until(total + 3);
         check(bubbles_seen == 0, "no gap inside a frame while the output is ready");
 

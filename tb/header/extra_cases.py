@@ -69,7 +69,8 @@ def cases():
 
     yield Case(
         "late_intra", "a corrupt source sends its intra picture 0.3 periods after the picture "
-                      "started, well after LATE_J, and rejoins there",
+                      "started, after start(N) + LATE_J, so it is not shown and the source "
+                      "stays corrupt",
         pictures=5, sources={s: small(6, 4, 1901 + s, intra_period=2) for s in range(2)},
         layouts=[(0, grid_layout(2, 1, 6, 4))],
         faults=[("corrupt", 1, 1, 0), ("delay", 1, 2, 0.3)],

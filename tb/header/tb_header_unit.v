@@ -54,7 +54,7 @@ module tb_header_unit;
         .clk(clk), .rst(rst), .rst_keep(rst_keep),
         .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_data(desc_data),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data), .hdr_last(hdr_last),
-        .parser_flush(parser_flush),
+        .parser_flush(parser_flush), .idr_request(2'b00),
         .release_valid(release_valid), .release_ready(release_ready),
         .release_source(release_source), .release_addr(release_addr),
         .cfg_row_bit_limit(cfg_row_bit_limit),

@@ -37,7 +37,7 @@ module tb_row_limit;
         .clk(clk), .rst(rst), .rst_keep(rst),
         .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_data(desc_data),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data), .hdr_last(hdr_last),
-        .parser_flush(1'b0),
+        .parser_flush(1'b0), .idr_request(2'b00),
         .release_valid(release_valid), .release_ready(1'b1),
         .release_source(release_source), .release_addr(release_addr),
         .cfg_row_bit_limit(cfg_row_bit_limit),

@@ -30,6 +30,7 @@ module tb_gateway #(
     // settings from plusargs
     string  case_dir;
     string  capture_name;
+    string  times_name;
     string  reset_log_name;
     string  path;
     integer expected_nals;
@@ -67,6 +68,8 @@ module tb_gateway #(
             reset_log_name = "resets.txt";
         if (!$value$plusargs("io_tco=%f", io_tco))
             io_tco = 3.0;
+        if (!$value$plusargs("capture_times=%s", times_name))
+            times_name = "";
     end
 
     // clocks and board reset
@@ -430,14 +433,22 @@ module tb_gateway #(
     integer frames_captured;
     integer byte_index;
 
+    integer times_file;
+
     initial begin
         nals_in_range = 0;
         nals_of_last = 0;
         frames_captured = 0;
+        times_file = 0;
         #0;
         capture_file = $fopen(capture_name, "w");
         if (capture_file == 0)
             $fatal(1, "tb_gateway: cannot write %0s", capture_name);
+        if (times_name != "") begin
+            times_file = $fopen(times_name, "w");
+            if (times_file == 0)
+                $fatal(1, "tb_gateway: cannot write %0s", times_name);
+        end
     end
 
     always @(port_b_frames) begin
@@ -448,6 +459,11 @@ module tb_gateway #(
                 $fwrite(capture_file, "%02x", port_b.frame[byte_index]);
             $fwrite(capture_file, "\n");
             $fflush(capture_file);
+            // port B frame end in ns from the start of port A, the case's time base
+            if (times_file != 0) begin
+                $fwrite(times_file, "%0.1f\n", $realtime - port_a_start);
+                $fflush(times_file);
+            end
             if (port_b.frame_length >= 66 && port_b.frame[42][3])
                 count_nal({port_b.frame[46], port_b.frame[47]});
         end

@@ -17,6 +17,9 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CASE    ?= short
 COV     ?= 0
+# LATENCY=--latency applies the latency check to every case, not only to
+# the cases that ask for it
+LATENCY ?=
 CHECK   := $(PYTHON) scripts/check_top_output.py
 EFFICIENCY := $(PYTHON) scripts/lane_efficiency.py
 export PYTHONPATH := $(CURDIR)/model
@@ -110,20 +113,21 @@ $(addprefix case-,$(ALL)): case-%: $(SIM)/obj/tb_gateway
 	@$(call run_folder,$(SIM)/$*,tests/cases/$*)
 	@args=$$($(CHECK) --plusargs tests/cases/$* $(if $(LAST_$*),--last-picture $(LAST_$*))) \
 	    || { echo "$$args"; exit 1; }; \
-	( cd $(SIM)/$* && timeout 3600 ../obj/tb_gateway $$args +capture=port_b.txt ) \
-	    >$(SIM)/$*/sim.log 2>&1; sim=$$?; \
+	( cd $(SIM)/$* && timeout 3600 ../obj/tb_gateway $$args +capture=port_b.txt \
+	    +capture_times=port_b_times.txt ) >$(SIM)/$*/sim.log 2>&1; sim=$$?; \
 	grep -A1 "^FAIL: register" $(SIM)/$*/sim.log | grep -v "^--" | head -24; \
 	tail -4 $(SIM)/$*/sim.log; \
 	resets=; [ -f $(SIM)/$*/resets.txt ] && resets="--resets $(SIM)/$*/resets.txt"; \
 	$(CHECK) tests/cases/$* $(SIM)/$*/port_b.txt $(if $(LAST_$*),--last-picture $(LAST_$*)) \
-	    $$resets >$(SIM)/$*/check.log 2>&1; check=$$?; \
+	    $$resets --times $(SIM)/$*/port_b_times.txt $(LATENCY) >$(SIM)/$*/check.log 2>&1; \
+	check=$$?; \
 	grep -E "^(FAIL|first mismatch|port B|note|  )" $(SIM)/$*/check.log | head -14; \
 	echo "$*: $$(tail -1 $(SIM)/$*/check.log)"; \
 	[ $$sim -eq 0 ] && [ $$check -eq 0 ] || { echo "FAIL: case $*"; exit 1; }
 
 # Soft reset of one domain in the middle of a picture of RESET_CASE, and the
 # cases whose register program resets a domain at a set time
-PROGRAM_RESETS := lane_reset_inflight sys_reset_fetch
+PROGRAM_RESETS := lane_reset_inflight sys_reset_fetch join_latency_lane_reset sys_reset_header
 
 resets: $(addprefix reset-,$(RESET_DOMAINS)) $(addprefix case-,$(PROGRAM_RESETS))
 

@@ -17,6 +17,9 @@ from mosaic.transport import fragment_nal
 # Per case and source: nonzero counters other than PICTURES, PICTURES, state after each picture
 CASE_FACTS = {
     "stall": {1: ({"LATE_PICTURES": 3}, 3, ["live", "late", "late", "late", "live", "live"])},
+    # the model has no clk_sys reset, only the sources' gap in pictures 11 to 14
+    "sys_reset_header": {s: ({"LATE_PICTURES": 4}, 14, ["live"] * 11 + ["late"] * 4 + ["live"] * 3)
+                         for s in range(4)},
     "stall_intra": {1: ({"LATE_PICTURES": 4}, 5, ["live", "live"] + ["late"] * 6 + ["live"])},
     "late_previous": {1: ({"LATE_PICTURES": 1}, 4, ["live", "late", "late", "late", "live"])},
     "lost_datagram": {3: ({"SEQUENCE_GAPS": 1}, 4,
@@ -39,7 +42,15 @@ CASE_FACTS = {
     "silent_commit": {0: ({"LATE_PICTURES": 2}, 3, ["live"] * 3 + ["late"] * 2),
                       1: ({"LATE_PICTURES": 2}, 3, ["live"] * 3 + ["late"] * 2),
                       2: ({"LATE_PICTURES": 1}, 2, ["waiting", "live", "live", "live"])},
-    "late_rejoin": {1: ({"CRC_ERRORS": 1}, 3, ["live", "corrupt", "live", "live"])},
+    "late_rejoin": {1: ({"CRC_ERRORS": 1}, 3, ["live"] + ["corrupt"] * 3)},
+    "late_rejoin_wide": {1: ({"CRC_ERRORS": 1}, 3, ["live", "corrupt", "live", "live"])},
+    "mismatch_rejoin": {0: ({}, 7, ["live"] * 2 + ["mismatch"] * 2 + ["live"] * 3)},
+    "mismatch_rejoin_order": {0: ({}, 7, ["live"] * 2 + ["mismatch"] * 2 + ["live"] * 3)},
+    "join_latency": {1: ({}, 2, ["waiting"] * 3 + ["live"] * 2)},
+    "stopped_latency": {1: ({"LATE_PICTURES": 5}, 2, ["live"] * 2 + ["late"] * 6)},
+    "join_latency_lane_reset": {s: ({}, 10, ["live"] * 3 + ["waiting"] * 4 + ["live"] * 3)
+                                for s in (2, 3)},
+    "late_pictures_count": {1: ({"LATE_PICTURES": 1}, 5, ["live"] * 3 + ["late"] * 3)},
     "stall_live": {1: ({"LATE_PICTURES": 1}, 4, ["live"] * 3 + ["late"] * 2),
                    2: ({"SEQUENCE_GAPS": 1}, 4, ["live"] * 3 + ["corrupt"] * 2),
                    3: ({"CRC_ERRORS": 1, "LATE_PICTURES": 1}, 3, ["live"] * 2 + ["corrupt"] * 3)},

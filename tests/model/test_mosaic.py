@@ -291,7 +291,8 @@ def expectations(name, case, frames, writes):
         "silent_sources": {p: {0: whole(k), 1: whole(k)} for p in (3, 4, 5, 8)},
         "silent_commit": {3: {0: whole(k), 1: whole(k)}, 4: {0: whole(k), 1: whole(k)},
                           5: {2: whole(i)}, 8: {2: whole(k)}},
-        "late_rejoin": {1: {1: whole(k)}},
+        "late_rejoin": {p: {1: whole(k)} for p in (1, 2, 3)},
+        "late_rejoin_wide": {1: {1: whole(k)}},
         "stall_live": {2: {3: whole(k)}, 3: {s: whole(k) for s in (1, 2, 3)},
                        4: {s: whole(k) for s in (1, 2, 3)}},
         "many_segments": {},
@@ -300,6 +301,14 @@ def expectations(name, case, frames, writes):
                             5: {0: cut(1, 2, k), 1: cut(1, 0, k)},
                             6: {0: whole(k), 1: whole(k)}},
         "lane_reset_inflight": {}, "sys_reset_fetch": {},
+        "sys_reset_header": {p: {s: whole(k) for s in range(4)} for p in range(11, 15)},
+        "mismatch_rejoin": {p: {0: whole(k)} for p in (2, 3)},
+        "mismatch_rejoin_order": {p: {0: whole(k)} for p in (2, 3)},
+        "join_latency": {3: {1: whole(i)}, 4: {1: whole(k)}, 5: {1: whole(k)}},
+        "stopped_latency": {p: {1: whole(k)} for p in range(2, 8)},
+        "join_latency_lane_reset": {3: {2: whole(i), 3: whole(i)},
+                                    **{p: {2: whole(k), 3: whole(k)} for p in (4, 5, 6)}},
+        "late_pictures_count": {p: {1: whole(k)} for p in (3, 4, 5)},
     }
     if name == "late_previous":
         used = late_rows(case, frames, writes, 1, 1)
@@ -320,7 +329,10 @@ def test_macroblock_kinds_follow_the_faults(name, loaded):
                     "interleaved", "rejoin_reference", "size_change", "late_previous",
                     "intra_row_fail", "silent_sources", "silent_commit", "late_rejoin",
                     "stall_live", "many_segments", "pictures_count", "two_lane_errors",
-                    "lane_reset_inflight", "sys_reset_fetch"):
+                    "lane_reset_inflight", "sys_reset_fetch", "late_rejoin_wide",
+                    "mismatch_rejoin", "mismatch_rejoin_order", "join_latency",
+                    "stopped_latency", "join_latency_lane_reset", "late_pictures_count",
+                    "sys_reset_header"):
         pytest.fail(f"case {name} has no expected macroblock kinds here")
     table = expectations(name, case, frames, writes)
     effective = casework.layouts_by_picture(case, writes)

@@ -83,7 +83,8 @@ def register_value(case, result, address):
                 state = gateway.STATE_NAMES.index(entry["sources"][str(s)]["state"])
             elif not result.layouts[entry["picture"]].sources[s].enable:
                 state = gateway.DISABLED
-        return state
+        last = result.parsers[s].last_complete
+        return state | ((last or 0) & 0xFFFF) << 16
     raise AssertionError(f"no model value for register 0x{address:03X}")
 
 
@@ -100,4 +101,7 @@ def test_cases_with_register_expectations():
     with_expects = {n for n in case_names() if casework.read_expects(casework.registers_path(n))}
     assert with_expects == {"silent_sources", "silent_commit", "late_rejoin", "stall_live",
                             "many_segments", "pictures_count", "two_lane_errors",
-                            "lane_reset_inflight", "sys_reset_fetch"}
+                            "lane_reset_inflight", "sys_reset_fetch", "late_rejoin_wide",
+                            "mismatch_rejoin", "mismatch_rejoin_order", "join_latency",
+                            "stopped_latency", "join_latency_lane_reset",
+                            "late_pictures_count", "sys_reset_header"}

@@ -201,7 +201,10 @@ Every missed target, failing test and part not yet built, with its reason:
     RTL and late in the model; the model has no clk_sys reset, so pictures
     around one are checked loosely; the model's timer runs on after the last
     frame only up to the time it is given (a case's read time), while the
-    RTL's runs on for good.
+    RTL's runs on for good; the model keeps each source's SPS through a
+    clk_lane reset, which empties the header unit's, so a source that sends
+    no SPS after the reset reads waiting in both only while its old SPS
+    matches its tile.
 13. **The 64 per-source counters of the clk_sys bank are exact only** while
     no counter sees more than three events in an 82-cycle pass; the parser
     gives at most two. Every other counter is exact at one event per cycle.
@@ -227,7 +230,10 @@ Every missed target, failing test and part not yet built, with its reason:
     exact check of pictures 3 to 6; a clk_sys reset that cuts a header NAL
     unit is shown only in the header unit's testbench (`cut:stall` and two
     variants), because the case writer refuses a clk_sys reset inside an
-    open picture; SOURCE_STATUS is compared on its state bits only.
+    open picture; SOURCE_STATUS is compared on its state bits, and on its
+    last complete picture only at the end of `mismatch_rejoin`,
+    `mismatch_rejoin_order` and `late_pictures_count`, so the move of that
+    field to a late picture while it arrives is not checked.
 19. **Assumptions of the smaller units that no test exercises on its own:**
     - Decode loop: the MPS shift is limited to 0 to 2 (checked against the
       committed rangeLPS table by `tb/lane_dec/check_range_table.py`);

@@ -21,10 +21,11 @@ for seed in "${seeds[@]}"; do
     ( start=$SECONDS
       timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
         --json "$netlist" --lpf constraints/gateway.lpf \
+        --pre-place constraints/floorplan.py \
         --placer static --seed "$seed" \
         --report "$out/report.json" --detailed-timing-report \
         --write "$out/placed.json" --textcfg "$out/gateway.config" \
-        --log "$out/nextpnr.log" >/dev/null 2>&1 && code=0 || code=$?
+        --log "$out/nextpnr.log" >"$out/floorplan.txt" 2>/dev/null && code=0 || code=$?
       echo "$code" > "$out/exit"
       echo "$((SECONDS - start)) s" > "$out/time.txt" ) &
 done

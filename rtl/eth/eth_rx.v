@@ -283,11 +283,49 @@ module eth_rx #(
         end
     end
 
+    wire        queue_valid;
+    wire [19:0] queue_word;
+    wire        queue_take;
+
     eth_small_fifo #(.WIDTH(20), .DEPTH_LOG2(2)) out_queue (
         .clk(clk_sys), .rst(sys_rst),
         .wvalid(ram_valid), .wdata({ram_tag, ram_q}),
-        .rvalid(rx_valid), .rready(rx_ready), .rdata({rx_length, rx_last, rx_data}),
+        .rvalid(queue_valid), .rready(queue_take), .rdata(queue_word),
         .count(queue_count)
     );
+
+    // Output stage with a spare word, so that both the data and the ready
+    // towards the queue leave registers. The parser can then be placed far
+    // from the frame buffer without a long combinational path at clk_sys.
+    reg         out_valid;
+    reg  [19:0] out_word;
+    reg         spare_valid;
+    reg  [19:0] spare_word;
+    wire        out_load = !out_valid || rx_ready;
+
+    assign queue_take = !spare_valid;
+    assign rx_valid = out_valid;
+    assign {rx_length, rx_last, rx_data} = out_word;
+
+    always @(posedge clk_sys) begin
+        if (out_load)
+            out_word <= spare_valid ? spare_word : queue_word;
+        if (!spare_valid && !out_load)
+            spare_word <= queue_word;
+    end
+
+    always @(posedge clk_sys) begin
+        if (sys_rst) begin
+            out_valid   <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (out_load)
+                out_valid <= spare_valid || queue_valid;
+            if (out_load)
+                spare_valid <= 1'b0;
+            else if (queue_valid && !spare_valid)
+                spare_valid <= 1'b1;
+        end
+    end
 
 endmodule

@@ -102,9 +102,14 @@ def read_table(path, fields):
     return rows
 
 
-def read_frames(path):
+def read_frames(path, capture=False):
+    """Frames as (gap, bytes). In a port B capture a frame that a reset cut
+    before its first byte is a line with the gap alone."""
     frames = []
-    for number, (gap, data) in read_table(path, 2):
+    for number, parts in read_table(path, None if capture else 2):
+        if len(parts) != 2 and not (capture and len(parts) == 1):
+            raise Fatal(f"{path}:{number}: {len(parts)} fields, expected 2")
+        gap, data = parts[0], parts[1] if len(parts) == 2 else ""
         try:
             frames.append((int(gap), bytes.fromhex(data)))
         except ValueError:
@@ -982,7 +987,7 @@ def check(case_dir, capture, last_picture=None, resets_path=None, quiet=False, t
     case = load_case(case_dir)
     first, last = picture_range(case, last_picture)
     expected = read_expected(case_dir)
-    frames = read_frames(capture)
+    frames = read_frames(capture, capture=True)
     resets = read_resets(resets_path) if resets_path else []
     latency = latency or case.get("latency_check", False)
     if latency and not times_path:

@@ -369,7 +369,7 @@ def sys_reset_header():
                                phase=0.05 + 0.004 * s, spread=0.15) for s in range(4)},
         layouts=[(0, grid_layout(4, 1, 3, 4))],
         faults=[("stall", s, 11, 4) for s in range(4)],
-        resets=[SoftReset("sys", 10, 65.38e-6, 2e-6, last=True)],
+        resets=[SoftReset("sys", 10, 65.70e-6, 2e-6, last=True)],
         expect=[("SOURCE_STATUS", s) for s in range(4)],
         period_cycles=6_000, late_cycles=1_500)
 

@@ -180,27 +180,23 @@ def small_cases():
                 ("SOURCE_STATUS", 0),
                 ("SOURCE_STATUS", 1), ("SOURCE_STATUS", 2)],
         timed_layouts=True, run_on=True, period_cycles=13_500, late_cycles=2_700))
-    cases.append(Case(
+    def rejoin(name, summary, late_cycles):
+        return Case(
+            name, summary, pictures=4,
+            sources={0: small(4, 1, 1801, phase=0.01, spread=0.1),
+                     1: small(4, 1, 1802, phase=0.01, spread=0.1, intra_period=2)},
+            layouts=[(0, grid_layout(2, 1, 4, 1))],
+            faults=[("corrupt", 1, 1, 0), ("delay", 1, 2, 0.2)],
+            expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1)],
+            period_cycles=27_000, late_cycles=late_cycles)
+
+    cases.append(rejoin(
         "late_rejoin", "a corrupt source's intra picture whose header arrives 0.2 periods "
                        "after the picture start, past J, is not shown, and the source stays "
-                       "corrupt",
-        pictures=4,
-        sources={0: small(4, 1, 1801, phase=0.01, spread=0.1),
-                 1: small(4, 1, 1802, phase=0.01, spread=0.1, intra_period=2)},
-        layouts=[(0, grid_layout(2, 1, 4, 1))],
-        faults=[("corrupt", 1, 1, 0), ("delay", 1, 2, 0.2)],
-        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1)],
-        period_cycles=27_000, late_cycles=2_700))
-    cases.append(Case(
+                       "corrupt", 2_700))
+    cases.append(rejoin(
         "late_rejoin_wide", "the same intra picture at 0.2 periods is shown when J is 0.3 "
-                            "periods",
-        pictures=4,
-        sources={0: small(4, 1, 1801, phase=0.01, spread=0.1),
-                 1: small(4, 1, 1802, phase=0.01, spread=0.1, intra_period=2)},
-        layouts=[(0, grid_layout(2, 1, 4, 1))],
-        faults=[("corrupt", 1, 1, 0), ("delay", 1, 2, 0.2)],
-        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1)],
-        period_cycles=27_000, late_cycles=8_100))
+                            "periods", 8_100))
     cases.append(Case(
         "stall_live", "live sources that stall or lose a picture header turn late or corrupt, "
                       "and a corrupt source that stalls stays corrupt",

@@ -38,50 +38,45 @@ script changes (`flow/synth.sh`).
 
 ## Status
 
-Figures below come from commit `50c2737`, the last change to the RTL,
-unless a run record in `runs/` or a row names another commit. CI
-(`.ci/run` on a clean clone of `c077c9b`, the same tree but for run records
-and this file) took 471 s and passed every check.
+Figures below come from commit `24a1ea9`, the last change to the RTL and
+the flow, unless a run record in `runs/` or a row names another commit.
+CI (`.ci/run` on a clean clone with an empty HOME) is named with its time
+in the Met table.
 
-| Whole design at `50c2737` | Value | Device | Estimate |
+| Whole design at `24a1ea9` | Value | Device | Estimate |
 |---|---|---|---|
-| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,307 | | 50,700 LUTs |
-| TRELLIS_COMB after packing | 76,591 | 83,640 (91.6 %) | |
-| TRELLIS_FF after packing | 40,351 | 83,640 (48.2 %) | |
+| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,242 | | 50,700 LUTs |
+| TRELLIS_COMB after packing | 76,564 | 83,640 (91.5 %) | |
+| TRELLIS_FF after packing | 40,574 | 83,640 (48.5 %) | |
 | DP16KD | 145 | 208 | 130 |
 | MULT18X18D | 0 | 156 | 0 |
 
 Per unit (`scripts/unit_utilization.py`, LUT equivalents): decode half
-5,584 each against 2,400, rewrite, encode, store and lane top 4,191 each
-against 3,200, header unit 5,790 against 3,000, SDRAM controller 2,538
-against 4,000, MACs and parser 1,430 each against 2,500, assemblers 923
-each against 1,800, host port and counters 1,517 against 1,500.
+5,515 each against 2,400, rewrite, encode, store and lane top 4,181 each
+against 3,200, header unit 6,019 against 3,000, SDRAM controller 2,538
+against 4,000, MACs and parser 1,440 each against 2,500, assemblers 1,038
+each against 1,800, host port and counters 1,424 against 1,500.
 
-Full run 5 (`runs/full-run5.md`) is the release run of this netlist:
-`make release`, seeds 1 to 4 side by side, with no allow-fail option.
-nextpnr routed seeds 3 and 4 to the end and wrote their reports, then
-exited with an error because clk_lane and clk_sys fail, so no bitstream
-was packed.
+Full run 6 (`runs/full-run6.md`) is the release run of this netlist:
+`make release`, seeds 1 to 4 side by side, with no allow-fail option and
+with the pre-place floorplan `constraints/floorplan.py`. All four seeds
+routed. nextpnr exited with an error on each because clk_lane misses 90
+MHz, so no bitstream was packed.
 
-| Clock, `50c2737` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+| Clock, `24a1ea9` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
 |---|---|---|---|---|---|
-| clk_lane | not routed | not routed | 76.11 (fails) | 62.80 (fails) | 90 MHz |
-| clk_sys | not routed | not routed | 114.19 (fails) | 121.20 (fails) | 125 MHz |
-| clk_50 (host) | not routed | not routed | 111.92 | 125.98 | 50 MHz |
-| rgmii_a_rxc | not routed | not routed | 159.67 | 148.46 | 125 MHz |
-| rgmii_b_rxc | not routed | not routed | 307.98 | 182.02 | 125 MHz |
-| Run time | stopped at 6,014 s | stopped at 6,014 s | 1,768 s | 2,107 s | |
+| clk_lane | 86.57 (fails) | 84.73 (fails) | 83.35 (fails) | 85.76 (fails) | 90 MHz |
+| clk_sys | 133.23 | 138.95 | 127.31 | 141.38 | 125 MHz |
+| clk_50 (host) | 129.47 | 130.63 | 122.90 | 131.08 | 50 MHz |
+| rgmii_a_rxc | 178.73 | 170.36 | 183.32 | 188.50 | 125 MHz |
+| rgmii_b_rxc | 304.04 | 328.30 | 290.19 | 274.73 | 125 MHz |
+| Run time | 3,930 s | 3,554 s | 2,655 s | 3,776 s | |
 
-Seeds 1 and 2 did not finish routing: router1 still had 27,579 and
-23,229 overused wires after about 88 minutes of routing, falling by
-a few hundred a minute, and they were stopped so that this pass could
-close. Seeds 3 and 4 reported no hold violation, and the routed crossing
-check passed on both (116 crossings against 31 plan rows). Full runs 1 to
-3 ran with `--timing-allow-fail`; full runs 4 and 5 did not. Full run 4
-(`runs/full-run4.md`), on the netlist of `da64621` before the header
-unit's clk_sys reset repair, routed all four seeds: clk_lane 81.23 to 85.34
-MHz, clk_sys 114.60 to 125.71 MHz (seed 3 passes), every other clock
-passing.
+No seed reported a hold violation, and the routed crossing check passed on
+each (116 crossings against 31 plan rows). Full runs 1 to 3 ran with
+`--timing-allow-fail`; full runs 4 to 6 did not. In full run 5 (`50c2737`,
+no floorplan) seeds 1 and 2 did not finish routing and seeds 3 and 4
+reached clk_lane 76.11 and 62.80 MHz.
 
 ### Met
 
@@ -89,45 +84,44 @@ passing.
 |---|---|
 | Specification of the format, coder, contract, transport, behavior, records, register map, clocks, pins, SDRAM, budgets (including the RGMII receive and transmit budget) | `doc/` |
 | Bit-exact model with generated tables, C coder core, source encoder, gateway rewrite, mosaic decoder and per-tile check; the full-length case (16 sources, 60 pictures) takes about 20 minutes with the C coder core | `model/mosaic/`, 575 pytest cases in `tests/model` |
-| 25 committed cases from fixed seeds, reproducible byte for byte; nine of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
+| 33 committed cases from fixed seeds, reproducible byte for byte; 17 of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
 | Per-row limit that keeps 16 Mb/s for common source heights and holds the worst row distribution to L = 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
 | Pin and bank plan from the Trellis database, every port placed and typed, every clock constrained | `constraints/gateway.lpf`, `doc/pins.rst` |
 | Top level with both PLLs, a reset synchronizer per domain with a copy per large unit, every unit at full size | `rtl/top/gateway_top.v`, `doc/clocks.rst` |
 | The whole design packs within the device: 76,591 of 83,640 logic cells | `make pack` |
 | Release flow without any allow-fail option: nextpnr routes a failing design to the end and exits with an error, `scripts/check_flow.py` refuses any option with "allow" in it (seen failing with `--timing-allow-fail` put back) | `flow/pnr.sh`, `scripts/check_flow.py` |
-| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 25 cases pass at `50c2737`, among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a late rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight and a clk_sys reset during a fetch (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
-| Soft reset of each domain in mid-traffic at the top level, and the two timed reset cases; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
-| Smoke test on the synthesized netlist of `50c2737`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
-| Line coverage of the RTL over all 25 top-level cases and the reset runs: 97.1 % (6,268 of 6,456 lines) at `50c2737` (90 % needed) | `make coverage` |
+| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 33 cases pass at `4a120bb`, among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch and one that cuts a port B picture header; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
+| Soft reset of each domain in mid-traffic at the top level, and the four timed reset cases; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
+| Smoke test on the synthesized netlist of `24a1ea9`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
+| Line coverage of the RTL over all 33 top-level cases and the reset runs: 97.2 % (6,361 of 6,547 lines) at `24a1ea9` (90 % needed) | `make coverage` |
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
 | Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row and a read abort | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6, M7, M8, M9) | `tests/mutants.tsv`, `make mutants` |
-| Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 124.7, 124.8 and 125.8 MHz (`50c2737`) | `runs/ooc-units.md` |
+| Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 128.6, 138.9 and 135.7 MHz (`4a120bb`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 471 s on a clean clone of `c077c9b` | `.ci/run` |
+| clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 6, `24a1ea9`) | `runs/full-run6.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 
 ### Open: known issues
 
 Every missed target, failing test and part not yet built, with its reason:
 
-1. **clk_lane misses 90 MHz at the top level, clk_sys misses 125 MHz on
-   most seeds, and the release run fails.** Full run 5 (`50c2737`,
-   `runs/full-run5.md`, no allow-fail option) reaches 76.11 and 62.80 MHz
-   on clk_lane and 114.19 and 121.20 MHz on clk_sys on seeds 3 and 4, and
-   seeds 1 (the committed seed) and 2 did not finish routing, so no seed
-   passes and no bitstream is packed. Full run 4 (`da64621`, a netlist that
-   differs only in the header unit's flush logic) reached 81.23 to 85.34
-   MHz and 114.60 to 125.71 MHz on all four seeds. The reset and handshake
-   paths that limited full run 3 are gone. clk_lane now ends inside a
-   lane's decode loop, whose fetch unit lies 30 to 60 columns from its
-   arithmetic engine, or in the header unit's layout tables spread over 50
-   rows; clk_sys between the port A MAC and the stream parser, inside the
-   parser, or on the SDRAM controller's reset copy 110 columns from its
-   pads. Routing is 7 to 13 ns of these 8 to 16 ns paths, and in seed 3 two
-   lanes are each split into two parts. The design fills 91.6 % of the
-   logic cells. Region constraints and a register stage between the MAC's
-   queue and the parser were not tried (item 8).
+1. **clk_lane misses 90 MHz at the top level, so the release run fails.**
+   Full run 6 (`24a1ea9`, `runs/full-run6.md`, no allow-fail option, with
+   the floorplan) routes all four seeds and reaches 83.35 to 86.57 MHz on
+   clk_lane (86.57 on the committed seed 1), while clk_sys (127.31 to
+   141.38 MHz) and every other clock pass; no bitstream is packed. The
+   clk_lane paths are 11.5 to 12 ns, of which 9 to 10 ns are routing: lane
+   5's decode engine to its context RAM on seeds 1 and 4, lane 5's job
+   handshake on seed 2 and the header unit's layout tables on seed 3. The
+   design fills 91.5 % of the logic cells, and the decode half alone stays
+   below 120 MHz out of context (item 2), so the 11 MHz margin that the
+   full device takes back is not there. Three different approaches have
+   now been run on the full device: no floorplan with the reset and
+   handshake paths removed (full run 4, 81.23 to 85.34 MHz), router2 and
+   region constraints (diverged or did not legalise, full run 6 trials),
+   and block RAM anchors with a PHY region (full run 6).
 2. **The decode half misses 120 MHz and is over its estimate.** Alone it
    is 5,774 cells at 95.1 to 97.4 MHz on seeds 1 to 3, and the whole lane
    10,120 cells at 96.4 to 96.7 MHz (`runs/ooc-units.md`, RTL of `da64621`),
@@ -147,14 +141,15 @@ Every missed target, failing test and part not yet built, with its reason:
    register's enable; the SDRAM controller's worst path is in the write
    buffer's slot scan and tag match on every seed. Three shorter paths in
    the read ports and sequencer (`1080f68`) raised seeds 2 and 3 of the
-   SDRAM core above 166.7 MHz for that RTL, but not seed 1.
-4. **Other units over their estimates:** the header unit (5,790 LUT
-   equivalents against 3,000; a rework with a bit-serial timer saved about
-   400 cells but moved late decisions by up to 1.4 us and was not taken,
-   `runs/fit-3.md`), the rewrite, encode, store and lane top (4,191 each
-   against 3,200), the host port and counters (1,517 against 1,500, since
-   PICTURES moved to the clk_lane bank with wider accumulators), and block
-   RAM (145 against 130, because several tables and queues moved from logic
+   SDRAM core above 166.7 MHz for that RTL, but not seed 1. These units
+   were not timed out of context again after the port A receive queue got
+   its output stage (`24a1ea9`); on the full device clk_sys passes on all
+   four seeds of full run 6.
+4. **Other units over their estimates:** the header unit (6,019 LUT
+   equivalents against 3,000; a rework with a bit-serial timer
+   saved about 400 cells but moved late decisions by up to 1.4 us and was
+   not taken, `runs/fit-3.md`), the rewrite, encode, store and lane top
+   (4,181 each against 3,200), and block RAM (145 against 130, because several tables and queues moved from logic
    into block RAM). The estimates are not changed.
 5. **The lane does not check the per-slice bin limit,** because the row job
    carries no limit. The parser checks the per-slice bit limit R(h) exactly
@@ -175,10 +170,14 @@ Every missed target, failing test and part not yet built, with its reason:
    macroblocks is not bounded by any per-row limit and can take 39.1 ms
    (`doc/contract.rst`); the behavior chapter says what then stops being
    predicted.
-8. **No floorplan.** No region constraints are used; the placer decides
-   where every unit goes. In full runs 4 and 5 a lane's fetch unit lies 30
-   to 60 columns from its arithmetic engine, and in seed 3 of full run 5
-   two lanes are each split into two parts (item 1).
+8. **The floorplan anchors block RAMs only.** `constraints/floorplan.py`
+   binds each lane's, the header unit's and the SDRAM core's block RAMs to
+   sites in an area of their own and gives only the SDRAM PHY a region,
+   because region constraints on the lanes or the header unit kept the
+   static placer's legaliser busy for over 40 minutes. A few cells of the
+   header unit's layout tables still stray out of its area (full run 6,
+   seed 3's clk_lane path), and the areas were sized from cell counts, not
+   tuned.
 9. **SDRAM interface timing rests on assumed figures** and keeps about 0.6
    ns on each side of the read window (`doc/sdram.rst`).
 10. **RGMII interface timing rests on assumed figures** (`doc/budgets.rst`,
@@ -204,7 +203,17 @@ Every missed target, failing test and part not yet built, with its reason:
     RTL's runs on for good; the model keeps each source's SPS through a
     clk_lane reset, which empties the header unit's, so a source that sends
     no SPS after the reset reads waiting in both only while its old SPS
-    matches its tile.
+    matches its tile; the RTL times a source's picture header when the
+    header unit parses it, up to about 850 cycles after it arrived when many
+    headers come in a burst, and the model at its arrival, so a header near
+    start(N) + J can fall on different sides of it; without a header in time
+    the RTL decides the size on the source's latest SPS when it decides, the
+    model on the SPS in force at start(N) + J; the RTL compares each open
+    picture's age with LATE_J as it stands, so raising LATE_J after start(N)
+    + J has passed opens the wait again, while the model keeps the first
+    decision; a source disabled at its picture's deadline and enabled later
+    has its record of that picture opened late in the RTL, while the model
+    would count the picture in PICTURES.
 13. **The 64 per-source counters of the clk_sys bank are exact only** while
     no counter sees more than three events in an 82-cycle pass; the parser
     gives at most two. Every other counter is exact at one event per cycle.
@@ -224,9 +233,15 @@ Every missed target, failing test and part not yet built, with its reason:
 18. **Weak spots of the new cases:** `two_lane_errors` shows the lost report
     only while both reports fall into one busy window of the header unit
     (40 and 98 cycles into 162), so a timing change could hide the fault it
-    was written for; `sys_reset_fetch` judges the picture cut by the reset
-    loosely, so "rows finished as filler" is shown by the pictures after it
-    and the absence of a hang, not row by row; `lane_reset_inflight` has no
+    was written for; `sys_reset_fetch` shows that the lanes go on after a
+    fetch cut by a clk_sys reset, but port B now drops the picture whose rows
+    end as filler (it comes before the IDR that follows the reset), so the
+    filler rows are shown only in the lane testbench (`lanes_abort`);
+    `sys_reset_header` places the reset from a port B capture of `4a120bb`,
+    so a change of port B timing can move it off the picture header frame;
+    the latency check allows P + J + L for a picture in which a source that
+    sent the previous one stops, from the source contract's timing table,
+    and is switched on only for the cases about the wait; `lane_reset_inflight` has no
     exact check of pictures 3 to 6; a clk_sys reset that cuts a header NAL
     unit is shown only in the header unit's testbench (`cut:stall` and two
     variants), because the case writer refuses a clk_sys reset inside an
@@ -282,6 +297,10 @@ Every missed target, failing test and part not yet built, with its reason:
       up to two cycles later and a layout takes about 30 cycles more than in
       its first version; a late corrupt descriptor of an abandoned slice no
       longer moves the ring's write position, but no test produces one.
+    - Assembler: after a clk_sys reset it drops fragments of pictures before
+      the restart IDR until a fragment 1,024 pictures later has come; a row
+      handed over later than that would pass (argued impossible, since the
+      header unit holds four pictures, not simulated).
 20. **The header unit testbench fails one check in Icarus:** "counter pulses
     of one source a cycle" fails on every run in Icarus (it was seen on the
     RTL before the clk_sys reset repair too) and passes in Verilator, which

@@ -41,6 +41,13 @@ parser, the RTL of full run 5) was run again alone: 6,058 cells, 124.70,
 124.81 and 125.77 MHz on seeds 1 to 3, passing 120 MHz. The other units
 did not change between da64621 and 50c2737 but for an unused FIFO output.
 
+The header unit of `4a120bb` (the wait for a source that is not live
+bounded at start(N) + J, the SPS size kept per record, the IDR request of
+the assemblers) was run alone again: 6,402 cells, 8 DP16KD, 128.57, 138.93
+and 135.70 MHz on seeds 1 to 3, passing 120 MHz. The stream parser was
+not run again after the port A receive queue's output stage of `24a1ea9`
+(in eth_rx, outside the parser's out-of-context top).
+
 | Unit | At 789b2df, 166.7 MHz, seeds 1 / 2 / 3 | At 1080f68 |
 |---|---|---|
 | stream_parser | 174.79 / 174.83 / 155.74 MHz | 177.15 / 176.27 / 168.32 MHz |

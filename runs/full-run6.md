@@ -87,10 +87,10 @@ RAMs afterwards. Only the SDRAM PHY and its reset copy get a region.
 
 A control run of the netlist of `4a120bb` (the same repairs, without the
 port A stage) with the flow as it was, without the floorplan, ran beside
-this one: seeds 3 and 4 reached clk_lane 77.29 and 78.63 MHz and clk_sys
-118.54 and 119.46 MHz (both fail) in 5,315 and 2,578 s; seed 2 was close
-to the end of routing and seed 1 still had about 29,000 arcs to route
-after 5,000 s of router1 when they were stopped.
+this one: seeds 2, 3 and 4 reached clk_lane 72.26, 77.29 and 78.63 MHz
+and clk_sys 126.17, 118.54 and 119.46 MHz in 5,684, 5,315 and 2,578 s,
+and seed 1 still had 27,106 arcs to route after 5,044 s of router1 when it
+was stopped.
 
 ## Not checked
 

@@ -62,7 +62,8 @@ sim-top:
 	    case-many_segments case-pictures_count case-two_lane_errors case-lane_reset_inflight \
 	    case-sys_reset_fetch
 	$(TOP_MK) -j4 case-late_rejoin_wide case-mismatch_rejoin case-mismatch_rejoin_order \
-	    case-join_latency case-join_latency_lane_reset case-stopped_latency case-late_pictures_count
+	    case-join_latency case-join_latency_lane_reset case-stopped_latency case-late_pictures_count \
+	    case-sys_reset_header
 
 # synthesis and packing
 synth:

@@ -99,7 +99,7 @@ reached clk_lane 76.11 and 62.80 MHz.
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6, M7, M8, M9) | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 128.6, 138.9 and 135.7 MHz (`4a120bb`) | `runs/ooc-units.md` |
-| CI within its 20-minute aim: 471 s on a clean clone of `c077c9b` | `.ci/run` |
+| CI within its 20-minute aim: 533 s on a clean clone of `3ec3ded` with an empty HOME (the RTL and flow of `24a1ea9`) | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 6, `24a1ea9`) | `runs/full-run6.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 

@@ -661,7 +661,7 @@ def source_intra_pictures(case_dir):
     return {picture: all(flags) for picture, flags in kinds.items()}
 
 
-def disturbed_pictures(case_dir, reset, assembly, first, last, tally):
+def disturbed_pictures(case_dir, reset, assembly, expected, first, last, tally):
     """Mosaic pictures that the reset may change, and the first one after it in each mosaic.
 
     Pictures completed on port B before the reset are compared as usual. From
@@ -679,7 +679,7 @@ def disturbed_pictures(case_dir, reset, assembly, first, last, tally):
     if domain == 0:
         # a picture begun before the reset whose other NAL units the reset dropped
         wanted, got = {}, {}
-        for m, p, _, _, _ in read_expected(case_dir):
+        for m, p, _, _, _ in expected:
             wanted[(m, p)] = wanted.get((m, p), 0) + 1
         for m, p, _, _, _, i in assembly.nals:
             if i < reset["frames_start"]:
@@ -1005,7 +1005,8 @@ def check(case_dir, capture, last_picture=None, resets_path=None, quiet=False, t
     if resets and resets[0]["domain"] == 0:
         restart = sys_reset_check(case, assembly, resets[0], first, last, tally)
     if resets:
-        loose, after = disturbed_pictures(case_dir, resets[0], assembly, first, last, tally)
+        loose, after = disturbed_pictures(case_dir, resets[0], assembly, expected, first, last,
+                                          tally)
         if loose:
             loose_check(case_dir, case, assembly, loose, after, resets[0], tally, restart)
     for (m, picture, kind, row) in sorted(assembly.open):

@@ -277,8 +277,9 @@ IDR pictures
 ------------
 
 A mosaic picture is an IDR when it is the mosaic's first picture, when a
-reset of the lane domain or of clk_sys came before its start, and when its
-layout changed the mosaic's size or enable. At every IDR, every source whose picture N is not an
+reset of the lane domain came before its start or one of clk_sys before the
+header unit began its headers and rows, and when its layout changed the
+mosaic's size or enable. At every IDR, every source whose picture N is not an
 intra picture goes to waiting and gets intra filler over its tile, whether
 its tile moved or not, because the IDR empties the wall's references. It
 shows skip filler in the following pictures until its next intra picture.

@@ -113,6 +113,12 @@ clk_sys    The parser, rings, SDRAM controller, transmit MAC and the
            FIFOs, the release FIFO, the lanes' SDRAM read ports and both
            receive domains are reset with it. The header unit fails a
            header NAL unit that the reset cut, as it does a corrupt one.
+           It also fails every source picture it holds at the reset, with
+           none of its rows left, as a picture whose first slice failed:
+           its tile shows filler and a live source turns corrupt until its
+           next intra picture. The picture is not counted late. Rows
+           already in the job queue have their source segments cut in the
+           lanes (internal formats chapter, row job).
            The read ports drop every
            command and raise ``rd_abort`` for the lanes. A lane that holds a
            row then stops waiting for its words and finishes the row as
@@ -123,8 +129,10 @@ clk_sys    The parser, rings, SDRAM controller, transmit MAC and the
            from zero and the host sends the clk_sys registers again. Each
            assembler's input side sees the reset through its own
            synchronizer, drops every fragment from then on until the first
-           fragment of an SPS, and asks the header unit for an IDR, which it
-           makes the next picture of that mosaic that it starts. An SPS
+           fragment of an SPS, and asks the header unit for an IDR. The
+           header unit makes the first picture of that mosaic whose headers
+           and rows it begins after the request an IDR, which can be a
+           picture that the timer started before the reset. An SPS
            comes only at an IDR and before all of its NAL units, and the
            assembler drops the rows of earlier pictures that the lanes still
            hand over after it, so port B restarts at an IDR whose every NAL

@@ -285,15 +285,16 @@ rx_a       port A frames are dropped; the parser sees no frames and the
            sources become late; the rest runs
 rx_b       nothing visible (port B receive is unused)
 clk_sys    parser, rings, SDRAM controller, packetizers and transmit MAC
-           restart empty; every source's open picture is lost, so sources
-           become late and rejoin at their next intra picture; the lanes stall
-           on their fetches and finish rows as filler from the source
-           segment they were reading, and each source segment cut this way
-           counts in DECODE_ERRORS and leaves its source corrupt until its
-           next intra picture; port B then sends nothing until the next IDR
-           of each mosaic, which is the first picture the header unit starts
-           after the reset or one already on its way, so no picture that the
-           reset cut reaches port B in part or is referred to
+           restart empty; every source picture that the gateway holds or
+           receives in part is lost, its tile shows filler, and a live
+           source turns corrupt and rejoins at its next intra picture; the
+           lanes stall on their fetches and finish rows as filler from the
+           source segment they were reading, and each source segment cut
+           this way counts in DECODE_ERRORS; port B then sends nothing until
+           the next IDR of each mosaic, which is the first picture whose
+           headers and rows the header unit begins after the reset, so no
+           picture that the reset cut reaches port B in part or is referred
+           to
 clk_lane   pictures in flight are aborted; the next mosaic picture of each
            mosaic is an IDR with intra filler for every source until its
            next intra picture

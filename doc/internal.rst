@@ -98,7 +98,9 @@ Bits     Field
 21:18    source
 22       tile top row: no top neighbor in the source view
 23       no reference: filler in this segment is intra filler
-46:24    ring byte address of the source slice NAL (kind 0)
+44:24    ring byte address of the source slice NAL (kind 0)
+45       cut (kind 0): set by the lane, see below
+46       reserved (zero)
 63:47    NAL length in bytes (kind 0)
 =======  ========================================================================
 
@@ -142,6 +144,16 @@ segment being read fails at its first macroblock not yet decoded, unless all
 of its words have come. Every later kind 0 segment of the row, and of a row
 taken during the abort, fails at its first column without a read. Each of
 them is finished as filler and reported like a corrupt slice.
+
+The reset also loses the slices of every job already in the job queue,
+including rows that a lane takes only after the abort. When the header unit
+sees the reset it marks the queue's write position, and the queue hands every
+word written before that position to the lane with ``job_cut`` set. The lane
+keeps the flag of a segment's second word in bit 45 of the segment word, and
+such a kind 0 segment fails at its first column without a read, as in an
+abort. At the same time the header unit fails every picture record it holds,
+with no rows left (see the clock chapter), so no row that it issues later
+reads the lost ring either.
 
 A lane reports a failed segment (``seg_error_valid``) no later than the
 ``row_done`` of its row. The header unit decides a source's next picture only

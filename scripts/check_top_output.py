@@ -661,14 +661,26 @@ def source_intra_pictures(case_dir):
     return {picture: all(flags) for picture, flags in kinds.items()}
 
 
+def first_arrivals(case_dir):
+    """Per picture number, the end of its first port A frame in ns."""
+    frames = read_frames(os.path.join(case_dir, "frames.txt"))
+    arrivals = {}
+    for (_, data), end in zip(frames, frame_end_times(frames)):
+        picture = port_a_picture(data)
+        if picture is not None:
+            arrivals.setdefault(picture, end)
+    return arrivals
+
+
 def disturbed_pictures(case_dir, reset, assembly, expected, first, last, tally):
     """Mosaic pictures that the reset may change, and the first one after it in each mosaic.
 
     Pictures completed on port B before the reset are compared as usual. From
     the first picture after the reset in which every source sends an intra
     picture (and which is not the IDR that a clk_lane reset forces) the
-    output must equal the model's again. The pictures between get the loose
-    check.
+    output must equal the model's again. After a clk_sys reset that picture
+    must also arrive on port A after the reset. The pictures between get the
+    loose check.
     """
     domain = reset["domain"]
     if domain == 3:
@@ -702,6 +714,11 @@ def disturbed_pictures(case_dir, reset, assembly, expected, first, last, tally):
             after[m] = min(after.get(m, picture), picture)
     start = max(after.values()) if domain == 1 and after else affected_from
     intra = source_intra_pictures(case_dir)
+    if domain == 0:
+        # The SDRAM restarts empty, so an intra picture that came in before the
+        # reset may lose rows that the lanes had not read yet.
+        arrived = first_arrivals(case_dir)
+        intra = {p: flag and arrived.get(p, 0) >= reset["end"] for p, flag in intra.items()}
     rejoin = next((p for p in range(start + 1, last + 1) if intra.get(p)), None)
     loose = {(m, p) for m in (0, 1) for p in range(affected_from, (rejoin or last + 1))}
     tally.note(f"note: reset of domain {domain}: pictures {affected_from}.."

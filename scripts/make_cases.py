@@ -348,6 +348,8 @@ def small_cases():
                 ("SOURCE_STATUS", 1), ("LAST_COMPLETE", 1)],
         period_cycles=18_000, late_cycles=3_600))
     cases.append(sys_reset_header())
+    cases.append(sys_reset_lost_rows())
+    cases.append(sys_reset_behind())
     return cases
 
 
@@ -366,6 +368,47 @@ def sys_reset_header():
         layouts=[(0, grid_layout(4, 1, 3, 4))],
         faults=[("stall", s, 11, 4) for s in range(4)],
         resets=[SoftReset("sys", 10, 65.70e-6, 2e-6, last=True)],
+        expect=[("SOURCE_STATUS", s) for s in range(4)],
+        period_cycles=6_000, late_cycles=1_500)
+
+
+def sys_reset_lost_rows():
+    # Source 0 leaves out row 1 of picture 3, so the header unit waits on that
+    # picture until its deadline. Source 1 alone sends intra picture 4, and
+    # the reset comes 1 us after its last frame, well before that deadline.
+    # The rows of picture 4 can then only start after the reset.
+    return Case(
+        "sys_reset_lost_rows", "a clk_sys reset while the header unit waits on a picture "
+                               "with a missing row: the rows of the next picture, which "
+                               "arrived before the reset, end as filler",
+        pictures=8,
+        sources={0: SourceSpec(4, 2, 2701, rate_bits=16000, initial_qp=20, phase=0.05,
+                               spread=0.01, intra_pictures=(0, 1, 5)),
+                 1: SourceSpec(4, 2, 2702, rate_bits=16000, initial_qp=20, phase=0.054,
+                               spread=0.01, intra_pictures=(0, 1, 4, 5))},
+        layouts=[(0, grid_layout(2, 1, 4, 2))],
+        faults=[("stall", 0, 3, 2, 1)],
+        resets=[SoftReset("sys", 4, 1e-6, 2e-6, source=1, last=True)],
+        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1)],
+        period_cycles=27_000, late_cycles=5_400)
+
+
+def sys_reset_behind():
+    # Four dense sources keep the lanes about four pictures behind, so the
+    # rows of intra pictures 8 and 9, whole on port A before the reset, are
+    # read from the SDRAM after it. The sources skip the pictures that
+    # overlap the reset and the SDRAM's power-up and go on with an intra
+    # picture.
+    return Case(
+        "sys_reset_behind", "a clk_sys reset after two intra pictures while the lanes run "
+                            "behind: their rows end as filler",
+        pictures=18,
+        sources={s: SourceSpec(3, 4, 2801 + s, rate_bits=8000, initial_qp=20,
+                               phase=0.05 + 0.004 * s, spread=0.15,
+                               intra_pictures=(0, 8, 9, 14)) for s in range(4)},
+        layouts=[(0, grid_layout(4, 1, 3, 4))],
+        faults=[("stall", s, 10, 4) for s in range(4)],
+        resets=[SoftReset("sys", 9, 1e-6, 2e-6, last=True)],
         expect=[("SOURCE_STATUS", s) for s in range(4)],
         period_cycles=6_000, late_cycles=1_500)
 

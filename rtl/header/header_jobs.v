@@ -8,16 +8,19 @@ module header_jobs (
     input  wire [35:0]   write_data,
     input  wire [9:0]    published,
     output reg  [9:0]    read_pointer,
+    input  wire          cut,
+    input  wire [9:0]    cut_end,
 
     output wire [5:0]    job_valid,
     input  wire [5:0]    job_ready,
     output wire [6*32-1:0] job_data,
-    output wire [5:0]    job_last
+    output wire [5:0]    job_last,
+    output wire [5:0]    job_cut
 );
 
     // word: bits 35:33 lane, 32 last, 31:0 job word
     reg  [35:0] words [0:511];
-    reg  [35:0] read_word;
+    reg  [36:0] read_word;
     reg         read_pending;
 
     always @(posedge clk) begin
@@ -25,9 +28,16 @@ module header_jobs (
             words[write_address] <= write_data;
     end
 
+    // Words written before cut_end, as it stood at a cut, refer to ring data that a
+    // clk_sys reset lost. They leave with bit 36 set, which the lane reads on a
+    // segment's second word.
+    reg         before_cut;
+    reg  [9:0]  cut_at;
+    wire [9:0]  read_next = read_pointer + 10'd1;
+
     // two-entry output queue behind the RAM latency
-    reg  [35:0] head;
-    reg  [35:0] spare;
+    reg  [36:0] head;
+    reg  [36:0] spare;
     reg         head_valid;
     reg         spare_valid;
 
@@ -38,7 +48,20 @@ module header_jobs (
 
     always @(posedge clk) begin
         if (fetch)
-            read_word <= words[read_pointer[8:0]];
+            read_word <= {before_cut || cut, words[read_pointer[8:0]]};
+        else if (cut)
+            read_word[36] <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            before_cut <= 1'b0;
+        end else if (cut) begin
+            cut_at     <= cut_end;
+            before_cut <= (fetch ? read_next : read_pointer) != cut_end;
+        end else if (fetch && read_next == cut_at) begin
+            before_cut <= 1'b0;
+        end
     end
 
     always @(posedge clk) begin
@@ -47,7 +70,7 @@ module header_jobs (
             read_pending <= 1'b0;
             head_valid   <= 1'b0;
             spare_valid  <= 1'b0;
-            head         <= 36'd0;
+            head         <= 37'd0;
         end else begin
             read_pending <= fetch;
             if (fetch)
@@ -71,6 +94,11 @@ module header_jobs (
                     spare_valid <= 1'b1;
                 end
             end
+
+            if (cut) begin
+                head[36]  <= 1'b1;
+                spare[36] <= 1'b1;
+            end
         end
     end
 
@@ -80,6 +108,7 @@ module header_jobs (
             assign job_valid[k]         = head_valid && head_lane == k;
             assign job_data[k*32 +: 32] = head[31:0];
             assign job_last[k]          = head[32];
+            assign job_cut[k]           = head[36];
         end
     endgenerate
 

@@ -38,6 +38,7 @@ module header_unit (
     input  wire [5:0]        job_ready,
     output wire [6*32-1:0]   job_data,
     output wire [5:0]        job_last,
+    output wire [5:0]        job_cut,
 
     input  wire [5:0]        row_done,
     input  wire [5:0]        seg_error_valid,
@@ -85,8 +86,13 @@ module header_unit (
     // A clk_sys reset empties the descriptor and header FIFOs. A header NAL unit
     // whose descriptor was taken before the reset has lost the rest of its bytes,
     // so it fails, and the next byte belongs to the first descriptor taken after.
+    // The reset also loses the rings, so every record held then keeps no rows,
+    // and the job queue cuts the source segments it holds (lost_pending).
     reg         flush;
     reg         flush_seen;
+    reg         flush_before;
+    reg         lost_pending;
+    reg         jobs_cut;
     wire        header_cut = flush || flush_seen;
 
     header_parse parse (
@@ -225,7 +231,9 @@ module header_unit (
         .clk(clk), .rst(rst),
         .write(job_write), .write_address(job_address), .write_data(job_word),
         .published(job_published), .read_pointer(job_read_pointer),
-        .job_valid(job_valid), .job_ready(job_ready), .job_data(job_data), .job_last(job_last)
+        .cut(jobs_cut), .cut_end(job_next),
+        .job_valid(job_valid), .job_ready(job_ready), .job_data(job_data), .job_last(job_last),
+        .job_cut(job_cut)
     );
 
 
@@ -566,6 +574,9 @@ module header_unit (
     localparam E_PIC_LOOK   = 6'd49;
     localparam E_PIC_HIT    = 6'd50;
     localparam E_OLD_TEST   = 6'd52;
+    localparam E_LOST_LOAD  = 6'd14;
+    localparam E_LOST_TEST  = 6'd19;
+    localparam E_LOST_NEXT  = 6'd32;
 
     reg  [5:0]  state;
     assign engine_counts = state == E_SWEEP_TEST || state == E_SWEEP_END || state == E_SLICE_SET;
@@ -750,15 +761,17 @@ module header_unit (
     wire        take_descriptor = state == E_IDLE &&
                                   !(deadline_valid && !deadline_done) &&
                                   !(early_commit && issue_resume == E_PIC_START) &&
-                                  desc_valid && turn == 2'd0 && !flush;
+                                  desc_valid && turn == 2'd0 && !flush && !lost_pending;
     assign desc_ready = !rst && take_descriptor;
 
     always @(posedge clk) begin
         if (rst) begin
-            flush      <= 1'b0;
-            flush_seen <= 1'b0;
+            flush        <= 1'b0;
+            flush_seen   <= 1'b0;
+            flush_before <= 1'b0;
         end else begin
-            flush <= parser_flush;
+            flush        <= parser_flush;
+            flush_before <= flush;
             if (flush)
                 flush_seen <= 1'b1;
             else if (take_descriptor)
@@ -968,6 +981,7 @@ module header_unit (
         limit_start     <= 1'b0;
         ev_late         <= 16'd0;
         ev_picture      <= 16'd0;
+        jobs_cut        <= 1'b0;
 
         if (release_valid && release_ready)
             release_valid <= 1'b0;
@@ -1014,6 +1028,7 @@ module header_unit (
             read_wait           <= 3'd0;
             early               <= 1'b0;
             layout_loaded       <= 1'b0;
+            lost_pending        <= 1'b0;
             {w_seen, w_picture, w_open, w_addr, w_addr_ok, w_write_row, w_late_ok, w_late_picture,
              w_head, w_tail, w_free_row,
              w_use, w_fill, w_issued, w_issue_addr, w_record, w_entry_ok, w_entry_picture,
@@ -1031,9 +1046,14 @@ module header_unit (
                         state <= E_IDLE;
                 end
 
-                // deadlines first, then descriptors, issuer and release in turn
+                // records lost in a clk_sys reset, deadlines, then descriptors, issuer
+                // and release in turn
                 E_IDLE:
-                    if (deadline_valid && !deadline_done) begin
+                    if (lost_pending) begin
+                        cs       <= 4'd0;
+                        jobs_cut <= 1'b1;
+                        state    <= E_LOST_LOAD;
+                    end else if (deadline_valid && !deadline_done) begin
                         cs    <= 4'd0;
                         state <= E_SWEEP_LOAD;
                     end else if (early_commit && issue_resume == E_PIC_START) begin
@@ -1314,6 +1334,36 @@ module header_unit (
                         state <= E_SWEEP_LOAD;
                     end
                 end
+
+                // ---------------------------------------------------------
+                // Records held at a clk_sys reset fail with no rows, as a picture
+                // whose first slice failed, and are not late. The row lengths stay
+                // taken until the record leaves.
+
+                E_LOST_LOAD: begin
+                    load_source;
+                    scan(E_LOST_TEST, E_LOST_NEXT);
+                end
+
+                E_LOST_TEST: begin
+                    r_failed             <= 1'b1;
+                    r_complete           <= 1'b0;
+                    r_base               <= r_next_free;
+                    r_good               <= 8'd0;
+                    record_write         <= 1'b1;
+                    record_write_address <= {cs, w_head[1:0] + find_slot[1:0]};
+                    find_slot            <= find_slot + 3'd1;
+                    state                <= E_SCAN;
+                end
+
+                E_LOST_NEXT:
+                    if (cs == 4'd15) begin
+                        lost_pending <= 1'b0;
+                        state        <= E_IDLE;
+                    end else begin
+                        cs    <= cs + 4'd1;
+                        state <= E_LOST_LOAD;
+                    end
 
                 // ---------------------------------------------------------
                 // Ring release
@@ -1727,6 +1777,9 @@ module header_unit (
             for (k = 0; k < 2; k = k + 1)
                 if (idr_asked[k] && !idr_asked_before[k])
                     idr_pending[k] <= 1'b1;
+
+            if (flush && !flush_before)
+                lost_pending <= 1'b1;
         end
     end
 

@@ -21,6 +21,7 @@ module lane #(
     output wire         job_ready,
     input  wire [31:0]  job_data,
     input  wire         job_last,
+    input  wire         job_cut,
 
     // SDRAM read port
     output wire         rd_cmd_valid,
@@ -113,9 +114,14 @@ module lane #(
             $fatal(1, "%m: a row job with more than 16 tile segments");
 `endif
 
+    // A source segment issued before a clk_sys reset keeps a cut flag in bit 13 of
+    // its second word, which is zero otherwise.
+    wire   load_cut = job_cut && load_word == 2'd1;
+
     always @(posedge clk) begin
         if (job_take && job_state == J_SEGMENT)
-            segment_table[{load_segment, load_word}] <= job_data;
+            segment_table[{load_segment, load_word}] <= {job_data[31:14], job_data[13] | load_cut,
+                                                        job_data[12:0]};
         if (load_mark)
             segment_side[load_marked[3:0]] <= {job_data[21:18], job_data[22], job_data[7:0],
                                                job_data[7:0] + job_data[15:8]};
@@ -151,6 +157,7 @@ module lane #(
     wire        walk_tile_top = walk_word[22];
     wire        walk_no_reference = walk_word[23];
     wire [20:0] walk_address = walk_word[44:24];
+    wire        walk_cut     = walk_word[45];
     wire [16:0] walk_length = walk_word[63:47];
 
     always @(posedge clk)
@@ -356,7 +363,7 @@ module lane #(
                     fill_x     <= walk_x0;
                     fill_end   <= walk_x0 + walk_width;
                     fill_intra <= walk_kind == 2'd2 || walk_no_reference || row_intra;
-                    if (walk_kind == 2'd0 && (row_cut || read_abort)) begin
+                    if (walk_kind == 2'd0 && (row_cut || read_abort || walk_cut)) begin
                         // a cut segment ends as a failed one with no macroblock
                         first_segment <= walk_segment == 6'd0;
                         segment_ended <= 1'b1;

@@ -419,6 +419,7 @@ module gateway_top (
     wire [5:0]      job_ready;
     wire [6*32-1:0] job_data;
     wire [5:0]      job_last;
+    wire [5:0]      job_cut;
     wire [5:0]      row_done;
     wire [5:0]      seg_error_valid;
     wire [6*4-1:0]  seg_error_source;
@@ -444,6 +445,7 @@ module gateway_top (
         .layout_shadow(layout_shadow),
         .cfg_picture_period(cfg_picture_period), .cfg_late_j(cfg_late_j),
         .job_valid(job_valid), .job_ready(job_ready), .job_data(job_data), .job_last(job_last),
+        .job_cut(job_cut),
         .row_done(row_done), .seg_error_valid(seg_error_valid), .seg_error_source(seg_error_source),
         .mfrag_valid(header_frag_valid), .mfrag_ready(header_frag_ready),
         .mfrag_data(header_frag_data), .mfrag_last(header_frag_last),
@@ -496,6 +498,7 @@ module gateway_top (
                 .clk(clk_lane), .rst(rst_lane_copy[2 + index]),
                 .job_valid(job_valid[index]), .job_ready(job_ready[index]),
                 .job_data(job_data[index*32 +: 32]), .job_last(job_last[index]),
+                .job_cut(job_cut[index]),
                 .rd_cmd_valid(rd_cmd_valid[index]), .rd_cmd_ready(rd_cmd_ready[index]),
                 .rd_cmd_addr(rd_cmd_addr[index*25 +: 25]), .rd_cmd_len(rd_cmd_len[index*17 +: 17]),
                 .rd_data_valid(rd_data_valid[index]), .rd_data_credit(rd_data_credit[index]),

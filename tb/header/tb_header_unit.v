@@ -37,6 +37,7 @@ module tb_header_unit;
     reg  [5:0]   job_ready;
     wire [191:0] job_data;
     wire [5:0]   job_last;
+    wire [5:0]   job_cut;
     reg  [5:0]   row_done;
     reg  [5:0]   seg_error_valid;
     reg  [23:0]  seg_error_source;
@@ -62,6 +63,7 @@ module tb_header_unit;
         .layout_shadow(layout_shadow),
         .cfg_picture_period(cfg_picture_period), .cfg_late_j(cfg_late_j),
         .job_valid(job_valid), .job_ready(job_ready), .job_data(job_data), .job_last(job_last),
+        .job_cut(job_cut),
         .row_done(row_done), .seg_error_valid(seg_error_valid), .seg_error_source(seg_error_source),
         .mfrag_valid(mfrag_valid), .mfrag_ready(mfrag_ready), .mfrag_data(mfrag_data),
         .mfrag_last(mfrag_last),

@@ -45,6 +45,7 @@ module tb_row_limit;
         .layout_shadow(1152'd0),
         .cfg_picture_period(32'd3000000), .cfg_late_j(32'd450000),
         .job_valid(job_valid), .job_ready(6'b111111), .job_data(job_data), .job_last(job_last),
+        .job_cut(),
         .row_done(6'd0), .seg_error_valid(6'd0), .seg_error_source(24'd0),
         .mfrag_valid(mfrag_valid), .mfrag_ready(2'b11), .mfrag_data(mfrag_data),
         .mfrag_last(mfrag_last),

@@ -80,7 +80,7 @@ module tb_lane;
             lane #(.LANE(k), .MEM_DIR(MEM_DIR)) unit (
                 .clk(clk), .rst(rst),
                 .job_valid(job_valid[k]), .job_ready(job_ready[k]),
-                .job_data(job_data[k*32 +: 32]), .job_last(job_last[k]),
+                .job_data(job_data[k*32 +: 32]), .job_last(job_last[k]), .job_cut(1'b0),
                 .rd_cmd_valid(rd_cmd_valid[k]), .rd_cmd_ready(rd_cmd_ready[k]),
                 .rd_cmd_addr(rd_cmd_addr[k*25 +: 25]), .rd_cmd_len(rd_cmd_len[k*17 +: 17]),
                 .rd_data_valid(rd_data_valid[k]), .rd_data_credit(rd_data_credit[k]),

@@ -20,6 +20,9 @@ CASE_FACTS = {
     # the model has no clk_sys reset, only the sources' gap in pictures 11 to 14
     "sys_reset_header": {s: ({"LATE_PICTURES": 4}, 14, ["live"] * 11 + ["late"] * 4 + ["live"] * 3)
                          for s in range(4)},
+    "sys_reset_behind": {s: ({"LATE_PICTURES": 4}, 14, ["live"] * 10 + ["late"] * 4 + ["live"] * 4)
+                         for s in range(4)},
+    "sys_reset_lost_rows": {0: ({"LATE_PICTURES": 2}, 6, ["live"] * 3 + ["late"] * 2 + ["live"] * 3)},
     "stall_intra": {1: ({"LATE_PICTURES": 4}, 5, ["live", "live"] + ["late"] * 6 + ["live"])},
     "late_previous": {1: ({"LATE_PICTURES": 1}, 4, ["live", "late", "late", "late", "live"])},
     "lost_datagram": {3: ({"SEQUENCE_GAPS": 1}, 4,

@@ -302,6 +302,8 @@ def expectations(name, case, frames, writes):
                             6: {0: whole(k), 1: whole(k)}},
         "lane_reset_inflight": {}, "sys_reset_fetch": {},
         "sys_reset_header": {p: {s: whole(k) for s in range(4)} for p in range(11, 15)},
+        "sys_reset_behind": {p: {s: whole(k) for s in range(4)} for p in range(10, 14)},
+        "sys_reset_lost_rows": {3: {0: rows_then(1, k)}, 4: {0: whole(k)}},
         "mismatch_rejoin": {p: {0: whole(k)} for p in (2, 3)},
         "mismatch_rejoin_order": {p: {0: whole(k)} for p in (2, 3)},
         "join_latency": {3: {1: whole(i)}, 4: {1: whole(k)}, 5: {1: whole(k)}},
@@ -332,7 +334,7 @@ def test_macroblock_kinds_follow_the_faults(name, loaded):
                     "lane_reset_inflight", "sys_reset_fetch", "late_rejoin_wide",
                     "mismatch_rejoin", "mismatch_rejoin_order", "join_latency",
                     "stopped_latency", "join_latency_lane_reset", "late_pictures_count",
-                    "sys_reset_header"):
+                    "sys_reset_header", "sys_reset_behind", "sys_reset_lost_rows"):
         pytest.fail(f"case {name} has no expected macroblock kinds here")
     table = expectations(name, case, frames, writes)
     effective = casework.layouts_by_picture(case, writes)

@@ -104,4 +104,5 @@ def test_cases_with_register_expectations():
                             "lane_reset_inflight", "sys_reset_fetch", "late_rejoin_wide",
                             "mismatch_rejoin", "mismatch_rejoin_order", "join_latency",
                             "stopped_latency", "join_latency_lane_reset",
-                            "late_pictures_count", "sys_reset_header"}
+                            "late_pictures_count", "sys_reset_header", "sys_reset_behind",
+                            "sys_reset_lost_rows"}

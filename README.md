@@ -38,8 +38,10 @@ script changes (`flow/synth.sh`).
 
 ## Status
 
-Figures below come from commit `24a1ea9`, the last change to the RTL and
-the flow, unless a run record in `runs/` or a row names another commit.
+Figures below come from commit `24a1ea9`, the last RTL and flow that was
+placed and routed, unless a run record in `runs/` or a row names another
+commit. The RTL has changed since (the clk_sys reset repair, known issue 23),
+and that RTL has not been placed and routed.
 CI (`.ci/run` on a clean clone with an empty HOME) is named with its time
 in the Met table.
 
@@ -204,8 +206,10 @@ Every missed target, failing test and part not yet built, with its reason:
     clk_lane reset, which empties the header unit's, so a source that sends
     no SPS after the reset reads waiting in both only while its old SPS
     matches its tile; the RTL times a source's picture header when the
-    header unit parses it, up to about 850 cycles after it arrived when many
-    headers come in a burst, and the model at its arrival, so a header near
+    header unit parses it, and the model at its arrival (with sixteen
+    sources that each send an intra picture's SPS, PPS and picture header
+    about 2.2 us apart on port A, a header was timed 1,587 cycles after its
+    frame ended; no bound for the largest burst has been derived yet), so a header near
     start(N) + J can fall on different sides of it; without a header in time
     the RTL decides the size on the source's latest SPS when it decides, the
     model on the SPS in force at start(N) + J; the RTL compares each open
@@ -280,11 +284,10 @@ Every missed target, failing test and part not yet built, with its reason:
       allow this in that cycle only); the lane's abort runs count, but do not
       compare, the slices of a picture with a cut row, and the lane decode
       testbench has no abort case. Cut segments count in DECODE_ERRORS.
-    - Rows of pictures received before a clk_sys reset can still be issued
-      after it and read the restarted SDRAM; they fail in decode or on their
-      CRC, but a decodable prefix could be shown first. After the reset the
-      header unit can send a ring release from before it, and the parser's
-      free space is then off until a newer release (read, not simulated).
+    - After a clk_sys reset the header unit can send a ring release from
+      before it (rows still held by a lane, or the picture at issue), and
+      the parser's free space is then off until a newer release (read, not
+      simulated).
     - dec_fetch leaves advance amounts 10 to 15 undefined (the engine never
       asks for them). There is no unit testbench of dec_fetch or dec_header
       alone.
@@ -319,6 +322,23 @@ Every missed target, failing test and part not yet built, with its reason:
     went in, and its stored check lacks the DELAYG model, so it is retired.
     M9 was drawn in its place; it survived `host_port_tb` until the testbench
     read MDIO_DATA after reset, and is now caught with M1, M3, M6, M7 and M8.
+23. **The clk_sys reset repair has not been placed and routed.** After a
+    clk_sys reset the header unit now fails every source picture it holds
+    (no rows left, live source corrupt, not late), and the job queue flags
+    every word written before the reset so that the lane cuts those source
+    segments (`doc/clocks.rst`, `doc/internal.rst`). The new cases
+    `sys_reset_lost_rows` and `sys_reset_behind` pass on the repaired RTL,
+    but they pass on the RTL before it as well, so no test shows the fault
+    that the repair removes: our SDRAM model empties its whole memory when
+    CKE goes low at a clk_sys reset, as the SDRAM chapter says the device
+    does, so every row read from a restarted ring fails its slice header
+    check and ends as filler. The fault needs ring data that survives the
+    reset apart from its last bytes. The change adds a walk over the 16 sources to the header unit, a cut flag to
+    the job queue and one LUT to each lane's segment table input. CI
+    synthesizes and packs it, but no full run, out-of-context run, coverage
+    run or netlist smoke test has been made on it, and of the top-level
+    runs only the CI set, the clk_sys reset runs and the two new cases have
+    run on it; the timing figures above are those of `24a1ea9`.
 
 ## Layout
 

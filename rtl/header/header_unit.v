@@ -225,6 +225,7 @@ module header_unit (
     reg  [8:0]  job_address;
     reg  [35:0] job_word;
     reg  [9:0]  job_published;
+    reg  [9:0]  job_next;
     wire [9:0]  job_read_pointer;
 
     header_jobs jobs (
@@ -618,7 +619,6 @@ module header_unit (
     reg  [7:0]  issue_row;
     reg  [31:0] g;
     reg  [2:0]  g_lane;
-    reg  [9:0]  job_next;
     reg  [9:0]  row_base;
     reg  [1:0]  idr_pending;
     reg  [1:0]  idr_asked;

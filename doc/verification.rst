@@ -48,12 +48,16 @@ top level                       the CI set (4x4 grid, single 1080p source, two
                                 a commit during silence, late rejoin, stalls
                                 of live sources, 32 segments a row, PICTURES,
                                 two reports of one lane, a clk_lane reset in
-                                flight, a clk_sys reset during a fetch)
+                                flight, a clk_sys reset during a fetch), and
+                                three tiles that move at one commit while one
+                                source is corrupt and another sends its intra
+                                picture header after start(N) + J
 synth, pack                     the whole design through synth_ecp5 and
                                 nextpnr packing; the LUT overflow is listed
-mutants                         planted faults (tests/mutants.tsv) in copies of
-                                the RTL, the constraints and the flow must each
-                                be caught
+mutants                         planted faults (tests/mutants.tsv), drawn at
+                                random or written by hand, in copies of the
+                                RTL, the constraints and the flow must each be
+                                caught
 ==============================  ================================================
 
 Outside CI

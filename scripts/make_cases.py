@@ -73,6 +73,28 @@ def small_cases():
         layouts=[(0, grid_layout(3, 1, 6, 4)), (2, Layout(moved.mosaics, tuple(sources)))],
         period_cycles=SMALL_PERIOD, late_cycles=SMALL_LATE))
 
+    # The three tiles rotate at picture 2, so every source moves. Source 0 sends
+    # its intra picture 2 0.4 periods late, 0.3 periods past start(2) + J and
+    # 0.7 before its deadline. It is live at the commit, so the header still
+    # counts. Source 2 turns corrupt at picture 1 and sends no intra picture
+    # after it, so the move must leave it corrupt rather than waiting.
+    rotated = grid_layout(3, 1, 4, 2)
+    entries = list(rotated.sources)
+    entries[:3] = [SourceConfig(True, 0, 0x10 + s, 4 * ((s + 1) % 3), 0, 4, 2)
+                   for s in range(3)]
+    cases.append(Case(
+        "move_slow_header", "all three tiles move: a live source shows its intra picture "
+                            "although the header arrives 0.4 periods after the start, past "
+                            "J, and a corrupt source stays corrupt",
+        pictures=4,
+        sources={0: small(4, 2, 461, spread=0.1, intra_pictures=(0, 2)),
+                 1: small(4, 2, 462, spread=0.1, intra_pictures=(0, 2)),
+                 2: small(4, 2, 463, spread=0.1, intra_pictures=(0,))},
+        layouts=[(0, grid_layout(3, 1, 4, 2)), (2, Layout(rotated.mosaics, tuple(entries)))],
+        faults=[("delay", 0, 2, 0.4), ("corrupt", 2, 1, 0)],
+        expect=[("SOURCE_STATUS", s) for s in range(3)],
+        period_cycles=27_000, late_cycles=2_700))
+
     # Stalls and lateness
     cases.append(Case(
         "stall", "a source stops in the middle of picture 1 and resumes at its intra picture 4",

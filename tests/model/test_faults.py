@@ -36,6 +36,7 @@ CASE_FACTS = {
                               "live"])},
     "intra_row_fail": {1: ({"DECODE_ERRORS": 1}, 3, ["corrupt"] * 3),
                        2: ({"SEQUENCE_GAPS": 1}, 2, ["corrupt"] * 3)},
+    "move_slow_header": {2: ({"CRC_ERRORS": 1}, 3, ["live"] + ["corrupt"] * 3)},
     "tile_move": {0: ({}, 5, ["live", "live", "waiting", "waiting", "live"]),
                   1: ({}, 5, ["live", "live", "waiting", "waiting", "live"])},
     "size_change": {0: ({}, 6, ["live", "live", "waiting", "waiting", "live", "live"]),
@@ -69,6 +70,7 @@ FIRST_FAULT = {
     "lost_datagram": (3, 1, "gap"), "crc_error": (2, 2, "crc"), "oversize": (0, 1, "oversize"),
     "out_of_order": (1, 1, "order"), "interleaved": (0, 1, "order"),
     "rejoin_reference": (1, 1, "crc"), "intra_row_fail": (1, 0, "decode"),
+    "move_slow_header": (2, 1, "crc"),
 }
 
 
@@ -120,8 +122,8 @@ def test_late_previous_picture_within_j_is_shown():
     assert case["mosaic_pictures"][1]["sources"]["0"]["rows"] == 4
 
 
-@pytest.mark.parametrize("name", ["grid4x4", "two_mosaics", "qp_seam", "tile_move", "stall",
-                                  "stall_intra", "late_previous"])
+@pytest.mark.parametrize("name", ["grid4x4", "two_mosaics", "qp_seam", "tile_move",
+                                  "move_slow_header", "stall", "stall_intra", "late_previous"])
 def test_picture_timer(name):
     case, frames, writes, _ = casework.load(name)
     layout = casework.programmed_layouts(writes)[0]

@@ -33,10 +33,10 @@ def replayed():
 
 
 def test_cases_are_committed(committed_cases):
-    expected = {"grid4x4", "single1080", "two_mosaics", "qp_seam", "tile_move", "stall",
-                "stall_intra", "late_previous", "lost_datagram", "crc_error", "oversize",
-                "out_of_order", "interleaved", "rejoin_reference", "intra_row_fail",
-                "size_change"}
+    expected = {"grid4x4", "single1080", "two_mosaics", "qp_seam", "tile_move",
+                "move_slow_header", "stall", "stall_intra", "late_previous", "lost_datagram",
+                "crc_error", "oversize", "out_of_order", "interleaved", "rejoin_reference",
+                "intra_row_fail", "size_change"}
     assert expected <= set(committed_cases)
 
 
@@ -277,6 +277,7 @@ def expectations(name, case, frames, writes):
     table = {
         "grid4x4": {}, "single1080": {}, "two_mosaics": {}, "qp_seam": {},
         "tile_move": {2: {0: whole(i), 1: whole(i)}, 3: {0: whole(k), 1: whole(k)}},
+        "move_slow_header": {1: {2: whole(k)}, 2: {2: whole(i)}, 3: {2: whole(k)}},
         "stall": {1: {1: rows_then(2, k)}, 2: {1: whole(k)}, 3: {1: whole(k)}},
         "stall_intra": {p: {1: whole(k)} for p in range(2, 8)},
         "lost_datagram": {1: {3: rows_then(2, k)}, 2: {3: whole(k)}, 3: {3: whole(k)}},
@@ -326,15 +327,16 @@ def expectations(name, case, frames, writes):
 @pytest.mark.parametrize("name", NAMES)
 def test_macroblock_kinds_follow_the_faults(name, loaded):
     case, frames, writes, _ = loaded(name)
-    if name not in ("grid4x4", "single1080", "two_mosaics", "qp_seam", "tile_move", "stall",
-                    "stall_intra", "lost_datagram", "crc_error", "oversize", "out_of_order",
-                    "interleaved", "rejoin_reference", "size_change", "late_previous",
-                    "intra_row_fail", "silent_sources", "silent_commit", "late_rejoin",
-                    "stall_live", "many_segments", "pictures_count", "two_lane_errors",
-                    "lane_reset_inflight", "sys_reset_fetch", "late_rejoin_wide",
-                    "mismatch_rejoin", "mismatch_rejoin_order", "join_latency",
-                    "stopped_latency", "join_latency_lane_reset", "late_pictures_count",
-                    "sys_reset_header", "sys_reset_behind", "sys_reset_lost_rows"):
+    if name not in ("grid4x4", "single1080", "two_mosaics", "qp_seam", "tile_move",
+                    "move_slow_header", "stall", "stall_intra", "lost_datagram", "crc_error",
+                    "oversize", "out_of_order", "interleaved", "rejoin_reference",
+                    "size_change", "late_previous", "intra_row_fail", "silent_sources",
+                    "silent_commit", "late_rejoin", "stall_live", "many_segments",
+                    "pictures_count", "two_lane_errors", "lane_reset_inflight",
+                    "sys_reset_fetch", "late_rejoin_wide", "mismatch_rejoin",
+                    "mismatch_rejoin_order", "join_latency", "stopped_latency",
+                    "join_latency_lane_reset", "late_pictures_count", "sys_reset_header",
+                    "sys_reset_behind", "sys_reset_lost_rows"):
         pytest.fail(f"case {name} has no expected macroblock kinds here")
     table = expectations(name, case, frames, writes)
     effective = casework.layouts_by_picture(case, writes)

@@ -34,6 +34,36 @@ def test_intra_picture_of_a_corrupt_source_counts_only_by_start_plus_j(name, sho
     assert outcome.state == (gateway.LIVE if shown else gateway.CORRUPT)
 
 
+# Sources whose tiles move
+
+def test_moved_tiles_keep_a_live_header_after_start_plus_j_and_a_corrupt_state():
+    case, _, _, _ = casework.load("move_slow_header")
+    result = casework.replayed("move_slow_header")
+    period = case["picture_period_cycles"] / 90e6
+    late = case["late_j_cycles"] / 90e6
+    for s in range(3):
+        assert result.layouts[2].sources[s] != result.layouts[1].sources[s]
+
+    # Picture 2 of source 0 is clear of both start(2) + J and its deadline.
+    pic = result.parsers[0].pictures[2]
+    margin = 0.05 * period
+    assert pic.intra
+    assert pic.header_time > result.join_time(2) + margin
+    assert max(pic.arrivals) < result.starts[2] + period + late - margin
+
+    pictures = {p.number: p for p in result.pictures}
+    assert not pictures[2].idr
+    outcome = pictures[2].outcomes[0]
+    assert (outcome.use, outcome.rows, outcome.state) == ("live", 2, gateway.LIVE)
+
+    # Source 2 fails at picture 1 and sends no intra picture after it.
+    assert pictures[1].outcomes[2].state == gateway.CORRUPT
+    assert not any(pic.intra for n, pic in result.parsers[2].pictures.items() if n > 0)
+    for number in (2, 3):
+        outcome = pictures[number].outcomes[2]
+        assert (outcome.use, outcome.state) == ("waiting", gateway.CORRUPT)
+
+
 # Size check against the picture's own SPS
 
 def resized_case(delay=None):

@@ -85,21 +85,21 @@ reached clk_lane 76.11 and 62.80 MHz.
 | Item | Evidence |
 |---|---|
 | Specification of the format, coder, contract, transport, behavior, records, register map, clocks, pins, SDRAM, budgets (including the RGMII receive and transmit budget) | `doc/` |
-| Bit-exact model with generated tables, C coder core, source encoder, gateway rewrite, mosaic decoder and per-tile check; the full-length case (16 sources, 60 pictures) takes about 20 minutes with the C coder core | `model/mosaic/`, 575 pytest cases in `tests/model` |
-| 35 committed cases from fixed seeds, reproducible byte for byte; 19 of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
+| Bit-exact model with generated tables, C coder core, source encoder, gateway rewrite, mosaic decoder and per-tile check; the full-length case (16 sources, 60 pictures) takes about 20 minutes with the C coder core | `model/mosaic/`, 705 pytest cases in `tests/model` |
+| 36 committed cases from fixed seeds, reproducible byte for byte; 20 of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
 | Per-row limit that keeps 16 Mb/s for common source heights and holds the worst row distribution to L = 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
 | Pin and bank plan from the Trellis database, every port placed and typed, every clock constrained | `constraints/gateway.lpf`, `doc/pins.rst` |
 | Top level with both PLLs, a reset synchronizer per domain with a copy per large unit, every unit at full size | `rtl/top/gateway_top.v`, `doc/clocks.rst` |
 | The whole design packs within the device: 76,591 of 83,640 logic cells | `make pack` |
 | Release flow without any allow-fail option: nextpnr routes a failing design to the end and exits with an error, `scripts/check_flow.py` refuses any option with "allow" in it (seen failing with `--timing-allow-fail` put back) | `flow/pnr.sh`, `scripts/check_flow.py` |
-| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 35 cases pass at `d5abca7` (33 at `4a120bb`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch and one that cuts a port B picture header; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
+| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 35 cases of that commit pass at `d5abca7` (33 at `4a120bb`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch and one that cuts a port B picture header, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
 | Soft reset of each domain in mid-traffic at the top level, and the four timed reset cases; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
 | Smoke test on the synthesized netlist of `24a1ea9`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
 | Line coverage of the RTL over all 33 top-level cases and the reset runs: 97.2 % (6,361 of 6,547 lines) at `24a1ea9` (90 % needed) | `make coverage` |
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
 | Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row and a read abort | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
-| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6, M7, M8, M9) | `tests/mutants.tsv`, `make mutants` |
+| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M10); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 128.6, 138.9 and 135.7 MHz (`4a120bb`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 533 s on a clean clone of `3ec3ded` with an empty HOME (the RTL and flow of `24a1ea9`) | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 6, `24a1ea9`) | `runs/full-run6.md`, `make release` |

@@ -92,7 +92,7 @@ reached clk_lane 76.11 and 62.80 MHz.
 | Top level with both PLLs, a reset synchronizer per domain with a copy per large unit, every unit at full size | `rtl/top/gateway_top.v`, `doc/clocks.rst` |
 | The whole design packs within the device: 76,591 of 83,640 logic cells | `make pack` |
 | Release flow without any allow-fail option: nextpnr routes a failing design to the end and exits with an error, `scripts/check_flow.py` refuses any option with "allow" in it (seen failing with `--timing-allow-fail` put back) | `flow/pnr.sh`, `scripts/check_flow.py` |
-| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 35 cases of that commit pass at `d5abca7` (33 at `4a120bb`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch and one that cuts a port B picture header, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
+| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 36 cases pass at `410a197` (35 at `d5abca7`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch and one that cuts a port B picture header, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
 | Soft reset of each domain in mid-traffic at the top level, and the four timed reset cases; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
 | Smoke test on the synthesized netlist of `24a1ea9`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
 | Line coverage of the RTL over all 33 top-level cases and the reset runs: 97.2 % (6,361 of 6,547 lines) at `24a1ea9` (90 % needed) | `make coverage` |
@@ -101,7 +101,7 @@ reached clk_lane 76.11 and 62.80 MHz.
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M10); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 128.6, 138.9 and 135.7 MHz (`4a120bb`) | `runs/ooc-units.md` |
-| CI within its 20-minute aim: 533 s on a clean clone of `3ec3ded` with an empty HOME (the RTL and flow of `24a1ea9`) | `.ci/run` |
+| CI within its 20-minute aim: 561 s on a clean clone of `410a197` with an empty HOME (the RTL of `d465a95`, which has not been placed and routed) | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 6, `24a1ea9`) | `runs/full-run6.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 

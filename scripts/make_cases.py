@@ -78,8 +78,8 @@ def small_cases():
     # 0.7 before its deadline. It is live at the commit, so the header still
     # counts. Source 2 turns corrupt at picture 1 and sends no intra picture
     # after it, so the move must leave it corrupt rather than waiting.
-    rotated = grid_layout(3, 1, 4, 2)
-    entries = list(rotated.sources)
+    before = grid_layout(3, 1, 4, 2)
+    entries = list(before.sources)
     entries[:3] = [SourceConfig(True, 0, 0x10 + s, 4 * ((s + 1) % 3), 0, 4, 2)
                    for s in range(3)]
     cases.append(Case(
@@ -90,7 +90,7 @@ def small_cases():
         sources={0: small(4, 2, 461, spread=0.1, intra_pictures=(0, 2)),
                  1: small(4, 2, 462, spread=0.1, intra_pictures=(0, 2)),
                  2: small(4, 2, 463, spread=0.1, intra_pictures=(0,))},
-        layouts=[(0, grid_layout(3, 1, 4, 2)), (2, Layout(rotated.mosaics, tuple(entries)))],
+        layouts=[(0, before), (2, Layout(before.mosaics, tuple(entries)))],
         faults=[("delay", 0, 2, 0.4), ("corrupt", 2, 1, 0)],
         expect=[("SOURCE_STATUS", s) for s in range(3)],
         period_cycles=27_000, late_cycles=2_700))

@@ -475,6 +475,16 @@ def write_table(table, rows):
     table.write_text("\n".join(lines) + "\n")
 
 
+def first_free_id(rows):
+    return 1 + max([int(row["id"][1:]) for row in rows] or [0])
+
+
+def show(row):
+    print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}")
+    print(f"    - {row['original'].strip()}")
+    print(f"    + {row['mutated'].strip()}")
+
+
 def draw(rows, pool, count, seed):
     generator = random.Random(f"{pool} {seed}")
     taken = {(row["file"], row["line"], row["mutated"]) for row in rows}
@@ -483,7 +493,7 @@ def draw(rows, pool, count, seed):
     available = {(path, str(number), mutated) for path in files
                  for number, _, found in candidates[path]
                  for variants in found.values() for mutated in variants}
-    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    next_id = first_free_id(rows)
     added = []
     while len(added) < count:
         if not available - taken:
@@ -514,8 +524,7 @@ def given(rows, path, number, mutated, check):
         raise TableError(f"{path}:{number}: a tab in the line, the fault or the check")
     if (path, str(number), mutated) in {(row["file"], row["line"], row["mutated"]) for row in rows}:
         raise TableError(f"{path}:{number}: the fault is already in the table")
-    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
-    return {"id": f"M{next_id}", "file": path, "line": str(number), "original": original,
+    return {"id": f"M{first_free_id(rows)}", "file": path, "line": str(number), "original": original,
             "operator": "given", "mutated": mutated, "check": check, "status": "active"}
 
 
@@ -717,9 +726,7 @@ def main():
             added = draw(rows, args.pool, args.draw, args.seed)
             write_table(args.table, rows + added)
             for row in added:
-                print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}")
-                print(f"    - {row['original'].strip()}")
-                print(f"    + {row['mutated'].strip()}")
+                show(row)
             return 0
         if args.add:
             path, number, mutated, check = args.add
@@ -728,9 +735,7 @@ def main():
             rows = read_table(args.table)
             row = given(rows, path, int(number), mutated, check)
             write_table(args.table, rows + [row])
-            print(f"{row['id']} {path}:{number} given")
-            print(f"    - {row['original'].strip()}")
-            print(f"    + {mutated.strip()}")
+            show(row)
             return 0
         if args.retire:
             set_status(args.table, args.retire[0], f"retired: {args.retire[1]}")

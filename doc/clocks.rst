@@ -123,7 +123,7 @@ clk_sys    The parser, rings, SDRAM controller, transmit MAC and the
            command and raise ``rd_abort`` for the lanes. A lane that holds a
            row then stops waiting for its words and finishes the row as
            filler from the segment it was reading, or from its next source
-           segment, because the SDRAM has lost the data. Each source segment
+           segment, because its read commands were dropped. Each source segment
            cut this way fails as a decode fault does, so its source is
            corrupt until its next intra picture. The clk_sys counters restart
            from zero and the host sends the clk_sys registers again. Each

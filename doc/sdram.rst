@@ -338,8 +338,9 @@ Resets
 Reset      Effect
 =========  ===================================================================
 rst_sys    Everything in clk_sys restarts empty: write slots, lane engines,
-           the write sides of the landing FIFOs and the sequencer. CKE goes low, so the memory loses
-           its contents, and the power-up sequence runs again. The lane
+           the write sides of the landing FIFOs and the sequencer. CKE goes low and the power-up
+           sequence runs again. The memory keeps its contents, but the rings restart
+           empty, so nothing written before the reset is read again. The lane
            sides of the crossings reset with it, commands in flight are
            dropped and no data arrive for them. ``rd_abort`` is high while
            the lane sides are held. A word can still arrive in its first
@@ -402,7 +403,11 @@ end. The cases are the power-up wait, the initialization order, tRCD, tRP,
 tRAS, tRC (at a 4 ns clock, the only way to miss tRC alone), tRRD, tWR, tRFC,
 tMRD, the refresh interval, READ and WRITE to an idle bank, ACTIVE to an open
 bank, REFRESH with a bank open, bus turnaround, an unsupported mode, tIS,
-tIH, tDS, tDH and, in Icarus only, a write of undriven data.
+tIH, tDS, tDH and, in Icarus only, a write of undriven data. The retention
+case writes a burst, drops CKE, runs the power-up sequence and reads the
+burst back. It must match when CKE stays low for 200 us, and with ``+bad``,
+where the first REFRESH comes one clock more than 64 ms after the last one,
+the testbench must find every beat lost.
 
 ``tb/sdram/tb_sdram_ctrl.v`` runs the controller against the model. A parser
 model writes NAL units of 1 byte to 6 KB for 16 sources at random rates, some
@@ -458,6 +463,9 @@ Known limits
 * A lane's commands wait for the write barrier even when the NAL unit they
   read was written long ago, because the barrier does not look at
   addresses. It costs at most two chunk writes.
-* The memory model does not model power-down, self refresh, burst
-  terminate, auto precharge or full-page bursts, and it stops on them. CKE
-  low after initialization counts as a loss of power.
+* The memory model does not model self refresh, burst terminate, auto
+  precharge or full-page bursts, and it stops on them. It takes CKE low
+  after initialization only as the controller's reset, which must be
+  followed by the power-up sequence. The array keeps its contents through
+  it when the first REFRESH after the drop comes within 64 ms of the last
+  one before, and becomes unknown otherwise.

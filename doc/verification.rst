@@ -19,13 +19,15 @@ flow-check                      the LPF is what ``scripts/pinplan.py`` writes
                                 specified (``scripts/check_flow.py``)
 tables-check, cases-check       generated tables and committed cases regenerate
                                 byte for byte
-model-test                      about 575 pytest cases written from the format,
+model-test                      about 700 pytest cases written from the format,
                                 contract, transport and behavior chapters
 tb/eth                          receive with drifting clocks, FCS, filtering,
                                 parser faults of every kind, assembler, transmit
 tb/sdram                        controller against a reference with 16 writers
                                 and six readers at 90 and 166 MHz, resets; the
-                                SDRAM model's 22 timing checks each fire once
+                                SDRAM model's 22 timing checks each fire once,
+                                and its contents survive a CKE drop only
+                                within the refresh period
 tb/host                         QSPI protocol, registers, refused writes during
                                 a commit, snapshots, MDIO, IRQ, first-cycle
                                 access after reset
@@ -43,15 +45,19 @@ top level                       the CI set (4x4 grid, single 1080p source, two
                                 inside an IDR row, a soft reset of each domain
                                 in mid-traffic, a four-state Icarus run after
                                 reset, a run whose wrong register
-                                expectation must fail it, and the nine cases
-                                with register expectations (silent sources,
-                                a commit during silence, late rejoin, stalls
-                                of live sources, 32 segments a row, PICTURES,
-                                two reports of one lane, a clk_lane reset in
-                                flight, a clk_sys reset during a fetch), and
-                                three tiles that move at one commit while one
-                                source is corrupt and another sends its intra
-                                picture header after start(N) + J
+                                expectation must fail it, and the 20 cases
+                                with register expectations: silent sources,
+                                a commit during silence, rejoins within and
+                                after start(N) + J (one of them wide), a
+                                mismatched source's rejoin in two orders,
+                                stalls of live sources, 32 segments a row,
+                                PICTURES on time and late, two reports of one
+                                lane, a clk_lane reset in flight, the port B
+                                latency of joins and stops (one with a
+                                clk_lane reset), four clk_sys resets (during a
+                                fetch, cutting a picture header, with rows
+                                queued, behind a waiting picture) and three
+                                tiles that move at one commit
 synth, pack                     the whole design through synth_ecp5 and
                                 nextpnr packing; the LUT overflow is listed
 mutants                         planted faults (tests/mutants.tsv), drawn at
@@ -85,4 +91,5 @@ Not yet run
 * Rate runs at the contract's full load and for 60 pictures. The source
   encoder stops near 455 kbit and 1.13 bins per bit, about 70 % of the
   bins that the contract allows.
-* Any routed result of the whole design (runs/fit-2.md).
+* A routed result of the RTL with the clk_sys reset repair. Full run 6
+  (runs/full-run6.md) placed and routed the RTL before it.

@@ -631,13 +631,17 @@ def run(table, jobs, timeout):
         copy_tree(SCRATCH / row["id"])
         mutate(SCRATCH / row["id"], row)
 
+    # Each unmutated check gets a tree of its own, because two checks can
+    # build into the same folder (two top-level cases) and must not meet there.
     checks = sorted({row["check"] for row in runnable})
+    for index in range(len(checks)):
+        copy_tree(SCRATCH / f"base-{index}")
     sources = sorted({row["file"] for row in runnable if row["file"].endswith(".v")})
     baseline = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         builds = {path: pool.submit(build_verilog, base, path,
                                     SCRATCH / f"build-{Path(path).stem}.log") for path in sources}
-        unmutated = {check: pool.submit(run_command, check, base,
+        unmutated = {check: pool.submit(run_command, check, SCRATCH / f"base-{index}",
                                         SCRATCH / f"baseline-{index}.log", timeout)
                      for index, check in enumerate(checks)}
 

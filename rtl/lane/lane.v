@@ -322,7 +322,7 @@ module lane #(
                 end
             end
 
-            // A clk_sys reset loses the SDRAM contents, so every segment of
+            // A clk_sys reset drops the read commands, so every segment of
             // a row held during the abort is cut, and a command still on
             // offer is withdrawn.
             if (read_abort) begin

@@ -3,9 +3,12 @@
 // Behavioral 256-Mbit x16 SDR SDRAM (4 banks, 8192 rows, 512 columns).
 // Every command is checked against the timing and state rules below, and a
 // violation stops the simulation with $fatal and a message that starts with
-// "sdram_model: " and the rule's name. Power-down and self refresh are not
-// modeled. CKE going low after initialization counts as a loss of power, so
-// the contents become unknown and the power-up sequence must be repeated.
+// "sdram_model: " and the rule's name. Self refresh is not modeled. CKE going
+// low after initialization is taken as the controller's reset: the device is
+// in power-down, bursts in progress end, and the power-up sequence must be
+// repeated. The array keeps its contents if the first REFRESH after the drop
+// comes within the refresh period (T_REF) of the last one before it, and its
+// contents become unknown otherwise.
 module sdram_model #(
     parameter real    T_CK       = 8.0,
     parameter real    T_RCD      = 20.0,
@@ -17,6 +20,7 @@ module sdram_model #(
     parameter real    T_RFC      = 66.0,
     parameter integer T_MRD      = 2,
     parameter real    T_REFI     = 7812.5,
+    parameter real    T_REF      = 64000000.0,
     parameter real    T_INIT     = 100000.0,
     parameter real    T_AC       = 5.4,
     parameter real    T_OH       = 3.0,
@@ -63,6 +67,7 @@ module sdram_model #(
     integer     init_refreshes;
     realtime    power_start;
     reg         cke_previous;
+    reg         power_down;
     integer     cycle;
     integer     burst_length;
     integer     cas_latency;
@@ -129,6 +134,7 @@ module sdram_model #(
         init_refreshes  = 0;
         power_start     = 0.0;
         cke_previous    = 1'b0;
+        power_down      = 1'b0;
         cycle           = 0;
         burst_length    = 8;
         cas_latency     = 3;
@@ -213,17 +219,17 @@ module sdram_model #(
             $fatal(1, "sdram_model: tIS violated, control input changed %0.3f ns before the clock edge at %0.3f ns",
                    $realtime - last_control_change, $realtime);
 
-        // loss of power
+        // power-down at the controller's reset
         if (!cke && cke_previous && init_state != INIT_POWER) begin
             init_state      = INIT_POWER;
             power_start     = $realtime;
+            power_down      = 1'b1;
             write_burst     = 1'b0;
             checking_inputs = 1'b0;
             for (i = 0; i < 16; i = i + 1)
                 out_due[i] = 1'b0;
             for (bank = 0; bank < 4; bank = bank + 1)
                 bank_active[bank] = 1'b0;
-            lose_contents;
         end
         if (cke && !cke_previous)
             checking_inputs = 1'b1;
@@ -344,6 +350,10 @@ module sdram_model #(
                         $fatal(1, "sdram_model: REFRESH with bank %0d open at %0.3f ns", bank, $realtime);
                     check_since("tRP", last_precharge[bank], T_RP);
                 end
+                // retention through a power-down
+                if (power_down && $realtime - last_refresh > T_REF + 0.001)
+                    lose_contents;
+                power_down     = 1'b0;
                 last_refresh   = $realtime;
                 init_refreshes = init_refreshes + 1;
             end

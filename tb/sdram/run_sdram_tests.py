@@ -49,6 +49,8 @@ MODEL_CASES = [
     ("data_hold", "tDH violated", [], ("verilator", "icarus")),
     # a floating bus is only visible to a four-state simulator
     ("write_unknown", "unknown write data", [], ("icarus",)),
+    # a late REFRESH breaks no rule of the model, the testbench finds the loss
+    ("retention", "contents lost", [], ("verilator", "icarus")),
 ]
 
 # name, simulator, plusargs
@@ -107,14 +109,15 @@ def check_case(runner, simulator, case, expected, extra, bad, build_dir):
     with open(os.path.join(build_dir, name + ".log"), "w") as handle:
         handle.write(output)
     messages = re.findall(r"sdram_model: [^\n]*", output)
+    stops = messages or re.findall(r"tb_sdram_model_checks: [^\n]*", output)
     if bad:
         if code is None or code == 0:
-            return name, "the model did not stop"
-        if not messages or expected not in messages[0]:
-            return name, "stopped with %r, expected %r" % (messages[:1], expected)
+            return name, "the run did not stop"
+        if not stops or expected not in stops[0]:
+            return name, "stopped with %r, expected %r" % (stops[:1], expected)
         return name, None
     if code != 0:
-        return name, "exit code %s: %s" % (code, messages[:1])
+        return name, "exit code %s: %s" % (code, stops[:1])
     if messages or "ran to the end" not in output:
         return name, "did not run cleanly to the end"
     return name, None

@@ -3,7 +3,8 @@
 // Drives one command sequence into the SDRAM model, selected by +case=<name>.
 // With +bad the sequence breaks the case's rule by one clock, and the model
 // must stop with that rule's message. Without it the same sequence is legal
-// and must run to the end.
+// and must run to the end. The retention case reads back data written before
+// a CKE drop, and the testbench itself stops when it finds them lost.
 module tb_sdram_model_checks;
 
     real        period;
@@ -39,7 +40,9 @@ module tb_sdram_model_checks;
     localparam [3:0] REFRESH   = 4'b0001;
     localparam [3:0] MODE      = 4'b0000;
 
-    sdram_model model (
+    localparam real REFRESH_PERIOD = 64000000.0;
+
+    sdram_model #(.T_REF(REFRESH_PERIOD)) model (
         .clk(clk), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
         .ba(ba), .a(a), .dqm(dqm), .dq(dq)
     );
@@ -107,6 +110,25 @@ module tb_sdram_model_checks;
         end
     endtask
 
+    // READ with CAS latency 3, each beat taken at the edge after it leaves
+    // the model
+    reg [15:0] read_data [0:7];
+
+    task read_burst;
+        input [1:0] bank;
+        integer beat;
+        begin
+            issue(READ, bank, 13'd0);
+            #(3.0 * period + period / 2.0);
+            for (beat = 0; beat < 8; beat = beat + 1) begin
+                read_data[beat] = dq;
+                if (beat < 7)
+                    #(period);
+            end
+            #(period / 2.0);
+        end
+    endtask
+
     task initialize;
         begin
             #(100000.0);
@@ -148,6 +170,17 @@ module tb_sdram_model_checks;
 
     integer step;
 
+    // retention
+    real    refresh_time;
+    integer beat;
+    integer kept;
+    integer lost;
+
+    // A two-state simulator shows unknown data as a fixed value, so there a
+    // lost beat can only be seen as a changed one.
+    reg     unknown_bit;
+    reg     four_state;
+
     initial begin
         cke = 1'b0;
         {cs_n, ras_n, cas_n, we_n} = NOP;
@@ -156,6 +189,8 @@ module tb_sdram_model_checks;
         dqm = 2'b00;
         dq_oe = 1'b0;
         dq_value = 16'd0;
+        unknown_bit = 1'bx;
+        four_state = unknown_bit !== 1'b0 && unknown_bit !== 1'b1;
         @(posedge clk);
         #(period / 2.0);
 
@@ -290,6 +325,44 @@ module tb_sdram_model_checks;
             gap(covering(20.0));
             release_delay = bad ? 0.5 : 0.8;
             write_burst(2'd0);
+        end else if (name == "retention") begin
+            issue(ACTIVE, 2'd0, 13'd5);
+            gap(covering(20.0));
+            write_burst(2'd0);
+            gap(covering(15.0));
+            issue(PRECHARGE, 2'd0, 13'd0);
+            gap(covering(20.0));
+            issue(REFRESH, 2'd0, 13'd0);
+            refresh_time = $realtime - period / 2.0;
+            gap(covering(66.0));
+
+            // power-down
+            cke = 1'b0;
+            if (bad)
+                // initialize issues its first REFRESH 100 us and 2 + tRP
+                // clocks after the edge before it starts
+                #(refresh_time + REFRESH_PERIOD + period
+                  - (100000.0 + (2 + covering(20.0)) * period) - ($realtime - period / 2.0));
+            else
+                #(100000.0);
+            initialize;
+
+            // read back
+            issue(ACTIVE, 2'd0, 13'd5);
+            gap(covering(20.0));
+            read_burst(2'd0);
+            kept = 0;
+            lost = 0;
+            for (beat = 0; beat < 8; beat = beat + 1)
+                if (read_data[beat] === 16'h1000 + beat[15:0])
+                    kept = kept + 1;
+                else if (!four_state || ^read_data[beat] === 1'bx)
+                    lost = lost + 1;
+            if (bad && lost == 8)
+                $fatal(1, "tb_sdram_model_checks: contents lost, 8 of 8 beats unknown after power-down");
+            if (bad || kept != 8)
+                $fatal(1, "tb_sdram_model_checks: retention check failed, %0d of 8 beats kept and %0d unknown, first beat %h",
+                       kept, lost, read_data[0]);
         end else if (name != "power_up" && name != "init_order") begin
             $display("tb_sdram_model_checks: unknown case %0s", name);
             $fatal(1, "tb_sdram_model_checks: unknown case");

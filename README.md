@@ -99,7 +99,7 @@ reached clk_lane 76.11 and 62.80 MHz.
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
 | Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row and a read abort | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
-| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M10); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it | `tests/mutants.tsv`, `make mutants` |
+| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M11); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 128.6, 138.9 and 135.7 MHz (`4a120bb`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 561 s on a clean clone of `410a197` with an empty HOME (the RTL of `d465a95`, which has not been placed and routed) | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 6, `24a1ea9`) | `runs/full-run6.md`, `make release` |
@@ -323,22 +323,23 @@ Every missed target, failing test and part not yet built, with its reason:
     M9 was drawn in its place; it survived `host_port_tb` until the testbench
     read MDIO_DATA after reset, and is now caught with M1, M3, M6, M7 and M8.
 23. **The clk_sys reset repair has not been placed and routed.** After a
-    clk_sys reset the header unit now fails every source picture it holds
+    clk_sys reset the header unit fails every source picture it holds
     (no rows left, live source corrupt, not late), and the job queue flags
     every word written before the reset so that the lane cuts those source
-    segments (`doc/clocks.rst`, `doc/internal.rst`). The new cases
-    `sys_reset_lost_rows` and `sys_reset_behind` pass on the repaired RTL,
-    but they pass on the RTL before it as well, so no test shows the fault
-    that the repair removes: our SDRAM model empties its whole memory when
-    CKE goes low at a clk_sys reset, as the SDRAM chapter says the device
-    does, so every row read from a restarted ring fails its slice header
-    check and ends as filler. The fault needs ring data that survives the
-    reset apart from its last bytes. The change adds a walk over the 16 sources to the header unit, a cut flag to
-    the job queue and one LUT to each lane's segment table input. CI
-    synthesizes and packs it, but no full run, out-of-context run, coverage
-    run or netlist smoke test has been made on it, and of the top-level
-    runs only the CI set, the clk_sys reset runs and the two new cases have
-    run on it; the timing figures above are those of `24a1ea9`.
+    segments (`doc/clocks.rst`, `doc/internal.rst`). CI synthesizes and
+    packs it, but no full run, out-of-context run, coverage run or netlist
+    smoke test of it is recorded yet; the timing figures above are those of
+    `24a1ea9`.
+24. **No case shows the job queue's cut on its own.** Our SDRAM model keeps
+    its contents through the CKE drop of a clk_sys reset, as the device does
+    within its refresh period, and with it the case `sys_reset_behind`
+    fails on the RTL before the repair (mutant M11 removes the record walk
+    and is caught by it). With the lane's `job_cut` input held low, the four
+    clk_sys reset cases and the soft clk_sys reset run still pass, and the
+    lane testbench ties `job_cut` low. Why the top-level cases do not see it
+    has not been traced; a likely reason is that a queued row read after the
+    reset finds its ring data still in the memory, while port B drops the
+    picture that the row belongs to.
 
 ## Layout
 

@@ -32,7 +32,9 @@ tb/host                         QSPI protocol, registers, refused writes during
                                 a commit, snapshots, MDIO, IRQ, first-cycle
                                 access after reset
 tb/header                       row jobs and mosaic headers of every case
-                                against the model, word for word
+                                against the model, word for word; the job
+                                queue alone against a reference queue with
+                                random lane stalls, cuts and a reset
 tb/lane_dec                     every record word of the decode half against
                                 the model, error segments, forwarding assertion
 tb/lane                         encode half bit for bit; six chained lanes with

@@ -11,13 +11,14 @@ if [ ${#cases[@]} -eq 0 ]; then
            out_of_order interleaved rejoin_reference intra_row_fail tile_move two_mosaics
            qp_seam grid4x4 single1080 gap_change narrow_tiles two_errors lost_last_row late_intra
            live_stall reset:stall reset_traffic:stall reset:skewed
-           restart:stall cut:stall cut_start:stall cut_early:stall row_limit)
+           restart:stall cut:stall cut_start:stall cut_early:stall row_limit job_queue)
 fi
 
 out="$root/build/rtl-header/tb"
 mkdir -p "$out"
 sources=("$root/tb/header/tb_header_unit.v" "$root"/rtl/header/header_*.v)
 limit_sources=("$root/tb/header/tb_row_limit.v" "$root"/rtl/header/header_*.v)
+jobs_sources=("$root/tb/header/tb_header_jobs.v" "$root/rtl/header/header_jobs.v")
 
 case "$simulator" in
     verilator)
@@ -27,16 +28,23 @@ case "$simulator" in
         verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_row_limit \
             -Mdir "$out/obj_limit" -o sim "${limit_sources[@]}" >"$out/build_limit.log" 2>&1 \
             || { tail -30 "$out/build_limit.log"; echo "FAIL: row limit testbench did not build"; exit 1; }
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_header_jobs \
+            -Mdir "$out/obj_jobs" -o sim "${jobs_sources[@]}" >"$out/build_jobs.log" 2>&1 \
+            || { tail -30 "$out/build_jobs.log"; echo "FAIL: job queue testbench did not build"; exit 1; }
         run=("$out/obj/sim")
         run_limit=("$out/obj_limit/sim")
+        run_jobs=("$out/obj_jobs/sim")
         ;;
     icarus)
         iverilog -g2012 -s tb_header_unit -o "$out/sim.vvp" "${sources[@]}" >"$out/build.log" 2>&1 \
             || { tail -30 "$out/build.log"; echo "FAIL: testbench did not build"; exit 1; }
         iverilog -g2012 -s tb_row_limit -o "$out/limit.vvp" "${limit_sources[@]}" >"$out/build_limit.log" 2>&1 \
             || { tail -30 "$out/build_limit.log"; echo "FAIL: row limit testbench did not build"; exit 1; }
+        iverilog -g2012 -s tb_header_jobs -o "$out/jobs.vvp" "${jobs_sources[@]}" >"$out/build_jobs.log" 2>&1 \
+            || { tail -30 "$out/build_jobs.log"; echo "FAIL: job queue testbench did not build"; exit 1; }
         run=(vvp -n "$out/sim.vvp")
         run_limit=(vvp -n "$out/limit.vvp")
+        run_jobs=(vvp -n "$out/jobs.vvp")
         ;;
     *) echo "FAIL: unknown simulator $simulator"; exit 1 ;;
 esac
@@ -55,6 +63,29 @@ for entry in "${cases[@]}"; do
         python3 "$root/tb/header/make_row_limit.py" "$dir.txt" >"$dir.log" 2>&1 \
             && timeout 600 "${run_limit[@]}" +limits="$dir.txt" >>"$dir.log" 2>&1 \
             || status=$?
+    elif [ "$entry" = job_queue ]; then
+        # row job queue against its reference queue, one run per seed, summed
+        dir="$out/job_queue"
+        status=0
+        seed_passed=0
+        seed_failed=0
+        : >"$dir.log"
+        for seed in 1 2 3 4; do
+            seed_status=0
+            timeout 600 "${run_jobs[@]}" +seed=$seed >"$dir.$seed.log" 2>&1 || seed_status=$?
+            line=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$dir.$seed.log" | tail -1 || true)
+            echo "seed $seed: ${line:-no summary line}" >>"$dir.log"
+            if [ -z "$line" ]; then
+                tail -5 "$dir.$seed.log" >>"$dir.log"
+                seed_failed=$((seed_failed + 1))
+                status=1
+                continue
+            fi
+            seed_passed=$((seed_passed + $(echo "$line" | sed -E 's/^([0-9]+) passed.*/\1/')))
+            seed_failed=$((seed_failed + $(echo "$line" | sed -E 's/.*passed, ([0-9]+) failed.*/\1/')))
+            [ "$seed_status" -eq 0 ] || status=$seed_status
+        done
+        echo "$seed_passed passed, $seed_failed failed" >>"$dir.log"
     else
         name=${entry#*:}
         kind=${entry%%:*}

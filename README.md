@@ -326,16 +326,20 @@ Every missed target, failing test and part not yet built, with its reason:
     went in, and its stored check lacks the DELAYG model, so it is retired.
     M9 was drawn in its place; it survived `host_port_tb` until the testbench
     read MDIO_DATA after reset, and is now caught with M1, M3, M6, M7 and M8.
-23. **No case shows the job queue's cut on its own.** Our SDRAM model keeps
-    its contents through the CKE drop of a clk_sys reset, as the device does
-    within its refresh period, and with it the case `sys_reset_behind`
-    fails on the RTL before the repair (mutant M11 removes the record walk
-    and is caught by it). With the lane's `job_cut` input held low, the four
-    clk_sys reset cases and the soft clk_sys reset run still pass, and the
-    lane testbench ties `job_cut` low. Why the top-level cases do not see it
-    has not been traced; a likely reason is that a queued row read after the
-    reset finds its ring data still in the memory, while port B drops the
-    picture that the row belongs to.
+23. **No top-level case shows the job queue's cut on its own.** Our SDRAM
+    model keeps its contents through the CKE drop of a clk_sys reset, as the
+    device does within its refresh period, and with it the case
+    `sys_reset_behind` fails on the RTL before the repair (mutant M11
+    removes the record walk and is caught by it). The job queue's cut flag
+    is checked on the queue alone (`tb/header`, `job_queue`: random cuts,
+    stalls and a reset against a reference queue, seen failing with the
+    flag never set and with it set for one word too many). With the lane's
+    `job_cut` input held low, the four clk_sys reset cases and the soft
+    clk_sys reset run still pass, and the lane testbench ties `job_cut`
+    low, so the lane's use of the flag is not shown by any test. Why the
+    top-level cases do not see it has not been traced; a likely reason is
+    that a queued row read after the reset finds its ring data still in the
+    memory, while port B drops the picture that the row belongs to.
 
 ## Layout
 

@@ -28,12 +28,11 @@ module header_jobs (
             words[write_address] <= write_data;
     end
 
-    // Words written before cut_end, as it stood at a cut, refer to ring data that a
-    // clk_sys reset lost. They leave with bit 36 set, which the lane reads on a
-    // segment's second word.
-    reg         before_cut;
+    // Words from the read pointer up to cut_end, as it stood at a cut, refer to
+    // ring data that a clk_sys reset lost. They leave with bit 36 set, which the
+    // lane reads on a segment's second word.
+    reg         cutting;
     reg  [9:0]  cut_at;
-    wire [9:0]  read_next = read_pointer + 10'd1;
 
     // two-entry output queue behind the RAM latency
     reg  [36:0] head;
@@ -46,21 +45,25 @@ module header_jobs (
     wire [1:0]  held       = {1'b0, head_valid} + {1'b0, spare_valid} + {1'b0, read_pending};
     wire        fetch      = read_pointer != published && (held < 2'd2 || (held == 2'd2 && pop));
 
+    // The flag comes from registers only, so that the lane handshake, which
+    // decides a fetch, stays off its path.
+    wire        fetch_cut = cut || (cutting && read_pointer != cut_at);
+
     always @(posedge clk) begin
         if (fetch)
-            read_word <= {before_cut || cut, words[read_pointer[8:0]]};
+            read_word <= {fetch_cut, words[read_pointer[8:0]]};
         else if (cut)
             read_word[36] <= 1'b1;
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            before_cut <= 1'b0;
+            cutting <= 1'b0;
         end else if (cut) begin
-            cut_at     <= cut_end;
-            before_cut <= (fetch ? read_next : read_pointer) != cut_end;
-        end else if (fetch && read_next == cut_at) begin
-            before_cut <= 1'b0;
+            cutting <= 1'b1;
+            cut_at  <= cut_end;
+        end else if (read_pointer == cut_at) begin
+            cutting <= 1'b0;
         end
     end
 

@@ -138,8 +138,12 @@ module header_layout (
     reg         list_settled;
     reg         list_same;
 
+    // The list walk reads the new tile through a port of its own, so that the
+    // NAL generator's read address stays off the comparison.
+    wire [31:0] list_tile = tile_active[new_index[3:0]];
+
     always @(posedge clk)
-        list_same <= old_tile == active_tile;
+        list_same <= old_tile == list_tile;
 
     always @(posedge clk) begin
         if (rst) begin

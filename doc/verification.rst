@@ -93,5 +93,5 @@ Not yet run
 * Rate runs at the contract's full load and for 60 pictures. The source
   encoder stops near 455 kbit and 1.13 bins per bit, about 70 % of the
   bins that the contract allows.
-* A routed result of the RTL with the clk_sys reset repair. Full run 6
-  (runs/full-run6.md) placed and routed the RTL before it.
+* Seed 2 of the release run of the committed RTL (runs/full-run9.md).
+  The other three seeds are routed.

@@ -38,47 +38,47 @@ script changes (`flow/synth.sh`).
 
 ## Status
 
-Figures below come from commit `e1119c3`, whose RTL is the one committed
-(later commits changed comments, testbenches and documents only, and
-synthesis writes the same netlist), unless a run record in `runs/` or a row
-names another commit.
+Figures below come from commit `5253834`, the RTL as committed, unless a
+run record in `runs/` or a row names another commit.
 CI (`.ci/run` on a clean clone with an empty HOME) is named with its time
 in the Met table.
 
-| Whole design at `e1119c3` | Value | Device | Estimate |
+| Whole design at `5253834` | Value | Device | Estimate |
 |---|---|---|---|
-| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,560 | | 50,700 LUTs |
-| TRELLIS_COMB after packing | 76,882 | 83,640 (91.9 %) | |
-| TRELLIS_FF after packing | 40,601 | 83,640 (48.5 %) | |
+| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,583 | | 50,700 LUTs |
+| TRELLIS_COMB after packing | 76,925 | 83,640 (92.0 %) | |
+| TRELLIS_FF after packing | 40,605 | 83,640 (48.5 %) | |
 | DP16KD | 145 | 208 | 130 |
 | MULT18X18D | 0 | 156 | 0 |
 
 Per unit (`scripts/unit_utilization.py`, LUT equivalents): decode half
 5,515 each against 2,400, rewrite, encode, store and lane top 4,225 each
-against 3,200, header unit 6,036 against 3,000, SDRAM controller 2,538
-against 4,000, MACs and parser 1,517 each against 2,500, assemblers 981
-each against 1,800, host port and counters 1,423 against 1,500.
+against 3,200, header unit 6,094 against 3,000, SDRAM controller 2,538
+against 4,000, MACs and parser 1,472 each against 2,500, assemblers 1,005
+each against 1,800, host port and counters 1,417 against 1,500.
 
-Full run 7 (`runs/full-run7.md`) is the release run of this netlist:
+Full run 9 (`runs/full-run9.md`) is the release run of this netlist:
 `make release`, seeds 1 to 4 side by side, with no allow-fail option and
-with the pre-place floorplan `constraints/floorplan.py`. All four seeds
-routed. nextpnr exited with an error on each because clk_lane misses 90
-MHz, and on seed 4 clk_sys misses 125 MHz, so no bitstream was packed.
+with the pre-place floorplan `constraints/floorplan.py`. Seeds 1, 3 and 4
+routed; nextpnr exited with an error on each because clk_lane misses 90
+MHz, so no bitstream was packed. Seed 2 was stopped by a kill command meant
+for another run and has no result.
 
-| Clock, `e1119c3` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+| Clock, `5253834` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
 |---|---|---|---|---|---|
-| clk_lane | 83.15 (fails) | 77.83 (fails) | 79.29 (fails) | 78.91 (fails) | 90 MHz |
-| clk_sys | 141.20 | 134.43 | 131.87 | 122.13 (fails) | 125 MHz |
-| clk_50 (host) | 119.96 | 122.29 | 118.13 | 118.22 | 50 MHz |
-| rgmii_a_rxc | 180.93 | 196.70 | 190.11 | 167.81 | 125 MHz |
-| rgmii_b_rxc | 261.99 | 318.47 | 301.48 | 282.65 | 125 MHz |
-| Run time | 4,355 s | 6,739 s | 4,487 s | 4,219 s | |
+| clk_lane | 82.50 (fails) | stopped | 84.66 (fails) | 80.03 (fails) | 90 MHz |
+| clk_sys | 140.19 | | 142.63 | 137.78 | 125 MHz |
+| clk_50 (host) | 136.71 | | 131.13 | 120.99 | 50 MHz |
+| rgmii_a_rxc | 199.84 | | 208.86 | 190.33 | 125 MHz |
+| rgmii_b_rxc | 297.53 | | 288.18 | 290.95 | 125 MHz |
+| Run time | 4,951 s | | 4,888 s | 4,073 s | |
 
 No seed reported a hold violation, and the routed crossing check passed on
-each (116 crossings against 31 plan rows). Full run 6 (`24a1ea9`, before
-the clk_sys reset repair) reached clk_lane 83.35 to 86.57 MHz with clk_sys
-passing on all four seeds (`runs/full-run6.md`). Full runs 1 to 3 ran with
-`--timing-allow-fail`; full runs 4 to 7 did not.
+each routed seed (116 crossings against 31 plan rows). Full run 7
+(`e1119c3`, the repair before these two path fixes) reached clk_lane 77.83
+to 83.15 MHz and failed clk_sys on seed 4 (`runs/full-run7.md`); full run 6
+(`24a1ea9`, before the repair) 83.35 to 86.57 MHz. Full runs 1 to 3 ran
+with `--timing-allow-fail`; full runs 4 to 9 did not.
 
 ### Met
 
@@ -94,15 +94,15 @@ passing on all four seeds (`runs/full-run6.md`). Full runs 1 to 3 ran with
 | Release flow without any allow-fail option: nextpnr routes a failing design to the end and exits with an error, `scripts/check_flow.py` refuses any option with "allow" in it (seen failing with `--timing-allow-fail` put back) | `flow/pnr.sh`, `scripts/check_flow.py` |
 | Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 36 cases pass at `410a197` (35 at `d5abca7`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch and one that cuts a port B picture header, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
 | Soft reset of each domain in mid-traffic at the top level, and the four timed reset cases; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
-| Smoke test on the synthesized netlist of `e1119c3`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
-| Line coverage of the RTL over all 36 top-level cases and the reset runs: 97.2 % (6,404 of 6,590 lines) at `e1119c3` (90 % needed) | `make coverage` |
+| Smoke test on the synthesized netlist of `5253834`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
+| Line coverage of the RTL over all 36 top-level cases and the reset runs: 97.2 % (6,404 of 6,590 lines) at `5253834` (90 % needed) | `make coverage` |
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
 | Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row and a read abort | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M11); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it | `tests/mutants.tsv`, `make mutants` |
-| Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 133.58, 133.92 and 134.93 MHz (`e1119c3`, `runs/full-run7.md`) | `runs/ooc-units.md` |
+| Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 561 s on a clean clone of `410a197` with an empty HOME (the RTL of `d465a95`, which has not been placed and routed) | `.ci/run` |
-| clk_50 and both receive clocks meet their targets on all four seeds of the release run, and clk_sys on seeds 1 to 3, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 7, `e1119c3`) | `runs/full-run7.md`, `make release` |
+| clk_sys, clk_50 and both receive clocks meet their targets on the three routed seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 9, `5253834`) | `runs/full-run9.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 
 ### Open: known issues
@@ -110,22 +110,23 @@ passing on all four seeds (`runs/full-run6.md`). Full runs 1 to 3 ran with
 Every missed target, failing test and part not yet built, with its reason:
 
 1. **clk_lane misses 90 MHz at the top level, so the release run fails.**
-   Full run 7 (`e1119c3`, `runs/full-run7.md`, no allow-fail option, with
-   the floorplan) routes all four seeds and reaches 77.83 to 83.15 MHz on
-   clk_lane (83.15 on the committed seed 1); no bitstream is packed. The
-   clk_lane paths are 12 to 12.9 ns, of which 9.9 to 10.7 ns are routing:
-   the job queue's new cut flag behind the lane handshake on seeds 1 and 4,
-   and the layout block's list comparison behind the tile table's shared
-   read address on seeds 2 and 3. Full run 6 (`24a1ea9`, before the clk_sys
-   reset repair) reached 83.35 to 86.57 MHz, with lane 5's decode engine to
-   its context RAM as the worst path on two seeds. The design fills 91.9 %
-   of the logic cells, and the decode half alone stays below 120 MHz out of
-   context (item 2), so the 11 MHz margin that the full device takes back
-   is not there. Three different approaches have been run on the full
-   device: no floorplan with the reset and handshake paths removed (full
-   run 4, 81.23 to 85.34 MHz), router2 and region constraints (diverged or
-   did not legalise, full run 6 trials), and block RAM anchors with a PHY
-   region (full runs 6 and 7).
+   Full run 9 (`5253834`, `runs/full-run9.md`, no allow-fail option, with
+   the floorplan) routes seeds 1, 3 and 4 and reaches 80.03 to 84.66 MHz
+   on clk_lane (82.50 on the committed seed 1); no bitstream is packed. The
+   paths are 12 to 12.5 ns, of which about 10 ns are routing: lane 0's
+   decode engine to its context RAM on seed 1, lane 2's job handshake on
+   seed 3 and lane 2's fragment output to assembler 0 on seed 4. The clk_sys
+   reset repair had cost 3 to 7 MHz in full run 7 (77.83 to 83.15 MHz),
+   with paths through its new job queue flag and through the layout
+   block's list comparison; both were restructured (full runs 8 and 9).
+   Full run 6 (`24a1ea9`, before the repair) reached 83.35 to 86.57 MHz.
+   The design fills 92.0 % of the logic cells, and the decode half alone
+   stays below 120 MHz out of context (item 2), so the 11 MHz margin that
+   the full device takes back is not there. Three different approaches
+   have been run on the full device: no floorplan with the reset and
+   handshake paths removed (full run 4, 81.23 to 85.34 MHz), router2 and
+   region constraints (diverged or did not legalise, full run 6 trials),
+   and block RAM anchors with a PHY region (full runs 6 to 9).
 2. **The decode half misses 120 MHz and is over its estimate.** Alone it
    is 5,774 cells at 95.1 to 97.4 MHz on seeds 1 to 3, and the whole lane
    10,120 cells at 96.4 to 96.7 MHz (`runs/ooc-units.md`, RTL of `da64621`),
@@ -146,12 +147,12 @@ Every missed target, failing test and part not yet built, with its reason:
    buffer's slot scan and tag match on every seed. Three shorter paths in
    the read ports and sequencer (`1080f68`) raised seeds 2 and 3 of the
    SDRAM core above 166.7 MHz for that RTL, but not seed 1. On the full
-   device clk_sys passes on all four seeds of full run 6 and on seeds 1 to
-   3 of full run 7; on seed 4 of full run 7 it reaches 122.13 MHz, in the
-   parser from the byte count to the enable of its header field check
-   (1.69 ns logic, 6.49 ns routing), RTL that has not changed since full
-   run 6.
-4. **Other units over their estimates:** the header unit (6,036 LUT
+   device clk_sys passes on every routed seed of full runs 6, 8 and 9; on
+   seed 4 of full run 7 it reached 122.13 MHz, in the parser from the byte
+   count to the enable of its header field check (1.69 ns logic, 6.49 ns
+   routing), RTL that has not changed since full run 6. The same seed
+   reaches 137.78 MHz in full run 9, so the margin depends on placement.
+4. **Other units over their estimates:** the header unit (6,094 LUT
    equivalents against 3,000; a rework with a bit-serial timer
    saved about 400 cells but moved late decisions by up to 1.4 us and was
    not taken, `runs/fit-3.md`), the rewrite, encode, store and lane top
@@ -340,6 +341,11 @@ Every missed target, failing test and part not yet built, with its reason:
     top-level cases do not see it has not been traced; a likely reason is
     that a queued row read after the reset finds its ring data still in the
     memory, while port B drops the picture that the row belongs to.
+24. **Seed 2 of the release run has no result.** In full run 9 it was
+    stopped after 4,495 s, with about 15,800 overused arcs left, by a kill
+    command meant for seed 2 of full run 8. It was started again alone on
+    the same netlist and had not finished when these figures were written,
+    so three of the four seeds are reported.
 
 ## Layout
 

@@ -67,7 +67,6 @@ module sdram_model #(
     integer     init_refreshes;
     realtime    power_start;
     reg         cke_previous;
-    reg         power_down;
     integer     cycle;
     integer     burst_length;
     integer     cas_latency;
@@ -134,7 +133,6 @@ module sdram_model #(
         init_refreshes  = 0;
         power_start     = 0.0;
         cke_previous    = 1'b0;
-        power_down      = 1'b0;
         cycle           = 0;
         burst_length    = 8;
         cas_latency     = 3;
@@ -223,7 +221,6 @@ module sdram_model #(
         if (!cke && cke_previous && init_state != INIT_POWER) begin
             init_state      = INIT_POWER;
             power_start     = $realtime;
-            power_down      = 1'b1;
             write_burst     = 1'b0;
             checking_inputs = 1'b0;
             for (i = 0; i < 16; i = i + 1)
@@ -350,10 +347,10 @@ module sdram_model #(
                         $fatal(1, "sdram_model: REFRESH with bank %0d open at %0.3f ns", bank, $realtime);
                     check_since("tRP", last_precharge[bank], T_RP);
                 end
-                // retention through a power-down
-                if (power_down && $realtime - last_refresh > T_REF + 0.001)
+                // retention through a power-down, checked at the power-up
+                // sequence's refreshes
+                if (init_state != INIT_DONE && $realtime - last_refresh > T_REF + 0.001)
                     lose_contents;
-                power_down     = 1'b0;
                 last_refresh   = $realtime;
                 init_refreshes = init_refreshes + 1;
             end

@@ -11,7 +11,8 @@ if [ ${#cases[@]} -eq 0 ]; then
            out_of_order interleaved rejoin_reference intra_row_fail tile_move two_mosaics
            qp_seam grid4x4 single1080 gap_change narrow_tiles two_errors lost_last_row late_intra
            live_stall reset:stall reset_traffic:stall reset:skewed
-           restart:stall cut:stall cut_start:stall cut_early:stall row_limit job_queue)
+           restart:stall cut:stall cut_start:stall cut_early:stall row_limit
+           job_queue:1 job_queue:2 job_queue:3 job_queue:4)
 fi
 
 out="$root/build/rtl-header/tb"
@@ -63,29 +64,11 @@ for entry in "${cases[@]}"; do
         python3 "$root/tb/header/make_row_limit.py" "$dir.txt" >"$dir.log" 2>&1 \
             && timeout 600 "${run_limit[@]}" +limits="$dir.txt" >>"$dir.log" 2>&1 \
             || status=$?
-    elif [ "$entry" = job_queue ]; then
-        # row job queue against its reference queue, one run per seed, summed
-        dir="$out/job_queue"
+    elif [ "${entry%%:*}" = job_queue ]; then
+        # row job queue against its reference queue, one seed
+        dir="$out/job_queue.${entry#*:}"
         status=0
-        seed_passed=0
-        seed_failed=0
-        : >"$dir.log"
-        for seed in 1 2 3 4; do
-            seed_status=0
-            timeout 600 "${run_jobs[@]}" +seed=$seed >"$dir.$seed.log" 2>&1 || seed_status=$?
-            line=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$dir.$seed.log" | tail -1 || true)
-            echo "seed $seed: ${line:-no summary line}" >>"$dir.log"
-            if [ -z "$line" ]; then
-                tail -5 "$dir.$seed.log" >>"$dir.log"
-                seed_failed=$((seed_failed + 1))
-                status=1
-                continue
-            fi
-            seed_passed=$((seed_passed + $(echo "$line" | sed -E 's/^([0-9]+) passed.*/\1/')))
-            seed_failed=$((seed_failed + $(echo "$line" | sed -E 's/.*passed, ([0-9]+) failed.*/\1/')))
-            [ "$seed_status" -eq 0 ] || status=$seed_status
-        done
-        echo "$seed_passed passed, $seed_failed failed" >>"$dir.log"
+        timeout 600 "${run_jobs[@]}" +seed="${entry#*:}" >"$dir.log" 2>&1 || status=$?
     else
         name=${entry#*:}
         kind=${entry%%:*}

@@ -40,7 +40,10 @@ tb/lane_dec                     every record word of the decode half against
 tb/lane                         encode half bit for bit; six chained lanes with
                                 store-order assertions (R1), including a narrow
                                 mosaic below a wide one, a mid-run reset and a
-                                read port abort while a lane waits for words
+                                read port abort while a lane waits for words;
+                                job words that the queue cut, whose segments
+                                must be filler from the first column, read
+                                nothing and be reported 12 cycles apart
 top level                       the CI set (4x4 grid, single 1080p source, two
                                 mosaics), a stall, a lost datagram, a CRC
                                 error, a QP step at a seam, a source failing

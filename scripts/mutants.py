@@ -60,7 +60,6 @@ FLOW_CHECKS = {
 }
 
 # Both simulators must still elaborate a Verilog mutant, or it does not build.
-LIBRARY = ["-y", "rtl/cdc", "-y", "rtl/eth", "-y", "rtl/host", "-y", "rtl/sdram", "-y", "rtl/header"]
 PRIMITIVES = ["tb/ecp5/delayg_sim.v", "tb/ecp5/iddrx1f_sim.v", "tb/ecp5/oddrx1f_sim.v",
               "tb/ecp5/ecp5_io_models.v"]
 
@@ -571,13 +570,18 @@ def build_verilog(tree, path, log):
     module = module_name(tree / path)
     if module is None:
         return f"no module in {path}"
+
+    # every other RTL file is a library, because some modules (lane_decode)
+    # live in files of another name
+    libraries = PRIMITIVES + sorted(name.relative_to(tree).as_posix() for name in tree.glob("rtl/*/*.v")
+                                    if name.relative_to(tree).as_posix() != path)
     commands = [
         ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Irtl/gen"]
-        + [item for library in PRIMITIVES for item in ("-v", library)]
-        + LIBRARY + ["--top-module", module, path],
+        + [item for library in libraries for item in ("-v", library)]
+        + ["--top-module", module, path],
         ["iverilog", "-g2005", "-t", "null", "-Irtl/gen"]
-        + [item for library in PRIMITIVES for item in ("-l", library)]
-        + LIBRARY + ["-s", module, path],
+        + [item for library in libraries for item in ("-l", library)]
+        + ["-s", module, path],
     ]
     for command in commands:
         code, _ = run_command(command, tree, log, 120)

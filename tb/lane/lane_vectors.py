@@ -13,6 +13,10 @@ With --narrow-second, mosaic 1 is a 6-column banner of two rows below a
 20-column mosaic 0, and the right half of mosaic 0's last row in picture 0
 starts late. Only the finish rule then keeps the rows after the banner from
 overwriting top entries that the late half has not read.
+
+With --cut, some job words come with job_cut set, as the job queue hands
+them over after a clk_sys reset. Each source segment whose second word is
+flagged is filler from its first column, is never read and is reported.
 """
 
 import argparse
@@ -61,6 +65,21 @@ MANY_SEGMENTS = [
 ]
 MANY_SEGMENTS_FAILS = {(2, 9, 1): (0, False)}
 
+# job_cut: (picture, mosaic, mosaic row) -> first flagged word of the job;
+# a flagged run ends with a job, as the queue's cut position does
+CUTS = {}
+# source tiles without a reference: (picture, source)
+NO_REFERENCE = set()
+
+# --cut: flagged runs from the parameter words of a row's first segment
+# through the next row in the IDR picture, from the last word of a row
+# through the next row of mosaic 1, and from the second word of a middle
+# segment in a tile that has no reference in a P picture. Mosaic 1 ends in
+# two 2-column tiles, so that two cut segments end less than 12 cycles apart.
+CUT_MOSAIC = (20, 2, [(4, 0, 0, 16, 2), (5, 16, 0, 2, 2), (6, 18, 0, 2, 2)])
+CUT_JOBS = {(0, 0, 1): 4, (0, 0, 2): 0, (1, 1, 0): 13, (1, 1, 1): 0, (2, 0, 0): 7}
+CUT_NO_REFERENCE = {(2, 1)}
+
 
 def pack(fields):
     """A word from (value, lsb, width) fields; a value that does not fit is an error."""
@@ -98,6 +117,8 @@ def main():
                         help="a two-row banner below a wide mosaic whose last row is late")
     parser.add_argument("--many-segments", action="store_true",
                         help="one mosaic of sixteen narrow tiles, 33 segments a row")
+    parser.add_argument("--cut", action="store_true",
+                        help="job words cut by a clk_sys reset")
     args = parser.parse_args()
 
     if args.no_faults:
@@ -112,6 +133,10 @@ def main():
         MOSAICS[:] = NARROW_SECOND
         SLOW.clear()
         SLOW.update(NARROW_SECOND_SLOW)
+    if args.cut:
+        MOSAICS[1] = CUT_MOSAIC
+        CUTS.update(CUT_JOBS)
+        NO_REFERENCE.update(CUT_NO_REFERENCE)
 
     sources = {}
     for width, height, tiles in MOSAICS:
@@ -129,6 +154,8 @@ def main():
 
     jobs = [[] for _ in range(LANES)]
     scripts = [[] for _ in range(LANES)]
+    reads = [[] for _ in range(LANES)]
+    reports = [[] for _ in range(LANES)]
     expected = []
     errors = 0
     g = 0
@@ -154,29 +181,38 @@ def main():
                                                       for t in tiles):
                             end += 1
                         segments.append({"kind": INTRA_FILLER if idr else SKIP_FILLER, "x0": x,
-                                         "width": end - x, "source": 0, "top": 0})
+                                         "width": end - x, "source": 0, "top": 0, "no_reference": idr})
                         x = end
                         continue
                     s, tx, ty, tw, th = tile
                     segments.append({"kind": SOURCE, "x0": tx, "width": tw, "source": s,
-                                     "top": int(y == ty), "row": y - ty})
+                                     "top": int(y == ty), "row": y - ty,
+                                     "no_reference": idr or (number, s) in NO_REFERENCE})
                     x = tx + tw
 
-                # lane-side outcome of each source segment
+                # lane-side outcome of each source segment; the lane keeps
+                # the flag of the segment's second word
+                cut_from = CUTS.get((number, m, y))
                 slice_qp = FILLER_QP
                 for index, seg in enumerate(segments):
                     if seg["kind"] != SOURCE:
                         continue
                     s, row = seg["source"], seg["row"]
                     slices, source_grid, row_qps = pictures[s]
-                    decoded, header_good = FAILS.get((number, s, row), (seg["width"], True))
+                    seg["cut"] = cut_from is not None and 2 + 4 * index + 1 >= cut_from
+                    if seg["cut"]:
+                        decoded, header_good = 0, False
+                    else:
+                        decoded, header_good = FAILS.get((number, s, row), (seg["width"], True))
                     limit = limits.get(s, seg["width"])
                     kept = min(decoded, limit)
                     limits[s] = kept
                     seg["kept"] = kept
-                    seg["error"] = (number, s, row) in FAILS
+                    seg["error"] = seg["cut"] or (number, s, row) in FAILS
                     seg["header_good"] = header_good
                     errors += seg["error"]
+                    if seg["error"]:
+                        reports[g % LANES].append(g << 4 | s)
                     if index == 0 and header_good:
                         slice_qp = row_qps[row]
                     for c in range(kept):
@@ -187,7 +223,7 @@ def main():
                     mb = row_mbs[x]
                     if mb is None:
                         seg = next(sg for sg in segments if sg["x0"] <= x < sg["x0"] + sg["width"])
-                        intra = idr or seg["kind"] == INTRA_FILLER
+                        intra = seg["no_reference"] or seg["kind"] == INTRA_FILLER
                         mb = intra_filler(last_qp) if intra else Macroblock()
                     if mb.kind != "skip":
                         last_qp = mb.qp
@@ -214,20 +250,22 @@ def main():
                         for i, word in enumerate(nal_words(nal_source)):
                             memory[(s << 19) | (((address >> 2) + i) & 0x7FFFF)] = word
                         ring_pointer[s] = (address + 4 * len(nal_words(nal_source))) % RING
+                        if not seg["cut"]:
+                            reads[lane].append((s << 21 | address) << 17 | length)
                         pps = sources[s].pps
                         param0 = (pps.pic_init_qp | (pps.num_ref_idx_l0_default - 1) << 6
                                   | (sources[s].sps.max_num_ref_frames - 1) << 8 | 3 << 10
                                   | int(idr) << 12 | pps.pic_parameter_set_id << 13 | row << 18)
                         param1 = number & 0xFFFF
                     word = pack([(seg["x0"], 0, 8), (seg["width"], 8, 8), (seg["kind"], 16, 2),
-                                 (seg["source"], 18, 4), (seg["top"], 22, 1), (int(idr), 23, 1),
+                                 (seg["source"], 18, 4), (seg["top"], 22, 1), (int(seg["no_reference"]), 23, 1),
                                  (address, 24, 21), (length, 47, 17)])
                     words += [word & 0xFFFFFFFF, word >> 32, param0, param1]
-                jobs[lane].append(words)
+                jobs[lane].append((words, len(words) if cut_from is None else cut_from))
 
-                # decode-stub script, in the order the lane meets the segments
+                # decode-stub script, in the order the lane hands the segments over
                 for seg in segments:
-                    if seg["kind"] != SOURCE:
+                    if seg["kind"] != SOURCE or seg["cut"]:
                         continue
                     s, row = seg["source"], seg["row"]
                     slices, source_grid, row_qps = pictures[s]
@@ -261,11 +299,20 @@ def main():
     os.makedirs(out, exist_ok=True)
     for lane in range(LANES):
         with open(os.path.join(out, f"jobs_{lane}.hex"), "w") as handle:
-            count = sum(len(words) for words in jobs[lane])
+            count = sum(len(words) for words, _ in jobs[lane])
             handle.write(f"{count:09x}\n")
-            for words in jobs[lane]:
+            for words, cut_from in jobs[lane]:
                 for i, word in enumerate(words):
-                    handle.write(f"{(1 << 32 if i == len(words) - 1 else 0) | word:09x}\n")
+                    flags = (2 if i >= cut_from else 0) | (1 if i == len(words) - 1 else 0)
+                    handle.write(f"{flags << 32 | word:09x}\n")
+        with open(os.path.join(out, f"reads_{lane}.hex"), "w") as handle:
+            handle.write(f"{len(reads[lane]):011x}\n")
+            for word in reads[lane]:
+                handle.write(f"{word:011x}\n")
+        with open(os.path.join(out, f"reports_{lane}.hex"), "w") as handle:
+            handle.write(f"{len(reports[lane]):09x}\n")
+            for word in reports[lane]:
+                handle.write(f"{word:09x}\n")
         with open(os.path.join(out, f"decode_{lane}.hex"), "w") as handle:
             handle.write(f"{len(scripts[lane]):016x}\n")
             for word in scripts[lane]:

@@ -16,6 +16,7 @@ python3 tb/lane/lane_vectors.py --out $out/lanes
 python3 tb/lane/lane_vectors.py --out $out/lanes_clean --no-faults
 python3 tb/lane/lane_vectors.py --out $out/lanes_narrow --narrow-second
 python3 tb/lane/lane_vectors.py --out $out/lanes_many --many-segments
+python3 tb/lane/lane_vectors.py --out $out/lanes_cut --cut
 
 $tb verilator lane_engine tb_enc_engine tb/lane/tb_enc_engine.v $lane/enc_engine.v \
     -- -GVECTOR_DIR="\"$root/$out/engine/\"" -GMEM_DIR="\"$gen\""
@@ -40,6 +41,14 @@ $tb verilator lanes_reset tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v $
 $tb verilator lanes_many tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v $lane/lane.v $encode_rtl \
     $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
     -- -GVECTOR_DIR="\"$root/$out/lanes_many/\"" -GMEM_DIR="\"$gen\"" -DDECODE_DIR="\"$root/$out/lanes_many/\""
+
+# Job words that the queue hands over with job_cut after a clk_sys reset. Their
+# source segments are filler from the first column, read nothing and are
+# reported, and two of them end closer together than the 12 cycles between
+# reports.
+$tb verilator lanes_cut tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v $lane/lane.v $encode_rtl \
+    $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
+    -- -GVECTOR_DIR="\"$root/$out/lanes_cut/\"" -GMEM_DIR="\"$gen\"" -DDECODE_DIR="\"$root/$out/lanes_cut/\""
 
 # A banner below a wide mosaic whose last row starts its right half 20,000
 # cycles late. Without the finish rule the rows after the banner overwrite

@@ -50,7 +50,7 @@ module tb_lane;
     reg [7:0]   collected [0:12*65536-1];
 
     // Lane ports
-    wire [5:0]       job_valid, job_ready, job_last;
+    wire [5:0]       job_valid, job_ready, job_last, job_cut;
     wire [6*32-1:0]  job_data;
     wire [5:0]       rd_cmd_valid;
     reg  [5:0]       rd_cmd_ready;
@@ -80,7 +80,7 @@ module tb_lane;
             lane #(.LANE(k), .MEM_DIR(MEM_DIR)) unit (
                 .clk(clk), .rst(rst),
                 .job_valid(job_valid[k]), .job_ready(job_ready[k]),
-                .job_data(job_data[k*32 +: 32]), .job_last(job_last[k]), .job_cut(1'b0),
+                .job_data(job_data[k*32 +: 32]), .job_last(job_last[k]), .job_cut(job_cut[k]),
                 .rd_cmd_valid(rd_cmd_valid[k]), .rd_cmd_ready(rd_cmd_ready[k]),
                 .rd_cmd_addr(rd_cmd_addr[k*25 +: 25]), .rd_cmd_len(rd_cmd_len[k*17 +: 17]),
                 .rd_data_valid(rd_data_valid[k]), .rd_data_credit(rd_data_credit[k]),
@@ -103,7 +103,7 @@ module tb_lane;
             );
 
             // Job feeder
-            reg  [32:0] jobs [0:65536];
+            reg  [33:0] jobs [0:65536];
             integer     job_count, job_sent;
             initial begin
                 $readmemh({VECTOR_DIR, "jobs_", DIGIT, ".hex"}, jobs);
@@ -113,6 +113,7 @@ module tb_lane;
             assign job_valid[k] = !rst && job_sent < job_count;
             assign job_data[k*32 +: 32] = jobs[job_sent + 1][31:0];
             assign job_last[k] = jobs[job_sent + 1][32];
+            assign job_cut[k] = jobs[job_sent + 1][33];
             always @(posedge clk)
                 if (rst)
                     job_sent <= 0;
@@ -157,6 +158,78 @@ module tb_lane;
                     end
                 end
             end
+
+            // Read commands in slice order. A slice may be read in several
+            // commands that continue each other in its source's ring.
+            reg  [41:0] reads [0:4096];
+            reg  [24:0] read_expected;
+            integer     read_total, read_index, read_bytes;
+            initial begin
+                $readmemh({VECTOR_DIR, "reads_", DIGIT, ".hex"}, reads);
+                read_total = reads[0][31:0];
+            end
+
+            always @(posedge clk)
+                if (rst) begin
+                    read_index = 0;
+                    read_bytes = 0;
+                end else if (rd_cmd_valid[k] && rd_cmd_ready[k] && ABORT_AFTER == 0) begin
+                    read_expected = {reads[read_index + 1][41:38], reads[read_index + 1][37:17] + read_bytes[20:0]};
+                    if (read_index >= read_total || rd_cmd_addr[k*25 +: 25] != read_expected ||
+                        read_bytes + rd_cmd_len[k*17 +: 17] > reads[read_index + 1][16:0]) begin
+                        $display("FAIL: lane %0d read %07x length %0d, expected %07x in slice read %0d of %0d",
+                                 k, rd_cmd_addr[k*25 +: 25], rd_cmd_len[k*17 +: 17], read_expected,
+                                 read_index + 1, read_total);
+                        failed = failed + 1;
+                    end
+                    read_bytes = read_bytes + rd_cmd_len[k*17 +: 17];
+                    if (read_bytes >= reads[read_index + 1][16:0]) begin
+                        read_index = read_index + 1;
+                        read_bytes = 0;
+                    end
+                end
+
+            // Segment reports: 12 cycles apart, and in order with the source
+            // expected, between the previous job's last word and the row's
+            // row_done. Row g is the lane's job g / 6.
+            reg  [35:0] reports [0:4096];
+            integer     report_total, report_index, since_report, lane_jobs, lane_rows;
+            initial begin
+                $readmemh({VECTOR_DIR, "reports_", DIGIT, ".hex"}, reports);
+                report_total = reports[0][31:0];
+            end
+
+            always @(posedge clk)
+                if (rst) begin
+                    report_index = 0;
+                    since_report = 12;
+                    lane_jobs    = 0;
+                    lane_rows    = 0;
+                end else begin
+                    since_report = since_report + 1;
+                    if (seg_error_valid[k]) begin
+                        if (since_report < 12) begin
+                            $display("FAIL: lane %0d reports %0d cycles after its previous report", k,
+                                     since_report);
+                            failed = failed + 1;
+                        end
+                        since_report = 0;
+                        if (ABORT_AFTER == 0) begin
+                            if (report_index >= report_total ||
+                                seg_error_source[k*4 +: 4] != reports[report_index + 1][3:0] ||
+                                lane_jobs < reports[report_index + 1][35:4] / 6 ||
+                                lane_rows > reports[report_index + 1][35:4] / 6) begin
+                                $display("FAIL: lane %0d report of source %0d after %0d jobs and %0d rows done, expected row %0d source %0d",
+                                         k, seg_error_source[k*4 +: 4], lane_jobs, lane_rows,
+                                         reports[report_index + 1][35:4], reports[report_index + 1][3:0]);
+                                failed = failed + 1;
+                            end
+                            report_index = report_index + 1;
+                        end
+                    end
+                    lane_jobs = lane_jobs + (job_valid[k] && job_ready[k] && job_last[k]);
+                    lane_rows = lane_rows + row_done[k];
+                end
 
             // Fragment collectors, one slice at a time per port
             integer    word0_index, word1_index, length0, length1, payload0, payload1, offset0, offset1;
@@ -535,6 +608,13 @@ module tb_lane;
                 missing = missing + 1;
             end
         failed = failed + missing;
+        missing = lanes[0].read_total - lanes[0].read_index + lanes[1].read_total - lanes[1].read_index
+                + lanes[2].read_total - lanes[2].read_index + lanes[3].read_total - lanes[3].read_index
+                + lanes[4].read_total - lanes[4].read_index + lanes[5].read_total - lanes[5].read_index;
+        if (ABORT_AFTER == 0 && missing != 0) begin
+            $display("FAIL: %0d slice reads not requested", missing);
+            failed = failed + 1;
+        end
         if (ABORT_AFTER != 0) begin
             // every cut row reports its failed segments
             if (cut_pictures == 0 || errors_seen == 0) begin

@@ -97,9 +97,9 @@ with `--timing-allow-fail`; full runs 4 to 9 did not.
 | Smoke test on the synthesized netlist of `5253834`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
 | Line coverage of the RTL over all 36 top-level cases and the reset runs: 97.2 % (6,404 of 6,590 lines) at `5253834` (90 % needed) | `make coverage` |
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
-| Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row and a read abort | `tb/lane/` |
+| Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row, a read abort and job words cut by a clk_sys reset | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
-| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M11); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it | `tests/mutants.tsv`, `make mutants` |
+| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M12); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 644 s on a clean clone of `d8fa1e1` with an empty HOME (the RTL of `5253834`), mutants M10 and M11 caught | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on the three routed seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 9, `5253834`) | `runs/full-run9.md`, `make release` |
@@ -334,13 +334,15 @@ Every missed target, failing test and part not yet built, with its reason:
     removes the record walk and is caught by it). The job queue's cut flag
     is checked on the queue alone (`tb/header`, `job_queue`: random cuts,
     stalls and a reset against a reference queue, seen failing with the
-    flag never set and with it set for one word too many). With the lane's
-    `job_cut` input held low, the four clk_sys reset cases and the soft
-    clk_sys reset run still pass, and the lane testbench ties `job_cut`
-    low, so the lane's use of the flag is not shown by any test. Why the
-    top-level cases do not see it has not been traced; a likely reason is
-    that a queued row read after the reset finds its ring data still in the
-    memory, while port B drops the picture that the row belongs to.
+    flag never set and with it set for one word too many), and the lane's
+    use of it in the lane testbench (`lanes_cut`: cut segments are filler
+    from their first column, read nothing and are reported, and mutant M12,
+    which holds the lane's `load_cut` at 0, is caught by it). With the
+    lane's `job_cut` input held low, the four clk_sys reset cases and the
+    soft clk_sys reset run still pass, so no top-level case needs the flag.
+    Why they do not has not been traced. A likely reason is that a queued
+    row read after the reset finds its ring data still in the memory, while
+    port B drops the picture that the row belongs to.
 24. **Seed 2 of the release run has no result.** In full run 9 it was
     stopped after 4,495 s, with about 15,800 overused arcs left, by a kill
     command meant for seed 2 of full run 8. It was started again alone on

@@ -96,5 +96,3 @@ Not yet run
 * Rate runs at the contract's full load and for 60 pictures. The source
   encoder stops near 455 kbit and 1.13 bins per bit, about 70 % of the
   bins that the contract allows.
-* Seed 2 of the release run of the committed RTL (runs/full-run9.md).
-  The other three seeds are routed.

@@ -57,28 +57,28 @@ against 3,200, header unit 6,094 against 3,000, SDRAM controller 2,538
 against 4,000, MACs and parser 1,472 each against 2,500, assemblers 1,005
 each against 1,800, host port and counters 1,417 against 1,500.
 
-Full run 9 (`runs/full-run9.md`) is the release run of this netlist:
+Full run 10 (`runs/full-run10.md`) is the release run of this netlist:
 `make release`, seeds 1 to 4 side by side, with no allow-fail option and
-with the pre-place floorplan `constraints/floorplan.py`. Seeds 1, 3 and 4
+with the pre-place floorplan `constraints/floorplan.py`. All four seeds
 routed; nextpnr exited with an error on each because clk_lane misses 90
-MHz, so no bitstream was packed. Seed 2 was stopped by a kill command meant
-for another run and has no result.
+MHz, so no bitstream was packed. Seeds 1, 3 and 4 repeat full run 9
+(`runs/full-run9.md`) exactly.
 
 | Clock, `5253834` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
 |---|---|---|---|---|---|
-| clk_lane | 82.50 (fails) | stopped | 84.66 (fails) | 80.03 (fails) | 90 MHz |
-| clk_sys | 140.19 | | 142.63 | 137.78 | 125 MHz |
-| clk_50 (host) | 136.71 | | 131.13 | 120.99 | 50 MHz |
-| rgmii_a_rxc | 199.84 | | 208.86 | 190.33 | 125 MHz |
-| rgmii_b_rxc | 297.53 | | 288.18 | 290.95 | 125 MHz |
-| Run time | 4,951 s | | 4,888 s | 4,073 s | |
+| clk_lane | 82.50 (fails) | 80.73 (fails) | 84.66 (fails) | 80.03 (fails) | 90 MHz |
+| clk_sys | 140.19 | 140.96 | 142.63 | 137.78 | 125 MHz |
+| clk_50 (host) | 136.71 | 123.21 | 131.13 | 120.99 | 50 MHz |
+| rgmii_a_rxc | 199.84 | 187.34 | 208.86 | 190.33 | 125 MHz |
+| rgmii_b_rxc | 297.53 | 264.41 | 288.18 | 290.95 | 125 MHz |
+| Run time | 5,671 s | 5,745 s | 5,360 s | 4,599 s | |
 
 No seed reported a hold violation, and the routed crossing check passed on
-each routed seed (116 crossings against 31 plan rows). Full run 7
+each seed (116 crossings against 31 plan rows). Full run 7
 (`e1119c3`, the repair before these two path fixes) reached clk_lane 77.83
 to 83.15 MHz and failed clk_sys on seed 4 (`runs/full-run7.md`); full run 6
 (`24a1ea9`, before the repair) 83.35 to 86.57 MHz. Full runs 1 to 3 ran
-with `--timing-allow-fail`; full runs 4 to 9 did not.
+with `--timing-allow-fail`; full runs 4 to 10 did not.
 
 ### Met
 
@@ -102,7 +102,7 @@ with `--timing-allow-fail`; full runs 4 to 9 did not.
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M12); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 644 s on a clean clone of `d8fa1e1` with an empty HOME (the RTL of `5253834`), mutants M10 and M11 caught | `.ci/run` |
-| clk_sys, clk_50 and both receive clocks meet their targets on the three routed seeds of the release run, the committed seed 1 included, with no hold violation and the routed crossing check passing (full run 9, `5253834`) | `runs/full-run9.md`, `make release` |
+| clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 10, `5253834`) | `runs/full-run10.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 
 ### Open: known issues
@@ -110,12 +110,12 @@ with `--timing-allow-fail`; full runs 4 to 9 did not.
 Every missed target, failing test and part not yet built, with its reason:
 
 1. **clk_lane misses 90 MHz at the top level, so the release run fails.**
-   Full run 9 (`5253834`, `runs/full-run9.md`, no allow-fail option, with
-   the floorplan) routes seeds 1, 3 and 4 and reaches 80.03 to 84.66 MHz
+   Full run 10 (`5253834`, `runs/full-run10.md`, no allow-fail option,
+   with the floorplan) routes all four seeds and reaches 80.03 to 84.66 MHz
    on clk_lane (82.50 on the committed seed 1); no bitstream is packed. The
    paths are 12 to 12.5 ns, of which about 10 ns are routing: lane 0's
    decode engine to its context RAM on seed 1, lane 2's job handshake on
-   seed 3 and lane 2's fragment output to assembler 0 on seed 4. The clk_sys
+   seeds 2 and 3 and lane 2's fragment output to assembler 0 on seed 4. The clk_sys
    reset repair had cost 3 to 7 MHz in full run 7 (77.83 to 83.15 MHz),
    with paths through its new job queue flag and through the layout
    block's list comparison; both were restructured (full runs 8 and 9).
@@ -126,7 +126,7 @@ Every missed target, failing test and part not yet built, with its reason:
    have been run on the full device: no floorplan with the reset and
    handshake paths removed (full run 4, 81.23 to 85.34 MHz), router2 and
    region constraints (diverged or did not legalise, full run 6 trials),
-   and block RAM anchors with a PHY region (full runs 6 to 9).
+   and block RAM anchors with a PHY region (full runs 6 to 10).
 2. **The decode half misses 120 MHz and is over its estimate.** Alone it
    is 5,774 cells at 95.1 to 97.4 MHz on seeds 1 to 3, and the whole lane
    10,120 cells at 96.4 to 96.7 MHz (`runs/ooc-units.md`, RTL of `da64621`),
@@ -147,7 +147,7 @@ Every missed target, failing test and part not yet built, with its reason:
    buffer's slot scan and tag match on every seed. Three shorter paths in
    the read ports and sequencer (`1080f68`) raised seeds 2 and 3 of the
    SDRAM core above 166.7 MHz for that RTL, but not seed 1. On the full
-   device clk_sys passes on every routed seed of full runs 6, 8 and 9; on
+   device clk_sys passes on every routed seed of full runs 6, 8, 9 and 10; on
    seed 4 of full run 7 it reached 122.13 MHz, in the parser from the byte
    count to the enable of its header field check (1.69 ns logic, 6.49 ns
    routing), RTL that has not changed since full run 6. The same seed
@@ -343,11 +343,6 @@ Every missed target, failing test and part not yet built, with its reason:
     Why they do not has not been traced. A likely reason is that a queued
     row read after the reset finds its ring data still in the memory, while
     port B drops the picture that the row belongs to.
-24. **Seed 2 of the release run has no result.** In full run 9 it was
-    stopped after 4,495 s, with about 15,800 overused arcs left, by a kill
-    command meant for seed 2 of full run 8. It was started again alone on
-    the same netlist and had not finished when these figures were written,
-    so three of the four seeds are reported.
 
 ## Layout
 

@@ -17,9 +17,9 @@ crossing check passed on each (116 crossings against 31 plan rows). No
 bitstream was packed.
 
 Seed 2 was stopped after 4,495 s, with about 15,800 overused arcs left, by
-a kill command meant for seed 2 of full run 8 that matched both runs. It
-was started again alone on the same netlist and inputs; its second attempt
-had not finished when this record was written.
+a kill command meant for seed 2 of full run 8 that matched both runs. Full
+run 10 (`full-run10.md`) routed all four seeds of this netlist again. It
+repeats the figures below for seeds 1, 3 and 4 and gives seed 2.
 
 ![placement of seed 1](full-run9-placement.png)
 

@@ -101,7 +101,7 @@ with `--timing-allow-fail`; full runs 4 to 10 did not.
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M12); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
-| CI within its 20-minute aim: 644 s on a clean clone of `d8fa1e1` with an empty HOME (the RTL of `5253834`), mutants M10 and M11 caught | `.ci/run` |
+| CI within its 20-minute aim: 685 s on a clean clone of `b89c99a` with an empty HOME (the RTL of `5253834`), the lane case `lanes_cut` passing and mutants M10 to M12 caught | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 10, `5253834`) | `runs/full-run10.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 

@@ -343,6 +343,17 @@ Every missed target, failing test and part not yet built, with its reason:
     Why they do not has not been traced. A likely reason is that a queued
     row read after the reset finds its ring data still in the memory, while
     port B drops the picture that the row belongs to.
+24. **A clk_sys reset can stop every lane for good.** When a read abort
+    makes a segment overrun its words, the decode half blocks the ending
+    macroblock only in that cycle. A macroblock end that was pending can
+    still complete a cycle later, after the segment has failed, and its
+    last record word then reaches the syntax buffer in the same cycle as
+    the segment's end, which drops the unfinished record. The lane counts
+    the macroblock as decoded, so its encode half waits for a record that
+    never comes, and the wavefront holds the other lanes. This was seen in
+    simulation of a reset while all six lanes decode a dense 24-column
+    source (every lane stopped, port B silent until the time-out); no
+    committed case shows it yet.
 
 ## Layout
 

@@ -50,7 +50,7 @@ top level                       the CI set (4x4 grid, single 1080p source, two
                                 inside an IDR row, a soft reset of each domain
                                 in mid-traffic, a four-state Icarus run after
                                 reset, a run whose wrong register
-                                expectation must fail it, and the 20 cases
+                                expectation must fail it, and the 21 cases
                                 with register expectations: silent sources,
                                 a commit during silence, rejoins within and
                                 after start(N) + J (one of them wide), a
@@ -59,10 +59,13 @@ top level                       the CI set (4x4 grid, single 1080p source, two
                                 PICTURES on time and late, two reports of one
                                 lane, a clk_lane reset in flight, the port B
                                 latency of joins and stops (one with a
-                                clk_lane reset), four clk_sys resets (during a
+                                clk_lane reset), five clk_sys resets (during a
                                 fetch, cutting a picture header, with rows
-                                queued, behind a waiting picture) and three
-                                tiles that move at one commit
+                                lost, behind a waiting picture, and with a
+                                second source's rows in the job queue, which
+                                must fail without a read and count in
+                                DECODE_ERRORS) and three tiles that move at
+                                one commit
 synth, pack                     the whole design through synth_ecp5 and
                                 nextpnr packing; the LUT overflow is listed
 mutants                         planted faults (tests/mutants.tsv), drawn at

@@ -372,6 +372,7 @@ def small_cases():
     cases.append(sys_reset_header())
     cases.append(sys_reset_lost_rows())
     cases.append(sys_reset_behind())
+    cases.append(sys_reset_queued())
     return cases
 
 
@@ -416,11 +417,11 @@ def sys_reset_lost_rows():
 
 
 def sys_reset_behind():
-    # Four dense sources keep the lanes about four pictures behind, so the
-    # rows of intra pictures 8 and 9, whole on port A before the reset, are
-    # read from the SDRAM after it. The sources skip the pictures that
-    # overlap the reset and the SDRAM's power-up and go on with an intra
-    # picture.
+    # Four dense sources keep the lanes about six pictures behind, so the
+    # header unit has not yet issued the rows of intra pictures 8 and 9,
+    # whole on port A before the reset, when it comes. The sources skip the
+    # pictures that overlap the reset and the SDRAM's power-up and go on
+    # with an intra picture.
     return Case(
         "sys_reset_behind", "a clk_sys reset after two intra pictures while the lanes run "
                             "behind: their rows end as filler",
@@ -433,6 +434,33 @@ def sys_reset_behind():
         resets=[SoftReset("sys", 9, 1e-6, 2e-6, last=True)],
         expect=[("SOURCE_STATUS", s) for s in range(4)],
         period_cycles=6_000, late_cycles=1_500)
+
+
+def sys_reset_queued():
+    # Source 0's 18 dense rows keep each lane busy with three rows, so when the
+    # reset comes the lanes still hold its rows and source 1's six rows of
+    # intra picture 2, below it in the mosaic, wait in the job queue. The
+    # SDRAM keeps the old slices through the reset, and the queued rows must
+    # still fail without a read, so each of source 1's slices counts in
+    # DECODE_ERRORS. The sources skip picture 3, which overlaps the SDRAM's
+    # power-up and becomes the IDR.
+    stacked = grid_layout(1, 1, 24, 24)
+    entries = list(stacked.sources)
+    entries[0] = SourceConfig(True, 0, 0x10, 0, 0, 24, 18)
+    entries[1] = SourceConfig(True, 0, 0x11, 0, 18, 24, 6)
+    return Case(
+        "sys_reset_queued", "a clk_sys reset while six rows of a picture wait in the job "
+                            "queue: they fail without a read",
+        pictures=6,
+        sources={0: SourceSpec(24, 18, 2901, rate_bits=64000, initial_qp=10, phase=0.04,
+                               spread=0.01, intra_pictures=(0, 2, 4)),
+                 1: SourceSpec(24, 6, 2902, rate_bits=2000, initial_qp=40, phase=0.02,
+                               spread=0.01, intra_pictures=(0, 2, 4))},
+        layouts=[(0, Layout(stacked.mosaics, tuple(entries)))],
+        faults=[("stall", s, 3, 1) for s in range(2)],
+        resets=[SoftReset("sys", 2, 30e-6, 2e-6, last=True, cut_slices={1: 6})],
+        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1), ("DECODE_ERRORS", 1)],
+        period_cycles=135_000, late_cycles=12_000)
 
 
 def full_cases():

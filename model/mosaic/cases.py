@@ -70,6 +70,9 @@ class SoftReset:
     hold: float
     source: int = None
     last: bool = False
+    # Source slices that a clk_sys reset cuts in the lanes. Each counts in
+    # DECODE_ERRORS, and the model, which has no clk_sys reset, cannot count them.
+    cut_slices: dict = None
 
 
 # Soft reset bits of CONTROL, and the counters that restart with each domain
@@ -481,6 +484,7 @@ def register_checks(case, gateway, time, resets=()):
             checks.append((PICTURES + index, 0xFFFFFFFF, count, f"PICTURES[{index}]"))
         elif name == "DECODE_ERRORS":
             count = gateway.parsers[index].counters.decode_errors
+            count += sum((r.cut_slices or {}).get(index, 0) for r in case.resets)
             checks.append((DECODE_ERRORS + index, 0xFFFFFFFF, count, f"DECODE_ERRORS[{index}]"))
         elif name == "SOURCE_STATUS":
             state = source_state(gateway, index, time)
@@ -621,7 +625,7 @@ def summary(case, gateway, wire, notes):
                              "stream": 0x10 + s} for s, spec in case.sources.items()},
         "layouts": layouts,
         "faults": [list(f) for f in case.faults],
-        **({"resets": [vars(r) for r in case.resets]} if case.resets else {}),
+        **({"resets": [reset_json(r) for r in case.resets]} if case.resets else {}),
         **({"register_writes": [{"picture": w.picture, "delay_ns": round(w.delay * 1e9),
                                  "words": [[a, v] for a, v in w.words]} for w in case.writes]}
            if case.writes else {}),
@@ -631,6 +635,11 @@ def summary(case, gateway, wire, notes):
         "counters": counters,
         "mosaic_pictures": pictures,
     }
+
+
+def reset_json(reset):
+    return {key: value for key, value in vars(reset).items()
+            if key != "cut_slices" or value}
 
 
 def source_json(spec):

@@ -260,7 +260,7 @@ module lane_decode (
         .num_ref(num_ref),
         .allowed_ref(param0[11:10]),
         .bin_limit(limit),
-        .force_error(phase == RUN && overrun),
+        .force_error(phase == FAIL || (phase == RUN && overrun)),
         .mb_start(phase == MB_WAIT && top_ready && !top_failed),
         .mb_index(mb_index),
         .mb_last(mb_index == width - 8'd1),

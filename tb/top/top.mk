@@ -128,7 +128,7 @@ $(addprefix case-,$(ALL)): case-%: $(SIM)/obj/tb_gateway
 # Soft reset of one domain in the middle of a picture of RESET_CASE, and the
 # cases whose register program resets a domain at a set time
 PROGRAM_RESETS := lane_reset_inflight sys_reset_fetch join_latency_lane_reset sys_reset_header \
-                  sys_reset_lost_rows sys_reset_behind
+                  sys_reset_lost_rows sys_reset_behind sys_reset_queued
 
 resets: $(addprefix reset-,$(RESET_DOMAINS)) $(addprefix case-,$(PROGRAM_RESETS))
 

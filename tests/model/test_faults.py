@@ -23,6 +23,8 @@ CASE_FACTS = {
     "sys_reset_behind": {s: ({"LATE_PICTURES": 4}, 14, ["live"] * 10 + ["late"] * 4 + ["live"] * 4)
                          for s in range(4)},
     "sys_reset_lost_rows": {0: ({"LATE_PICTURES": 2}, 6, ["live"] * 3 + ["late"] * 2 + ["live"] * 3)},
+    "sys_reset_queued": {s: ({"LATE_PICTURES": 1}, 5, ["live"] * 3 + ["late"] + ["live"] * 2)
+                         for s in range(2)},
     "stall_intra": {1: ({"LATE_PICTURES": 4}, 5, ["live", "live"] + ["late"] * 6 + ["live"])},
     "late_previous": {1: ({"LATE_PICTURES": 1}, 4, ["live", "late", "late", "late", "live"])},
     "lost_datagram": {3: ({"SEQUENCE_GAPS": 1}, 4,

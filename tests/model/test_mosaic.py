@@ -305,6 +305,7 @@ def expectations(name, case, frames, writes):
         "sys_reset_header": {p: {s: whole(k) for s in range(4)} for p in range(11, 15)},
         "sys_reset_behind": {p: {s: whole(k) for s in range(4)} for p in range(10, 14)},
         "sys_reset_lost_rows": {3: {0: rows_then(1, k)}, 4: {0: whole(k)}},
+        "sys_reset_queued": {3: {0: whole(k), 1: whole(k)}},
         "mismatch_rejoin": {p: {0: whole(k)} for p in (2, 3)},
         "mismatch_rejoin_order": {p: {0: whole(k)} for p in (2, 3)},
         "join_latency": {3: {1: whole(i)}, 4: {1: whole(k)}, 5: {1: whole(k)}},
@@ -336,7 +337,7 @@ def test_macroblock_kinds_follow_the_faults(name, loaded):
                     "sys_reset_fetch", "late_rejoin_wide", "mismatch_rejoin",
                     "mismatch_rejoin_order", "join_latency", "stopped_latency",
                     "join_latency_lane_reset", "late_pictures_count", "sys_reset_header",
-                    "sys_reset_behind", "sys_reset_lost_rows"):
+                    "sys_reset_behind", "sys_reset_lost_rows", "sys_reset_queued"):
         pytest.fail(f"case {name} has no expected macroblock kinds here")
     table = expectations(name, case, frames, writes)
     effective = casework.layouts_by_picture(case, writes)

@@ -73,7 +73,9 @@ def register_value(case, result, address):
     if address & ~0xF == 0x270:
         return counters.pictures
     if address & ~0xF == 0x280:
-        return counters.decode_errors
+        # slices cut by a clk_sys reset, which the model does not have
+        cut = sum(reset.get("cut_slices", {}).get(str(s), 0) for reset in case.get("resets", []))
+        return counters.decode_errors + cut
     if address & ~0xF == 0x100:
         state = gateway.DISABLED
         for entry in case["mosaic_pictures"]:
@@ -105,4 +107,4 @@ def test_cases_with_register_expectations():
                             "mismatch_rejoin", "mismatch_rejoin_order", "join_latency",
                             "stopped_latency", "join_latency_lane_reset",
                             "late_pictures_count", "sys_reset_header", "sys_reset_behind",
-                            "sys_reset_lost_rows", "move_slow_header"}
+                            "sys_reset_lost_rows", "sys_reset_queued", "move_slow_header"}

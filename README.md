@@ -86,20 +86,20 @@ with `--timing-allow-fail`; full runs 4 to 10 did not.
 |---|---|
 | Specification of the format, coder, contract, transport, behavior, records, register map, clocks, pins, SDRAM, budgets (including the RGMII receive and transmit budget) | `doc/` |
 | Bit-exact model with generated tables, C coder core, source encoder, gateway rewrite, mosaic decoder and per-tile check; the full-length case (16 sources, 60 pictures) takes about 20 minutes with the C coder core | `model/mosaic/`, 705 pytest cases in `tests/model` |
-| 36 committed cases from fixed seeds, reproducible byte for byte; 20 of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
+| 37 committed cases from fixed seeds, reproducible byte for byte; 21 of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
 | Per-row limit that keeps 16 Mb/s for common source heights and holds the worst row distribution to L = 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
 | Pin and bank plan from the Trellis database, every port placed and typed, every clock constrained | `constraints/gateway.lpf`, `doc/pins.rst` |
 | Top level with both PLLs, a reset synchronizer per domain with a copy per large unit, every unit at full size | `rtl/top/gateway_top.v`, `doc/clocks.rst` |
 | The whole design packs within the device: 76,591 of 83,640 logic cells | `make pack` |
 | Release flow without any allow-fail option: nextpnr routes a failing design to the end and exits with an error, `scripts/check_flow.py` refuses any option with "allow" in it (seen failing with `--timing-allow-fail` put back) | `flow/pnr.sh`, `scripts/check_flow.py` |
-| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 36 cases pass at `410a197` (35 at `d5abca7`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch and one that cuts a port B picture header, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
-| Soft reset of each domain in mid-traffic at the top level, and the four timed reset cases; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
+| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 36 cases pass at `410a197` (35 at `d5abca7`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch, one that cuts a port B picture header and one while rows of a second source wait in the job queue, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
+| Soft reset of each domain in mid-traffic at the top level, and the seven cases whose register program resets a domain at a set time; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
 | Smoke test on the synthesized netlist of `5253834`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
 | Line coverage of the RTL over all 36 top-level cases and the reset runs: 97.2 % (6,404 of 6,590 lines) at `5253834` (90 % needed) | `make coverage` |
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
 | Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row, a read abort and job words cut by a clk_sys reset | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
-| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M12); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it | `tests/mutants.tsv`, `make mutants` |
+| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M13); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it (the same fault also fails the top-level case `sys_reset_queued`, whose queued source's DECODE_ERRORS then reads 1 where 6 are expected); M13 lets the decode half end a macroblock after its segment failed, and `sys_reset_queued` catches it (every lane stops) | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 685 s on a clean clone of `b89c99a` with an empty HOME (the RTL of `5253834`), the lane case `lanes_cut` passing and mutants M10 to M12 caught | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 10, `5253834`) | `runs/full-run10.md`, `make release` |
@@ -327,33 +327,6 @@ Every missed target, failing test and part not yet built, with its reason:
     went in, and its stored check lacks the DELAYG model, so it is retired.
     M9 was drawn in its place; it survived `host_port_tb` until the testbench
     read MDIO_DATA after reset, and is now caught with M1, M3, M6, M7 and M8.
-23. **No top-level case shows the job queue's cut on its own.** Our SDRAM
-    model keeps its contents through the CKE drop of a clk_sys reset, as the
-    device does within its refresh period, and with it the case
-    `sys_reset_behind` fails on the RTL before the repair (mutant M11
-    removes the record walk and is caught by it). The job queue's cut flag
-    is checked on the queue alone (`tb/header`, `job_queue`: random cuts,
-    stalls and a reset against a reference queue, seen failing with the
-    flag never set and with it set for one word too many), and the lane's
-    use of it in the lane testbench (`lanes_cut`: cut segments are filler
-    from their first column, read nothing and are reported, and mutant M12,
-    which holds the lane's `load_cut` at 0, is caught by it). With the
-    lane's `job_cut` input held low, the four clk_sys reset cases and the
-    soft clk_sys reset run still pass, so no top-level case needs the flag.
-    Why they do not has not been traced. A likely reason is that a queued
-    row read after the reset finds its ring data still in the memory, while
-    port B drops the picture that the row belongs to.
-24. **A clk_sys reset can stop every lane for good.** When a read abort
-    makes a segment overrun its words, the decode half blocks the ending
-    macroblock only in that cycle. A macroblock end that was pending can
-    still complete a cycle later, after the segment has failed, and its
-    last record word then reaches the syntax buffer in the same cycle as
-    the segment's end, which drops the unfinished record. The lane counts
-    the macroblock as decoded, so its encode half waits for a record that
-    never comes, and the wavefront holds the other lanes. This was seen in
-    simulation of a reset while all six lanes decode a dense 24-column
-    source (every lane stopped, port B silent until the time-out); no
-    committed case shows it yet.
 
 ## Layout
 

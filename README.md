@@ -38,47 +38,48 @@ script changes (`flow/synth.sh`).
 
 ## Status
 
-Figures below come from commit `5253834`, the RTL as committed, unless a
+Figures below come from commit `b8e51a6`, the RTL as committed, unless a
 run record in `runs/` or a row names another commit.
 CI (`.ci/run` on a clean clone with an empty HOME) is named with its time
 in the Met table.
 
-| Whole design at `5253834` | Value | Device | Estimate |
+| Whole design at `b8e51a6` | Value | Device | Estimate |
 |---|---|---|---|
-| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,583 | | 50,700 LUTs |
-| TRELLIS_COMB after packing | 76,925 | 83,640 (92.0 %) | |
+| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,229 | | 50,700 LUTs |
+| TRELLIS_COMB after packing | 76,571 | 83,640 (91.5 %) | |
 | TRELLIS_FF after packing | 40,605 | 83,640 (48.5 %) | |
 | DP16KD | 145 | 208 | 130 |
 | MULT18X18D | 0 | 156 | 0 |
 
 Per unit (`scripts/unit_utilization.py`, LUT equivalents): decode half
-5,515 each against 2,400, rewrite, encode, store and lane top 4,225 each
+5,516 each against 2,400, rewrite, encode, store and lane top 4,165 each
 against 3,200, header unit 6,094 against 3,000, SDRAM controller 2,538
 against 4,000, MACs and parser 1,472 each against 2,500, assemblers 1,005
 each against 1,800, host port and counters 1,417 against 1,500.
 
-Full run 10 (`runs/full-run10.md`) is the release run of this netlist:
+Full run 11 (`runs/full-run11.md`) is the release run of this netlist:
 `make release`, seeds 1 to 4 side by side, with no allow-fail option and
 with the pre-place floorplan `constraints/floorplan.py`. All four seeds
 routed; nextpnr exited with an error on each because clk_lane misses 90
-MHz, so no bitstream was packed. Seeds 1, 3 and 4 repeat full run 9
-(`runs/full-run9.md`) exactly.
+MHz, so no bitstream was packed.
 
-| Clock, `5253834` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+| Clock, `b8e51a6` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
 |---|---|---|---|---|---|
-| clk_lane | 82.50 (fails) | 80.73 (fails) | 84.66 (fails) | 80.03 (fails) | 90 MHz |
-| clk_sys | 140.19 | 140.96 | 142.63 | 137.78 | 125 MHz |
-| clk_50 (host) | 136.71 | 123.21 | 131.13 | 120.99 | 50 MHz |
-| rgmii_a_rxc | 199.84 | 187.34 | 208.86 | 190.33 | 125 MHz |
-| rgmii_b_rxc | 297.53 | 264.41 | 288.18 | 290.95 | 125 MHz |
-| Run time | 5,671 s | 5,745 s | 5,360 s | 4,599 s | |
+| clk_lane | 80.06 (fails) | 85.24 (fails) | 83.08 (fails) | 86.42 (fails) | 90 MHz |
+| clk_sys | 137.17 | 134.83 | 142.23 | 126.50 | 125 MHz |
+| clk_50 (host) | 134.01 | 138.18 | 134.88 | 123.62 | 50 MHz |
+| rgmii_a_rxc | 186.08 | 198.45 | 190.62 | 184.50 | 125 MHz |
+| rgmii_b_rxc | 283.77 | 297.53 | 278.32 | 286.78 | 125 MHz |
+| Run time | 5,504 s | 5,195 s | 4,540 s | 5,394 s | |
 
 No seed reported a hold violation, and the routed crossing check passed on
-each seed (116 crossings against 31 plan rows). Full run 7
-(`e1119c3`, the repair before these two path fixes) reached clk_lane 77.83
-to 83.15 MHz and failed clk_sys on seed 4 (`runs/full-run7.md`); full run 6
-(`24a1ea9`, before the repair) 83.35 to 86.57 MHz. Full runs 1 to 3 ran
-with `--timing-allow-fail`; full runs 4 to 10 did not.
+each seed (116 crossings against 31 plan rows). Full run 10 (`5253834`,
+before the decode half's abort fix) reached clk_lane 80.03 to 84.66 MHz
+(`runs/full-run10.md`). Full run 7 (`e1119c3`, the clk_sys reset repair
+before its two path fixes) reached 77.83 to 83.15 MHz and failed clk_sys on
+seed 4 (`runs/full-run7.md`); full run 6 (`24a1ea9`, before the repair)
+83.35 to 86.57 MHz. Full runs 1 to 3 ran
+with `--timing-allow-fail`; full runs 4 to 11 did not.
 
 ### Met
 
@@ -90,19 +91,19 @@ with `--timing-allow-fail`; full runs 4 to 10 did not.
 | Per-row limit that keeps 16 Mb/s for common source heights and holds the worst row distribution to L = 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
 | Pin and bank plan from the Trellis database, every port placed and typed, every clock constrained | `constraints/gateway.lpf`, `doc/pins.rst` |
 | Top level with both PLLs, a reset synchronizer per domain with a copy per large unit, every unit at full size | `rtl/top/gateway_top.v`, `doc/clocks.rst` |
-| The whole design packs within the device: 76,591 of 83,640 logic cells | `make pack` |
+| The whole design packs within the device: 76,571 of 83,640 logic cells | `make pack` |
 | Release flow without any allow-fail option: nextpnr routes a failing design to the end and exits with an error, `scripts/check_flow.py` refuses any option with "allow" in it (seen failing with `--timing-allow-fail` put back) | `flow/pnr.sh`, `scripts/check_flow.py` |
-| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 36 cases pass at `410a197` (35 at `d5abca7`), among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch, one that cuts a port B picture header and one while rows of a second source wait in the job queue, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
+| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 37 cases pass at `b8e51a6`, among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch, one that cuts a port B picture header and one while rows of a second source wait in the job queue, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
 | Soft reset of each domain in mid-traffic at the top level, and the seven cases whose register program resets a domain at a set time; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
-| Smoke test on the synthesized netlist of `5253834`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
-| Line coverage of the RTL over all 36 top-level cases and the reset runs: 97.2 % (6,404 of 6,590 lines) at `5253834` (90 % needed) | `make coverage` |
+| Smoke test on the synthesized netlist of `b8e51a6`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
+| Line coverage of the RTL over all 37 top-level cases and the reset runs: 97.2 % (6,406 of 6,590 lines) at `b8e51a6` (90 % needed) | `make coverage` |
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
 | Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row, a read abort and job words cut by a clk_sys reset | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M13); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it (the same fault also fails the top-level case `sys_reset_queued`, whose queued source's DECODE_ERRORS then reads 1 where 6 are expected); M13 lets the decode half end a macroblock after its segment failed, and `sys_reset_queued` catches it (every lane stops) | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 685 s on a clean clone of `b89c99a` with an empty HOME (the RTL of `5253834`), the lane case `lanes_cut` passing and mutants M10 to M12 caught | `.ci/run` |
-| clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 10, `5253834`) | `runs/full-run10.md`, `make release` |
+| clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 11, `b8e51a6`; clk_sys by 1.2 % on seed 4) | `runs/full-run11.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 
 ### Open: known issues
@@ -110,26 +111,27 @@ with `--timing-allow-fail`; full runs 4 to 10 did not.
 Every missed target, failing test and part not yet built, with its reason:
 
 1. **clk_lane misses 90 MHz at the top level, so the release run fails.**
-   Full run 10 (`5253834`, `runs/full-run10.md`, no allow-fail option,
-   with the floorplan) routes all four seeds and reaches 80.03 to 84.66 MHz
-   on clk_lane (82.50 on the committed seed 1); no bitstream is packed. The
-   paths are 12 to 12.5 ns, of which about 10 ns are routing: lane 0's
-   decode engine to its context RAM on seed 1, lane 2's job handshake on
-   seeds 2 and 3 and lane 2's fragment output to assembler 0 on seed 4. The clk_sys
-   reset repair had cost 3 to 7 MHz in full run 7 (77.83 to 83.15 MHz),
+   Full run 11 (`b8e51a6`, `runs/full-run11.md`, no allow-fail option,
+   with the floorplan) routes all four seeds and reaches 80.06 to 86.42 MHz
+   on clk_lane (80.06 on the committed seed 1); no bitstream is packed. On
+   every seed the path runs from a lane's decode engine state to the
+   address of its context RAM, 11.6 to 12.5 ns with 9.0 to 9.8 ns of
+   routing. In full run 10 (`5253834`, 80.03 to 84.66 MHz) the lane job
+   handshake and a lane-to-assembler route were among the worst paths too.
+   The clk_sys reset repair had cost 3 to 7 MHz in full run 7 (77.83 to 83.15 MHz),
    with paths through its new job queue flag and through the layout
    block's list comparison; both were restructured (full runs 8 and 9).
    Full run 6 (`24a1ea9`, before the repair) reached 83.35 to 86.57 MHz.
-   The design fills 92.0 % of the logic cells, and the decode half alone
+   The design fills 91.5 % of the logic cells, and the decode half alone
    stays below 120 MHz out of context (item 2), so the 11 MHz margin that
    the full device takes back is not there. Three different approaches
    have been run on the full device: no floorplan with the reset and
    handshake paths removed (full run 4, 81.23 to 85.34 MHz), router2 and
    region constraints (diverged or did not legalise, full run 6 trials),
-   and block RAM anchors with a PHY region (full runs 6 to 10).
+   and block RAM anchors with a PHY region (full runs 6 to 11).
 2. **The decode half misses 120 MHz and is over its estimate.** Alone it
-   is 5,774 cells at 95.1 to 97.4 MHz on seeds 1 to 3, and the whole lane
-   10,120 cells at 96.4 to 96.7 MHz (`runs/ooc-units.md`, RTL of `da64621`),
+   is 5,721 cells at 97.0 to 98.2 MHz on seeds 1 to 3, and the whole lane
+   10,151 cells at 93.0 to 98.7 MHz (`runs/ooc-units.md`, RTL of `b8e51a6`),
    against 2,400 LUTs and 120 MHz. Four loop structures were built and
    measured (`runs/ooc_decode.md`): four speculative copies of the syntax
    step (91 to 95 MHz), the same with the contexts looked up outside the
@@ -147,7 +149,8 @@ Every missed target, failing test and part not yet built, with its reason:
    buffer's slot scan and tag match on every seed. Three shorter paths in
    the read ports and sequencer (`1080f68`) raised seeds 2 and 3 of the
    SDRAM core above 166.7 MHz for that RTL, but not seed 1. On the full
-   device clk_sys passes on every routed seed of full runs 6, 8, 9 and 10; on
+   device clk_sys passes on every routed seed of full runs 6, 8, 9, 10 and
+   11 (by 1.2 % on seed 4 of full run 11, 126.50 MHz, on the path below); on
    seed 4 of full run 7 it reached 122.13 MHz, in the parser from the byte
    count to the enable of its header field check (1.69 ns logic, 6.49 ns
    routing), RTL that has not changed since full run 6. The same seed
@@ -156,7 +159,7 @@ Every missed target, failing test and part not yet built, with its reason:
    equivalents against 3,000; a rework with a bit-serial timer
    saved about 400 cells but moved late decisions by up to 1.4 us and was
    not taken, `runs/fit-3.md`), the rewrite, encode, store and lane top
-   (4,225 each against 3,200), and block RAM (145 against 130, because several tables and queues moved from logic
+   (4,165 each against 3,200), and block RAM (145 against 130, because several tables and queues moved from logic
    into block RAM). The estimates are not changed.
 5. **The lane does not check the per-slice bin limit,** because the row job
    carries no limit. The parser checks the per-slice bit limit R(h) exactly

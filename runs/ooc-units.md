@@ -1,5 +1,21 @@
 # Out-of-context runs of every unit
 
+## Decode half and lane at b8e51a6
+
+`SEED=N flow/ooc.sh lane_decode lane` for seeds 1 to 3 after the decode
+half's abort fix (one line in `dec_top.v`). Each is timed at 120 MHz.
+
+| Unit | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Target | Result |
+|---|---|---|---|---|---|---|
+| lane_decode | 5,721 | 98.12 | 98.20 | 97.04 MHz | 120 | fails |
+| lane (both halves, store, buffers) | 10,151 | 92.95 | 98.66 | 96.73 MHz | 120 | fails |
+
+Seeds 1 and 2 end in the value datapath, from the motion vector RAM's
+output to the enable of the vector error flag (5.86 ns logic, 4.34 ns
+routing on seed 1 of the decode half); seed 3 ends in the engine, from the
+context RAM to the range LPS selection. The lane of `e1119c3` reached
+90.39, 95.10 and 94.36 MHz.
+
 ## RTL of commit da64621
 
 `SEED=N flow/ooc.sh` for seeds 1, 2 and 3 on the RTL of da64621, the

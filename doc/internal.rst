@@ -143,9 +143,9 @@ When the SDRAM read port raises ``rd_abort`` (a clk_sys reset), the
 segment being read fails at its first macroblock not yet decoded, unless all
 of its words have come. A macroblock whose record has not ended when the
 segment fails is not decoded, even if its last bin was read, and its record
-is dropped with the segment. Every later kind 0 segment of the row, and of a row
-taken during the abort, fails at its first column without a read. Each of
-them is finished as filler and reported like a corrupt slice.
+is dropped with the segment. Every later kind 0 segment of the row, and of
+a row taken during the abort, fails at its first column without a read.
+Each of them is finished as filler and reported like a corrupt slice.
 
 The reset also loses the slices of every job already in the job queue,
 including rows that a lane takes only after the abort. When the header unit

@@ -102,7 +102,7 @@ with `--timing-allow-fail`; full runs 4 to 11 did not.
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M13); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it (the same fault also fails the top-level case `sys_reset_queued`, whose queued source's DECODE_ERRORS then reads 1 where 6 are expected); M13 lets the decode half end a macroblock after its segment failed, and `sys_reset_queued` catches it (every lane stops) | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
-| CI within its 20-minute aim: 685 s on a clean clone of `b89c99a` with an empty HOME (the RTL of `5253834`), the lane case `lanes_cut` passing and mutants M10 to M12 caught | `.ci/run` |
+| CI within its 20-minute aim: 838 s on a clean clone of `cde7e33` with an empty HOME (the RTL of `b8e51a6`), the cases `lanes_cut` and `sys_reset_queued` passing and mutants M10 to M13 caught | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 11, `b8e51a6`; clk_sys by 1.2 % on seed 4) | `runs/full-run11.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 

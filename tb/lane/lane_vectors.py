@@ -106,6 +106,14 @@ def nal_words(nal):
     return [int.from_bytes(padded[i:i + 4], "big") for i in range(0, len(padded), 4)]
 
 
+def write_counted(path, words, digits):
+    """A hex file of the word count and then the words, each in digits hex digits."""
+    with open(path, "w") as handle:
+        handle.write(f"{len(words):0{digits}x}\n")
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -305,18 +313,9 @@ def main():
                 for i, word in enumerate(words):
                     flags = (2 if i >= cut_from else 0) | (1 if i == len(words) - 1 else 0)
                     handle.write(f"{flags << 32 | word:09x}\n")
-        with open(os.path.join(out, f"reads_{lane}.hex"), "w") as handle:
-            handle.write(f"{len(reads[lane]):011x}\n")
-            for word in reads[lane]:
-                handle.write(f"{word:011x}\n")
-        with open(os.path.join(out, f"reports_{lane}.hex"), "w") as handle:
-            handle.write(f"{len(reports[lane]):09x}\n")
-            for word in reports[lane]:
-                handle.write(f"{word:09x}\n")
-        with open(os.path.join(out, f"decode_{lane}.hex"), "w") as handle:
-            handle.write(f"{len(scripts[lane]):016x}\n")
-            for word in scripts[lane]:
-                handle.write(f"{word:016x}\n")
+        write_counted(os.path.join(out, f"reads_{lane}.hex"), reads[lane], 11)
+        write_counted(os.path.join(out, f"reports_{lane}.hex"), reports[lane], 9)
+        write_counted(os.path.join(out, f"decode_{lane}.hex"), scripts[lane], 16)
     with open(os.path.join(out, "sdram.hex"), "w") as handle:
         for address in sorted(memory):
             handle.write(f"@{address:06x}\n{memory[address]:08x}\n")

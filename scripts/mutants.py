@@ -573,8 +573,8 @@ def build_verilog(tree, path, log):
 
     # every other RTL file is a library, because some modules (lane_decode)
     # live in files of another name
-    libraries = PRIMITIVES + sorted(name.relative_to(tree).as_posix() for name in tree.glob("rtl/*/*.v")
-                                    if name.relative_to(tree).as_posix() != path)
+    sources = sorted(name.relative_to(tree).as_posix() for name in tree.glob("rtl/*/*.v"))
+    libraries = PRIMITIVES + [name for name in sources if name != path]
     commands = [
         ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Irtl/gen"]
         + [item for library in libraries for item in ("-v", library)]

@@ -64,7 +64,7 @@ sim-top:
 	$(TOP_MK) -j4 case-late_rejoin_wide case-mismatch_rejoin case-mismatch_rejoin_order \
 	    case-join_latency case-join_latency_lane_reset case-stopped_latency case-late_pictures_count \
 	    case-sys_reset_header case-sys_reset_lost_rows case-sys_reset_behind case-sys_reset_queued \
-	    case-move_slow_header
+	    case-move_slow_header case-bin_limit
 
 # synthesis and packing
 synth:

@@ -169,7 +169,7 @@ neighbor-row store                 6      4 each  240 entries x 288 bits as
 syntax buffer                      6      2 each  1K x 36, two maximum records
 fragment double buffer             6      2 each  2 x 1400 bytes
 header unit tables                 1      8       picture records, row lengths
-                                                  (5), R(h), row jobs
+                                                  (5), R(h) and bin limit, row jobs
 mosaic assembler FIFOs             2      4 each  frames across to clk_sys
 SDRAM write combining, prefetch    1      8       16 x 2 slots of 64 bytes
                                                   with a tag copy, 6 dual-clock

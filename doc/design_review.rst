@@ -184,9 +184,11 @@ R10       out-of-context runs exist (runs/ooc_decode.md, runs/ooc_encode.md):
           decode half is over its LUT estimate (5,712 cells against 2,400)
           and misses 120 MHz alone.
 S1        schedule and parser row-limit tests pass, and the header unit's
-          R(h) table matches the model for every height from 1 to 255
-          (tb/header, row_limit). The lane does not yet enforce the
-          per-slice bin limit, because the row job carries none.
+          R(h) and bin limit tables match the model for every height from 1
+          to 255 (tb/header, row_limit). The row job carries each source
+          segment's bin limit, and the lane enforces it: the lane case
+          ``lanes_bins`` (in CI) and the top-level case ``bin_limit`` (in CI),
+          which fails on the design whose lanes had a constant limit.
 S2        scripts/check_crossings.py was shown to fail on bad input and
           passes on the routed whole design of full run 3 (116 crossings
           against 31 plan rows, runs/full-run3.md).

@@ -105,10 +105,19 @@ Bits     Field
 =======  ========================================================================
 
 Each segment word is followed by two parameter words. The lane needs them
-because the slice header alone does not give the slice QP or the default
-number of references, and because the lane checks the slice header against
-the picture that the header unit expects. The header unit fills them from the
-source's active SPS, PPS and picture state. They are zero for filler.
+because the slice header alone does not give the slice QP, the default
+number of references or the bin limit, and because the lane checks the
+slice header against the picture that the header unit expects. The header
+unit fills them from the source's active SPS, PPS and picture state. They are
+zero for filler.
+
+The bin limit is floor(1.4 R(h)) of the source contract, with h the height of
+the SPS that the picture uses. The header unit keeps it beside R(h) in one
+table of every height and looks it up with the picture record's SPS height.
+It needs 18 bits (133,000 for h up to 6), so its two high bits sit in
+parameter word 0 and the rest in parameter word 1. The lane latches it with
+the segment and compares the slice's bins with it as the behavior chapter
+describes.
 
 =======  ========================================================================
 Bits     Field of parameter word 0
@@ -122,14 +131,15 @@ Bits     Field of parameter word 0
 12       intra picture: the slice must be an I slice
 17:13    pic_parameter_set_id of the picture
 25:18    source row, so first_mb_in_slice must be row times the width
-31:26    reserved
+27:26    bin limit, bits 17:16
+31:28    reserved
 =======  ========================================================================
 
 =======  ========================================================================
 Bits     Field of parameter word 1
 =======  ========================================================================
 15:0     source picture number, as the slice header must carry it
-31:16    reserved
+31:16    bin limit, bits 15:0
 =======  ========================================================================
 
 A segment of kind 0 whose slice turns out corrupt in the lane (decode error,

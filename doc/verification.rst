@@ -34,7 +34,9 @@ tb/host                         QSPI protocol, registers, refused writes during
 tb/header                       row jobs and mosaic headers of every case
                                 against the model, word for word; the job
                                 queue alone against a reference queue with
-                                random lane stalls, cuts and a reset
+                                random lane stalls, cuts and a reset; the row
+                                bit and slice bin limits of every source
+                                height
 tb/lane_dec                     every record word of the decode half against
                                 the model, error segments, forwarding assertion
 tb/lane                         encode half bit for bit; six chained lanes with
@@ -43,14 +45,17 @@ tb/lane                         encode half bit for bit; six chained lanes with
                                 read port abort while a lane waits for words;
                                 job words that the queue cut, whose segments
                                 must be filler from the first column, read
-                                nothing and be reported 12 cycles apart
+                                nothing and be reported 12 cycles apart; the
+                                decode half at chosen slice bin limits, one
+                                bin over or exactly at an end_of_slice_flag,
+                                some of them above 65,535
 top level                       the CI set (4x4 grid, single 1080p source, two
                                 mosaics), a stall, a lost datagram, a CRC
                                 error, a QP step at a seam, a source failing
                                 inside an IDR row, a soft reset of each domain
                                 in mid-traffic, a four-state Icarus run after
                                 reset, a run whose wrong register
-                                expectation must fail it, and the 21 cases
+                                expectation must fail it, and the 22 cases
                                 with register expectations: silent sources,
                                 a commit during silence, rejoins within and
                                 after start(N) + J (one of them wide), a
@@ -64,8 +69,11 @@ top level                       the CI set (4x4 grid, single 1080p source, two
                                 lost, behind a waiting picture, and with a
                                 second source's rows in the job queue, which
                                 must fail without a read and count in
-                                DECODE_ERRORS) and three tiles that move at
-                                one commit
+                                DECODE_ERRORS), three tiles that move at one
+                                commit, and slices of 68-row sources one bin
+                                over their limit of 10,980 at a middle column
+                                and in a tile's last row, beside two at the
+                                limit that must be used whole
 synth, pack                     the whole design through synth_ecp5 and
                                 nextpnr packing; the LUT overflow is listed
 mutants                         planted faults (tests/mutants.tsv), drawn at

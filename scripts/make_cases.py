@@ -373,6 +373,7 @@ def small_cases():
     cases.append(sys_reset_lost_rows())
     cases.append(sys_reset_behind())
     cases.append(sys_reset_queued())
+    cases.append(bin_limit())
     return cases
 
 
@@ -461,6 +462,33 @@ def sys_reset_queued():
         resets=[SoftReset("sys", 2, 30e-6, 2e-6, last=True, cut_slices={1: 6})],
         expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1), ("DECODE_ERRORS", 1)],
         period_cycles=135_000, late_cycles=12_000)
+
+
+def bin_limit():
+    # Both sources are 68 rows high, so a slice may carry 10,980 bins. A bins fault
+    # gives the bins before one end_of_slice_flag of a row, the earlier flags counted.
+    # Source 1's row 0 of picture 502 ends at the limit with its final flag, and its
+    # row 2 of picture 503 passes it by that flag alone, so both are used whole. The
+    # seeds and QP 51 keep every picture within the first 35 % of its period.
+    split = grid_layout(1, 1, 8, 68)
+    entries = list(split.sources)
+    entries[0] = SourceConfig(True, 0, 0x10, 0, 0, 6, 68)
+    entries[1] = SourceConfig(True, 0, 0x11, 6, 0, 2, 68)
+    return Case(
+        "bin_limit", "slices over the bin limit of 68-row sources fail at the macroblock "
+                     "that takes them over, and slices at the limit are used whole",
+        pictures=5, first_picture=500,
+        sources={0: SourceSpec(6, 68, 3028, initial_qp=51, phase=0.01, spread=0.2, regions=1,
+                               intra_pictures=(500, 501, 504)),
+                 1: SourceSpec(2, 68, 3013, initial_qp=51, phase=0.012, spread=0.2, regions=1,
+                               intra_pictures=(500, 501))},
+        layouts=[(500, Layout(split.mosaics, tuple(entries)))],
+        faults=[("bins", 0, 502, 1, 3, 10_981, 756), ("bins", 0, 504, 2, 2, 10_980),
+                ("bins", 1, 504, 67, 0, 10_981), ("bins", 1, 502, 0, 1, 10_979),
+                ("bins", 1, 503, 2, 1, 10_980)],
+        expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1), ("DECODE_ERRORS", 0),
+                ("DECODE_ERRORS", 1)],
+        run_on=True, period_cycles=36_000, late_cycles=7_200)
 
 
 def full_cases():

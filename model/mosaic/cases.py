@@ -107,6 +107,7 @@ class Case:
     run_on: bool = False
     writes: list = field(default_factory=list)
     latency: bool = False
+    first_picture: int = 0
 
     @property
     def period(self):
@@ -144,15 +145,16 @@ def network_writes():
 
 # Sources
 
-def encode_source(spec, count, keep):
-    """One source's NAL units per picture, and its grids of the pictures in `keep`."""
+def encode_source(spec, count, keep, first=0):
+    """One source's NAL units per picture from picture `first` on, and its grids of the
+    pictures in `keep`."""
     encoder = SourceEncoder(spec.width, spec.height, seed=spec.seed, rate_bits=spec.rate_bits,
                             intra_period=spec.intra_period, initial_qp=spec.initial_qp,
-                            regions=spec.regions)
+                            regions=spec.regions, first_picture_number=first)
     sizes = {picture: (width, height) for picture, width, height in spec.sizes}
     pictures = []
     grids = {}
-    for number in range(count):
+    for number in range(first, first + count):
         intra = None
         if spec.intra_pictures is not None:
             intra = number in spec.intra_pictures
@@ -174,11 +176,15 @@ def encode_source(spec, count, keep):
     return pictures, grids
 
 
+PICTURE_FAULTS = ("oversize", "syntax", "bad_header", "bad_reference", "bins")
+
+
 def encode_sources(case, jobs=1):
     """NAL units per source and picture, with the faults that act on them."""
-    keep = {s: {f[2] for f in case.faults if f[0] == "bad_reference" and f[1] == s}
+    keep = {s: {f[2] for f in case.faults if f[0] in ("bad_reference", "bins") and f[1] == s}
             for s in case.sources}
-    work = [(spec, case.pictures, keep[s]) for s, spec in case.sources.items()]
+    first = case.first_picture
+    work = [(spec, case.pictures, keep[s], first) for s, spec in case.sources.items()]
     if jobs > 1:
         with multiprocessing.Pool(jobs) as pool:
             results = pool.starmap(encode_source, work)
@@ -193,32 +199,44 @@ def encode_sources(case, jobs=1):
     notes = []
     for fault in case.faults:
         kind, s = fault[0], fault[1]
-        pictures = streams.get(s)
+        if kind not in PICTURE_FAULTS:
+            continue
+        pictures = streams[s]
+        number = fault[2]
+        index = number - first
         if kind == "oversize":
-            number = fault[2]
-            pictures[number] = errors.oversize(pictures[number])
+            pictures[index] = errors.oversize(pictures[index])
         elif kind == "syntax":
-            number, row = fault[2], fault[3]
-            sps, pps = errors.parameter_sets(pictures[:number + 1])
-            pictures[number], column = errors.syntax_error(pictures[number], row, sps, pps,
-                                                           number, seed=s + 17 * number)
+            row = fault[3]
+            sps, pps = errors.parameter_sets(pictures[:index + 1])
+            pictures[index], column = errors.syntax_error(pictures[index], row, sps, pps,
+                                                          number, seed=s + 17 * number)
             notes.append(f"source {s} picture {number} row {row}: decode fails at column "
                          f"{column}")
         elif kind == "bad_header":
-            number, row = fault[2], fault[3]
-            pictures[number] = errors.wrong_picture_number(pictures[number], row)
+            row = fault[3]
+            pictures[index] = errors.wrong_picture_number(pictures[index], row)
         elif kind == "bad_reference":
-            number, row, column = fault[2], fault[3], fault[4]
-            sps, pps = errors.parameter_sets(pictures[:number + 1])
-            pictures[number] = errors.bad_reference(pictures[number], grids[(s, number)], sps,
-                                                    pps, number, row, column)
+            row, column = fault[3], fault[4]
+            sps, pps = errors.parameter_sets(pictures[:index + 1])
+            pictures[index] = errors.bad_reference(pictures[index], grids[(s, number)], sps,
+                                                   pps, number, row, column)
+        elif kind == "bins":
+            row, column, count = fault[3], fault[4], fault[5]
+            length = fault[6] if len(fault) > 6 else None
+            sps, pps = errors.parameter_sets(pictures[:index + 1])
+            pictures[index], flags, size = errors.bin_count(pictures[index], grids[(s, number)],
+                                                            sps, pps, row, column, count, length)
+            notes.append(f"source {s} picture {number} row {row}: {size} bytes, bins before "
+                         f"the end_of_slice_flags {flags}")
     return streams, notes
 
 
 def source_datagrams(case, s, pictures):
     spec = case.sources[s]
     datagrams = []
-    for number, nals in enumerate(pictures):
+    for index, nals in enumerate(pictures):
+        number = case.first_picture + index
         pieces = []
         for nal in nals:
             kind = nal_type(nal)
@@ -228,7 +246,7 @@ def source_datagrams(case, s, pictures):
             for offset in range(0, len(nal), spec.fragment_bytes):
                 pieces.append((kind, row, offset, nal))
         phase = dict(spec.phases).get(number, spec.phase)
-        start = number * case.period + phase * case.period
+        start = index * case.period + phase * case.period
         for k, (kind, row, offset, nal) in enumerate(pieces):
             # Parameter sets and the picture header go out at the picture's start,
             # so that a source rejoining at an intra picture keeps well inside J.
@@ -317,7 +335,7 @@ def register_program(case, wire):
     ends = [end for _, _, end in wire]
     steps = []
     for picture, layout in case.layouts[1:]:
-        moment = (picture - 0.5) * case.period
+        moment = (picture - case.first_picture - 0.5) * case.period
         if not case.timed_layouts:
             moment = ends[max(i for i, end in enumerate(ends) if end < moment)]
         steps.append((moment, 0, picture, layout))

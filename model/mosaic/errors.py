@@ -10,12 +10,13 @@ import random
 from dataclasses import dataclass
 
 from .bits import BitReader
+from .cabac import MAX_COEFF, SLICE_I, SLICE_P, Decoder
 from .gateway import decode_source_row
-from .grid import Grid
-from .headers import PPS, SPS, SliceHeader, append_crc, nal_type
-from .schedule import PICTURE_BITS
+from .grid import KIND_CODES, Grid
+from .headers import PPS, SLICE_TYPE_I, SPS, SliceHeader, append_crc, nal_type
+from .schedule import PICTURE_BITS, row_limit_bins, row_limit_bits
 from .slicecodec import encode_slice, parse_slice_header
-from .syntax import Macroblock
+from .syntax import Macroblock, SliceState, block_keys, decode_macroblock
 
 
 # Picture level
@@ -124,6 +125,129 @@ def bad_reference(nals, macroblocks, sps, pps, number, row, column, reference=1)
         if y >= row:
             out[rows[y]] = bytes(nal)
     return out
+
+
+def bin_count(nals, macroblocks, sps, pps, row, column, count, length=None):
+    """Recode a picture from `row` on so that the slice of `row` has exactly `count` bins
+    before the end_of_slice_flag of `column`.
+
+    Columns 0 to `column` of the row become macroblocks with every residual block
+    coded, and their levels are set from the decoder's own count. With `length` the
+    slice is padded to that many bytes. Returns the NAL units, the bins before each
+    end_of_slice_flag of the row and the slice's length.
+    """
+    rows = slice_nals(nals)
+    width, height = sps.width_in_mbs, sps.height_in_mbs
+    grid = Grid(width, height)
+    for y in range(height):
+        for x in range(width):
+            grid.place(x, y, macroblocks.macroblock(x, y))
+    headers = [parse_slice_header(nals[index])[0] for index in rows]
+    idr = nal_type(nals[rows[row]]) == 5
+    for y in range(row):
+        encode_slice(grid, y, headers[y], pps, idr=idr)
+
+    # Dense macroblocks, every level at magnitude 1 to begin with
+    header = headers[row]
+    slots = []
+    for x in range(column + 1):
+        mb = _dense(macroblocks.macroblock(x, row), header.slice_type == SLICE_TYPE_I,
+                    header.slice_qp(pps))
+        grid.place(x, row, mb)
+        slots.extend((mb.blocks[key], i) for key in sorted(mb.blocks)
+                     for i in range(MAX_COEFF[key[0]]))
+
+    def counted():
+        nal = encode_slice(grid, row, header, pps, idr=idr)
+        return nal, flag_bins(nal, grid, row, pps)
+
+    # The level bins come on top of what the decoder counts with every level at 1.
+    _, flags = counted()
+    extra = count - flags[column]
+    if extra < 0:
+        raise ValueError(f"row {row} has {flags[column]} bins before the end_of_slice_flag of "
+                         f"column {column} with every level at 1, more than {count}")
+    for (levels, i), magnitude in zip(slots, _magnitudes(extra, len(slots))):
+        levels[i] = -magnitude if i % 2 else magnitude
+    nal, flags = counted()
+    if flags[column] != count:
+        raise ValueError(f"row {row}: {flags[column]} bins before the end_of_slice_flag of "
+                         f"column {column}, not {count}")
+
+    if length is not None:
+        if len(nal) > length:
+            raise ValueError(f"row {row} takes {len(nal)} bytes, more than {length}")
+        nal = append_crc(bytes(nal[:-4]) + bytes(length - len(nal)))
+    if 8 * len(nal) > row_limit_bits(height):
+        raise ValueError(f"row {row} takes {8 * len(nal)} bits, over the row limit")
+
+    out = list(nals)
+    out[rows[row]] = bytes(nal)
+    for y in range(row + 1, height):
+        below = encode_slice(grid, y, headers[y], pps, idr=idr)
+        if 8 * len(below) > row_limit_bits(height) or below.bins > row_limit_bins(height):
+            raise ValueError(f"row {y} breaks a row limit after row {row} was recoded")
+        out[rows[y]] = bytes(below)
+    if sum(8 * len(out[index]) for index in rows) > PICTURE_BITS:
+        raise ValueError("the recoded picture is over the picture limit")
+    return out, flags, len(nal)
+
+
+def flag_bins(nal, grid, row, pps):
+    """Bins of a slice before each of its end_of_slice_flags, every earlier flag counted.
+
+    `grid` holds the rows above as coded; the slice is decoded into a copy of it.
+    """
+    header, start = parse_slice_header(nal)
+    slice_class = SLICE_I if header.slice_type == SLICE_TYPE_I else SLICE_P
+    qp = header.slice_qp(pps)
+    state = SliceState(slice_class, qp, header.num_ref_idx(pps))
+    trial = Grid(grid.width, grid.height)
+    trial.mbs = list(grid.mbs)
+    trial.info = list(grid.info)
+    dec = Decoder(nal, start, len(nal) - 4)
+    dec.init_contexts(slice_class, qp)
+    counts = []
+    for x in range(grid.width):
+        decode_macroblock(dec, trial, x, row, state)
+        counts.append(dec.bins)
+        dec.decode_terminate()
+    return counts
+
+
+def _dense(mb, intra, slice_qp):
+    """A macroblock of the slice's class whose coded_block_pattern admits every block."""
+    qp = slice_qp if mb.kind == "skip" else mb.qp
+    kind = "i4x4" if intra else "p16x16"
+    blocks = {key: [1] * MAX_COEFF[key[0]] for key in block_keys(KIND_CODES[kind], 15, 2)}
+    if intra:
+        return Macroblock(kind=kind, qp=qp, cbp_luma=15, cbp_chroma=2, intra_modes=[2] * 16,
+                          blocks=blocks)
+    return Macroblock(kind=kind, qp=qp, cbp_luma=15, cbp_chroma=2, partitions=[(0, 0, 0)],
+                      blocks=blocks)
+
+
+def _magnitudes(extra, count):
+    """Magnitudes of `count` levels that code `extra` bins more than magnitude 1 does.
+
+    A magnitude m up to 14 codes m bins before its sign (the unary prefix of
+    coeff_abs_level_minus1), and 15 codes 15 (the capped prefix and one Exp-Golomb
+    bin). Above that the suffix grows by two bins at a time, at 14 + 2^k.
+    """
+    if extra <= 14 * count:
+        full, rest = divmod(extra, 14)
+        if full == count:
+            return [15] * count
+        return [15] * full + [rest + 1] + [1] * (count - full - 1)
+
+    # One level in the unary range takes the odd bin, the others even suffix lengths.
+    fine = 13 if (extra - 13) % 2 == 0 else 12
+    pairs, spare = divmod((extra - fine) // 2, count - 1)
+    magnitudes = [fine + 1]
+    for k in range(count - 1):
+        bins = 2 * (pairs + (1 if k < spare else 0))
+        magnitudes.append(14 + 2 ** ((bins - 14) // 2))
+    return magnitudes
 
 
 def wrong_picture_number(nals, row):

@@ -666,9 +666,11 @@ module header_unit (
     reg         keep_hold;
     reg  [3:0]  release_next;
 
-    // Row bit limit R(h) = min(floor(533333 / h), floor(95000 / ceil(h / 6))) of every
-    // source height, as a block RAM table filled at elaboration
-    function [19:0] row_limit;
+    // Row bit limit R(h) = min(floor(533333 / h), floor(95000 / ceil(h / 6))) and slice
+    // bin limit floor(1.4 R(h)) of every source height, as one block RAM table filled at
+    // elaboration: R(h) at h, the bin limit at 256 + h. R(h) goes to the stream parser
+    // when an SPS is parsed, the bin limit into the parameter words of a source segment.
+    function [17:0] row_limit;
         input integer height;
         integer share;
         integer chain;
@@ -677,27 +679,44 @@ module header_unit (
             share     = 533333 / height;
             chain     = 95000 / ((height + 5) / 6);
             least     = (chain < share) ? chain : share;
-            row_limit = least[19:0];
+            row_limit = least[17:0];
         end
     endfunction
 
-    reg  [19:0] limit_table [0:255];
+    function [17:0] bin_limit;
+        input integer height;
+        integer row_bits;
+        integer slice_bins;
+        begin
+            row_bits   = {14'd0, row_limit(height)};
+            slice_bins = (14 * row_bits) / 10;
+            bin_limit  = slice_bins[17:0];
+        end
+    endfunction
+
+    reg  [17:0] limit_table [0:511];
     reg  [7:0]  limit_height;
     reg  [3:0]  limit_source;
     reg         limit_start;
     reg         limit_ready;
-    reg  [19:0] limit_read;
+    reg  [17:0] limit_read;
+    // bin limit of the picture record's SPS height, ready a cycle after r_height
+    reg  [17:0] bins_read;
 
     integer h;
     initial begin
-        limit_table[0] = 20'd0;
-        for (h = 1; h < 256; h = h + 1)
-            limit_table[h] = row_limit(h);
+        limit_table[0]   = 18'd0;
+        limit_table[256] = 18'd0;
+        for (h = 1; h < 256; h = h + 1) begin
+            limit_table[h]       = row_limit(h);
+            limit_table[256 + h] = bin_limit(h);
+        end
     end
 
     always @(posedge clk) begin
-        limit_read  <= limit_table[limit_height];
+        limit_read  <= limit_table[{1'b0, limit_height}];
         limit_ready <= limit_start;
+        bins_read   <= limit_table[{1'b1, r_height}];
     end
 
     wire [2:0]  w_count       = w_tail - w_head;
@@ -993,7 +1012,7 @@ module header_unit (
         if (limit_ready)
             for (k = 0; k < 16; k = k + 1)
                 if ({28'd0, limit_source} == k)
-                    cfg_row_bit_limit[k*20 +: 20] <= limit_read;
+                    cfg_row_bit_limit[k*20 +: 20] <= {2'd0, limit_read};
 
         if (read_wait != 3'd0)
             read_wait <= read_wait - 3'd1;
@@ -1733,10 +1752,11 @@ module header_unit (
                                          seg_width, seg_x}, 1'b0);
                         2'd1: write_job(seg_kind == 2'd0 ? {seg_length, 2'b00, seg_addr[18:6]} : 32'd0,
                                         1'b0);
-                        2'd2: write_job(seg_kind == 2'd0 ? {6'd0, seg_row, w_pps_id, r_intra, seg_reference,
-                                                            w_max_refs, w_references, w_qp} : 32'd0, 1'b0);
+                        2'd2: write_job(seg_kind == 2'd0 ? {4'd0, bins_read[17:16], seg_row, w_pps_id, r_intra,
+                                                            seg_reference, w_max_refs, w_references, w_qp}
+                                                         : 32'd0, 1'b0);
                         default: begin
-                            write_job(seg_kind == 2'd0 ? {16'd0, r_picture} : 32'd0, seg_last);
+                            write_job(seg_kind == 2'd0 ? {bins_read[15:0], r_picture} : 32'd0, seg_last);
                             seg_next <= 1'b1;
                             if (seg_last)
                                 state <= E_ROW_END;

@@ -10,8 +10,7 @@
 
 module lane #(
     parameter LANE      = 0,
-    parameter MEM_DIR   = `DEC_TABLE_DIR,
-    parameter BIN_LIMIT = 24'hFFFFFF
+    parameter MEM_DIR   = `DEC_TABLE_DIR
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -228,7 +227,7 @@ module lane #(
         .seg_valid(seg_valid), .seg_ready(seg_ready),
         .seg_x0(walk_x0), .seg_width(walk_width), .seg_tile_top(walk_tile_top),
         .seg_nal_length(walk_length), .seg_param0(walk_param0),
-        .seg_param1(walk_param1), .bin_limit(BIN_LIMIT),
+        .seg_param1(walk_param1), .bin_limit({6'd0, walk_param0[27:26], walk_param1[31:16]}),
         .in_valid(dec_in_valid), .in_ready(dec_in_ready), .in_data(read_head), .in_abort(read_abort),
         .top_req(dec_top_req), .top_x(dec_top_x), .top_valid(dec_top_valid), .top_entry(top_word0),
         .rec_valid(dec_rec_valid), .rec_ready(dec_rec_ready), .rec_data(dec_rec_data), .rec_last(dec_rec_last),

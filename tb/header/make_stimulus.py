@@ -20,6 +20,7 @@ sys.path.insert(0, os.path.join(root, "model"))
 from mosaic import gateway as gw  # noqa: E402
 from mosaic.bits import DecodeError  # noqa: E402
 from mosaic.headers import check_crc  # noqa: E402
+from mosaic.schedule import row_limit_bins  # noqa: E402
 
 LANE_HZ = 90e6
 # the stream parser and the clock crossing, seen from the header unit
@@ -233,11 +234,12 @@ def main():
                             reference = 3
                         else:
                             reference = min(3, job.picture - 1 - barrier)
+                        bins = row_limit_bins(pic.sps.height_in_mbs)
                         first = (pic.pps.pic_init_qp | (pic.pps.num_ref_idx_l0_default - 1) << 6
                                  | (pic.sps.max_num_ref_frames - 1) << 8 | reference << 10
                                  | int(pic.intra) << 12 | pic.pps.pic_parameter_set_id << 13
-                                 | row << 18)
-                        second = job.picture & 0xFFFF
+                                 | row << 18 | (bins >> 16) << 26)
+                        second = (job.picture & 0xFFFF) | (bins & 0xFFFF) << 16
                     word = (seg.x0 | seg.width << 8 | seg.kind << 16 | seg.source << 18
                             | int(seg.tile_top) << 22 | int(seg.no_reference) << 23 | addr << 24
                             | length << 47)

@@ -1,4 +1,5 @@
-// Row bit limit of every source height: one SPS per height, then the limit the parser gets
+// Row bit limit of every source height: one SPS per height, then the limit the parser gets;
+// the slice bin limit of every height in the table that fills the parameter words
 `timescale 1ns / 1ps
 
 module tb_row_limit;
@@ -60,13 +61,16 @@ module tb_row_limit;
     integer      height;
     integer      expected;
     integer      share;
+    integer      slice_bins;
     integer      count;
     reg  [1023:0] bytes;
     integer      n;
     integer      wait_cycles;
     integer      heights = 0;
     integer      share_differs = 0;
+    integer      wide_bins = 0;
     reg  [19:0]  limit;
+    reg  [17:0]  bin_limit;
 
     initial begin
         if (!$value$plusargs("limits=%s", file_name)) begin
@@ -84,11 +88,25 @@ module tb_row_limit;
         repeat (40) @(posedge clk);
         #1;
 
-        status = $fscanf(file, "%d %d %d %d %d %h", source, height, expected, share, count, bytes);
-        while (status == 6) begin
+        status = $fscanf(file, "%d %d %d %d %d %d %h", source, height, expected, share, slice_bins, count, bytes);
+        while (status == 7) begin
             heights = heights + 1;
             if (expected != share)
                 share_differs = share_differs + 1;
+            if (slice_bins > 65535)
+                wide_bins = wide_bins + 1;
+
+            // The bin limit reaches a job only for a source picture, so every height is
+            // read from the table here. The job words of the heights that the model's
+            // cases use are compared by tb_header_unit.
+            bin_limit = dut.limit_table[256 + height];
+            if (bin_limit == slice_bins[17:0]) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("FAIL: height %0d gives a bin limit of %0d, floor(1.4 R(h)) is %0d", height,
+                         bin_limit, slice_bins);
+            end
 
             // SPS descriptor: header NAL unit, type 7, picture 0, row 0, length in bytes.
             // Inputs change 1 ns after a rising edge and ready is sampled at the falling
@@ -131,16 +149,18 @@ module tb_row_limit;
                 $display("FAIL: height %0d on source %0d gives %0d bits, R(h) is %0d", height, source,
                          limit, expected);
             end
-            status = $fscanf(file, "%d %d %d %d %d %h", source, height, expected, share, count, bytes);
+            status = $fscanf(file, "%d %d %d %d %d %d %h", source, height, expected, share, slice_bins, count, bytes);
         end
         $fclose(file);
 
-        // every height from 1 to 255, and the cap must bind somewhere
-        if (heights != 255 || share_differs == 0) begin
+        // every height from 1 to 255, the cap binding somewhere and a bin limit above 16 bits
+        if (heights != 255 || share_differs == 0 || wide_bins == 0) begin
             failed = failed + 1;
-            $display("FAIL: %0d heights read, %0d where the chain cap binds", heights, share_differs);
+            $display("FAIL: %0d heights read, %0d where the chain cap binds, %0d bin limits above 16 bits",
+                     heights, share_differs, wide_bins);
         end
-        $display("row limit: %0d heights, chain cap binds for %0d", heights, share_differs);
+        $display("row limit: %0d heights, chain cap binds for %0d, bin limit above 16 bits for %0d",
+                 heights, share_differs, wide_bins);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -17,22 +17,34 @@ overwriting top entries that the late half has not read.
 With --cut, some job words come with job_cut set, as the job queue hands
 them over after a clk_sys reset. Each source segment whose second word is
 flagged is filler from its first column, is never read and is reported.
+
+Every source segment carries its bin limit in its parameter words, the
+model's bin_limit of the tile height unless --bins chooses another. With
+--bins, for the lanes with the decode half itself, chosen segments get a limit
+at or next to the bins before one of their end_of_slice_flags, and source 2
+codes more than 65,536 bins a row. Which segments fail, and where, is the
+model's decode under each limit.
 """
 
 import argparse
+import copy
 import os
+import random
 import sys
+from types import SimpleNamespace
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 sys.path.insert(0, os.path.dirname(__file__))
 
 from encode_vectors import MOSAIC_PPS, records  # noqa: E402
+from mosaic import gateway  # noqa: E402
+from mosaic.cabac import MAX_COEFF  # noqa: E402
 from mosaic.gateway import FILLER_QP, intra_filler  # noqa: E402
-from mosaic.grid import Grid  # noqa: E402
-from mosaic.headers import SLICE_TYPE_I, SLICE_TYPE_P, SliceHeader  # noqa: E402
+from mosaic.grid import I16X16, Grid  # noqa: E402
+from mosaic.headers import PPS, SLICE_TYPE_I, SLICE_TYPE_P, SPS, SliceHeader  # noqa: E402
 from mosaic.slicecodec import encode_slice  # noqa: E402
 from mosaic.source import SourceEncoder  # noqa: E402
-from mosaic.syntax import Macroblock  # noqa: E402
+from mosaic.syntax import Macroblock, block_keys  # noqa: E402
 
 LANES = 6
 RING = 1 << 21
@@ -80,6 +92,25 @@ CUT_MOSAIC = (20, 2, [(4, 0, 0, 16, 2), (5, 16, 0, 2, 2), (6, 18, 0, 2, 2)])
 CUT_JOBS = {(0, 0, 1): 4, (0, 0, 2): 0, (1, 1, 0): 13, (1, 1, 1): 0, (2, 0, 0): 7}
 CUT_NO_REFERENCE = {(2, 1)}
 
+# --bins: (picture, source, row) -> (column, offset, first failed column or
+# None). The limit is the bins before that column's end_of_slice_flag plus
+# the offset, and the other segments get the model's limit. Source 2 is
+# dense, so its rows and its chosen limit lie above 65,535 bins, and the last
+# entry needs bit 17 of its limit to keep the slice whole.
+BINS_MOSAIC = (12, 4, [(0, 0, 0, 6, 3), (1, 6, 0, 6, 3), (2, 0, 3, 12, 1)])
+BINS_DENSE = {2}
+BINS_LIMITS = {
+    (0, 0, 0): (2, -1, 2),
+    (0, 1, 0): (5, 0, None),
+    (0, 1, 1): (5, -1, 5),
+    (0, 2, 0): (8, -1, 8),
+    (1, 0, 0): (5, 1, None),
+    (1, 0, 2): (3, 0, 4),
+    (1, 1, 0): (1, 2 * 65536 - 1, None),
+}
+# bin limit of each source segment, (picture, source, row) -> bins
+SEGMENT_LIMITS = {}
+
 
 def pack(fields):
     """A word from (value, lsb, width) fields; a value that does not fit is an error."""
@@ -114,6 +145,97 @@ def write_counted(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
+def dense_macroblock(rng, qp):
+    """An I16x16 macroblock with every coefficient coded, about 8,000 bins."""
+    blocks = {key: [rng.choice((-1, 1)) * rng.randint(10, 40) for _ in range(MAX_COEFF[key[0]])]
+              for key in block_keys(I16X16, 15, 2)}
+    return Macroblock(kind="i16x16", qp=qp, cbp_luma=15, cbp_chroma=2, i16_mode=2, blocks=blocks)
+
+
+class DenseSource:
+    """Pictures of dense macroblocks only, intra at picture 0."""
+
+    def __init__(self, width, height, seed, qp=30):
+        self.width = width
+        self.height = height
+        self.qp = qp
+        self.rng = random.Random(seed)
+        self.sps = SPS(width, height, max_num_ref_frames=1)
+        self.pps = PPS(pic_init_qp=qp)
+        self.number = 0
+        self.grid = None
+        self.stats = {}
+
+    def next_picture(self):
+        intra = self.number == 0
+        grid = Grid(self.width, self.height)
+        slices = []
+        for y in range(self.height):
+            for x in range(self.width):
+                grid.place(x, y, dense_macroblock(self.rng, self.qp))
+            header = SliceHeader(y * self.width, SLICE_TYPE_I if intra else SLICE_TYPE_P, self.number)
+            slices.append(encode_slice(grid, y, header, self.pps, idr=intra))
+        self.grid = grid
+        self.stats = {"row_qp": [self.qp] * self.height}
+        self.number += 1
+        return slices
+
+
+def decode_row(bins, nal, grid, row, source, picture, column):
+    """The model's decode of a source row under a bin limit of our choice."""
+    model_limit = gateway.bin_limit
+    gateway.bin_limit = lambda height: bins
+    try:
+        return gateway.decode_source_row(nal, grid, row, source.sps, source.pps, picture, None, column)
+    finally:
+        gateway.bin_limit = model_limit
+
+
+def flag_bins(nal, grid, row, source, picture):
+    """Bins before each column's end_of_slice_flag.
+
+    A limit of the bins before one flag passes that flag and fails the next,
+    and the model reports the bins it had counted there."""
+    counts = []
+    while True:
+        decoded = decode_row(counts[-1] if counts else 0, nal, copy.deepcopy(grid), row, source, picture,
+                             source.width)
+        if decoded.error is None:
+            break
+        if decoded.valid != len(counts) or "bins" not in decoded.error:
+            sys.exit(f"row {row} of picture {picture.number} fails at column {decoded.valid}: "
+                     f"{decoded.error}")
+        counts.append(decoded.bins)
+    return counts
+
+
+def model_rows(number, s, source, slices):
+    """Each row's bin limit and, where the model fails the row, its failing column."""
+    picture = SimpleNamespace(number=number, intra=number == 0)
+    grid = Grid(source.width, source.height)
+    column = source.width
+    for row, nal in enumerate(slices):
+        limit = gateway.bin_limit(source.height)
+        chosen = BINS_LIMITS.get((number, s, row))
+        if chosen is not None:
+            flag, offset, failing = chosen
+            limit = flag_bins(nal, grid, row, source, picture)[flag] + offset
+            outcome = decode_row(limit, nal, copy.deepcopy(grid), row, source, picture, column)
+            if (outcome.valid if outcome.error else None) != failing:
+                sys.exit(f"picture {number} source {s} row {row}: limit {limit} fails column "
+                         f"{outcome.valid if outcome.error else None}, not {failing}")
+            low = decode_row(limit & 0xFFFF, nal, copy.deepcopy(grid), row, source, picture, column)
+            if limit >> 16 and (low.valid, low.error) == (outcome.valid, outcome.error):
+                sys.exit(f"picture {number} source {s} row {row}: limit {limit} does not need bits 17:16")
+            print(f"picture {number} source {s} row {row}: limit {limit}, "
+                  f"{'whole' if failing is None else f'fails column {failing}'}")
+        SEGMENT_LIMITS[(number, s, row)] = limit
+        decoded = decode_row(limit, nal, grid, row, source, picture, column)
+        if decoded.error:
+            FAILS[(number, s, row)] = (decoded.valid, decoded.qp is not None)
+        column = min(column, decoded.valid)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -127,6 +249,8 @@ def main():
                         help="one mosaic of sixteen narrow tiles, 33 segments a row")
     parser.add_argument("--cut", action="store_true",
                         help="job words cut by a clk_sys reset")
+    parser.add_argument("--bins", action="store_true",
+                        help="chosen bin limits, for a run with the real decode half")
     args = parser.parse_args()
 
     if args.no_faults:
@@ -145,14 +269,22 @@ def main():
         MOSAICS[1] = CUT_MOSAIC
         CUTS.update(CUT_JOBS)
         NO_REFERENCE.update(CUT_NO_REFERENCE)
+    if args.bins:
+        MOSAICS[:] = [BINS_MOSAIC]
+        SLOW.clear()
+        LATE.clear()
+        FAILS.clear()
 
     sources = {}
     for width, height, tiles in MOSAICS:
         for s, _, _, w, h in tiles:
             # source 4 codes fine, so its mosaic rows need several fragments
             rate, qp = (500_000, 14) if s == 4 else (120_000, 30)
-            sources[s] = SourceEncoder(w, h, args.seed * 16 + s, rate_bits=rate, intra_period=60,
-                                       initial_qp=qp)
+            if args.bins and s in BINS_DENSE:
+                sources[s] = DenseSource(w, h, args.seed * 16 + s)
+            else:
+                sources[s] = SourceEncoder(w, h, args.seed * 16 + s, rate_bits=rate, intra_period=60,
+                                           initial_qp=qp)
 
     # ring write pointers; source 1 starts just short of its ring end so its
     # first slice is read in two parts
@@ -173,6 +305,11 @@ def main():
         for s, source in sources.items():
             nals = source.next_picture()
             pictures[s] = (nals[-source.height:], source.grid, list(source.stats["row_qp"]))
+            if args.bins:
+                model_rows(number, s, source, pictures[s][0])
+            else:
+                for row in range(source.height):
+                    SEGMENT_LIMITS[(number, s, row)] = gateway.bin_limit(source.height)
 
         for m, (width, height, tiles) in enumerate(MOSAICS):
             grid = Grid(width, height)
@@ -261,10 +398,12 @@ def main():
                         if not seg["cut"]:
                             reads[lane].append((s << 21 | address) << 17 | length)
                         pps = sources[s].pps
+                        bins = SEGMENT_LIMITS[(number, s, row)]
                         param0 = (pps.pic_init_qp | (pps.num_ref_idx_l0_default - 1) << 6
                                   | (sources[s].sps.max_num_ref_frames - 1) << 8 | 3 << 10
-                                  | int(idr) << 12 | pps.pic_parameter_set_id << 13 | row << 18)
-                        param1 = number & 0xFFFF
+                                  | int(idr) << 12 | pps.pic_parameter_set_id << 13 | row << 18
+                                  | (bins >> 16) << 26)
+                        param1 = (number & 0xFFFF) | (bins & 0xFFFF) << 16
                     word = pack([(seg["x0"], 0, 8), (seg["width"], 8, 8), (seg["kind"], 16, 2),
                                  (seg["source"], 18, 4), (seg["top"], 22, 1), (int(seg["no_reference"]), 23, 1),
                                  (address, 24, 21), (length, 47, 17)])

@@ -17,6 +17,7 @@ python3 tb/lane/lane_vectors.py --out $out/lanes_clean --no-faults
 python3 tb/lane/lane_vectors.py --out $out/lanes_narrow --narrow-second
 python3 tb/lane/lane_vectors.py --out $out/lanes_many --many-segments
 python3 tb/lane/lane_vectors.py --out $out/lanes_cut --cut
+python3 tb/lane/lane_vectors.py --out $out/lanes_bins --bins
 
 $tb verilator lane_engine tb_enc_engine tb/lane/tb_enc_engine.v $lane/enc_engine.v \
     -- -GVECTOR_DIR="\"$root/$out/engine/\"" -GMEM_DIR="\"$gen\""
@@ -63,6 +64,16 @@ $tb verilator lanes_narrow tb_lane tb/lane/tb_lane.v tb/lane/lane_decode_stub.v 
 $tb verilator lanes_decode tb_lane tb/lane/tb_lane.v $lane/dec_*.v $lane/mv_predict.v $lane/intra_mode_predict.v \
     $lane/lane.v $encode_rtl $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
     -- -GVECTOR_DIR="\"$root/$out/lanes_clean/\"" -GMEM_DIR="\"$gen\"" -DDEC_TABLE_DIR="\"$gen\""
+
+# Slice bin limits chosen around the bins before an end_of_slice_flag, with
+# the decode half itself. A slice one bin over at a middle flag keeps the
+# columns before it and is reported. A limit equal to the bins before a flag
+# passes it, and the final flag is never checked. Source 2 codes more than
+# 65,536 bins a row and two chosen limits lie above 65,535, so bits 17:16
+# decide whether and where those slices fail.
+$tb verilator lanes_bins tb_lane tb/lane/tb_lane.v $lane/dec_*.v $lane/mv_predict.v $lane/intra_mode_predict.v \
+    $lane/lane.v $encode_rtl $lane/row_store.v $lane/lane_syntax_buffer.v $lane/lane_fragment.v \
+    -- -GVECTOR_DIR="\"$root/$out/lanes_bins/\"" -GMEM_DIR="\"$gen\"" -DDEC_TABLE_DIR="\"$gen\""
 
 # Every read port aborts while a lane waits for words, as in a clk_sys reset.
 # A lane that ignores the abort waits for the dropped words and the run times

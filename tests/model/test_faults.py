@@ -66,6 +66,8 @@ CASE_FACTS = {
                             ["live", "live", "corrupt", "corrupt", "live", "corrupt",
                              "corrupt"]),
                         1: ({"DECODE_ERRORS": 1}, 7, ["live"] * 5 + ["corrupt"] * 2)},
+    "bin_limit": {0: ({"DECODE_ERRORS": 2}, 5, ["live"] * 2 + ["corrupt"] * 4),
+                  1: ({"DECODE_ERRORS": 1}, 5, ["live"] * 4 + ["corrupt"] * 2)},
 }
 FIRST_FAULT = {
     "stall": (1, 1, "late"), "stall_intra": (1, 2, "late"), "late_previous": (1, 1, "late"),

@@ -313,6 +313,9 @@ def expectations(name, case, frames, writes):
         "join_latency_lane_reset": {3: {2: whole(i), 3: whole(i)},
                                     **{p: {2: whole(k), 3: whole(k)} for p in (4, 5, 6)}},
         "late_pictures_count": {p: {1: whole(k)} for p in (3, 4, 5)},
+        "bin_limit": {502: {0: cut(1, 3, k)}, 503: {0: whole(k)},
+                      504: {0: cut(2, 3, k), 1: cut(67, 0, k)},
+                      505: {0: whole(k), 1: whole(k)}},
     }
     if name == "late_previous":
         used = late_rows(case, frames, writes, 1, 1)
@@ -337,7 +340,8 @@ def test_macroblock_kinds_follow_the_faults(name, loaded):
                     "sys_reset_fetch", "late_rejoin_wide", "mismatch_rejoin",
                     "mismatch_rejoin_order", "join_latency", "stopped_latency",
                     "join_latency_lane_reset", "late_pictures_count", "sys_reset_header",
-                    "sys_reset_behind", "sys_reset_lost_rows", "sys_reset_queued"):
+                    "sys_reset_behind", "sys_reset_lost_rows", "sys_reset_queued",
+                    "bin_limit"):
         pytest.fail(f"case {name} has no expected macroblock kinds here")
     table = expectations(name, case, frames, writes)
     effective = casework.layouts_by_picture(case, writes)

@@ -107,4 +107,5 @@ def test_cases_with_register_expectations():
                             "mismatch_rejoin", "mismatch_rejoin_order", "join_latency",
                             "stopped_latency", "join_latency_lane_reset",
                             "late_pictures_count", "sys_reset_header", "sys_reset_behind",
-                            "sys_reset_lost_rows", "sys_reset_queued", "move_slow_header"}
+                            "sys_reset_lost_rows", "sys_reset_queued", "move_slow_header",
+                            "bin_limit"}

@@ -161,9 +161,12 @@ Every missed target, failing test and part not yet built, with its reason:
    not taken, `runs/fit-3.md`), the rewrite, encode, store and lane top
    (4,165 each against 3,200), and block RAM (145 against 130, because several tables and queues moved from logic
    into block RAM). The estimates are not changed.
-5. **The lane does not check the per-slice bin limit,** because the row job
-   carries no limit. The parser checks the per-slice bit limit R(h) exactly
-   (the header unit's table, tested for every height in `tb/header`).
+5. **The slice bin limit has no finished layout yet.** The row job now
+   carries each source segment's limit floor(1.4 R(h)) and the lanes
+   enforce it (cases `lanes_bins` and `bin_limit`), but the figures above
+   come from full run 11 of `b8e51a6`, whose lanes had a constant limit and
+   let a slice over its limit through. No release run of the repaired RTL
+   has finished.
 6. **Lane efficiency misses 0.85 on P pictures.** At `e95568b`, at the
    encoder's highest load (66 to 70 % of the contract's bins), the mixed
    case reaches 0.848 overall and 0.831 to 0.842 on its P pictures

@@ -146,6 +146,7 @@ module cells_probe (
     reg [8:0]  rom9 [0:2047];
     reg [17:0] rom18 [0:1023];
     reg [35:0] rom36 [0:511];
+    reg [17:0] dual18 [0:1023];
 
     initial begin
         for (i = 0; i < 16384; i = i + 1)
@@ -170,6 +171,8 @@ module cells_probe (
             rom18[i] = i * 3001 + 11;
         for (i = 0; i < 512; i = i + 1)
             rom36[i] = {i[8:0] + 9'd77, i[8:0] * 9'd5, i[8:0] ^ 9'h1C3, 9'h0F1 - i[8:0]};
+        for (i = 0; i < 1024; i = i + 1)
+            dual18[i] = i * 2053 + 29;
     end
 
     reg        out1;
@@ -183,6 +186,8 @@ module cells_probe (
     reg [8:0]  rom9_out;
     reg [17:0] rom18_out;
     reg [35:0] rom36_out;
+    reg [17:0] dual_a_out;
+    reg [17:0] dual_b_out;
 
     always @(posedge clk) begin
         if (write)
@@ -238,12 +243,16 @@ module cells_probe (
         rom9_out  <= rom9[a[10:0]];
         rom18_out <= rom18[b[9:0]];
         rom36_out <= rom36[a[15:7]];
+
+        // a table read on both ports
+        dual_a_out <= dual18[a[9:0]];
+        dual_b_out <= dual18[b[15:6]];
     end
 
-    assign result = {27'd0, sum, difference, less, count, async_clear, async_set, sync_clear, sync_set,
+    assign result = {9'd0, dual_a_out, sum, difference, less, count, async_clear, async_set, sync_clear, sync_set,
                      held, held_low, held_low_clear, powered_up, picked ^ looked_up ^ wide_out[38:37],
                      wide_out[36], nibble_out, octet_out,
-                     out1, out4, out9, out18, out36, plain_out ^ {9'd0, part_out} ^ wide_out[35:0], rom9_out, rom18_out, rom36_out,
+                     out1, out4, out9, out18, out36, plain_out ^ {9'd0, part_out} ^ wide_out[35:0], rom9_out, rom18_out ^ dual_b_out, rom36_out,
                      pad_in, 1'd0};
 
 endmodule

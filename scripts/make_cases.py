@@ -28,6 +28,15 @@ def small(width, height, seed, **options):
     return SourceSpec(width, height, seed, **options)
 
 
+def placed_layout(width, height, *tiles):
+    """One width x height mosaic whose sources 0, 1, ... sit at the given (x, y, w, h)."""
+    base = grid_layout(1, 1, width, height)
+    entries = list(base.sources)
+    for s, (x, y, w, h) in enumerate(tiles):
+        entries[s] = SourceConfig(True, 0, 0x10 + s, x, y, w, h)
+    return Layout(base.mosaics, tuple(entries))
+
+
 def row_of(count, width, height, first_seed=1, **options):
     return {s: small(width, height, first_seed + s, **options) for s in range(count)}
 
@@ -445,10 +454,6 @@ def sys_reset_queued():
     # still fail without a read, so each of source 1's slices counts in
     # DECODE_ERRORS. The sources skip picture 3, which overlaps the SDRAM's
     # power-up and becomes the IDR.
-    stacked = grid_layout(1, 1, 24, 24)
-    entries = list(stacked.sources)
-    entries[0] = SourceConfig(True, 0, 0x10, 0, 0, 24, 18)
-    entries[1] = SourceConfig(True, 0, 0x11, 0, 18, 24, 6)
     return Case(
         "sys_reset_queued", "a clk_sys reset while six rows of a picture wait in the job "
                             "queue: they fail without a read",
@@ -457,7 +462,7 @@ def sys_reset_queued():
                                spread=0.01, intra_pictures=(0, 2, 4)),
                  1: SourceSpec(24, 6, 2902, rate_bits=2000, initial_qp=40, phase=0.02,
                                spread=0.01, intra_pictures=(0, 2, 4))},
-        layouts=[(0, Layout(stacked.mosaics, tuple(entries)))],
+        layouts=[(0, placed_layout(24, 24, (0, 0, 24, 18), (0, 18, 24, 6)))],
         faults=[("stall", s, 3, 1) for s in range(2)],
         resets=[SoftReset("sys", 2, 30e-6, 2e-6, last=True, cut_slices={1: 6})],
         expect=[("SOURCE_STATUS", 0), ("SOURCE_STATUS", 1), ("DECODE_ERRORS", 1)],
@@ -470,10 +475,6 @@ def bin_limit():
     # Source 1's row 0 of picture 502 ends at the limit with its final flag, and its
     # row 2 of picture 503 passes it by that flag alone, so both are used whole. The
     # seeds and QP 51 keep every picture within the first 35 % of its period.
-    split = grid_layout(1, 1, 8, 68)
-    entries = list(split.sources)
-    entries[0] = SourceConfig(True, 0, 0x10, 0, 0, 6, 68)
-    entries[1] = SourceConfig(True, 0, 0x11, 6, 0, 2, 68)
     return Case(
         "bin_limit", "slices over the bin limit of 68-row sources fail at the macroblock "
                      "that takes them over, and slices at the limit are used whole",
@@ -482,7 +483,7 @@ def bin_limit():
                                intra_pictures=(500, 501, 504)),
                  1: SourceSpec(2, 68, 3013, initial_qp=51, phase=0.012, spread=0.2, regions=1,
                                intra_pictures=(500, 501))},
-        layouts=[(500, Layout(split.mosaics, tuple(entries)))],
+        layouts=[(500, placed_layout(8, 68, (0, 0, 6, 68), (6, 0, 2, 68)))],
         faults=[("bins", 0, 502, 1, 3, 10_981, 756), ("bins", 0, 504, 2, 2, 10_980),
                 ("bins", 1, 504, 67, 0, 10_981), ("bins", 1, 502, 0, 1, 10_979),
                 ("bins", 1, 503, 2, 1, 10_980)],

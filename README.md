@@ -38,43 +38,46 @@ script changes (`flow/synth.sh`).
 
 ## Status
 
-Figures below come from commit `b8e51a6`, the RTL as committed, unless a
+Figures below come from commit `2a0406f`, the RTL as committed, unless a
 run record in `runs/` or a row names another commit.
 CI (`.ci/run` on a clean clone with an empty HOME) is named with its time
 in the Met table.
 
-| Whole design at `b8e51a6` | Value | Device | Estimate |
+| Whole design at `2a0406f` | Value | Device | Estimate |
 |---|---|---|---|
-| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,229 | | 50,700 LUTs |
-| TRELLIS_COMB after packing | 76,571 | 83,640 (91.5 %) | |
-| TRELLIS_FF after packing | 40,605 | 83,640 (48.5 %) | |
+| LUT4 + 2 x CCU2C + 4 x DPR16X4 (yosys) | 73,687 | | 50,700 LUTs |
+| TRELLIS_COMB after packing | 77,029 | 83,640 (92.1 %) | |
+| TRELLIS_FF after packing | 40,870 | 83,640 (48.9 %) | |
 | DP16KD | 145 | 208 | 130 |
 | MULT18X18D | 0 | 156 | 0 |
 
 Per unit (`scripts/unit_utilization.py`, LUT equivalents): decode half
-5,516 each against 2,400, rewrite, encode, store and lane top 4,165 each
-against 3,200, header unit 6,094 against 3,000, SDRAM controller 2,538
-against 4,000, MACs and parser 1,472 each against 2,500, assemblers 1,005
-each against 1,800, host port and counters 1,417 against 1,500.
+5,524 each against 2,400, rewrite, encode, store and lane top 4,200 each
+against 3,200, header unit 6,298 against 3,000, SDRAM controller 2,538
+against 4,000, MACs and parser 1,449 each against 2,500, assemblers 1,034
+each against 1,800, host port and counters 1,428 against 1,500.
 
-Full run 11 (`runs/full-run11.md`) is the release run of this netlist:
+Full run 12 (`runs/full-run12.md`) is the release run of this netlist:
 `make release`, seeds 1 to 4 side by side, with no allow-fail option and
 with the pre-place floorplan `constraints/floorplan.py`. All four seeds
 routed; nextpnr exited with an error on each because clk_lane misses 90
 MHz, so no bitstream was packed.
 
-| Clock, `b8e51a6` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+| Clock, `2a0406f` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
 |---|---|---|---|---|---|
-| clk_lane | 80.06 (fails) | 85.24 (fails) | 83.08 (fails) | 86.42 (fails) | 90 MHz |
-| clk_sys | 137.17 | 134.83 | 142.23 | 126.50 | 125 MHz |
-| clk_50 (host) | 134.01 | 138.18 | 134.88 | 123.62 | 50 MHz |
-| rgmii_a_rxc | 186.08 | 198.45 | 190.62 | 184.50 | 125 MHz |
-| rgmii_b_rxc | 283.77 | 297.53 | 278.32 | 286.78 | 125 MHz |
-| Run time | 5,504 s | 5,195 s | 4,540 s | 5,394 s | |
+| clk_lane | 85.90 (fails) | 85.22 (fails) | 87.14 (fails) | 85.85 (fails) | 90 MHz |
+| clk_sys | 132.10 | 143.70 | 127.37 | 130.58 | 125 MHz |
+| clk_50 (host) | 125.68 | 129.27 | 121.02 | 117.90 | 50 MHz |
+| rgmii_a_rxc | 181.49 | 189.21 | 193.80 | 194.74 | 125 MHz |
+| rgmii_b_rxc | 260.28 | 270.86 | 290.36 | 319.28 | 125 MHz |
+| Run time | 9,261 s | 9,357 s | 7,642 s | 9,792 s | |
 
 No seed reported a hold violation, and the routed crossing check passed on
-each seed (116 crossings against 31 plan rows). Full run 10 (`5253834`,
-before the decode half's abort fix) reached clk_lane 80.03 to 84.66 MHz
+each seed (116 crossings against 31 plan rows). The run times are longer
+than before because the machine ran other checks meanwhile. Full run 11
+(`b8e51a6`, before the slice bin limit) reached clk_lane 80.06, 85.24,
+83.08 and 86.42 MHz on seeds 1 to 4 (`runs/full-run11.md`), full run 10
+(`5253834`, before the decode half's abort fix) 80.03 to 84.66 MHz
 (`runs/full-run10.md`). Full run 7 (`e1119c3`, the clk_sys reset repair
 before its two path fixes) reached 77.83 to 83.15 MHz and failed clk_sys on
 seed 4 (`runs/full-run7.md`); full run 6 (`24a1ea9`, before the repair)
@@ -86,24 +89,24 @@ with `--timing-allow-fail`; full runs 4 to 11 did not.
 | Item | Evidence |
 |---|---|
 | Specification of the format, coder, contract, transport, behavior, records, register map, clocks, pins, SDRAM, budgets (including the RGMII receive and transmit budget) | `doc/` |
-| Bit-exact model with generated tables, C coder core, source encoder, gateway rewrite, mosaic decoder and per-tile check; the full-length case (16 sources, 60 pictures) takes about 20 minutes with the C coder core | `model/mosaic/`, 705 pytest cases in `tests/model` |
-| 37 committed cases from fixed seeds, reproducible byte for byte; 21 of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
+| Bit-exact model with generated tables, C coder core, source encoder, gateway rewrite, mosaic decoder and per-tile check; the full-length case (16 sources, 60 pictures) takes about 20 minutes with the C coder core | `model/mosaic/`, 738 pytest cases in `tests/model` |
+| 38 committed cases from fixed seeds, reproducible byte for byte; 22 of them read registers at a set time and compare them with the model (`expect` lines) | `tests/cases/`, `make cases-check` |
 | Per-row limit that keeps 16 Mb/s for common source heights and holds the worst row distribution to L = 27.8 ms | `doc/contract.rst`, `model/mosaic/schedule.py` |
 | Pin and bank plan from the Trellis database, every port placed and typed, every clock constrained | `constraints/gateway.lpf`, `doc/pins.rst` |
 | Top level with both PLLs, a reset synchronizer per domain with a copy per large unit, every unit at full size | `rtl/top/gateway_top.v`, `doc/clocks.rst` |
 | The whole design packs within the device: 76,571 of 83,640 logic cells | `make pack` |
 | Release flow without any allow-fail option: nextpnr routes a failing design to the end and exits with an error, `scripts/check_flow.py` refuses any option with "allow" in it (seen failing with `--timing-allow-fail` put back) | `flow/pnr.sh`, `scripts/check_flow.py` |
-| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 37 cases pass at `b8e51a6`, among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch, one that cuts a port B picture header and one while rows of a second source wait in the job queue, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
+| Top-level testbench bit for bit against the model, then the mosaic decoded back to per-tile syntax: all 38 cases pass at `2a0406f`, among them the 4x4 grid of 960x544 sources, one 1080p source, two mosaics, the QP step at a seam, stalls, every error case, silent sources and a commit during silence, a rejoin within and one after start(N) + J, a mismatched source's rejoin, 32 segments a row, two failed segments of one lane, a clk_lane reset in flight, PICTURES of a picture that arrives after its deadline, a clk_sys reset during a fetch, one that cuts a port B picture header and one while rows of a second source wait in the job queue, three tiles that move at one commit while one source is corrupt and another sends its intra picture header after start(N) + J, and slices of 68-row sources one bin over their limit of 10,980 bins at a middle column and in a tile's last row beside two at the limit that are used whole; the cases on the wait for sources that are not live check each picture's port B latency against P (`make -f tb/top/top.mk CASE=all`) | `tb/top/`, `scripts/check_top_output.py` |
 | Soft reset of each domain in mid-traffic at the top level, and the seven cases whose register program resets a domain at a set time; after a clk_sys reset port B restarts at an IDR with no slice of a cut picture; no unknown control output after reset (Icarus) | `make -f tb/top/top.mk resets reset-x` |
-| Smoke test on the synthesized netlist of `b8e51a6`: qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
-| Line coverage of the RTL over all 37 top-level cases and the reset runs: 97.2 % (6,406 of 6,590 lines) at `b8e51a6` (90 % needed) | `make coverage` |
+| Smoke test on the synthesized netlist of `2a0406f` (with the cell probe of `af6ac0c`): qp_seam (IDR and two P pictures) matches the model in 17 of 17 NAL units, 53 checks; our cell models match the RTL on a probe design in both simulators (19,984 checks) | `make netlist-smoke`, `tb/netlist/` |
+| Line coverage of the RTL over all 38 top-level cases and the reset runs: 97.2 % (6,417 of 6,600 lines) at `2a0406f` (90 % needed) | `make coverage` |
 | Lane efficiency on an intra period at the encoder's highest load (66 to 70 % of the contract's bins): 0.866 to 0.878 per picture, L = 17.7 to 18.1 ms, at `e95568b` | `runs/rate-runs.md`, `make -f tb/top/top.mk rate` |
-| Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row, a read abort and job words cut by a clk_sys reset | `tb/lane/` |
+| Six chained lanes with row-store order assertions (R1), including the narrow-mosaic counterexample, 33 segments a row, a read abort, job words cut by a clk_sys reset, and slice bin limits one bin over or exactly at an end_of_slice_flag, some of them above 65,535 (`lanes_bins`) | `tb/lane/` |
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
-| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M13); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it (the same fault also fails the top-level case `sys_reset_queued`, whose queued source's DECODE_ERRORS then reads 1 where 6 are expected); M13 lets the decode half end a macroblock after its segment failed, and `sys_reset_queued` catches it (every lane stops) | `tests/mutants.tsv`, `make mutants` |
-| Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`), header unit 132.43, 123.14 and 127.98 MHz (`5253834`, `runs/full-run9.md`) | `runs/ooc-units.md` |
+| Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M15); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it (the same fault also fails the top-level case `sys_reset_queued`, whose queued source's DECODE_ERRORS then reads 1 where 6 are expected); M13 lets the decode half end a macroblock after its segment failed, and `sys_reset_queued` catches it (every lane stops); M14 makes the lane ignore the bin limit of the parameter words and `lanes_bins` catches it; M15 makes the header unit send R(h) in place of the bin limit and `bin_limit` catches it | `tests/mutants.tsv`, `make mutants` |
+| Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`); the header unit passes on two of three seeds (item 23) | `runs/ooc-units.md` |
 | CI within its 20-minute aim: 838 s on a clean clone of `cde7e33` with an empty HOME (the RTL of `b8e51a6`), the cases `lanes_cut` and `sys_reset_queued` passing and mutants M10 to M13 caught | `.ci/run` |
-| clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 11, `b8e51a6`; clk_sys by 1.2 % on seed 4) | `runs/full-run11.md`, `make release` |
+| clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 12, `2a0406f`; clk_sys by 1.9 % on seed 3) | `runs/full-run12.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 
 ### Open: known issues
@@ -111,24 +114,31 @@ with `--timing-allow-fail`; full runs 4 to 11 did not.
 Every missed target, failing test and part not yet built, with its reason:
 
 1. **clk_lane misses 90 MHz at the top level, so the release run fails.**
-   Full run 11 (`b8e51a6`, `runs/full-run11.md`, no allow-fail option,
-   with the floorplan) routes all four seeds and reaches 80.06 to 86.42 MHz
-   on clk_lane (80.06 on the committed seed 1); no bitstream is packed. On
-   every seed the path runs from a lane's decode engine state to the
-   address of its context RAM, 11.6 to 12.5 ns with 9.0 to 9.8 ns of
-   routing. In full run 10 (`5253834`, 80.03 to 84.66 MHz) the lane job
-   handshake and a lane-to-assembler route were among the worst paths too.
+   Full run 12 (`2a0406f`, `runs/full-run12.md`, no allow-fail option,
+   with the floorplan) routes all four seeds and reaches 85.90, 85.22,
+   87.14 and 85.85 MHz on clk_lane on seeds 1 to 4; no bitstream is
+   packed. Seeds 3 and 4 end in a lane's decode engine, from its state to
+   the address of its context RAM, as every seed of full run 11 did
+   (`b8e51a6`, 80.06, 85.24, 83.08 and 86.42 MHz); seed 1 ends in a lane's
+   job handshake with the header unit's job queue and seed 2 in the header
+   unit's NAL parser, each with about 9 to 10 ns of routing in 11.6 to
+   11.7 ns. The slice bin limit of `2a0406f` raised seeds 1 and 3 but left
+   seeds 2 and 4 0.02 and 0.57 MHz below their figures of full run 11, on
+   paths that hold none of its logic; the seed-to-seed spread is larger
+   than either difference. In full run 10 (`5253834`, 80.03 to 84.66 MHz)
+   the lane job handshake and a lane-to-assembler route were among the
+   worst paths too.
    The clk_sys reset repair had cost 3 to 7 MHz in full run 7 (77.83 to 83.15 MHz),
    with paths through its new job queue flag and through the layout
    block's list comparison; both were restructured (full runs 8 and 9).
    Full run 6 (`24a1ea9`, before the repair) reached 83.35 to 86.57 MHz.
-   The design fills 91.5 % of the logic cells, and the decode half alone
+   The design fills 92.1 % of the logic cells, and the decode half alone
    stays below 120 MHz out of context (item 2), so the 11 MHz margin that
    the full device takes back is not there. Three different approaches
    have been run on the full device: no floorplan with the reset and
    handshake paths removed (full run 4, 81.23 to 85.34 MHz), router2 and
    region constraints (diverged or did not legalise, full run 6 trials),
-   and block RAM anchors with a PHY region (full runs 6 to 11).
+   and block RAM anchors with a PHY region (full runs 6 to 12).
 2. **The decode half misses 120 MHz and is over its estimate.** Alone it
    is 5,721 cells at 97.0 to 98.2 MHz on seeds 1 to 3, and the whole lane
    10,151 cells at 93.0 to 98.7 MHz (`runs/ooc-units.md`, RTL of `b8e51a6`),
@@ -161,12 +171,15 @@ Every missed target, failing test and part not yet built, with its reason:
    not taken, `runs/fit-3.md`), the rewrite, encode, store and lane top
    (4,165 each against 3,200), and block RAM (145 against 130, because several tables and queues moved from logic
    into block RAM). The estimates are not changed.
-5. **The slice bin limit has no finished layout yet.** The row job now
-   carries each source segment's limit floor(1.4 R(h)) and the lanes
-   enforce it (cases `lanes_bins` and `bin_limit`), but the figures above
-   come from full run 11 of `b8e51a6`, whose lanes had a constant limit and
-   let a slice over its limit through. No release run of the repaired RTL
-   has finished.
+5. **The slice bin limit is shown at the top level for one source height
+   only.** The row job carries each source segment's limit floor(1.4 R(h))
+   and the lanes enforce it (full run 12). The top-level case `bin_limit`
+   has 68-row sources, the header unit's testbench compares the limit in
+   job words for heights 2, 4, 6, 34 and 68 and reads the other heights
+   from the unit's table, and `lanes_bins` gives the lanes chosen limits.
+   The limit adds 458 LUT equivalents (about 200 in the header unit and 40
+   in each lane) to item 4, and the header unit alone now misses 120 MHz on
+   one seed (item 23).
 6. **Lane efficiency misses 0.85 on P pictures.** At `e95568b`, at the
    encoder's highest load (66 to 70 % of the contract's bins), the mixed
    case reaches 0.848 overall and 0.831 to 0.842 on its P pictures
@@ -263,7 +276,9 @@ Every missed target, failing test and part not yet built, with its reason:
     open picture; SOURCE_STATUS is compared on its state bits, and on its
     last complete picture only at the end of `mismatch_rejoin`,
     `mismatch_rejoin_order` and `late_pictures_count`, so the move of that
-    field to a late picture while it arrives is not checked.
+    field to a late picture while it arrives is not checked. `bin_limit`
+    reads DECODE_ERRORS only at its end (2 for source 0), so that picture
+    502 adds exactly one is shown by its model test alone.
 19. **Assumptions of the smaller units that no test exercises on its own:**
     - Decode loop: the MPS shift is limited to 0 to 2 (checked against the
       committed rangeLPS table by `tb/lane_dec/check_range_table.py`);
@@ -333,6 +348,13 @@ Every missed target, failing test and part not yet built, with its reason:
     went in, and its stored check lacks the DELAYG model, so it is retired.
     M9 was drawn in its place; it survived `host_port_tb` until the testbench
     read MDIO_DATA after reset, and is now caught with M1, M3, M6, M7 and M8.
+23. **The header unit misses 120 MHz out of context on one seed.** At
+    `2a0406f` it has 6,530 cells and reaches 115.47, 131.67 and 127.81 MHz
+    on seeds 1 to 3 (`runs/ooc-units.md`); the RTL before the bin limit
+    reached 132.43, 123.14 and 127.98 MHz. Seed 1's path runs from a
+    picture record's count of good rows to the enable of its intra flag,
+    with 6.62 of its 8.66 ns in routing. None of that logic changed with the
+    bin limit, and the path was not restructured.
 
 ## Layout
 

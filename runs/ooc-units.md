@@ -1,5 +1,37 @@
 # Out-of-context runs of every unit
 
+## Lane and header unit at 2a0406f
+
+`SEED=N flow/ooc.sh lane header_unit` for seeds 1 to 3 after the slice bin
+limit went into the row job (the header unit's limit table and parameter
+words, the lane's bin limit from those words). Each is timed at 120 MHz.
+
+| Unit | TRELLIS_COMB | DP16KD | Seed 1 | Seed 2 | Seed 3 | Target | Result |
+|---|---|---|---|---|---|---|---|
+| lane (both halves, store, buffers) | 10,105 | 17 | 94.03 | 92.35 | 95.34 MHz | 120 | fails |
+| header_unit | 6,530 | 8 | 115.47 | 131.67 | 127.81 MHz | 120 | fails on seed 1 |
+
+The lane ends in the decode engine on every seed, from the engine state to
+the address of its context RAM (2.55 ns logic, 7.94 to 8.28 ns routing),
+as before. At `b8e51a6` the lane had 10,151 cells at 92.95, 98.66 and 96.73
+MHz.
+
+The header unit of `5253834` (the same RTL as `b8e51a6`) had 6,605 cells
+at 132.43, 123.14 and 127.98 MHz. Its seed 1 path now runs from a picture
+record's count of good rows (`r_good`) through LUTs that yosys named after
+the descriptor flags `d_same` and `d_fail` and the slow header flags, to the
+enable of the record's intra flag:
+
+    clk-to-q  0.40  0.40 Source r_good_TRELLIS_FF_Q_7.Q
+    ...
+       setup  0.00  8.66 Source r_intra_TRELLIS_FF_Q.CE
+    Info: 2.04 ns logic, 6.62 ns routing
+
+None of that logic changed, and the new table port and parameter word
+fields are not on it; seeds 2 and 3 end in the layout block and the walk.
+The miss comes from the placement, and routing takes three quarters of the
+path.
+
 ## Decode half and lane at b8e51a6
 
 `SEED=N flow/ooc.sh lane_decode lane` for seeds 1 to 3 after the decode

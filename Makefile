@@ -103,8 +103,11 @@ cases-full:
 model:
 	$(MAKE) -f formal/murphi.mk
 
+# Four top-level cases are among the checks, and each builds the whole design
+# in Verilator (about 4 minutes alone, up to 8 under the rest of make test), so
+# they get more jobs and a longer time-out than the script's defaults.
 mutants:
-	$(PYTHON) scripts/mutants.py --run
+	$(PYTHON) scripts/mutants.py --run --jobs 5 --timeout 1800
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/synth

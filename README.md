@@ -105,7 +105,7 @@ with `--timing-allow-fail`; full runs 4 to 11 did not.
 | Murphi models of the transport and the wavefront, with the faults they found fixed | `formal/`, `doc/protocols.rst` |
 | Planted faults in RTL, constraints and flow, each caught (M1, M3, M6 to M15); M10 turns every source whose tile moves to waiting at the commit, and only the top-level case `move_slow_header` catches it; M11 keeps the header unit's picture records through a clk_sys reset, and `sys_reset_behind` catches it; M12 makes the lane ignore `job_cut`, and the lane case `lanes_cut` catches it (the same fault also fails the top-level case `sys_reset_queued`, whose queued source's DECODE_ERRORS then reads 1 where 6 are expected); M13 lets the decode half end a macroblock after its segment failed, and `sys_reset_queued` catches it (every lane stops); M14 makes the lane ignore the bin limit of the parameter words and `lanes_bins` catches it; M15 makes the header unit send R(h) in place of the bin limit and `bin_limit` catches it | `tests/mutants.tsv`, `make mutants` |
 | Out-of-context timing a third above the clock: encode half 132.2, 131.3 and 133.8 MHz on seeds 1 to 3 against 120 MHz (`da64621`); the header unit passes on two of three seeds (item 23) | `runs/ooc-units.md` |
-| CI within its 20-minute aim: 838 s on a clean clone of `cde7e33` with an empty HOME (the RTL of `b8e51a6`), the cases `lanes_cut` and `sys_reset_queued` passing and mutants M10 to M13 caught | `.ci/run` |
+| CI: 1,310 s on a clean clone of `f64711c` with an empty HOME and nothing else running, 110 s over its 20-minute aim, most of it in `make mutants` (1,020 s with five jobs, whose four top-level checks each build the whole design in Verilator twice); the cases `lanes_bins` and `bin_limit` passing and mutants M1, M3 and M6 to M15 caught | `.ci/run` |
 | clk_sys, clk_50 and both receive clocks meet their targets on all four seeds of the release run, with no hold violation and the routed crossing check passing (full run 12, `2a0406f`; clk_sys by 1.9 % on seed 3) | `runs/full-run12.md`, `make release` |
 | No multiplier block anywhere | `scripts/check_pack.py`, `scripts/report_utilization.py` |
 
@@ -140,9 +140,10 @@ Every missed target, failing test and part not yet built, with its reason:
    region constraints (diverged or did not legalise, full run 6 trials),
    and block RAM anchors with a PHY region (full runs 6 to 12).
 2. **The decode half misses 120 MHz and is over its estimate.** Alone it
-   is 5,721 cells at 97.0 to 98.2 MHz on seeds 1 to 3, and the whole lane
-   10,151 cells at 93.0 to 98.7 MHz (`runs/ooc-units.md`, RTL of `b8e51a6`),
-   against 2,400 LUTs and 120 MHz. Four loop structures were built and
+   is 5,721 cells at 97.0 to 98.2 MHz on seeds 1 to 3 (RTL of `b8e51a6`,
+   the same decode half as `2a0406f`), and the whole lane 10,105 cells at
+   92.35 to 95.34 MHz (`2a0406f`, `runs/ooc-units.md`), against 2,400 LUTs
+   and 120 MHz. Four loop structures were built and
    measured (`runs/ooc_decode.md`): four speculative copies of the syntax
    step (91 to 95 MHz), the same with the contexts looked up outside the
    copies, one committed state with two steps (78 to 81 MHz), and one
@@ -165,11 +166,11 @@ Every missed target, failing test and part not yet built, with its reason:
    count to the enable of its header field check (1.69 ns logic, 6.49 ns
    routing), RTL that has not changed since full run 6. The same seed
    reaches 137.78 MHz in full run 9, so the margin depends on placement.
-4. **Other units over their estimates:** the header unit (6,094 LUT
+4. **Other units over their estimates:** the header unit (6,298 LUT
    equivalents against 3,000; a rework with a bit-serial timer
    saved about 400 cells but moved late decisions by up to 1.4 us and was
    not taken, `runs/fit-3.md`), the rewrite, encode, store and lane top
-   (4,165 each against 3,200), and block RAM (145 against 130, because several tables and queues moved from logic
+   (4,200 each against 3,200), and block RAM (145 against 130, because several tables and queues moved from logic
    into block RAM). The estimates are not changed.
 5. **The slice bin limit is shown at the top level for one source height
    only.** The row job carries each source segment's limit floor(1.4 R(h))

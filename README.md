@@ -349,6 +349,10 @@ Every missed target, failing test and part not yet built, with its reason:
     went in, and its stored check lacks the DELAYG model, so it is retired.
     M9 was drawn in its place; it survived `host_port_tb` until the testbench
     read MDIO_DATA after reset, and is now caught with M1, M3, M6, M7 and M8.
+    A mutant whose check runs into the time-out (30 minutes per check in
+    `make test`) counts as caught, so a mutant that only slows a check down
+    would pass for caught; the caught mutants of the last CI rehearsal
+    each failed by an exit code.
 23. **The header unit misses 120 MHz out of context on one seed.** At
     `2a0406f` it has 6,530 cells and reaches 115.47, 131.67 and 127.81 MHz
     on seeds 1 to 3 (`runs/ooc-units.md`); the RTL before the bin limit

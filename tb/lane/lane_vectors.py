@@ -39,6 +39,7 @@ sys.path.insert(0, os.path.dirname(__file__))
 from encode_vectors import MOSAIC_PPS, records  # noqa: E402
 from mosaic import gateway  # noqa: E402
 from mosaic.cabac import MAX_COEFF  # noqa: E402
+from mosaic.errors import flag_bins  # noqa: E402
 from mosaic.gateway import FILLER_QP, intra_filler  # noqa: E402
 from mosaic.grid import I16X16, Grid  # noqa: E402
 from mosaic.headers import PPS, SLICE_TYPE_I, SLICE_TYPE_P, SPS, SliceHeader  # noqa: E402
@@ -191,24 +192,6 @@ def decode_row(bins, nal, grid, row, source, picture, column):
         gateway.bin_limit = model_limit
 
 
-def flag_bins(nal, grid, row, source, picture):
-    """Bins before each column's end_of_slice_flag.
-
-    A limit of the bins before one flag passes that flag and fails the next,
-    and the model reports the bins it had counted there."""
-    counts = []
-    while True:
-        decoded = decode_row(counts[-1] if counts else 0, nal, copy.deepcopy(grid), row, source, picture,
-                             source.width)
-        if decoded.error is None:
-            break
-        if decoded.valid != len(counts) or "bins" not in decoded.error:
-            sys.exit(f"row {row} of picture {picture.number} fails at column {decoded.valid}: "
-                     f"{decoded.error}")
-        counts.append(decoded.bins)
-    return counts
-
-
 def model_rows(number, s, source, slices):
     """Each row's bin limit and, where the model fails the row, its failing column."""
     picture = SimpleNamespace(number=number, intra=number == 0)
@@ -219,7 +202,7 @@ def model_rows(number, s, source, slices):
         chosen = BINS_LIMITS.get((number, s, row))
         if chosen is not None:
             flag, offset, failing = chosen
-            limit = flag_bins(nal, grid, row, source, picture)[flag] + offset
+            limit = flag_bins(nal, grid, row, source.pps)[flag] + offset
             outcome = decode_row(limit, nal, copy.deepcopy(grid), row, source, picture, column)
             if (outcome.valid if outcome.error else None) != failing:
                 sys.exit(f"picture {number} source {s} row {row}: limit {limit} fails column "
